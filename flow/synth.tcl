@@ -43,11 +43,22 @@ convert_liberty_areas
 keep_hierarchy -min_cost $::env(SYNTH_MINIMUM_KEEP_SIZE)
 flatten
 coarse_synthesis
-synth -top $::env(DESIGN_NAME) -run fine:
+
+# Fine synthesis
+# This is the fine step of Yosys's synth, but with opt -keepdc. Without it,
+# opt_dff ties a flop that has no reset to its constant D input, keep or not,
+# although the flop holds any value until its first load.
+opt -fast -full -keepdc
+memory_map
+opt -full -keepdc
+techmap
+opt -fast -keepdc
+abc
+opt -fast -keepdc
 
 chformal -remove
 delete t:\$print
-opt -purge
+opt -purge -keepdc
 
 # Clock gates
 # The test enable is tied low here and joined to scan_en after the floorplan,

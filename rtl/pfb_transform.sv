@@ -247,7 +247,6 @@ module pfb_transform (
     .GENERAL(1'b0)
   ) u_twiddle_even (
     .clk(clk),
-    .rst_n(rst_n),
     .value_re(column_re[0]),
     .value_im(column_im[0]),
     .exponent(exponent[0]),
@@ -259,7 +258,6 @@ module pfb_transform (
     .GENERAL(1'b1)
   ) u_twiddle_odd (
     .clk(clk),
-    .rst_n(rst_n),
     .value_re(column_re[1]),
     .value_im(column_im[1]),
     .exponent(exponent[1]),

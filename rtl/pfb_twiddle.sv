@@ -7,7 +7,6 @@ module pfb_twiddle #(
   parameter bit GENERAL = 1'b1
 ) (
   input  logic               clk,
-  input  logic               rst_n,
   input  logic signed [17:0] value_re,
   input  logic signed [17:0] value_im,
   input  logic [3:0]         exponent,
@@ -53,27 +52,15 @@ module pfb_twiddle #(
   // With P = c a + s b and Q = c b - s a, a quarter turn t gives
   // (P, Q), (Q, -P), (-P, -Q), (-Q, P). Each output takes its own operand
   // pair and signs, and every negated term adds one in the constant slot.
-  // The kind has one copy for each half of each output's rows, and each copy
-  // its own reset value, which keeps synthesis from merging them into one
-  // register of high fanout.
+  // The kind has one copy for each half of each output's rows, so that no
+  // register drives all the rows. Synthesis keeps every register until the
+  // flops are mapped, so the copies stay apart. Like the operands, the
+  // controls have no reset, since the transform's step pipeline marks which
+  // results count.
   logic [1:0] stage2_kind [2][2];
   logic [1:0] stage2_use_q;
   logic [1:0] stage2_negate;
   logic [1:0] stage2_negate_v;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      stage2_kind[0][0] <= 2'd0;
-      stage2_kind[0][1] <= 2'd1;
-      stage2_kind[1][0] <= 2'd2;
-      stage2_kind[1][1] <= 2'd3;
-    end else begin
-      for (int part = 0; part < 2; part++) begin
-        stage2_kind[part][0] <= kind;
-        stage2_kind[part][1] <= kind;
-      end
-    end
-  end
 
   always_ff @(posedge clk) begin
     for (int part = 0; part < 2; part++) begin
@@ -86,6 +73,8 @@ module pfb_twiddle #(
 
       // For exponent 3 the Q of the swapped operands is the negated one
       negate = negate ^ (use_q && kind == KIND_COSINE);
+      stage2_kind[part][0] <= kind;
+      stage2_kind[part][1] <= kind;
       stage2_use_q[part] <= use_q;
       stage2_negate[part] <= negate;
       stage2_negate_v[part] <= negate ^ use_q;
@@ -123,6 +112,13 @@ module pfb_twiddle #(
       v = stage2_use_q[part] ? operand_a : operand_b;
       kind_low = stage2_kind[part][0];
       kind_high = stage2_kind[part][1];
+
+      // Without GENERAL the kind is even, and its low bit is left out so
+      // that synthesis can drop the sine and cosine rows
+      if (!GENERAL) begin
+        kind_low[0] = 1'b0;
+        kind_high[0] = 1'b0;
+      end
 
       for (int k = 0; k < 8; k++) begin
         slot[part][k] = '0;
