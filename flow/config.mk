@@ -96,7 +96,9 @@ export CTS_BUF_DISTANCE = 100
 export CTS_SNAPSHOTS = 1
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/post_cts.tcl
-export HOLD_SLACK_MARGIN = 0.03
+# The first routed chip kept hold misses of 25 and 53 ps, timed one corner
+# at a time, behind a margin of 0.03 ns in the flow's two-corner repair.
+export HOLD_SLACK_MARGIN = 0.1
 
 # Global route
 # The antenna repair of the stock stage is replaced by the hook's, which
@@ -109,7 +111,5 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT =
 # Routing run 1 allowed one round of antenna repair after detailed routing and
 # kept two violations, so three rounds are allowed. Each costs a router pass.
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+export PRE_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/pre_detail_route.tcl
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
-
-# Final database
-export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/pre_final_report.tcl

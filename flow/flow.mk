@@ -1,4 +1,5 @@
 # Physical flow of blerx_chip
+SHELL := /bin/bash
 
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_BUILD ?= $(CURDIR)/build/flow
@@ -74,9 +75,9 @@ final: route
 	  CLOCK_REPORT_PARASITICS=extracted CLOCK_REPORT_STAGE=6_final
 	$(MAKE) --no-print-directory -f flow/flow.mk seal-fill
 
-# Seal ring from the kit's script, then Activ and GatPoly fill of our own
-# and the kit's metal fill. The kit's Activ fill is left out (no_activ), since
-# it did not finish on a die of this size. The kit's seal ring cell takes its
+# Seal ring from the kit's script, then Activ, GatPoly and core metal fill of
+# our own and the kit's metal fill. The kit's Activ fill is left out
+# (no_activ), since it did not finish on a die of this size. The kit's seal ring cell takes its
 # width along y, so the die's sides are passed swapped.
 KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KIT_KLAYOUT_ENV = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT)
@@ -87,11 +88,11 @@ seal-fill:
 	$(KIT_KLAYOUT_ENV) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
 	  -rd width=$(word 4,$(DIE_AREA)) -rd height=$(word 3,$(DIE_AREA)) \
 	  -rd input=$(FLOW_RESULTS)/6_1_merged.gds -rd output=$(FLOW_BUILD)/gds/sealed.gds
-	klayout -b -r scripts/active_fill.py \
-	  -rd input=$(FLOW_BUILD)/gds/sealed.gds -rd output=$(FLOW_BUILD)/gds/active_fill.gds \
-	  | tee $(FLOW_REPORTS)/6_active_fill.rpt
+	set -o pipefail; klayout -b -r scripts/fill.py \
+	  -rd input=$(FLOW_BUILD)/gds/sealed.gds -rd output=$(FLOW_BUILD)/gds/own_fill.gds \
+	  | tee $(FLOW_REPORTS)/6_own_fill.rpt
 	$(KIT_KLAYOUT_ENV) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/filler.py \
-	  -rd output_file=$(FINAL_GDS) -rd no_activ $(FLOW_BUILD)/gds/active_fill.gds
+	  -rd output_file=$(FINAL_GDS) -rd no_activ $(FLOW_BUILD)/gds/own_fill.gds
 
 check-floorplan: place
 	python3 scripts/check_floorplan.py \

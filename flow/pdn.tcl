@@ -40,3 +40,5 @@ define_pdn_grid -name {sram} -voltage_domains {CORE} -macro \
 add_pdn_stripe -grid {sram} -layer {Metal5} -width {4.0} -pitch {12.0} -offset {4.0}
 add_pdn_connect -grid {sram} -layers {Metal4 Metal5}
 add_pdn_connect -grid {sram} -layers {Metal5 TopMetal1}
+
+source $::env(PROJECT_ROOT)/flow/supply_pins.tcl
