@@ -29,6 +29,8 @@ early: place
 signoff: final
 	status=0; \
 	signoff run $(CONFIG) --out $(BUILD)/signoff/full || status=1; \
+	$(PYTHON) scripts/current_density.py --odb $(FINAL_ODB) --current-dir $(BUILD)/signoff/full/ir \
+	  --report $(BUILD)/current_density.txt || status=1; \
 	$(PYTHON) scripts/scan_shift_sim.py --odb $(FINAL_ODB) --chains $(FLOW_REPORTS)/scan_chains.rpt || status=1; \
 	bash scripts/reset_x_check.sh || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
