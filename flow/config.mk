@@ -109,11 +109,10 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT =
 # A few gcells left over after the congestion iterations are left to the
 # detailed router rather than stopping the stage; the overflow is recorded.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
-# No timing repair on global-route parasitics. Setup reads about 1 ns worse
-# there than once extracted (-1.28 against +0.70 ns in the first routed chip),
-# and the repair spent over 30 minutes on an SRAM data pin at -0.883 ns
-# without moving it. Hold is repaired after the tree with its margin, and
-# what the extracted chip still misses is left to the ECO stage.
+# No timing repair on global-route parasitics. In the release build it spent
+# over 30 minutes on an SRAM data pin at -0.883 ns without moving it, and
+# such a miss needs a change of logic or placement, not buffering. Hold is
+# repaired after the tree with its margin.
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # Detailed route and fill

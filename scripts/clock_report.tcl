@@ -29,8 +29,13 @@ set ::blerx_mode func
 source $project/constraints/blerx_chip.sdc
 source $platform/setRC.tcl
 if { $::env(CLOCK_REPORT_PARASITICS) eq "extracted" } {
+  # extract_parasitics fills the database only, so the timer reads the
+  # result back through a SPEF file
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  set spef [file rootname $::env(CLOCK_REPORT_OUT)].spef
+  write_spef $spef
+  read_spef $spef
 } else {
   estimate_parasitics -placement
 }
