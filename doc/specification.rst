@@ -455,8 +455,31 @@ Synthesis keeps every register of the RTL under its own name. Register
 arrays are mapped to one register per word before the coarse passes, each
 flop is named after the register it holds, and copies that the RTL makes for
 fanout are kept apart. This lets the sign-off comparison with the RTL pair
-flops by name, and costs about 180 flops and 0.4% of the cell area. The
-placed count is measured against the corrected figure at every placement.
+flops by name, and costs about 180 flops and 0.4% of the cell area. Flops
+without a reset whose input is a constant are kept as well, since the RTL
+holds any value in them until their first load. The placed count is measured against the corrected figure at every placement.
 ``AA_PER_LANE`` stays at 4, because each entry adds only about 190 cells to
 a lane and no legal value brings the design near the old figure. No limit of
 the specification changes with this correction.
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit that the README names for its figures.
+Changes after it are made as ECOs on the routed database. At freeze,
+synthesis gives 67,218 cells without its buffers (69,312 with them), of
+which 15,126 are flops. The floorplan sizes the core for 53% utilisation
+(standard cells with their scan twins and macros over the core), which gives
+this outline:
+
+======== ============== ============== ==========
+outline  width          height         area
+======== ============== ============== ==========
+core     1968.96 um     2037.42 um     4.012 mm²
+die      2700 um        2770 um        7.479 mm²
+======== ============== ============== ==========
+
+The core's width is set by the two macro columns and the channel between
+them, and its height by the area. The die adds the 45 um ring gap, the pads,
+the bond pads and the seal ring on each side (floorplan document, section
+Die and pad ring).
