@@ -106,9 +106,6 @@ export HOLD_SLACK_MARGIN = 0.1
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/post_global_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
-# A few gcells left over after the congestion iterations are left to the
-# detailed router rather than stopping the stage; the overflow is recorded.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 # No timing repair on global-route parasitics. In the release build it spent
 # over 30 minutes on an SRAM data pin at -0.883 ns without moving it, and
 # such a miss needs a change of logic or placement, not buffering. Hold is
