@@ -116,9 +116,9 @@ wrote. A '-' marks a figure that the run did not reach or did not measure.
      - 86,090
    * - route_1
      - GDS with seal ring and fill; 2 antenna violations, density fails GFil.g, M2.j, MnFil.h
-     - +0.704 (extracted, func)
-     - 0
-     - -0.053 (fast)
+     - -0.748 (extracted, func)
+     - -
+     - -0.088 (fast)
      - 0
      - 0
      - 1,790,713

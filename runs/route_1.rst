@@ -104,6 +104,13 @@ worst setup slack, TNS          +0.704 ns, 0   +2.608 ns, 0
 worst hold slack                -0.025 ns      -0.053 ns
 =============================== ============== ==============
 
+Correction: the clock report ran ``extract_parasitics`` but never read the
+result into the timer, so the figures above marked extracted have no wire
+parasitics. Read back through a SPEF file in the same session, the database
+gives setup -0.748 ns at slow (``u_core/u_filter/u_dl0/_347_/D``), and hold
++0.051 ns at slow and -0.088 ns at fast (91 endpoints, worst
+``u_core/u_filter/u_dl1/_330_/SCD``). The report has been fixed.
+
 The worst hold at slow is on an SRAM byte mask pin of the packet buffer
 (``A_BM[47]``), and at fast on a shift path into a scan input in lane 0.
 Both are within the flow's 0.03 ns margin of the multi-corner repair, which
@@ -112,8 +119,8 @@ does not see what one corner alone gives. They were not repaired in this run.
 ================================ =============== =============== ===============
 figure                           after the tree  global route    final
 ================================ =============== =============== ===============
-WNS (slow)                       -0.265 (est.)   -0.112 (est.)   +0.704 (ext.)
-hold, worst of slow and fast     -0.048          met (margin)    -0.053
+WNS (slow)                       -0.265 (est.)   -0.112 (est.)   -0.748 (ext.)
+hold, worst of slow and fast     -0.048          met (margin)    -0.088
 overflow                         -               0               -
 router violations                -               -               0
 antenna violations               -               0               2

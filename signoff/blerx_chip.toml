@@ -32,3 +32,13 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3
 hold = { scan_en = 0, test_mode = 0 }
 stage = "layout"
 reason = "the flow replaces flops by scan flops, ties clock-gate test enables to scan_en and stitches eight chains after placement; in functional mode both test pins are low"
+
+# Output pads against the board
+# The specification loads every pin with 10 pF, and the output pads' own
+# Liberty limits (2.1 to 6.5 pF, 1.2 ns) lie below that, although their
+# delay tables reach it. The pads' outside pins are held to their tables.
+[[timing.macro_pin]]
+name = ["pad_out_data_0/pad", "pad_out_data_1/pad", "pad_out_data_2/pad", "pad_out_data_3/pad",
+        "pad_out_data_4/pad", "pad_out_data_5/pad", "pad_out_data_6/pad", "pad_out_data_7/pad",
+        "pad_out_valid/pad", "pad_out_sop/pad", "pad_out_clk/pad", "pad_irq/pad", "pad_ring_sdo/pad"]
+reason = "the outside pin of an output pad drives the specification's 10 pF board load, above the pad's Liberty limit and within its delay tables"
