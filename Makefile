@@ -25,10 +25,11 @@ early: place
 	signoff run $(CONFIG) --early $(PLACED_ODB) --out $(BUILD)/signoff/early
 
 # Whole rebuild to GDS, the sign-off run and the project's own checks.
-# Every step runs, and the target fails if any of them failed.
+# Every step runs, and the target fails if any of them failed. The sign-off
+# run writes its figures to runs/signoff.csv, which is committed with it.
 signoff: final
 	status=0; \
-	signoff run $(CONFIG) --out $(BUILD)/signoff/full || status=1; \
+	signoff run $(CONFIG) --record --out $(BUILD)/signoff/full || status=1; \
 	$(PYTHON) scripts/current_density.py --odb $(FINAL_ODB) --current-dir $(BUILD)/signoff/full/ir \
 	  --report $(BUILD)/current_density.txt || status=1; \
 	$(PYTHON) scripts/scan_shift_sim.py --odb $(FINAL_ODB) --chains $(FLOW_REPORTS)/scan_chains.rpt || status=1; \
