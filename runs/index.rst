@@ -123,3 +123,57 @@ wrote. A '-' marks a figure that the run did not reach or did not measure.
      - 0
      - 1,790,713
      - 87,319
+   * - route_2
+     - trial with diodes at the SRAM edges, stopped in global route (GRT-0116)
+     - -
+     - -
+     - -
+     - 0, then congestion after repair
+     - -
+     - -
+     - -
+   * - fill_1
+     - own fill on route_1's GDS: density markers 54 to 2
+     - -
+     - -
+     - -
+     - -
+     - 2 (density)
+     - -
+     - -
+   * - power_1
+     - drop 3.20% with one pad a net, 1.26% with six; current density fails on rails
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - signoff_1
+     - whole sign-off on route_1: 20 passed; failed rtl, ir, drc, slack, clocks, electrical, record
+     - -1.390 (func, slow)
+     - -22.8
+     - -0.965 (shift, slow)
+     - -
+     - density only
+     - 1,790,713
+     - 87,319
+   * - route_3
+     - release build of the frozen RTL, detailed route clean, 1 antenna net
+     - -
+     - -
+     - -
+     - 0 (third start)
+     - 0 (router)
+     - -
+     - -
+   * - signoff_2
+     - frozen RTL's routed chip without the decks: failed slack, clocks, electrical, antenna
+     - -1.637 (func, slow)
+     - -64.4
+     - -0.841 (shift, slow)
+     - -
+     - not run
+     - 1,806,128
+     - 87,154

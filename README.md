@@ -8,17 +8,23 @@ time stamp, its CRC result and the IQ pairs of its constant tone extension.
 The core runs at 144 MHz with 12 kit SRAMs inside a 64-pad ring. The
 documents start at [doc/index.rst](doc/index.rst).
 
-![placed chip](runs/placed.png)
+![routed chip](runs/route_3.png)
 
 ## Targets and measured results
 
-The bench figures come from commit b3e1e7f. The placement figures come from
-[place 6](runs/place_6.rst) (commit 0250a68), and the routed figures from
-the first routed chip, [route 1](runs/route_1.rst): the RTL of commit
-0250a68 with the clock-tree and routing settings of commit 5512980, before
-the synthesis script kept register names. The chip is not signed off: the
-whole sign-off run has not been made, and the checks below that ran on the
-routed chip ran one group at a time.
+The RTL is frozen at commit a4bc115 (specification, section RTL freeze):
+synthesis gives 69,312 cells (67,218 without its buffers, 15,126 flops), and
+the floorplan's core is 1968.96 x 2037.42 um in a die of 2700 x 2770 um. The
+bench figures come from that commit and were seen again in CI on commit
+0e06340. The chip is not signed off. The routed figures come from the
+release build of the frozen RTL ([route 3](runs/route_3.rst), `make signoff`
+from a clean clone at commit 0e06340, whose flow this commit keeps) and from
+[sign-off run 2](runs/signoff_2.rst), every check on it but the bench group,
+drc, lvs and record. Its whole sign-off run had not begun when this commit
+was made. The one whole run so far, [sign-off run 1](runs/signoff_1.rst),
+judged the first routed chip ([route 1](runs/route_1.rst), RTL of commit
+0250a68), and DRC and LVS figures come from it. The design is flat, so flat
+timing is the sign-off timing.
 
 | target | specification's limit | measured | run |
 |---|---|---|---|
@@ -26,35 +32,48 @@ routed chip ran one group at a time.
 | workload cycles | at most 50,000 | 41,866 | bench `test=workload` |
 | latency, ADC pad to stamp | at most 300 cycles | 300 | bench `test=workload` |
 | latency spread over channels and lanes | at most 1 cycle | 36 (open) | bench `test=workload` |
-| bench runs | all pass | 12 of 12 | `signoff --only bench` |
-| mutants caught | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | `signoff --only mutants` |
-| coverage | 90% of lines and branches | 99.2% lines, 98.8% branches | `signoff --only coverage` |
-| gate-level bench, equivalence, structure, crossings | pass | pass on the placed netlist | [sign-off trial 1](runs/signoff_placed_1.rst) |
-| RTL against netlist | pass | 13 registers differ on the synthesised netlist of commit b3e1e7f (open) | [sign-off trial 1](runs/signoff_placed_1.rst) |
+| bench runs | all pass | 12 of 12 (17 of 17 items) | `signoff --only bench` |
+| mutants caught | 26 of 30, 14 of 20 | pass | `signoff --only mutants` |
+| coverage | 90% of lines and branches | pass (99.2%, 98.8% at commit b3e1e7f) | `signoff --only coverage` |
+| RTL against netlist, equivalence | pass | pass | [sign-off 2](runs/signoff_2.rst) |
+| gate-level bench | pass | 24 of 24 on the first routed chip | [sign-off 1](runs/signoff_1.rst) |
+| structure, crossings, grid, macros | pass | pass | [sign-off 2](runs/signoff_2.rst) |
 | macro area | at least 691,000 um2 | 691,252 um2 | [place 6](runs/place_6.rst) |
-| core utilisation | 53% | 53.05% at global placement | [place 6](runs/place_6.rst) |
-| planned size | 32,000 cells (ceiling 64,000) | 68,115 placed before repair, 87,319 routed | [synth 1](runs/synth_1.rst), [route 1](runs/route_1.rst) |
-| setup at slow with OCV, func | slack at least 0 | +0.704 ns (extracted, flow's own report) | [route 1](runs/route_1.rst) |
-| hold at slow and fast, func | slack at least 0 | -0.025 ns slow, -0.053 ns fast (open) | [route 1](runs/route_1.rst) |
-| other modes (bist, shift, capture) | slack at least 0 | not measured | |
-| SRAM clock lead | about 1.0 ns slow, 0.45 ns fast | 0.90 to 1.01 ns, 0.40 to 0.45 ns | [route 1](runs/route_1.rst) |
-| placement, macros, grid | pass | pass on the routed chip | [route 1](runs/route_1.rst) |
-| routing, antenna | pass | 44 bond-pad connections on TopMetal2, 2 antenna nets (open) | [route 1](runs/route_1.rst) |
-| density after fill | pass | GatPoly 7.9% and Metal2 31.3% under their minimums (open) | [route 1](runs/route_1.rst) |
-| static IR drop at 1.25 times peak | 2% (24 mV), judged as 1.6% at peak | not measured | |
-| DC current density at 1.25 times peak | 70% of the LEF limit | not measured, no script yet | |
-| DRC, LVS | clean | not run | |
+| planned size | 32,000 cells (ceiling 64,000) | 69,312 synthesised | specification, Planned size |
+| setup at slow with OCV | slack at least 0 | -1.637 ns in func (BIST bus into an SRAM collar), -1.152 ns in bist (open) | [sign-off 2](runs/signoff_2.rst) |
+| recovery | slack at least 0 | -1.189 ns, core reset into lane 1 (open) | [sign-off 2](runs/signoff_2.rst) |
+| hold at every corner | slack at least 0 | -0.082 ns func fast, -0.841 ns shift and capture slow (open) | [sign-off 2](runs/signoff_2.rst) |
+| clock-pin slew, port skew | 150 ps, 1.2 ns | 131 ps; 1.471 ns on ADC capture flops in shift (open) | [sign-off 2](runs/signoff_2.rst) |
+| slew and load | Liberty's | up to 2.20 ns at SRAM BIST address pins (open) | [sign-off 2](runs/signoff_2.rst) |
+| SRAM clock lead | about 1.0 ns slow | 0.78 to 1.10 ns | [route 3](runs/route_3.rst) |
+| utilisation | 53% | 53% at global placement, 62.3% routed | [sign-off 2](runs/signoff_2.rst) |
+| static IR drop | 1.6% at peak | 1.263% (15.2 mV at 216.7 mW), all twelve supply pads feeding | [sign-off 2](runs/signoff_2.rst) |
+| DC current density at 1.25 times peak | 70% of the LEF limit | straps, vias and pads at most 22.6%; 87 Metal1 rail segments over, first routed chip (open) | [power 1](runs/power_1.rst) |
+| routing, top signal layer | clean | pass | [sign-off 2](runs/signoff_2.rst) |
+| antenna | pass | 1 net on Metal3 at ratio 381.8 (open) | [sign-off 2](runs/signoff_2.rst) |
+| DRC | clean | density only on the first routed chip; own fill leaves two markers on a copy (open) | [sign-off 1](runs/signoff_1.rst), [fill 1](runs/fill_1.rst) |
+| LVS | clean | pass on the first routed chip | [sign-off 1](runs/signoff_1.rst) |
 
-What is closed: the full-size RTL of every unit with its unit benches, the
-top-level bench with the workload figures, mutants and coverage, the
-constraints of all four modes (early sign-off passes), the floorplan, pad
-ring and power grid, scan stitching with its shift simulation, the
-four-state reset simulation, placement, the clock tree with its SRAM clock
-lead, and a routed GDS with seal ring and fill. What is open is listed in
-`signoff/pending` and above: the latency spread, the hold misses, the
-antenna nets and bond-pad layers, density, the RTL comparison, IR drop,
-current density, DRC, LVS and the whole sign-off run. The planned size is
-corrected in the specification.
+What is closed: the full-size RTL with its unit benches, the top-level bench
+with the workload figures, mutants and coverage, the RTL comparison and
+equivalence on the frozen RTL's netlist, the constraints of all four modes,
+the floorplan, pad ring and power grid fed at every supply pad, scan with its
+shift simulation, the four-state reset simulation, the clock tree with its
+SRAM clock lead, LVS, and a whole sign-off report of a routed chip in every
+mode. The project's scripts (floorplan, utilisation and pad check, scan shift
+simulation, four-state reset simulation, current density) have each been
+seen to fail on a bad input.
+
+What is open is listed in `signoff/pending`: setup and recovery at slow on
+long BIST, reset and collar nets, hold at fast and in shift and capture on
+the capture flops of the ADC and ring inputs, port skew in shift, slew and
+load on the SRAM BIST nets, one antenna net, density, the Metal1 rail
+figures of the current-density script, and the latency spread. The release
+build has no timing repair on global-route or routed parasitics, and these
+misses are the next work. Its GDS, drc, lvs and the whole `make signoff`
+run (with `runs/signoff.csv` recorded) had not finished at this commit. A hold ECO on the routed
+database was tried and stopped in detailed routing, so no ECO stage is part
+of the flow yet.
 
 ## Building and checking
 
@@ -70,7 +89,7 @@ IHP SG13G2 kit in `$PDK_ROOT`.
 | `make place` | synthesis, floorplan, power grid and global placement under `build/flow` |
 | `make cases` | regenerates the bench cases in `tests/cases` from the reference model |
 | `make final` | clock tree, routing, GDS with seal ring and fill |
-| `make signoff` | rebuild to GDS, the whole sign-off run, and the project's own checks (scan shift simulation, four-state reset simulation, floorplan check) |
+| `make signoff` | rebuild to GDS, the whole sign-off run with its figures recorded in `runs/signoff.csv`, and the project's own checks (current density, scan shift simulation, four-state reset simulation, floorplan check) |
 
 `.ci/run` installs what the checks use and calls `make test`.
 
@@ -85,7 +104,7 @@ IHP SG13G2 kit in `$PDK_ROOT`.
 | `tests/unit/` | unit benches of the channelizer, lanes, packet buffer and infrastructure |
 | `constraints/` | SDC by clock and interface, for the modes `func`, `bist`, `shift` and `capture` |
 | `flow/` | ORFS configuration, synthesis script, floorplan generator, power grid and placement hooks |
-| `scripts/` | the floorplan and placement check |
+| `scripts/` | the project's own checks (floorplan, scan shift, reset, current density), the clock report and the fill |
 | `signoff/` | sign-off configuration, the specification's limits and the open items |
 | `doc/` | specification, interface, unit sections and design review |
 | `runs/` | run table and records |
