@@ -66,11 +66,45 @@ ROUTED_ODB = $(FLOW_RESULTS)/5_route.odb
 route: cts
 	$(FLOW_ORFS) route
 
-# Final database and GDS, then seal ring and metal fill in the GDS
-FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
-FINAL_GDS = $(FLOW_RESULTS)/6_final.gds
+# Stock final report and GDS of the routed chip, whose extracted parasitics
+# the ECO repairs on
+BASE_FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
+
+# ECO on the routed database (flow/eco.tcl): slew, load, setup and hold
+# repair on the extracted parasitics, then routing of the touched nets. Its
+# result is the eco variant's 6_1_fill.odb, from which the stock final report
+# and GDS steps run. That variant's 6_final.odb and GDS are the chip.
+ECO_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/blerx_chip/eco
+ECO_REPORTS = $(FLOW_BUILD)/reports/ihp-sg13g2/blerx_chip/eco
+ECO_ODB = $(ECO_RESULTS)/6_1_fill.odb
+# The platform's DONT_USE_CELLS and the flow's (flow/config.mk)
+ECO_DONT_USE = sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
+ECO_FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+# Chip modes whose hold checks are repaired after the flow's constraints
+ECO_MODES = shift capture
+ECO_THREADS = 8
+
+.PHONY: eco
+eco: $(ECO_ODB)
+$(ECO_ODB): $(BASE_FINAL_ODB) flow/eco.tcl
+	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
+	set -o pipefail; env ECO_INPUT_ODB=$(FLOW_RESULTS)/6_1_fill.odb ECO_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	  ECO_OUTPUT_ODB=$(ECO_RESULTS)/eco.odb ECO_WORK=$(ECO_REPORTS) ECO_MODES="$(ECO_MODES)" \
+	  ECO_THREADS=$(ECO_THREADS) FLOW_SDC=$(CURDIR)/constraints/flow.sdc BLERX_CONSTRAINTS=$(CURDIR)/constraints \
+	  DONT_USE_CELLS="$(ECO_DONT_USE)" FILL_CELLS="$(ECO_FILL_CELLS)" FLOW_HOME=$(FLOW_HOME) \
+	  openroad -no_init -exit flow/eco.tcl 2>&1 | tee $(ECO_REPORTS)/eco.log > /dev/null
+	cp $(FLOW_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(FLOW_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	mv $(ECO_RESULTS)/eco.odb $@
+
+# Final database and GDS of the ECO variant, then seal ring and metal fill
+FINAL_RESULTS = $(ECO_RESULTS)
+FINAL_ODB = $(FINAL_RESULTS)/6_final.odb
+FINAL_GDS = $(FINAL_RESULTS)/6_final.gds
 final: route
 	$(FLOW_ORFS) final
+	$(MAKE) --no-print-directory -f flow/flow.mk eco
+	$(FLOW_ORFS) FLOW_VARIANT=eco do-6_report do-gds
 	$(MAKE) --no-print-directory -f flow/flow.mk clock-report CLOCK_REPORT_ODB=$(FINAL_ODB) \
 	  CLOCK_REPORT_PARASITICS=extracted CLOCK_REPORT_STAGE=6_final
 	$(MAKE) --no-print-directory -f flow/flow.mk seal-fill
@@ -87,7 +121,7 @@ seal-fill:
 	mkdir -p $(FLOW_BUILD)/gds
 	$(KIT_KLAYOUT_ENV) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
 	  -rd width=$(word 4,$(DIE_AREA)) -rd height=$(word 3,$(DIE_AREA)) \
-	  -rd input=$(FLOW_RESULTS)/6_1_merged.gds -rd output=$(FLOW_BUILD)/gds/sealed.gds
+	  -rd input=$(FINAL_RESULTS)/6_1_merged.gds -rd output=$(FLOW_BUILD)/gds/sealed.gds
 	set -o pipefail; klayout -b -r scripts/fill.py \
 	  -rd input=$(FLOW_BUILD)/gds/sealed.gds -rd output=$(FLOW_BUILD)/gds/own_fill.gds \
 	  | tee $(FLOW_REPORTS)/6_own_fill.rpt
@@ -114,7 +148,7 @@ FLOW_IMAGE_LEFS = $(FLOW_PLATFORM_DIR)/lef/sg13g2_tech.lef $(FLOW_PLATFORM_DIR)/
 
 .PHONY: image routed-image
 routed-image:
-	klayout -zz -r flow/image.py -rd def=$(FLOW_RESULTS)/6_final.def -rd png=$(FLOW_BUILD)/routed.png \
+	klayout -zz -r flow/image.py -rd def=$(FINAL_RESULTS)/6_final.def -rd png=$(FLOW_BUILD)/routed.png \
 	  -rd lyp=$(FLOW_PLATFORM_DIR)/sg13g2.lyp -rd lefs="$(FLOW_IMAGE_LEFS)"
 
 image: place
