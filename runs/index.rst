@@ -177,3 +177,12 @@ wrote. A '-' marks a figure that the run did not reach or did not measure.
      - not run
      - 1,806,128
      - 87,154
+   * - signoff_3
+     - whole ``make signoff`` on the release build: open slack, clocks, electrical, antenna, drc, goals
+     - -1.637 (func, slow)
+     - -64.35
+     - -0.841 (shift, slow)
+     - -
+     - M2Fil.h, 3 windows
+     - 1,806,128
+     - 87,154
