@@ -186,3 +186,12 @@ wrote. A '-' marks a figure that the run did not reach or did not measure.
      - M2Fil.h, 3 windows
      - 1,806,128
      - 87,154
+   * - fill_2
+     - metal bars ahead of the fill squares on the release GDS: M2Fil.h windows 3 to 5, not kept
+     - -
+     - -
+     - -
+     - -
+     - M2Fil.h, 5 windows
+     - -
+     - -

@@ -37,9 +37,10 @@ electrical  slew at slow up to 2.202 ns against 0.595 ns at
             ``u_lane1/u_context_high/u_macro/A_BIST_ADDR[0]``, 334 pins; load
             up to 826.6 fF against 600 fF, 108 pins
 antenna     ``u_core/net28529`` on Metal3, ratio 381.8 against 200
-drc         M2Fil.h only: three 800 um windows of Metal2 under 25% coverage,
-            at (800, 1200), (800, 1600) and (1200, 1200); the Activ, GatPoly and
-            other metal density rules pass after the own fill
+drc         M2Fil.h only: three 800 um windows of Metal2 under 25% coverage
+            (24.1% to 24.9%), centred at (800, 1200), (800, 1600) and
+            (1200, 1200); the Activ, GatPoly and other metal density rules
+            pass after the own fill
 goals       latency spread 36 cycles against 1
 =========== ====================================================================
 
@@ -57,11 +58,17 @@ current density     fail     3,277 Metal1 items over 0.7 mA/um (worst 1.820 on a
 =================== ======== ====================================================
 
 The Metal1 figures of the current-density script rose from 87 items to
-3,277 once decap cells filled the row gaps. A rail between two strap
-connections carries the current of a few tens of microns of cells, of the
-order of 0.01 mA/um here, so figures of 1.8 mA/um point at how the
-analysis' node currents are turned into segment currents, not at the rails.
-This is open until it is understood.
+3,277 once decap cells filled the row gaps. A probe of the worst item read
+the analysis' own files. The drop analysis joins every rectangle of a cell's
+supply pin to one node, and a ``sg13g2_decap_8`` pin has three fingers
+beside its rail, so 2.8 um of each 3.36 um cell is shorted and the rail's
+current shows only in the gaps between cells. The worst gap carries
+0.379 mA, fed from the rail's west end through four Via1 rows carrying
+0.384 mA together, while the 59 cells on that rail between x = 340 and
+470 um draw 7.7 uA. The script also divides by the 0.26 um pin finger
+instead of the 0.44 um rail, a factor of 1.7. The figures are therefore not
+the rails' currents, and a rail check from the feeds' voltages and the
+cells' currents is drafted but not finished. The item stays open.
 
 Excerpt of the run's summary::
 
