@@ -65,6 +65,10 @@ proc read_mode { mode } {
 read_mode flow
 source $platform/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
+# The nets that the repair splits or creates get no parasitics here, and
+# placement estimates cannot be mixed with the SPEF (EST-0104). In the first
+# whole run that left sg13g2_buf_1 cells driving BIST bus nets across the
+# die, which routed at 740 fF and 4.6 ns of slew.
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(ECO_SPEF)
 }
@@ -131,8 +135,9 @@ report_corners "repair_timing hold"
 # Hold in each chip mode
 # Input ports that the test modes clock through the clock muxes (adc_data,
 # ring_cs_n) have hold checks only in those modes. Each mode is read over the
-# last, so the later rounds keep the earlier exceptions too; the repair only
-# adds delay, and sign-off times each mode alone.
+# last, so the later rounds keep the earlier exceptions too. That includes
+# the flow's cuts from those ports to core_clk, so in the first whole run
+# these rounds found no miss, while shift mode read alone has 62.
 foreach mode $::env(ECO_MODES) {
   read_mode $mode
   repair_timing -hold -hold_margin 0.05 -verbose

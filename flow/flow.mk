@@ -70,10 +70,13 @@ route: cts
 # the ECO repairs on
 BASE_FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
 
-# ECO on the routed database (flow/eco.tcl): slew, load, setup and hold
-# repair on the extracted parasitics, then routing of the touched nets. Its
-# result is the eco variant's 6_1_fill.odb, from which the stock final report
-# and GDS steps run. That variant's 6_final.odb and GDS are the chip.
+# ECO on the routed database (flow/eco.tcl), not part of make final
+# Slew, load, setup and hold repair on the extracted parasitics, then routing
+# of the touched nets, as the eco variant's 6_1_fill.odb. Its first whole
+# run fixed recovery and hold in func but put single buffers on BIST nets
+# across the die, since the nets that the repair split had no parasitics,
+# and setup fell from -1.64 to -5.76 ns. make final keeps the stock result
+# until the stage repairs on estimates for the nets it changes.
 ECO_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/blerx_chip/eco
 ECO_REPORTS = $(FLOW_BUILD)/reports/ihp-sg13g2/blerx_chip/eco
 ECO_ODB = $(ECO_RESULTS)/6_1_fill.odb
@@ -97,14 +100,12 @@ $(ECO_ODB): $(BASE_FINAL_ODB) flow/eco.tcl
 	cp $(FLOW_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	mv $(ECO_RESULTS)/eco.odb $@
 
-# Final database and GDS of the ECO variant, then seal ring and metal fill
-FINAL_RESULTS = $(ECO_RESULTS)
+# Final database and GDS of the stock flow, then seal ring and metal fill
+FINAL_RESULTS = $(FLOW_RESULTS)
 FINAL_ODB = $(FINAL_RESULTS)/6_final.odb
 FINAL_GDS = $(FINAL_RESULTS)/6_final.gds
 final: route
 	$(FLOW_ORFS) final
-	$(MAKE) --no-print-directory -f flow/flow.mk eco
-	$(FLOW_ORFS) FLOW_VARIANT=eco do-6_report do-gds
 	$(MAKE) --no-print-directory -f flow/flow.mk clock-report CLOCK_REPORT_ODB=$(FINAL_ODB) \
 	  CLOCK_REPORT_PARASITICS=extracted CLOCK_REPORT_STAGE=6_final
 	$(MAKE) --no-print-directory -f flow/flow.mk seal-fill

@@ -195,3 +195,21 @@ wrote. A '-' marks a figure that the run did not reach or did not measure.
      - M2Fil.h, 5 windows
      - -
      - -
+   * - eco_1
+     - ECO on the routed release chip, repair and incremental routing: 0 router violations, 0 antenna nets
+     - +0.056 (repair's view, slow)
+     - -
+     - +0.051 (repair's view, fast)
+     - -
+     - 0 (router)
+     - -
+     - -
+   * - signoff_4
+     - whole ``make signoff`` with the ECO stage: setup worse on BIST nets, stage taken out of make final
+     - -5.760 (func, slow)
+     - -253.4
+     - -0.840 (shift, slow)
+     - -
+     - M2Fil.h, 3 windows
+     - 1,809,800
+     - -

@@ -16,15 +16,14 @@ The RTL is frozen at commit a4bc115 (specification, section RTL freeze):
 synthesis gives 69,312 cells (67,218 without its buffers, 15,126 flops), and
 the floorplan's core is 1968.96 x 2037.42 um in a die of 2700 x 2770 um. The
 bench figures come from that commit and were seen again in CI on commit
-0e06340. The chip is not signed off. The routed figures come from the
-release build of the frozen RTL ([route 3](runs/route_3.rst), `make signoff`
-from a clean clone at commit 0e06340, whose flow this commit keeps) and from
-[sign-off run 2](runs/signoff_2.rst), every check on it but the bench group,
-drc, lvs and record. Its whole sign-off run had not begun when this commit
-was made. The one whole run so far, [sign-off run 1](runs/signoff_1.rst),
-judged the first routed chip ([route 1](runs/route_1.rst), RTL of commit
-0250a68), and DRC and LVS figures come from it. The design is flat, so flat
-timing is the sign-off timing.
+b259758. The chip is not signed off. The routed figures come from the
+release build of the frozen RTL ([route 3](runs/route_3.rst)) and its whole
+`make signoff` run from a clean clone at commit d94cc51, whose flow is that
+of this commit ([sign-off run 3](runs/signoff_3.rst), figures in
+`runs/signoff.csv`). An ECO stage on the routed database was tried inside
+`make final` once ([ECO 1](runs/eco_1.rst), [sign-off run 4](runs/signoff_4.rst))
+and taken out again, since it made setup and slew worse. The design is
+flat, so flat timing is the sign-off timing.
 
 | target | specification's limit | measured | run |
 |---|---|---|---|
@@ -35,45 +34,47 @@ timing is the sign-off timing.
 | bench runs | all pass | 12 of 12 (17 of 17 items) | `signoff --only bench` |
 | mutants caught | 26 of 30, 14 of 20 | pass | `signoff --only mutants` |
 | coverage | 90% of lines and branches | pass (99.2%, 98.8% at commit b3e1e7f) | `signoff --only coverage` |
-| RTL against netlist, equivalence | pass | pass | [sign-off 2](runs/signoff_2.rst) |
-| gate-level bench | pass | 24 of 24 on the first routed chip | [sign-off 1](runs/signoff_1.rst) |
-| structure, crossings, grid, macros | pass | pass | [sign-off 2](runs/signoff_2.rst) |
+| RTL against netlist, equivalence | pass | pass | [sign-off 3](runs/signoff_3.rst) |
+| gate-level bench | pass | 24 of 24 | [sign-off 3](runs/signoff_3.rst) |
+| structure, crossings, grid, macros | pass | pass | [sign-off 3](runs/signoff_3.rst) |
 | macro area | at least 691,000 um2 | 691,252 um2 | [place 6](runs/place_6.rst) |
 | planned size | 32,000 cells (ceiling 64,000) | 69,312 synthesised | specification, Planned size |
-| setup at slow with OCV | slack at least 0 | -1.637 ns in func (BIST bus into an SRAM collar), -1.152 ns in bist (open) | [sign-off 2](runs/signoff_2.rst) |
-| recovery | slack at least 0 | -1.189 ns, core reset into lane 1 (open) | [sign-off 2](runs/signoff_2.rst) |
-| hold at every corner | slack at least 0 | -0.082 ns func fast, -0.841 ns shift and capture slow (open) | [sign-off 2](runs/signoff_2.rst) |
-| clock-pin slew, port skew | 150 ps, 1.2 ns | 131 ps; 1.471 ns on ADC capture flops in shift (open) | [sign-off 2](runs/signoff_2.rst) |
-| slew and load | Liberty's | up to 2.20 ns at SRAM BIST address pins (open) | [sign-off 2](runs/signoff_2.rst) |
+| setup at slow with OCV | slack at least 0 | -1.637 ns in func (BIST bus into an SRAM collar), -1.152 ns in bist (open) | [sign-off 3](runs/signoff_3.rst) |
+| recovery | slack at least 0 | -1.189 ns, core reset into lane 1 (open) | [sign-off 3](runs/signoff_3.rst) |
+| hold at every corner | slack at least 0 | -0.082 ns func fast, -0.841 ns shift and capture slow (open) | [sign-off 3](runs/signoff_3.rst) |
+| clock-pin slew, port skew | 150 ps, 1.2 ns | 131 ps; 1.471 ns on ADC capture flops in shift (open) | [sign-off 3](runs/signoff_3.rst) |
+| slew and load | Liberty's | up to 2.20 ns at SRAM BIST address pins, 334 pins (open) | [sign-off 3](runs/signoff_3.rst) |
 | SRAM clock lead | about 1.0 ns slow | 0.78 to 1.10 ns | [route 3](runs/route_3.rst) |
 | utilisation | 53% | 53% at global placement, 62.3% routed | [sign-off 2](runs/signoff_2.rst) |
-| static IR drop | 1.6% at peak | 1.263% (15.2 mV at 216.7 mW), all twelve supply pads feeding | [sign-off 2](runs/signoff_2.rst) |
-| DC current density at 1.25 times peak | 70% of the LEF limit | straps, vias and pads at most 22.6%; 87 Metal1 rail segments over, first routed chip (open) | [power 1](runs/power_1.rst) |
-| routing, top signal layer | clean | pass | [sign-off 2](runs/signoff_2.rst) |
-| antenna | pass | 1 net on Metal3 at ratio 381.8 (open) | [sign-off 2](runs/signoff_2.rst) |
-| DRC | clean | density only on the first routed chip; own fill leaves two markers on a copy (open) | [sign-off 1](runs/signoff_1.rst), [fill 1](runs/fill_1.rst) |
-| LVS | clean | pass on the first routed chip | [sign-off 1](runs/signoff_1.rst) |
+| static IR drop | 1.6% at peak | pass (216.7 mW), all twelve supply pads feeding; 1.263% in [sign-off 2](runs/signoff_2.rst) | [sign-off 3](runs/signoff_3.rst) |
+| DC current density at 1.25 times peak | 70% of the LEF limit | straps, vias and pads within their limits; 3,277 Metal1 items over, which the analysis' model of supply pins makes up (open) | [sign-off 3](runs/signoff_3.rst) |
+| routing, top signal layer | clean | pass | [sign-off 3](runs/signoff_3.rst) |
+| antenna | pass | 1 net on Metal3 at ratio 381.8 (open) | [sign-off 3](runs/signoff_3.rst) |
+| DRC | clean | M2Fil.h only, three 800 um Metal2 windows at 24.1% to 24.9% (open) | [sign-off 3](runs/signoff_3.rst), [fill 2](runs/fill_2.rst) |
+| LVS | clean | pass | [sign-off 3](runs/signoff_3.rst) |
 
 What is closed: the full-size RTL with its unit benches, the top-level bench
 with the workload figures, mutants and coverage, the RTL comparison and
-equivalence on the frozen RTL's netlist, the constraints of all four modes,
-the floorplan, pad ring and power grid fed at every supply pad, scan with its
-shift simulation, the four-state reset simulation, the clock tree with its
-SRAM clock lead, LVS, and a whole sign-off report of a routed chip in every
-mode. The project's scripts (floorplan, utilisation and pad check, scan shift
+equivalence, the constraints of all four modes, the floorplan, pad ring and
+power grid fed at every supply pad, scan with its shift simulation, the
+four-state reset simulation, the clock tree with its SRAM clock lead, LVS,
+and one `make signoff` from a clean checkout that built the routed, sealed
+and filled GDS and the complete sign-off report in every mode (sign-off run
+3). The project's scripts (floorplan, utilisation and pad check, scan shift
 simulation, four-state reset simulation, current density) have each been
 seen to fail on a bad input.
 
 What is open is listed in `signoff/pending`: setup and recovery at slow on
-long BIST, reset and collar nets, hold at fast and in shift and capture on
-the capture flops of the ADC and ring inputs, port skew in shift, slew and
-load on the SRAM BIST nets, one antenna net, density, the Metal1 rail
-figures of the current-density script, and the latency spread. The release
-build has no timing repair on global-route or routed parasitics, and these
-misses are the next work. Its GDS, drc, lvs and the whole `make signoff`
-run (with `runs/signoff.csv` recorded) had not finished at this commit. A hold ECO on the routed
-database was tried and stopped in detailed routing, so no ECO stage is part
-of the flow yet.
+long BIST, reset and collar nets, hold at fast in func and hold of the
+tester inputs in shift and capture, port skew in shift, slew and load on
+the SRAM BIST nets, one antenna net, three Metal2 density windows, the
+Metal1 figures of the current-density script, and the latency spread. The
+flow repairs timing only on placement parasitics. `make eco` (not part of
+`make final`) repairs on the routed chip's SPEF: it brought recovery from -1.189 to -0.206 ns and fixed func
+hold and the antenna net but left the nets it split without parasitics, and
+setup fell to -5.760 ns (sign-off run 4). It also does not see the test
+modes' hold misses, which a session with the shift mode's constraints
+alone repaired with 21 buffers before routing (ECO 1).
 
 ## Building and checking
 
@@ -89,6 +90,7 @@ IHP SG13G2 kit in `$PDK_ROOT`.
 | `make place` | synthesis, floorplan, power grid and global placement under `build/flow` |
 | `make cases` | regenerates the bench cases in `tests/cases` from the reference model |
 | `make final` | clock tree, routing, GDS with seal ring and fill |
+| `make eco` | trial ECO on the routed database (not part of `make final`, see ECO 1) |
 | `make signoff` | rebuild to GDS, the whole sign-off run with its figures recorded in `runs/signoff.csv`, and the project's own checks (current density, scan shift simulation, four-state reset simulation, floorplan check) |
 
 `.ci/run` installs what the checks use and calls `make test`.
