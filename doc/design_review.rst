@@ -185,32 +185,35 @@ Status after the first full pass
 
 The bench runs named above all pass (17 of 17 items at RTL freeze, and again
 in CI). The findings that need a routed chip were judged by the whole
-sign-off run on the first routed chip (runs, sign-off run 1) and the runs
-named below. The frozen RTL's routed chip has not yet been judged.
+``make signoff`` run on the frozen RTL's release build (runs, sign-off run
+3) and the runs named below.
 
 ===== ================================================================ ============
 id    result                                                           status
 ===== ================================================================ ============
 R3    Output setup and hold at the pins passed in func and bist at      shown
-      every corner. The clock report gives the stream +2.75 ns of setup
-      and +1.65 ns of hold at the pins at slow after the frozen RTL's
-      clock tree, with the ``out_clk`` toggle 0.04 ns after the stream
-      registers.
+      every corner. The clock report gives the stream +2.75 ns of
+      setup and +1.65 ns of hold at the pins at slow after the frozen
+      RTL's clock tree, with the ``out_clk`` toggle 0.04 ns after the
+      stream registers.
 R10   The SRAM clock lead is 0.78 to 1.10 ns at slow after the frozen   shown, hold
       RTL's tree, with 3,547 delay cells. Hold in func missed by        open
-      0.074 ns at fast on the first routed chip, on filter scan inputs,
-      not on SRAM pins.
+      0.082 ns at fast on the release chip (sign-off run 3), on 19
+      scan inputs of the odd twiddle, not on SRAM pins.
 R11   ``adc_data`` setup and hold passed in func and bist at every      open in
       corner. In shift and capture the capture flops take ``core_clk``  shift and
-      through the clock mux and missed hold by 0.965 ns at slow, and    capture
-      their port skew was 1.424 ns against 1.2 ns.
+      through the clock mux and missed hold by 0.619 ns at fast on the  capture
+      release chip (sign-off run 3), and their port skew was 1.471 ns
+      against 1.2 ns.
 R12   69,312 cells synthesised at RTL freeze (specification, Planned    shown
       size). The sign-off size check against the ceiling passed on the
       first routed chip.
 R13   The current-density script covers every layer and cut of the      open
       table and each supply pad. It failed on a strap narrowed on
-      purpose (16.86 against 11.2 mA/um), and on Metal1 rail segments
-      next to the core ring (power run 1).
+      purpose (16.86 against 11.2 mA/um). On the release chip every
+      strap, via and pad is within its limit, and 3,277 Metal1 items
+      read over it because the drop analysis shorts the decap cells'
+      pin fingers (sign-off run 3).
 S2    Capture mode was timed at every corner. Its only miss is the      open
       ADC capture hold of R11.
 ===== ================================================================ ============

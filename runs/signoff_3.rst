@@ -1,5 +1,5 @@
 Sign-off run 3: the whole ``make signoff`` on the frozen RTL's release build
-==========================================================================
+============================================================================
 
 ``make signoff`` in a clean clone (commit d94cc51, whose flow is that of
 commit 0e06340) rebuilt the chip to GDS with seal ring and fill (routing run
