@@ -87,6 +87,17 @@ export TNS_END_PERCENT = 100
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
+# Wire RC of the estimates
+# The platform's per-layer RC put a 720 um Metal5 net of the filter at 130 fF
+# where sign-off run 5 extracted 216 fF at the slow corner, and its wire
+# resistance is about five times the extraction's. flow/set_rc.tcl holds
+# values fitted to the sign-off extraction (scripts/calibrate_rc.py): the
+# median net is 3% under and one net in ten is more than 23% over. Slew
+# and load are therefore repaired with a 20% margin.
+export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/set_rc.tcl
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+
 # Clock tree
 # The hooks build the trunk, the root and the branches around the builder's
 # tree, and timing is repaired after the tree, once the SDC has been read

@@ -1,5 +1,6 @@
 # ECO on the routed database of blerx_chip, one step (ECO_STEP) a run
 
+set ::eco_flow_dir [file dirname [file normalize [info script]]]
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set work $::env(ECO_WORK)
 file mkdir $work
@@ -113,7 +114,7 @@ if { $step eq "repair" } {
       [$inst getOrient] $nets]
   }
 
-  source $platform/setRC.tcl
+  source [file join $::eco_flow_dir set_rc.tcl]
   set_dont_use $::env(DONT_USE_CELLS)
   # No single-strength buffer in the repair
   # The first whole run put sg13g2_buf_1 cells on BIST bus nets across the

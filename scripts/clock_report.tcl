@@ -27,7 +27,8 @@ set ::env(BLERX_CONSTRAINTS) $project/constraints
 set ::clock_tree_built 1
 set ::blerx_mode func
 source $project/constraints/blerx_chip.sdc
-source $platform/setRC.tcl
+set ::blerx_rc_corner $::env(CLOCK_REPORT_CORNER)
+source $project/flow/set_rc.tcl
 if { $::env(CLOCK_REPORT_PARASITICS) eq "extracted" } {
   # extract_parasitics fills the database only, so the timer reads the
   # result back through a SPEF file
