@@ -295,56 +295,68 @@ foreach inst [$block getInsts] {
     stub_via $swire [list $x0 $y0 $x1 $y1] 2.0
   }
 
-  if {$change} {
-    odb::dbSBox_create $swire $layer {*}[from_frame $side $c0 $pin_s0 $c1 $drop_end] STRIPE
-    odb::dbSBox_create $swire $cross_layer {*}[from_frame $side $c0 $pad_edge $c1 $ring_end] STRIPE
-    stub_via $swire [from_frame $side $c0 $pad_edge $c1 $drop_end]
-    set last_layer $cross_layer
-  } else {
-    odb::dbSBox_create $swire $layer {*}[from_frame $side $c0 $pin_s0 $c1 $ring_end] STRIPE
-    set last_layer $layer
-  }
-  # The ring already carries the TopVia2 cuts of the straps that cross it, so
-  # the landing cuts are split around them to keep the kit's cut spacing.
-  if {$last_layer ne $ring_layer} {
-    set ring_start [lindex $ring_box 1]
-    set cuts {}
-    foreach other_swire [$net getSWires] {
-      foreach shape [$other_swire getWires] {
-        if {![$shape isVia] || $other_swire eq $swire} {
-          continue
-        }
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getBlockVia]
-        }
-        if {[$via getBottomLayer] ne $top1} {
-          continue
-        }
-        lassign [to_frame $side {*}[box_of $shape]] v0 w0 v1 w1
-        if {$v1 > $c0 && $v0 < $c1 && $w1 > $ring_start && $w0 < $ring_end} {
-          lappend cuts [list $v0 $v1]
+  # Slits
+  # The kit requires a slit in top metal wider than 30 um outside the pads
+  # (Slt.c), which sign-off run 5 found on 14 stubs of about 65 um. A stub
+  # is therefore drawn as stripes of at most 28 um with 3 um between them.
+  set stripe_max [expr {28 * $dbu}]
+  set slit [expr {3 * $dbu}]
+  set stripes [expr {($c1 - $c0 + $slit + $stripe_max + $slit - 1) / ($stripe_max + $slit)}]
+  set stripe [expr {(($c1 - $c0 - ($stripes - 1) * $slit) / $stripes) / 10 * 10}]
+  for {set index 0} {$index < $stripes} {incr index} {
+    set p0 [expr {$c0 + $index * ($stripe + $slit)}]
+    set p1 [expr {$p0 + $stripe}]
+    if {$change} {
+      odb::dbSBox_create $swire $layer {*}[from_frame $side $p0 $pin_s0 $p1 $drop_end] STRIPE
+      odb::dbSBox_create $swire $cross_layer {*}[from_frame $side $p0 $pad_edge $p1 $ring_end] STRIPE
+      stub_via $swire [from_frame $side $p0 $pad_edge $p1 $drop_end]
+      set last_layer $cross_layer
+    } else {
+      odb::dbSBox_create $swire $layer {*}[from_frame $side $p0 $pin_s0 $p1 $ring_end] STRIPE
+      set last_layer $layer
+    }
+    # The ring already carries the TopVia2 cuts of the straps that cross it, so
+    # the landing cuts are split around them to keep the kit's cut spacing.
+    if {$last_layer ne $ring_layer} {
+      set ring_start [lindex $ring_box 1]
+      set cuts {}
+      foreach other_swire [$net getSWires] {
+        foreach shape [$other_swire getWires] {
+          if {![$shape isVia] || $other_swire eq $swire} {
+            continue
+          }
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getBlockVia]
+          }
+          if {[$via getBottomLayer] ne $top1} {
+            continue
+          }
+          lassign [to_frame $side {*}[box_of $shape]] v0 w0 v1 w1
+          if {$v1 > $p0 && $v0 < $p1 && $w1 > $ring_start && $w0 < $ring_end} {
+            lappend cuts [list $v0 $v1]
+          }
         }
       }
-    }
-    set landed 0
-    foreach piece [clear_pieces $c0 $c1 $cuts [expr {2 * $dbu}]] {
-      lassign $piece v0 v1
-      if {$v1 - $v0 >= 3 * $dbu} {
-        stub_via $swire [from_frame $side $v0 $ring_start $v1 $ring_end]
-        incr landed
+      set landed 0
+      foreach piece [clear_pieces $p0 $p1 $cuts [expr {2 * $dbu}]] {
+        lassign $piece v0 v1
+        if {$v1 - $v0 >= 3 * $dbu} {
+          stub_via $swire [from_frame $side $v0 $ring_start $v1 $ring_end]
+          incr landed
+        }
       }
-    }
-    if {!$landed} {
-      utl::error FLW 115 "The stub from [$inst getName] finds no room for cuts on the $net_name ring."
+      if {!$landed} {
+        utl::error FLW 115 "The stub from [$inst getName] finds no room for cuts on the $net_name ring."
+      }
     }
   }
   set layers [$layer getName]
   if {$change} {
     append layers " and [$cross_layer getName]"
   }
-  utl::info FLW 113 [format "%s: %.2f um stub on %s to the %s ring." [$inst getName] \
-    [expr {double($c1 - $c0) / $dbu}] $layers $net_name]
+  utl::info FLW 113 [format "%s: %d stripes of %.2f um on %s to the %s ring." [$inst getName] \
+    $stripes [expr {double($stripe) / $dbu}] $layers $net_name]
   incr stubs
 }
 utl::info FLW 114 "Joined $stubs supply pads to the core ring."
