@@ -51,6 +51,57 @@ foreach sink $::cts_root_sinks {
 }
 utl::info FLW 187 "$rejoined of [llength $::cts_root_sinks] root sinks joined again after the tree builder, $removed no longer in the design."
 
+# Registers far from an inner buffer of the register tree
+# The builder hangs some registers on inner nets of its tree, and 24 of them
+# stood more than 150 um from the buffer that drives them on routing run 4.
+# One, a collar input flop of lane 2, sat 436 um down a 1.5 mm net and saw
+# 224 ps of clock slew at the typical corner against sign-off's 150 ps. Such
+# a register moves to the nearest leaf buffer's net, if a leaf stands within
+# 100 um of it; the leaves' arrivals are the ones the builder balanced.
+set far_moved 0
+set far_left 0
+foreach inst [$block getInsts] {
+  if { ![regexp {^clkbuf_\d+_\d+_\d+_clkbuf_root_net_regs$} [$inst getName]] } {
+    continue
+  }
+  set net [[$inst findITerm X] getNet]
+  if { $net == "NULL" } {
+    continue
+  }
+  lassign [$inst getLocation] driver_x driver_y
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set load [$iterm getInst]
+    if { [string match clkbuf_* [$load getName]] || [string match clkload* [$load getName]] } {
+      continue
+    }
+    lassign [$load getLocation] x y
+    if { abs($x - $driver_x) + abs($y - $driver_y) <= 150 * $dbu } {
+      continue
+    }
+    set nearest NULL
+    set nearest_distance 0
+    foreach leaf $leaf_drivers {
+      lassign [$leaf getLocation] leaf_x leaf_y
+      set distance [expr { abs($leaf_x - $x) + abs($leaf_y - $y) }]
+      if { $nearest == "NULL" || $distance < $nearest_distance } {
+        set nearest $leaf
+        set nearest_distance $distance
+      }
+    }
+    if { $nearest == "NULL" || $nearest_distance > 100 * $dbu } {
+      incr far_left
+      continue
+    }
+    $iterm disconnect
+    $iterm connect [[$nearest findITerm X] getNet]
+    incr far_moved
+  }
+}
+utl::info FLW 190 "$far_moved registers far from an inner tree buffer moved to a leaf, $far_left with no leaf within 100 um."
+
 # Clock buffers over the Liberty fanout limit
 # Behind 21 clock gates of routing run 4 the builder hung 16 flops on one
 # sg13g2_buf_16, against the kit's default_max_fanout of 8. Such a buffer
