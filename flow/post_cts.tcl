@@ -16,6 +16,19 @@ foreach inst [$block getInsts] {
     lappend leaf_drivers $inst
   }
 }
+proc ::cts_nearest_leaf { leaves x y } {
+  set nearest NULL
+  set nearest_distance 0
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set distance [expr { abs($leaf_x - $x) + abs($leaf_y - $y) }]
+    if { $nearest == "NULL" || $distance < $nearest_distance } {
+      set nearest $leaf
+      set nearest_distance $distance
+    }
+  }
+  return [list $nearest $nearest_distance]
+}
 set rejoined 0
 set removed 0
 foreach sink $::cts_root_sinks {
@@ -32,17 +45,7 @@ foreach sink $::cts_root_sinks {
   if { [llength $leaf_drivers] == 0 } {
     utl::error FLW 185 "$inst_name/$pin_name lost its clock net and the tree has no leaf buffer."
   }
-  lassign [$inst getLocation] x y
-  set nearest NULL
-  set nearest_distance 0
-  foreach leaf $leaf_drivers {
-    lassign [$leaf getLocation] leaf_x leaf_y
-    set distance [expr { abs($leaf_x - $x) + abs($leaf_y - $y) }]
-    if { $nearest == "NULL" || $distance < $nearest_distance } {
-      set nearest $leaf
-      set nearest_distance $distance
-    }
-  }
+  lassign [cts_nearest_leaf $leaf_drivers {*}[$inst getLocation]] nearest nearest_distance
   set net [[$nearest findITerm X] getNet]
   $iterm connect $net
   incr rejoined
@@ -81,16 +84,7 @@ foreach inst [$block getInsts] {
     if { abs($x - $driver_x) + abs($y - $driver_y) <= 150 * $dbu } {
       continue
     }
-    set nearest NULL
-    set nearest_distance 0
-    foreach leaf $leaf_drivers {
-      lassign [$leaf getLocation] leaf_x leaf_y
-      set distance [expr { abs($leaf_x - $x) + abs($leaf_y - $y) }]
-      if { $nearest == "NULL" || $distance < $nearest_distance } {
-        set nearest $leaf
-        set nearest_distance $distance
-      }
-    }
+    lassign [cts_nearest_leaf $leaf_drivers $x $y] nearest nearest_distance
     if { $nearest == "NULL" || $nearest_distance > 100 * $dbu } {
       incr far_left
       continue
