@@ -127,19 +127,34 @@ set flow_setup [sta::worst_slack_cmd max]
 # Hold buffers on a tester input add delay to the functional path from the
 # same pin (adc_data against adc_clk), so after each mode the flow's setup is
 # timed again and repaired if the round cost more than 10 ps.
+# Repair after the timer was cleared
+# Routing run 6 stopped with signal 11 in the shift round's hold repair, at
+# its first inserted buffers: the repair's own update of the global route
+# re-entered a timer that sta::clear_sta had rebuilt. Rounds after a clear
+# therefore repair on placement parasitics inside one incremental global
+# route, which takes every change at its end, and are then timed on the
+# global route again.
+proc repair_after_clear { checks report } {
+  global_route -start_incremental
+  estimate_parasitics -placement
+  foreach check $checks {
+    repair_with_budget $check
+  }
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/$report
+  estimate_parasitics -global_routing
+}
+
 foreach mode $repair_modes {
   read_repair_mode $mode
   report_repair_mode $mode "before repair"
-  repair_with_budget setup
-  repair_with_budget hold
-  route_repaired congestion_post_repair_$mode.rpt
+  repair_after_clear {setup hold} congestion_post_repair_$mode.rpt
   report_repair_mode $mode "after repair"
 
   read_repair_mode flow
   report_repair_mode flow "after $mode repair"
   if { [sta::worst_slack_cmd max] < $flow_setup - 0.01e-9 } {
-    repair_with_budget setup
-    route_repaired congestion_post_repair_${mode}_setup.rpt
+    repair_after_clear {setup} congestion_post_repair_${mode}_setup.rpt
     report_repair_mode flow "after setup repair behind $mode"
   }
   set flow_setup [sta::worst_slack_cmd max]
