@@ -41,15 +41,19 @@ if { [info exists ::env(PLATFORM_DIR)] } {
 } else {
   source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 }
-set blerx_single_corner [expr { [info exists ::blerx_rc_corner] ? $::blerx_rc_corner : "slow" }]
-foreach {corner commands} $blerx_rc_commands {
-  foreach command $commands {
-    if { [sta::multi_scene] } {
-      if { $corner in [sta::scenes] } {
-        {*}[linsert $command 1 -corner $corner]
+# The values are applied inside apply, so that no global variable of the
+# script that sources this file is overwritten.
+apply {{commands} {
+  set single [expr { [info exists ::blerx_rc_corner] ? $::blerx_rc_corner : "slow" }]
+  foreach {rc_corner rc_list} $commands {
+    foreach command $rc_list {
+      if { [sta::multi_scene] } {
+        if { $rc_corner in [sta::scenes] } {
+          {*}[linsert $command 1 -corner $rc_corner]
+        }
+      } elseif { $rc_corner eq $single } {
+        {*}$command
       }
-    } elseif { $corner eq $blerx_single_corner } {
-      {*}$command
     }
   }
-}
+}} $blerx_rc_commands
