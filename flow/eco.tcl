@@ -122,11 +122,19 @@ if { $step eq "repair" } {
   set_dont_use $::env(ECO_WEAK_CELLS)
 
   # Global routing layers as in the flow (flow/pre_global_route.tcl)
-  set_global_routing_layer_adjustment Metal2 0.45
-  set_global_routing_layer_adjustment Metal3 0.3
-  set_global_routing_layer_adjustment Metal4 0.1
-  set_global_routing_layer_adjustment Metal5 0.1
+  set_global_routing_layer_adjustment Metal2 0.65
+  set_global_routing_layer_adjustment Metal3 0.5
+  set_global_routing_layer_adjustment Metal4 0.15
+  set_global_routing_layer_adjustment Metal5 0.15
   set_routing_layers -signal Metal2-Metal5
+
+  # A fresh global route
+  # The guides that the database keeps from the flow can miss a pin: on
+  # routing run 6, net25542 of the transform lacked its route to
+  # fanout25542/A (EST-0026), and repair_design stopped there with RSZ-0074
+  # when it built a buffer tree from them. The estimates of changed nets come
+  # from this route instead; the wires of unchanged nets stay as routed.
+  global_route -congestion_report_file $work/congestion_start.rpt
 
   # Parasitics: extracted where the wires are kept, estimated on the global
   # route where they are not
