@@ -202,8 +202,8 @@ if { $step eq "repair" } {
   # they take the placement estimate.
   proc merge_estimates { } {
     set unrouted [unrouted_nets]
-    estimate_parasitics -placement -spef_file $::work/placement.spef
     estimate_parasitics -global_routing -spef_file $::work/estimate.spef
+    estimate_parasitics -placement -spef_file $::work/placement.spef
     foreach corner $::estimate_corners {
       set blocks [read_estimates $::work/estimate_$corner.spef $unrouted]
       set routed [dict size $blocks]
@@ -376,8 +376,14 @@ if { $step eq "repair" } {
   }
 
   # Figures before the repair
+  # The repair builds its buffer trees on placement estimates, and the
+  # timer reads the merged SPEFs. On global-route estimates repair_design
+  # stopped with RSZ-0074 on net25542 of routing run 6, whose global route
+  # reaches 7 of its 8 pins even when routed afresh; the estimates of the
+  # changed nets still come from the incremental global route (merge_estimates,
+  # whose last estimate is the placement one for the same reason).
   read_mode flow
-  estimate_parasitics -global_routing
+  estimate_parasitics -placement
   annotate
   report_eco before
 
