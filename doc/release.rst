@@ -6,31 +6,26 @@ No release has been made. Release 1.0 is to be the commit whose
 project's checks passing, or whose remaining misses stand in
 ``signoff/pending`` after three well-founded attempts each.
 
-The latest candidate is commit 6bb6922: its chip is routing run 4, built by
-``make final`` from a clean clone at commit c9491b2 (6bb6922 changes only
-the bench and documents), and sign-off run 5 judged it. That run ended in
-SIGNOFF FAIL, so the commit is not released. Its tree builder left the clock
-pin of one clock gate of the packet buffer on no net, and 23 flops of
-channel 13 take no clock. A chip built from that commit would lose every
-packet of channel 13, so it must not be handed off. The flow now keeps the
-clock gates apart before the tree and joins any sink that the builder
-leaves open (commits 55f8ded and 8710228), and the next candidate is a
-rebuild from the clock tree.
+The latest candidate is routing run 6, the build of commit 47d8143 by
+``make signoff`` from a clean clone, judged by sign-off run 7 (runs/). It is
+not released: when it was recorded its sign-off run was still in its DRC
+check, and setup, hold and electrical were open. The open clock gate of
+routing run 4, which made that chip lose channel 13, is fixed and was seen
+fixed on routing runs 5 and 6 (structure, equivalence, the gate-level bench,
+power and drop all pass).
 
 The items still open are those of ``signoff/pending``, each with its figure
 and cause:
 
-- the open clock gate and what follows from it (structure, crossings,
-  constrained, equivalence, RTL comparison, gate-level bench, power and
-  drop and the scan shift simulation);
-- setup at slow in the filter's band (-1.261 ns);
-- hold at fast, -0.009 ns in func and bist and -0.041 ns in shift and
-  capture;
-- clock-pin slew on five flops of lane 2's collar input stage;
-- slew, capacitance and fanout on BIST, table and clock-gate branch nets;
-- the current-density figures of the new chip, which need the workload's
-  power table;
-- DRC, as sign-off run 5 records it.
+- setup at slow, -0.616 ns on 24 endpoints of the packet buffer's page
+  queue, and hold at fast, -0.0002 ns on one scan input;
+- slew on two pins, capacitance on two and fanout on two;
+- DRC, until sign-off run 7's decks report.
+
+The ECO on the routed chip (``make eco``, ECO 3) estimates setup at
+-0.206 ns and hold met with no class worse; its route step had not
+finished, so it is not part of ``make final``. ``make power`` and
+``make views`` of routing run 6 had not run when it was recorded.
 
 ``signoff run signoff/blerx_chip.toml --release`` was not run, since
 nothing may be open for it to pass.

@@ -258,3 +258,57 @@ wrote. A '-' marks a figure that the run did not reach or did not measure.
      - see record
      - -
      - -
+   * - rc_fit_1
+     - flow's wire RC fitted to sign-off run 5's extraction; clock fanout split tried on route 4's tree
+     - -0.244 (placement estimate of route 4, was -0.157)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - route_5
+     - route 4's flow with the clock gates kept apart, ``make signoff`` from dcda6f3
+     - -0.053 (global route after repair, platform RC)
+     - -0.06
+     - +0.100 (fast, global route)
+     - 0
+     - 0 (router)
+     - -
+     - -
+   * - signoff_6
+     - sign-off of route 5, stopped in DRC: the open clock gate's classes all pass
+     - -1.177 (func, slow)
+     - -41.5
+     - -0.066 (shift, fast)
+     - -
+     - not run
+     - -
+     - -
+   * - route_6
+     - fitted wire RC, 20% slew and load margins, stub stripes, clock fanout split; first global route stopped (signal 11)
+     - -0.294 (global route after repair, fitted RC)
+     - -0.32
+     - +0.024 (fast, global route)
+     - 0
+     - 0 (router)
+     - -
+     - -
+   * - signoff_7
+     - sign-off of route 6: slack and electrical left, clocks met; DRC running when recorded
+     - -0.616 (func, slow)
+     - -2.81
+     - -0.0002 (fast)
+     - -
+     - running
+     - -
+     - -
+   * - eco_3
+     - ECO on route 6's extraction: repair, checks and judge; route step running when recorded
+     - -0.206 (estimate, slow)
+     - -0.21
+     - +0.100 (estimate, fast)
+     - -
+     - -
+     - -
+     - -

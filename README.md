@@ -8,18 +8,18 @@ time stamp, its CRC result and the IQ pairs of its constant tone extension.
 The core runs at 144 MHz with 12 kit SRAMs inside a 64-pad ring. The
 documents start at [doc/index.rst](doc/index.rst).
 
-![routed chip](runs/route_4.png)
+![routed chip](runs/route_6.png)
 
 ## Targets and measured results
 
-The chip is not signed off. Its latest build is routing run 4, made by
-`make final` from a clean clone at commit c9491b2 and judged by sign-off
-run 5 at commit 6bb6922, which changes only the bench and documents. That
-run ended in SIGNOFF FAIL, because the clock tree builder left one clock
-gate of the packet buffer without a clock (23 flops of channel 13 unclocked).
-The cause is found and fixed in the flow (commits 55f8ded and 8710228), and
-the chip has not been rebuilt since. Every figure below names its run, and
-all come from commit 6bb6922 unless the row says otherwise.
+The chip is not signed off. Its latest build is routing run 6, made by
+`make signoff` from a clean clone (the build of commit 47d8143, whose later
+commits change only records, documents and the ECO), and judged by
+sign-off run 7. That run was still in its DRC check when these figures were
+taken, so its verdict is not known; every other check had reported, and
+slack and electrical are open. Routing run 5 (commit dcda6f3) showed that
+the clock gate left open in routing run 4 is fixed: every class it had
+failed passes. Every figure below names its run.
 
 | target | specification's limit | measured | run |
 |---|---|---|---|
@@ -27,53 +27,52 @@ all come from commit 6bb6922 unless the row says otherwise.
 | workload cycles | at most 50,000 | 41,885 | bench `test=workload`, sign-off 5 |
 | latency, ADC pad to stamp | at most 300 cycles | 115 to 116 | bench, sign-off 5 |
 | latency spread over channels and lanes | at most 1 cycle | 1 | bench, sign-off 5 |
-| bench runs | all pass | 12 of 12 (17 of 17 items) | sign-off 5 |
-| mutants caught | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | sign-off 5 |
-| coverage | 90% of lines and branches | pass | sign-off 5 |
+| bench runs | all pass | 17 of 17 items | sign-off 7 |
+| mutants caught | 26 of 30, 14 of 20 | pass | sign-off 7 |
+| coverage | 90% of lines and branches | pass | sign-off 7 |
 | planned size | 32,000 cells (ceiling 64,000) | 68,072 synthesised, 15,304 flops | [route 4](runs/route_4.rst), [synthesis 2](runs/synth_2.rst) |
-| outline (goal) | die at most 7,479,000 um2 | 2700 x 2770 um | floorplan check, route 4 |
-| RTL against netlist, equivalence | pass | fail on 23 unclocked flops (open) | [sign-off 5](runs/signoff_5.rst) |
-| gate-level bench | pass | 22 of 24, workload and hold fail on channel 13 (open) | sign-off 5 |
-| structure, crossings, constraints | pass | fail on the open clock gate (open) | sign-off 5 |
-| setup at slow with OCV | slack at least 0 | -1.261 ns in func and bist, filter select across the band (open) | sign-off 5 |
-| recovery | slack at least 0 | met | sign-off 5 |
-| hold at every corner | slack at least 0 | -0.009 ns func and bist fast, -0.041 ns shift and capture fast (open) | sign-off 5 |
-| port skew | 1.2 ns | met | sign-off 5 |
-| clock-pin slew at typical | 150 ps | 224 ps on 5 pins (open) | sign-off 5 |
-| slew, load, fanout | Liberty's | 189, 121 and 22 pins over (open) | sign-off 5 |
-| SRAM clock lead | about 1.0 ns at slow | 0.81 to 1.18 ns | [route 4](runs/route_4.rst) |
-| routing, antenna, grid, macros | clean | pass, no antenna net | sign-off 5 |
-| LVS | clean | pass | sign-off 5 |
-| DRC | clean | not judged: sign-off 5 read a GDS without seal ring and fill (open); only M2Fil.h in three windows on the first freeze's chip, fixed by the new fill there | sign-off 5, [fill](doc/floorplan.rst) |
-| static IR drop at peak, power | 1.6% | not measured, the workload fails on the final netlist (open) | sign-off 5 |
-| drop at 1.25 times peak | 24 mV a rail | 21.35 mV VDD, 14.77 mV VSS on the first freeze's chip, before the pad stubs | floorplan document, Power grid |
-| DC current density at 1.25 times peak | 70% of the LEF limit | pass on the first freeze's chip (Metal1 rails 0.509 mA/um) | floorplan document, Current density |
-| scan shift simulation | pass | chains 0 and 1 fail at the unclocked flops (open) | sign-off 5 |
-| four-state reset simulation | pass | pass | sign-off 5 |
-| memory BIST on the routed netlist | every macro passes, a planted fault found | pass: all twelve clean, a stuck cell in L1B found alone | `make bist_sim` on route 4 |
+| outline (goal) | die at most 7,479,000 um2 | 2700 x 2770 um | floorplan check, route 6 |
+| RTL against netlist, equivalence | pass | pass | [sign-off 7](runs/signoff_7.rst) |
+| gate-level bench | pass | 24 of 24 | sign-off 7 |
+| structure, crossings, constraints | pass | pass | sign-off 7 |
+| setup at slow with OCV | slack at least 0 | -0.616 ns in func and bist, 24 endpoints of the page queue (open); ECO estimate -0.206 ns | sign-off 7, [ECO 3](runs/eco_3.rst) |
+| recovery | slack at least 0 | met | sign-off 7 |
+| hold at every corner | slack at least 0 | -0.0002 ns at fast, one scan input (open); ECO estimate +0.100 ns | sign-off 7, ECO 3 |
+| port skew, clock-pin slew at typical | 1.2 ns, 150 ps | met | sign-off 7 |
+| slew, load, fanout | Liberty's | 2, 2 and 2 pins over (open) | sign-off 7 |
+| SRAM clock lead | about 1.0 ns at slow | 0.67 to 1.23 ns (mean 1.03) | [route 6](runs/route_6.rst) |
+| routing, antenna, grid, macros | clean | pass | sign-off 7 |
+| LVS | clean | pass | sign-off 7 |
+| DRC | clean | running when recorded (open) | sign-off 7 |
+| static IR drop at peak, power | 1.6% | pass | sign-off 7 |
+| drop at 1.25 times peak | 24 mV a rail | not yet run on routing run 6 (`make power` follows the sign-off run); 21.35 mV VDD, 14.77 mV VSS on the first freeze's chip | floorplan document, Power grid |
+| DC current density at 1.25 times peak | 70% of the LEF limit | not yet run on routing run 6; pass on the first freeze's chip | floorplan document, Current density |
+| scan shift simulation | pass | pass, 8 chains | by hand on route 6, sign-off 7 record |
+| four-state reset simulation | pass | pass | by hand on route 6 |
+| memory BIST on the routed netlist | every macro passes, a planted fault found | pass: all twelve clean, a stuck cell in L1B found alone | by hand on route 6 |
+| pinout check | the document matches the layout | pass, 64 pads | by hand on route 6 |
 
-What is closed: the RTL after freeze (BIST bus staged per memory group and
-at each collar, a reset stage per unit, the transform's read word
-registered, `AA_PER_LANE` 2) with its unit benches, the top-level bench and
-its latency figure, mutants and coverage, the floorplan with the filter and
-the transform in one band and its design review, the grid fed from every
-supply pad, the clock tree plan (port skew and shift hold met), timing
-repair on global-route parasitics in every mode, recovery, antennas, the
-Metal2 fill (every window of the first freeze's chip at 32% or more), the
-Metal1 current-density check, LVS, the pinout table and its check, the
-ring register map, the integration notes, `make views` (its GDS copy in
-sign-off run 5 lacked the seal ring and fill, see that record) and the
-memory BIST on the routed netlist.
+What is closed: the RTL after freeze with its unit benches, the top-level
+bench and its latency figure, mutants and coverage, the floorplan and its
+design review, the grid fed from every supply pad (with stub stripes for
+the slit rule), the clock tree plan (port skew, clock-pin slew and the SRAM
+lead met; gates kept apart, far registers moved to leaves, clock buffers
+held to 8 loads), the flow's wire RC fitted to the sign-off extraction
+([RC fit 1](runs/rc_fit_1.rst)), timing repair on global-route parasitics
+in every mode, recovery, antennas, equivalence, the gate-level bench,
+power and drop at peak, LVS, the pinout table and its check, the ring
+register map, the integration notes, the scan shift and reset simulations
+and the memory BIST on the routed netlist.
 
-What is open is listed in `signoff/pending`: the clock gate that the tree
-builder left open and everything that follows from it (until the chip is
-rebuilt with the fixed hooks), setup in the filter's band, two small hold
-misses, clock-pin slew on five flops, slew and load on BIST and table nets,
-and the figures that the workload on the final netlist gives (power, drop,
-current density). `make eco` (ECO 2) repairs on the routed chip's
-parasitics with estimates for the nets it changes, but its routed result is
-not yet checked, so it is not part of `make final`. No release has been
-made (doc/release.rst).
+What is open is listed in `signoff/pending`: setup in the page queue
+(-0.616 ns) and a 0.2 ps hold miss, two slew, two load and two fanout pins,
+and DRC until sign-off run 7's decks report. `make eco` repairs on the
+routed chip's extraction; on routing run 6 its estimate clears hold and
+takes setup to -0.206 ns with no class worse ([ECO 3](runs/eco_3.rst)), but
+its route step had not finished, so it is not yet part of `make final`.
+`make power` and `make views` of routing run 6 follow the sign-off run
+inside `make signoff` and had not run when these figures were taken. No
+release has been made (doc/release.rst).
 
 ## Building and checking
 
