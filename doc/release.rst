@@ -8,8 +8,8 @@ project's checks passing, or whose remaining misses stand in
 
 The latest candidate is routing run 6, the build of commit 47d8143 by
 ``make signoff`` from a clean clone, judged by sign-off run 7 (runs/). It is
-not released: when it was recorded its sign-off run was still in its DRC
-check, and setup, hold and electrical were open. The open clock gate of
+not released: sign-off run 7 ended in SIGNOFF FAIL with setup, hold,
+electrical and DRC open. The open clock gate of
 routing run 4, which made that chip lose channel 13, is fixed and was seen
 fixed on routing runs 5 and 6 (structure, equivalence, the gate-level bench,
 power and drop all pass).
@@ -20,7 +20,7 @@ and cause:
 - setup at slow, -0.616 ns on 24 endpoints of the packet buffer's page
   queue, and hold at fast, -0.0002 ns on one scan input;
 - slew on two pins, capacitance on two and fanout on two;
-- DRC, until sign-off run 7's decks report.
+- DRC: two TopMetal1 spacing markers (TM1.b) at the VSS pad stubs.
 
 The ECO on the routed chip (``make eco``, ECO 3) estimates setup at
 -0.206 ns and hold met with no class worse; its route step had not

@@ -295,12 +295,12 @@ wrote. A '-' marks a figure that the run did not reach or did not measure.
      - -
      - -
    * - signoff_7
-     - sign-off of route 6: slack and electrical left, clocks met; DRC running when recorded
+     - sign-off of route 6, SIGNOFF FAIL: slack, electrical and 2 DRC markers left, clocks met
      - -0.616 (func, slow)
      - -2.81
      - -0.0002 (fast)
      - -
-     - running
+     - 2 (TM1.b)
      - -
      - -
    * - eco_3

@@ -1,19 +1,19 @@
 name,figure,value
-blerx_chip,bench_latency_cycles,300
-blerx_chip,bench_latency_spread,36
-blerx_chip,bench_workload_cycles,41866
+blerx_chip,bench_latency_cycles,115
+blerx_chip,bench_latency_spread,0
+blerx_chip,bench_workload_cycles,41885
 blerx_chip,bench_workload_packets,40
-blerx_chip,cell_area_um2,1.80613e+06
+blerx_chip,cell_area_um2,1.74867e+06
 blerx_chip,core_area_um2,4.0116e+06
 blerx_chip,die_area_um2,7.479e+06
-blerx_chip,excepted_endpoints,7932
+blerx_chip,excepted_endpoints,6904
 blerx_chip,exceptions,31
-blerx_chip,hold_slack_ns,-0.840925
+blerx_chip,hold_slack_ns,-0.000172
 blerx_chip,max_delays_ns,6.944
 blerx_chip,multicycles,3
 blerx_chip,period_ns,6.944
-blerx_chip,power_mw,216.685
-blerx_chip,setup_slack_ns,-1.63733
-blerx_chip,synth_cells,69280
-blerx_chip,timed_endpoints,136008
-blerx_chip,wire_length_um,6.23031e+06
+blerx_chip,power_mw,211.559
+blerx_chip,setup_slack_ns,-0.615807
+blerx_chip,synth_cells,68040
+blerx_chip,timed_endpoints,136206
+blerx_chip,wire_length_um,5.56573e+06

@@ -3,11 +3,11 @@ Sign-off run 7: routing run 6, wire RC fitted to the extraction
 
 ``make signoff`` built routing run 6 in a clean clone (the build of commit
 47d8143, see that record) and started ``signoff run
-signoff/blerx_chip.toml --record`` on it. The figures below are read from
-the run's console lines. When this record was written the run was still in
-its DRC check, so its verdict, its report.json and its runs/signoff.csv
-rows were not yet written, and the project's checks that ``make signoff``
-runs after it (power, views) had not started. The scan shift simulation,
+signoff/blerx_chip.toml --record`` on it, which ended in SIGNOFF FAIL:
+24 checks passed, clocks failed only on its stale pending row, and drc,
+slack and electrical are open. Its figures are in runs/signoff.csv. The
+project's checks that ``make signoff`` runs after it (power, views) were
+still running when this record was written. The scan shift simulation,
 the four-state reset simulation, the floorplan check, the pinout check and
 the BIST simulation were run by hand on the same chip while the DRC ran,
 with the recipe's commands (the BIST one into a work folder of its own).
@@ -30,7 +30,14 @@ fanout misses                   22 pins                      2 pins
 routing, antenna, LVS, grid,    pass                         pass
 macros, parasitics, corners,
 bench, coverage, mutants
-DRC                             not run (stopped)            running when recorded
+DRC                             not run (stopped)            2 markers of TM1.b
+                                                             (TopMetal1 space 1.64 um);
+                                                             density, slits and the rest
+                                                             clean
+power (workload, typical)       pass, not read               211.6 mW, 100% of pins
+                                                             annotated
+static drop at peak             pass, not read               VDD 0.613% (7.36 mV), VSS
+                                                             0.607% (7.29 mV)
 scan shift simulation           not run                      pass, 8 chains of 1,904 to
                                                              1,905 flops
 four-state reset simulation     not run                      pass
@@ -44,6 +51,11 @@ for routing run 5, found nothing to excuse; the row is removed.
 
 What is left:
 
+- DRC: two TM1.b markers at x = 1,901.5 um, y = 351.9 and 2,411.3 um, on
+  the south and north edges where the VSS pads' TopMetal1 stub stripes
+  meet the ring; their cause is not yet read. Density (with the Metal2
+  fill) and the slit rule are clean, and 801 markers where a bond pad meets
+  its I/O cell lie inside the kit's black boxes and are not counted.
 - Setup: the page queue's ``read_high[1]`` into ``head_page[2]`` through an
   ``sg13g2_nor2_1`` driving 122 fF, then ``a22oi_1``, ``nand4_1``,
   ``nor4_1`` and ``nand4_1`` each at about 1 ns of slew, 24 endpoints.

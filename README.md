@@ -15,18 +15,17 @@ documents start at [doc/index.rst](doc/index.rst).
 The chip is not signed off. Its latest build is routing run 6, made by
 `make signoff` from a clean clone (the build of commit 47d8143, whose later
 commits change only records, documents and the ECO), and judged by
-sign-off run 7. That run was still in its DRC check when these figures were
-taken, so its verdict is not known; every other check had reported, and
-slack and electrical are open. Routing run 5 (commit dcda6f3) showed that
+sign-off run 7, which ended in SIGNOFF FAIL: slack, electrical and DRC are
+open, and clocks failed only on a pending row that its pass made stale. Routing run 5 (commit dcda6f3) showed that
 the clock gate left open in routing run 4 is fixed: every class it had
 failed passes. Every figure below names its run.
 
 | target | specification's limit | measured | run |
 |---|---|---|---|
-| workload packets received | at least 40 | 40 | bench `test=workload`, sign-off 5 |
-| workload cycles | at most 50,000 | 41,885 | bench `test=workload`, sign-off 5 |
-| latency, ADC pad to stamp | at most 300 cycles | 115 to 116 | bench, sign-off 5 |
-| latency spread over channels and lanes | at most 1 cycle | 1 | bench, sign-off 5 |
+| workload packets received | at least 40 | 40 | bench `test=workload`, sign-off 7 |
+| workload cycles | at most 50,000 | 41,885 | bench `test=workload`, sign-off 7 |
+| latency, ADC pad to stamp | at most 300 cycles | 115 to 116 | bench, sign-off 7 |
+| latency spread over channels and lanes | at most 1 cycle | 0 (1 at most over the bench runs) | bench, sign-off 7 |
 | bench runs | all pass | 17 of 17 items | sign-off 7 |
 | mutants caught | 26 of 30, 14 of 20 | pass | sign-off 7 |
 | coverage | 90% of lines and branches | pass | sign-off 7 |
@@ -43,8 +42,8 @@ failed passes. Every figure below names its run.
 | SRAM clock lead | about 1.0 ns at slow | 0.67 to 1.23 ns (mean 1.03) | [route 6](runs/route_6.rst) |
 | routing, antenna, grid, macros | clean | pass | sign-off 7 |
 | LVS | clean | pass | sign-off 7 |
-| DRC | clean | running when recorded (open) | sign-off 7 |
-| static IR drop at peak, power | 1.6% | pass | sign-off 7 |
+| DRC | clean | 2 markers of TM1.b at two VSS pad stubs (open); density and slits clean | sign-off 7 |
+| static IR drop at peak | 1.6% | VDD 0.613% (7.36 mV), VSS 0.607%; 211.6 mW on the workload | sign-off 7 |
 | drop at 1.25 times peak | 24 mV a rail | not yet run on routing run 6 (`make power` follows the sign-off run); 21.35 mV VDD, 14.77 mV VSS on the first freeze's chip | floorplan document, Power grid |
 | DC current density at 1.25 times peak | 70% of the LEF limit | not yet run on routing run 6; pass on the first freeze's chip | floorplan document, Current density |
 | scan shift simulation | pass | pass, 8 chains | by hand on route 6, sign-off 7 record |
@@ -66,7 +65,7 @@ and the memory BIST on the routed netlist.
 
 What is open is listed in `signoff/pending`: setup in the page queue
 (-0.616 ns) and a 0.2 ps hold miss, two slew, two load and two fanout pins,
-and DRC until sign-off run 7's decks report. `make eco` repairs on the
+and two TopMetal1 spacing markers at the VSS pad stubs. `make eco` repairs on the
 routed chip's extraction; on routing run 6 its estimate clears hold and
 takes setup to -0.206 ns with no class worse ([ECO 3](runs/eco_3.rst)), but
 its route step had not finished, so it is not yet part of `make final`.
