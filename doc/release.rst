@@ -24,8 +24,9 @@ and cause:
 
 The ECO on the routed chip (``make eco``, ECO 3) estimates setup at
 -0.206 ns and hold met with no class worse; its route step had not
-finished, so it is not part of ``make final``. ``make power`` and
-``make views`` of routing run 6 had not run when it was recorded.
+finished, so it is not part of ``make final``. ``make power`` of routing
+run 6 passed (drop 9.21 mV on VDD and 8.66 mV on VSS at 1.25 times peak);
+its views were still being built when it was recorded.
 
 ``signoff run signoff/blerx_chip.toml --release`` was not run, since
 nothing may be open for it to pass.

@@ -46,6 +46,11 @@ BIST on the routed netlist      not run                      pass, all twelve cl
                                                              stuck cell in L1B found alone
 =============================== ============================ ============================
 
+``make power`` then passed inside the same ``make signoff``: at 1.25 times
+peak the drop is 9.21 mV on VDD and 8.66 mV on VSS against 24 mV, and the
+current-density check passes with a VDD Metal1 rail at 61% of its limit as
+the worst item. The views were still being built when this was written.
+
 The ``clocks`` item is reported FAIL only because its pending row, written
 for routing run 5, found nothing to excuse; the row is removed.
 

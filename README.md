@@ -44,8 +44,8 @@ failed passes. Every figure below names its run.
 | LVS | clean | pass | sign-off 7 |
 | DRC | clean | 2 markers of TM1.b at two VSS pad stubs (open); density and slits clean | sign-off 7 |
 | static IR drop at peak | 1.6% | VDD 0.613% (7.36 mV), VSS 0.607%; 211.6 mW on the workload | sign-off 7 |
-| drop at 1.25 times peak | 24 mV a rail | not yet run on routing run 6 (`make power` follows the sign-off run); 21.35 mV VDD, 14.77 mV VSS on the first freeze's chip | floorplan document, Power grid |
-| DC current density at 1.25 times peak | 70% of the LEF limit | not yet run on routing run 6; pass on the first freeze's chip | floorplan document, Current density |
+| drop at 1.25 times peak | 24 mV a rail | VDD 9.21 mV, VSS 8.66 mV | `make power` on route 6, floorplan document, Power grid |
+| DC current density at 1.25 times peak | 70% of the LEF limit | pass, worst a VDD Metal1 rail at 61% | `make power` on route 6 |
 | scan shift simulation | pass | pass, 8 chains | by hand on route 6, sign-off 7 record |
 | four-state reset simulation | pass | pass | by hand on route 6 |
 | memory BIST on the routed netlist | every macro passes, a planted fault found | pass: all twelve clean, a stuck cell in L1B found alone | by hand on route 6 |
@@ -69,8 +69,8 @@ and two TopMetal1 spacing markers at the VSS pad stubs. `make eco` repairs on th
 routed chip's extraction; on routing run 6 its estimate clears hold and
 takes setup to -0.206 ns with no class worse ([ECO 3](runs/eco_3.rst)), but
 its route step had not finished, so it is not yet part of `make final`.
-`make power` and `make views` of routing run 6 follow the sign-off run
-inside `make signoff` and had not run when these figures were taken. No
+`make power` of routing run 6 passed inside its `make signoff`; the views
+were still being built when these figures were taken. No
 release has been made (doc/release.rst).
 
 ## Building and checking
