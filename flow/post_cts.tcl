@@ -99,73 +99,18 @@ utl::info FLW 190 "$far_moved registers far from an inner tree buffer moved to a
 # Clock buffers over the Liberty fanout limit
 # Behind 21 clock gates of routing run 4 the builder hung 16 flops on one
 # sg13g2_buf_16, against the kit's default_max_fanout of 8. Such a buffer
-# gets twins on the same input net, one for each further 8 loads. The loads
-# are sorted along the wider side of their bounding box and cut into groups,
-# and each buffer stands at its group's centre, so the arrival at the flops
-# stays about what the builder gave them.
-set clock_max_fanout 8
+# gets twins on the same input net (flow/fanout.tcl).
+source $::env(PROJECT_ROOT)/flow/fanout.tcl
 set split_buffers 0
-set split_nets {}
 foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if { ![string match clkbuf_* [$inst getName]] || ![string match sg13g2_buf_* [$master getName]] } {
-    continue
+  if { [string match clkbuf_* [$inst getName]] && [string match sg13g2_buf_* [[$inst getMaster] getName]] } {
+    incr split_buffers [fanout_split_buffer $inst]
   }
-  set net [[$inst findITerm X] getNet]
-  if { $net == "NULL" } {
-    continue
-  }
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if { [$iterm isInputSignal] } {
-      lassign [[$iterm getInst] getLocation] x y
-      lappend loads [list $iterm $x $y]
-    }
-  }
-  if { [llength $loads] <= $clock_max_fanout } {
-    continue
-  }
-  set xs [lmap load $loads { lindex $load 1 }]
-  set ys [lmap load $loads { lindex $load 2 }]
-  set width [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
-  set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
-  set loads [lsort -integer -index [expr { $width >= $height ? 1 : 2 }] $loads]
-  set groups [expr { ([llength $loads] + $clock_max_fanout - 1) / $clock_max_fanout }]
-  set size [expr { ([llength $loads] + $groups - 1) / $groups }]
-  set input_net [[$inst findITerm A] getNet]
-  for { set group 0 } { $group < $groups } { incr group } {
-    set members [lrange $loads [expr { $group * $size }] [expr { ($group + 1) * $size - 1 }]]
-    if { $group == 0 } {
-      set buffer $inst
-    } else {
-      set buffer [odb::dbInst_create $block $master "[$inst getName]_split$group"]
-      set group_net [odb::dbNet_create $block "[$net getName]_split$group"]
-      $group_net setSigType CLOCK
-      [$buffer findITerm A] connect $input_net
-      [$buffer findITerm X] connect $group_net
-      foreach member $members {
-        set iterm [lindex $member 0]
-        $iterm disconnect
-        $iterm connect $group_net
-      }
-      lappend split_nets [$group_net getName]
-      incr split_buffers
-    }
-    set sum_x 0
-    set sum_y 0
-    foreach member $members {
-      incr sum_x [lindex $member 1]
-      incr sum_y [lindex $member 2]
-    }
-    $buffer setLocation [expr { $sum_x / [llength $members] }] [expr { $sum_y / [llength $members] }]
-    $buffer setPlacementStatus PLACED
-  }
-  utl::info FLW 188 "[$inst getName]: [llength $loads] loads split over $groups buffers."
 }
 if { $split_buffers > 0 } {
   global_connect
 }
-utl::info FLW 189 "$split_buffers clock buffers added where one drove more than $clock_max_fanout loads."
+utl::info FLW 189 "$split_buffers clock buffers added where one drove more than $::fanout_limit loads."
 
 # Constraints with propagated clocks
 # The port budgets and out_clk follow the built tree only once the SDC is read
@@ -609,18 +554,39 @@ foreach mux $::cts_test_muxes {
     unset_case_analysis $select
     continue
   }
+  # Routing run 6 hung 12 such inverters, with one flop each, on the mux's
+  # output, which then drove 14 loads against the kit's limit of 8. They
+  # are merged into stronger ones first, and only a net with room for them
+  # within the limit is taken.
+  set inverters [fanout_merge_inverters $inverters sg13g2_inv_4]
+  estimate_parasitics -placement
+  clock_update
+  set falling_latency [expr { [clock_mean [lmap pin $falling { clock_arrival $pin rise }]] - $half_period }]
   set inverter_net [[lindex $inverters 0] getNet]
   set offset [expr { $falling_latency - [clock_arrival [cts_sta_pin [cts_driver $inverter_net]] rise] }]
   set best NULL
   set best_error 0.0
   foreach net $nets {
+    set others 0
+    foreach load [fanout_loads $net] {
+      if { [lindex $load 0] ni $inverters } {
+        incr others
+      }
+    }
+    if { $others + [llength $inverters] > $::fanout_limit } {
+      continue
+    }
     set error [expr { abs([clock_arrival [cts_sta_pin [cts_driver $net]] rise] + $offset - $rising_latency) }]
     if { $best == "NULL" || $error < $best_error } {
       set best $net
       set best_error $error
     }
   }
-  if { $best != "NULL" && $best != $inverter_net } {
+  if { $best == "NULL" } {
+    utl::warn FLW 197 "No net of the $functional_clock tree has room for [llength $inverters] inverters within the fanout limit."
+    set best $inverter_net
+  }
+  if { $best != $inverter_net } {
     foreach input $inverters {
       $input disconnect
       $input connect $best

@@ -115,12 +115,21 @@ report_repair_mode flow "after repair_design"
 # The new cells' nets route longer than the repair estimates them, so setup
 # is repaired again once they are routed. Hold comes last, so that no setup
 # round undoes it.
+# Routing run 6 left the hold round's routed buffers at -0.294 ns of setup
+# in the page queue's 128-way read, and sign-off run 7 timed that path at
+# -0.616 ns: its nets carry more coupling than the fitted wire RC's average.
+# Setup is therefore repaired once more after the hold buffers are routed,
+# and every setup round here aims at a margin of 0.15 ns.
+set ::env(SETUP_SLACK_MARGIN) 0.15
 repair_with_budget setup
 route_repaired congestion_post_repair_setup.rpt
 repair_with_budget setup
 repair_with_budget hold
 route_repaired congestion_post_repair_timing.rpt
 report_repair_mode flow "after flow repair"
+repair_with_budget setup
+route_repaired congestion_post_repair_final_setup.rpt
+report_repair_mode flow "after setup repair behind hold"
 set flow_setup [sta::worst_slack_cmd max]
 
 # Setup and hold in each test mode
@@ -159,6 +168,53 @@ foreach mode $repair_modes {
   }
   set flow_setup [sta::worst_slack_cmd max]
 }
+
+# Signal nets over the fanout limit
+# Routing run 6 ended with a buffer of repair_design (load_slew26075) on 21
+# byte-mask pins of an SRAM, against the kit's limit of 8. Such buffers are
+# split by location (flow/fanout.tcl), on placement parasitics inside one
+# incremental global route, as after a cleared timer above.
+# Hold endpoints that repair_timing left under 0.03 ns at the fast corner
+# (RSZ-0064), where setup has over 1 ns to spare, each get a delay cell at
+# the pin. Sign-off run 7 timed one scan input of the lane queue at
+# -0.0002 ns, which the flow's repair had left at +0.024 ns.
+source $::env(PROJECT_ROOT)/flow/fanout.tcl
+# The endpoints are taken first, since each search frees the paths of the
+# one before. Slack here is in the Liberty's unit, ns.
+set hold_ends {}
+foreach path [find_timing_paths -path_delay min -corner fast -slack_max 0.03 \
+    -group_path_count 200 -endpoint_path_count 1 -sort_by_slack] {
+  lappend hold_ends [get_property $path endpoint]
+}
+set hold_pins {}
+foreach pin $hold_ends {
+  if { [get_property $pin is_port] } {
+    continue
+  }
+  set setup_paths [find_timing_paths -path_delay max -corner slow -to $pin]
+  if { [llength $setup_paths] > 0 && [get_property [lindex $setup_paths 0] slack] > 1.0 } {
+    lappend hold_pins [get_full_name $pin]
+  }
+}
+global_route -start_incremental
+estimate_parasitics -placement
+fanout_repair_signals
+set mended 0
+foreach name $hold_pins {
+  set iterm [sta::sta_to_db_pin [get_pins $name]]
+  set net [$iterm getNet]
+  lassign [[$iterm getInst] getLocation] x y
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -net [get_nets [$net getName]] -load_pins [get_pins $name] \
+    -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
+    -buffer_name hold_mend_$mended -net_name hold_mend_net_$mended
+  incr mended
+}
+utl::info FLW 198 "$mended hold endpoints under 0.03 ns at the fast corner mended with a delay cell."
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_fanout.rpt
+estimate_parasitics -global_routing
+report_repair_mode flow "after fanout repair"
 
 set cells_after [count_repair_cells]
 utl::info FLW 104 [format "Repair on global-route parasitics added %d cells, %d buffers and %d delay cells in %d s." \

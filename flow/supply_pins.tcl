@@ -145,16 +145,23 @@ proc stub_via {swire box {pitch_um 1.96}} {
 
 # Shapes of other nets on a layer, in the frame, overlapping a span of s
 # Special wires are enough, because a stub stays within its own pad's width.
-proc blockages {net_name layer side s0 s1} {
+# With own set, the shapes are the net's own straps instead (its ring left
+# out): a stub stripe that ends beside one is a separate polygon on the same
+# layer and needs the kit's spacing too. Sign-off run 7 found two TopMetal1
+# stripes of the Vss pads 1.52 um from a core strap of the Vss grid (TM1.b).
+proc blockages {net_name layer side s0 s1 {own 0}} {
   set block [ord::get_db_block]
   set spans {}
   foreach net [$block getNets] {
-    if {[$net getName] eq $net_name} {
+    if {([$net getName] eq $net_name) != $own} {
       continue
     }
     foreach swire [$net getSWires] {
       foreach shape [$swire getWires] {
         if {[$shape isVia] || [$shape getTechLayer] ne $layer} {
+          continue
+        }
+        if {$own && [$shape getWireShapeType] eq "RING"} {
           continue
         }
         lappend spans [to_frame $side {*}[box_of $shape]]
@@ -195,16 +202,6 @@ proc clear_pieces {low high blocked clearance} {
     set pieces $next
   }
   return $pieces
-}
-
-proc widest {pieces} {
-  set best {}
-  foreach piece $pieces {
-    if {$best eq {} || [lindex $piece 1] - [lindex $piece 0] > [lindex $best 1] - [lindex $best 0]} {
-      set best $piece
-    }
-  }
-  return $best
 }
 
 set stubs 0
@@ -267,16 +264,26 @@ foreach inst [$block getInsts] {
   set cross_layer [expr {$layer eq $top1 ? $top2 : $top1}]
   set change [expr {[lindex $other_box 1] < $ring_end && [$other_ring getTechLayer] eq $layer}]
 
-  # Stub across the pin, clear of other nets on both layers of its path
+  # Stub across the pin, clear of other nets and of the net's own straps on
+  # both layers of its path, in every clear piece at least 10 um wide
   if {$change} {
     set drop_end [expr {[lindex $other_box 1] - $clearance}]
-    set blocked [concat [blockages $net_name $layer $side $pin_s0 $drop_end] \
-      [blockages $net_name $cross_layer $side $pad_edge $ring_end]]
+    set blocked {}
+    foreach own {0 1} {
+      lappend blocked {*}[blockages $net_name $layer $side $pin_s0 $drop_end $own] \
+        {*}[blockages $net_name $cross_layer $side $pad_edge $ring_end $own]
+    }
   } else {
-    set blocked [blockages $net_name $layer $side $pin_s0 $ring_end]
+    set blocked [concat [blockages $net_name $layer $side $pin_s0 $ring_end] \
+      [blockages $net_name $layer $side $pin_s0 $ring_end 1]]
   }
-  lassign [widest [clear_pieces $pin_c0 $pin_c1 $blocked $clearance]] c0 c1
-  if {$c0 eq {} || $c1 - $c0 < 10 * $dbu} {
+  set pieces {}
+  foreach piece [clear_pieces $pin_c0 $pin_c1 $blocked $clearance] {
+    if {[lindex $piece 1] - [lindex $piece 0] >= 10 * $dbu} {
+      lappend pieces $piece
+    }
+  }
+  if {[llength $pieces] == 0} {
     utl::error FLW 112 "No room for a stub from [$inst getName] to the $net_name ring."
   }
   set swire [odb::dbSWire_create $net ROUTED]
@@ -301,53 +308,60 @@ foreach inst [$block getInsts] {
   # is therefore drawn as stripes of at most 28 um with 3 um between them.
   set stripe_max [expr {28 * $dbu}]
   set slit [expr {3 * $dbu}]
-  set stripes [expr {($c1 - $c0 + $slit + $stripe_max + $slit - 1) / ($stripe_max + $slit)}]
-  set stripe [expr {(($c1 - $c0 - ($stripes - 1) * $slit) / $stripes) / 10 * 10}]
-  for {set index 0} {$index < $stripes} {incr index} {
-    set p0 [expr {$c0 + $index * ($stripe + $slit)}]
-    set p1 [expr {$p0 + $stripe}]
-    if {$change} {
-      odb::dbSBox_create $swire $layer {*}[from_frame $side $p0 $pin_s0 $p1 $drop_end] STRIPE
-      odb::dbSBox_create $swire $cross_layer {*}[from_frame $side $p0 $pad_edge $p1 $ring_end] STRIPE
-      stub_via $swire [from_frame $side $p0 $pad_edge $p1 $drop_end]
-      set last_layer $cross_layer
-    } else {
-      odb::dbSBox_create $swire $layer {*}[from_frame $side $p0 $pin_s0 $p1 $ring_end] STRIPE
-      set last_layer $layer
-    }
-    # The ring already carries the TopVia2 cuts of the straps that cross it, so
-    # the landing cuts are split around them to keep the kit's cut spacing.
-    if {$last_layer ne $ring_layer} {
-      set ring_start [lindex $ring_box 1]
-      set cuts {}
-      foreach other_swire [$net getSWires] {
-        foreach shape [$other_swire getWires] {
-          if {![$shape isVia] || $other_swire eq $swire} {
-            continue
-          }
-          set via [$shape getTechVia]
-          if {$via eq "NULL"} {
-            set via [$shape getBlockVia]
-          }
-          if {[$via getBottomLayer] ne $top1} {
-            continue
-          }
-          lassign [to_frame $side {*}[box_of $shape]] v0 w0 v1 w1
-          if {$v1 > $p0 && $v0 < $p1 && $w1 > $ring_start && $w0 < $ring_end} {
-            lappend cuts [list $v0 $v1]
+  set all_stripes 0
+  set widths {}
+  foreach piece $pieces {
+    lassign $piece c0 c1
+    set stripes [expr {($c1 - $c0 + $slit + $stripe_max + $slit - 1) / ($stripe_max + $slit)}]
+    set stripe [expr {(($c1 - $c0 - ($stripes - 1) * $slit) / $stripes) / 10 * 10}]
+    incr all_stripes $stripes
+    lappend widths [format %.2f [expr {double($stripe) / $dbu}]]
+    for {set index 0} {$index < $stripes} {incr index} {
+      set p0 [expr {$c0 + $index * ($stripe + $slit)}]
+      set p1 [expr {$p0 + $stripe}]
+      if {$change} {
+        odb::dbSBox_create $swire $layer {*}[from_frame $side $p0 $pin_s0 $p1 $drop_end] STRIPE
+        odb::dbSBox_create $swire $cross_layer {*}[from_frame $side $p0 $pad_edge $p1 $ring_end] STRIPE
+        stub_via $swire [from_frame $side $p0 $pad_edge $p1 $drop_end]
+        set last_layer $cross_layer
+      } else {
+        odb::dbSBox_create $swire $layer {*}[from_frame $side $p0 $pin_s0 $p1 $ring_end] STRIPE
+        set last_layer $layer
+      }
+      # The ring already carries the TopVia2 cuts of the straps that cross it, so
+      # the landing cuts are split around them to keep the kit's cut spacing.
+      if {$last_layer ne $ring_layer} {
+        set ring_start [lindex $ring_box 1]
+        set cuts {}
+        foreach other_swire [$net getSWires] {
+          foreach shape [$other_swire getWires] {
+            if {![$shape isVia] || $other_swire eq $swire} {
+              continue
+            }
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+              set via [$shape getBlockVia]
+            }
+            if {[$via getBottomLayer] ne $top1} {
+              continue
+            }
+            lassign [to_frame $side {*}[box_of $shape]] v0 w0 v1 w1
+            if {$v1 > $p0 && $v0 < $p1 && $w1 > $ring_start && $w0 < $ring_end} {
+              lappend cuts [list $v0 $v1]
+            }
           }
         }
-      }
-      set landed 0
-      foreach piece [clear_pieces $p0 $p1 $cuts [expr {2 * $dbu}]] {
-        lassign $piece v0 v1
-        if {$v1 - $v0 >= 3 * $dbu} {
-          stub_via $swire [from_frame $side $v0 $ring_start $v1 $ring_end]
-          incr landed
+        set landed 0
+        foreach cut_piece [clear_pieces $p0 $p1 $cuts [expr {2 * $dbu}]] {
+          lassign $cut_piece v0 v1
+          if {$v1 - $v0 >= 3 * $dbu} {
+            stub_via $swire [from_frame $side $v0 $ring_start $v1 $ring_end]
+            incr landed
+          }
         }
-      }
-      if {!$landed} {
-        utl::error FLW 115 "The stub from [$inst getName] finds no room for cuts on the $net_name ring."
+        if {!$landed} {
+          utl::error FLW 115 "The stub from [$inst getName] finds no room for cuts on the $net_name ring."
+        }
       }
     }
   }
@@ -355,8 +369,8 @@ foreach inst [$block getInsts] {
   if {$change} {
     append layers " and [$cross_layer getName]"
   }
-  utl::info FLW 113 [format "%s: %d stripes of %.2f um on %s to the %s ring." [$inst getName] \
-    $stripes [expr {double($stripe) / $dbu}] $layers $net_name]
+  utl::info FLW 113 [format "%s: %d stripes of %s um on %s to the %s ring." [$inst getName] \
+    $all_stripes [join [lsort -unique $widths] " and "] $layers $net_name]
   incr stubs
 }
 utl::info FLW 114 "Joined $stubs supply pads to the core ring."
