@@ -199,16 +199,26 @@ foreach pin $hold_ends {
 global_route -start_incremental
 estimate_parasitics -placement
 fanout_repair_signals
+# The cells are added in the database, since insert_buffer inside the
+# incremental route stopped with EST-0104 (inconsistent parasitics state).
 set mended 0
+set delay_master [[ord::get_db] findMaster sg13g2_dlygate4sd1_1]
 foreach name $hold_pins {
+  set block [ord::get_db_block]
   set iterm [sta::sta_to_db_pin [get_pins $name]]
   set net [$iterm getNet]
-  lassign [[$iterm getInst] getLocation] x y
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -net [get_nets [$net getName]] -load_pins [get_pins $name] \
-    -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
-    -buffer_name hold_mend_$mended -net_name hold_mend_net_$mended
+  set delay [odb::dbInst_create $block $delay_master hold_mend_$mended]
+  set delay_net [odb::dbNet_create $block hold_mend_net_$mended]
+  $iterm disconnect
+  [$delay findITerm A] connect $net
+  [$delay findITerm X] connect $delay_net
+  $iterm connect $delay_net
+  $delay setLocation {*}[[$iterm getInst] getLocation]
+  $delay setPlacementStatus PLACED
   incr mended
+}
+if { $mended > 0 } {
+  global_connect
 }
 utl::info FLW 198 "$mended hold endpoints under 0.03 ns at the fast corner mended with a delay cell."
 detailed_placement
