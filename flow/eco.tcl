@@ -505,7 +505,7 @@ if { $step eq "repair" } {
       lassign $row class worst total count
       foreach name {worst total} {
         if { [set $name] ne "" } {
-          set $name [format %.3f [set $name]]
+          set $name [format %.4f [set $name]]
         }
       }
       puts $table [join [list $mode $corner $class $worst $total $count] \t]
@@ -517,7 +517,10 @@ if { $step eq "repair" } {
   close $table
 
 } elseif { $step eq "judge" } {
-  # Every class at least as good as before, within 5 ps, and one better
+  # Every class at least as good as before, within 5 ps, and one better:
+  # its worst slack up by more than 5 ps while failing, or fewer failing
+  # endpoints with the worst slack no lower. Figures carry 0.1 ps, since ECO 3
+  # printed a hold of -0.0002 ns as -0.000 and called its repair "same".
   proc read_table { file } {
     set rows [dict create]
     set channel [open $file]
@@ -549,6 +552,8 @@ if { $step eq "repair" } {
         if { $new_worst < $old_worst - 0.005 && $new_worst < 0 } {
           set verdict worse
         } elseif { $new_worst > $old_worst + 0.005 && $old_worst < 0 } {
+          set verdict better
+        } elseif { $old_count ne "" && $new_count < $old_count && $new_worst >= $old_worst } {
           set verdict better
         }
       } elseif { $new_count > $old_count } {
