@@ -388,11 +388,14 @@ if { $step eq "repair" } {
   report_eco before
 
   # Slew, load, setup and hold in the flow's constraints
-  # The repair splits no net longer than ECO_MAX_WIRE_UM.
+  # The repair splits no net longer than ECO_MAX_WIRE_UM. Setup aims at
+  # ECO_SETUP_MARGIN: in ECO 3 the routed setup came out 0.16 ns worse than
+  # the estimate before routing (-0.368 against -0.206 ns), since the
+  # repaired page-queue nets routed longer than their global route.
   global_route -start_incremental
   repair_design -max_wire_length $::env(ECO_MAX_WIRE_UM) -verbose
   report_eco "repair_design"
-  repair_with_budget setup -setup_margin 0.05
+  repair_with_budget setup -setup_margin $::env(ECO_SETUP_MARGIN)
   report_eco "setup repair"
   repair_with_budget hold -hold_margin $margin
   report_eco "hold repair"
@@ -417,7 +420,7 @@ if { $step eq "repair" } {
     annotate
     report_eco "flow after $mode"
     if { [sta::worst_slack_cmd max] < $flow_setup - 0.01e-9 } {
-      repair_with_budget setup -setup_margin 0.05
+      repair_with_budget setup -setup_margin $::env(ECO_SETUP_MARGIN)
       settle ${mode}_setup
       report_eco "flow setup after $mode, estimated"
     }

@@ -32,8 +32,34 @@ as "same", since it compares figures rounded to the picosecond and
 The repair added or resized 233 cells, and 464 nets lost their wires for
 the route step.
 
-The route step (detailed routing of the changed nets, then extraction and
-the checks after routing) was running when this record was written, so
-this ECO has no routed result yet, and ``make eco`` stays out of
-``make final``. Fanout is not among the ECO's classes: the two fanout
-misses of sign-off run 7 are not repaired by it.
+The route step was stopped once by the end of a session, in its antenna
+round, and was started again from the repaired database (the same command
+as ``make eco``'s route step, then its checks and judge). With 4 threads it
+took 65 minutes: pin access 6.5 minutes, detailed routing from 3,176
+violations to none in five passes (about 30 minutes), then one round of
+antenna repair and a second detailed route (21 minutes) that ended clean,
+with no antenna violation left. The wire length is 5.57 m, as before.
+Extracted again (the kit's rules, each corner's capacitance scaled as in
+sign-off run 7's SPEFs) and timed one corner at a time in every mode:
+
+================================== ========================= =========================
+class, corner (every mode alike    before (sign-off run 7's  after routing (the
+unless named)                      extraction)               ECO's own extraction)
+================================== ========================= =========================
+setup, func and bist, slow         -0.616 ns (24 endpoints)  -0.368 ns (6)
+setup, shift and capture, slow     met                       +0.664 ns
+hold, slow                         +0.103 ns                 +0.105 ns
+hold, fast                         -0.0002 ns (1)            +0.082 ns
+slew and load misses, slow (pins)  15 and 15                 13 and 13 (the pads)
+antenna violations                 0                         0
+================================== ========================= =========================
+
+The judge after routing counted 10 classes better and none worse (the fast
+hold again "same" under the old rounding; the judge now keeps 0.1 ps and
+counts fewer failing endpoints as better). Routed, setup is 0.16 ns worse
+than the estimate before routing (-0.206 ns): the repaired page-queue nets
+routed longer than their global route. The ECO's result then went through
+the flow's final report, GDS, seal ring and fill, and a sign-off run
+(``signoff_eco_3``, below or in its own record). Fanout is not among the
+ECO's classes: the two fanout misses of sign-off run 7 are not repaired by
+it; the flow now splits them itself.
