@@ -318,7 +318,8 @@ if { $step eq "repair" } {
       set name [$inst getName]
       dict set now $name 1
       if { ![dict exists $::before $name] \
-           || [lindex [dict get $::before $name] 0] ne [[$inst getMaster] getName] } {
+           || [lindex [dict get $::before $name] 0] ne [[$inst getMaster] getName] \
+           || [lindex [dict get $::before $name] 1] ne [$inst getLocation] } {
         lappend changed $inst
       }
     }
@@ -375,6 +376,136 @@ if { $step eq "repair" } {
     global_route -start_incremental
   }
 
+  # Slew and load misses that repair_design leaves
+  # On routing run 7 it found the two load misses of its extraction (a flop
+  # of the access-address CRC table at 320 fF against 300, an SRAM output
+  # at 66.5 fF against 64) and left them, and it does not repair tie nets:
+  # a tie-high cell 390 um from the SRAM byte-mask pins that it holds gave
+  # 0.386 ns of slew at fast against the SRAM's 0.38. A tie net is split in
+  # two, each tie cell at its half's centre; any other driver gets an
+  # sg13g2_buf_4 beside its pin that takes all its loads. Pad cells' pins face the board and are left out.
+  set ::eco_limit_index 0
+  proc fix_leftover_limits { } {
+    set block [ord::get_db_block]
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators
+    set text [sta::redirect_string_end]
+    set drivers [dict create]
+    foreach line [split $text \n] {
+      set line [string trim $line]
+      if { $line eq "" || [string match {max *} $line] || [string match {Pin *} $line] \
+           || [regexp {^-+$} $line] } {
+        continue
+      }
+      if { ![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)$} $line -> name] } {
+        utl::error FLW 156 "Unparsed line in the limit report: $line"
+      }
+      # The report prints instance names without the database's escapes
+      # of bus brackets.
+      set iterm [$block findITerm $name]
+      if { $iterm eq "NULL" } {
+        set slash [string last / $name]
+        set escaped [string map {[ \\[ ] \\]} [string range $name 0 [expr { $slash - 1 }]]]
+        set iterm [$block findITerm $escaped[string range $name $slash end]]
+      }
+      if { $iterm eq "NULL" } {
+        if { [$block findBTerm $name] ne "NULL" } {
+          continue
+        }
+        utl::error FLW 159 "$name of the limit report is neither a pin nor a port."
+      }
+      if { [[[$iterm getInst] getMaster] isPad] } {
+        continue
+      }
+      set net [$iterm getNet]
+      if { $net eq "NULL" || [llength [$net getBTerms]] > 0 } {
+        continue
+      }
+      foreach candidate [$net getITerms] {
+        if { [$candidate isOutputSignal] } {
+          dict set drivers [$net getName] $candidate
+        }
+      }
+    }
+    set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+    set moved 0
+    set buffered 0
+    dict for {net_name driver} $drivers {
+      set net [$driver getNet]
+      set inst [$driver getInst]
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if { [$iterm isInputSignal] } {
+          lappend loads $iterm
+        }
+      }
+      if { [string match sg13g2_tie* [[$inst getMaster] getName]] } {
+        # The loads are cut in two along the wider side of their spread; the
+        # tie cell moves to the first half's centre and a second one of its
+        # kind takes the other half.
+        set points {}
+        foreach load $loads {
+          set box [$load getBBox]
+          lappend points [list $load [expr { ([$box xMin] + [$box xMax]) / 2 }] \
+            [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+        }
+        set xs [lmap point $points { lindex $point 1 }]
+        set ys [lmap point $points { lindex $point 2 }]
+        set axis [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+          >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2 }]
+        set points [lsort -integer -index $axis $points]
+        set half [expr { ([llength $points] + 1) / 2 }]
+        set groups [list [lrange $points 0 [expr { $half - 1 }]]]
+        if { [llength $points] > 1 } {
+          lappend groups [lrange $points $half end]
+        }
+        set tie $inst
+        foreach group $groups {
+          if { $tie eq "NULL" } {
+            set index [incr ::eco_limit_index]
+            set tie [odb::dbInst_create $block [$inst getMaster] eco_limit_tie_$index]
+            set tie_net [odb::dbNet_create $block eco_limit_tie_net_$index]
+            [$tie findITerm [[$driver getMTerm] getName]] connect $tie_net
+            foreach point $group {
+              [lindex $point 0] disconnect
+              [lindex $point 0] connect $tie_net
+            }
+          }
+          set sum_x 0
+          set sum_y 0
+          foreach point $group {
+            incr sum_x [lindex $point 1]
+            incr sum_y [lindex $point 2]
+          }
+          $tie setLocation [expr { $sum_x / [llength $group] }] [expr { $sum_y / [llength $group] }]
+          $tie setPlacementStatus PLACED
+          set tie NULL
+        }
+        incr moved
+      } else {
+        set index [incr ::eco_limit_index]
+        set buffer [odb::dbInst_create $block $buffer_master eco_limit_buffer_$index]
+        set buffer_net [odb::dbNet_create $block eco_limit_net_$index]
+        foreach load $loads {
+          $load disconnect
+          $load connect $buffer_net
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $buffer_net
+        # Beside the driving pin, since a macro's origin can lie far from it
+        set box [$driver getBBox]
+        $buffer setLocation [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]
+        $buffer setPlacementStatus PLACED
+        incr buffered
+      }
+      utl::info FLW 157 "$net_name ([[$inst getMaster] getName]): [llength $loads] loads, over its slew or load limit."
+    }
+    if { $buffered + $moved > 0 } {
+      global_connect
+    }
+    utl::info FLW 158 "$moved tie nets split in two at their loads and $buffered drivers buffered for slew and load."
+  }
+
   # Figures before the repair
   # The repair builds its buffer trees on placement estimates, and the
   # timer reads the merged SPEFs. On global-route estimates repair_design
@@ -395,12 +526,22 @@ if { $step eq "repair" } {
   global_route -start_incremental
   repair_design -max_wire_length $::env(ECO_MAX_WIRE_UM) -verbose
   report_eco "repair_design"
+  fix_leftover_limits
+  report_eco "leftover slew and load"
   repair_with_budget setup -setup_margin $::env(ECO_SETUP_MARGIN)
   report_eco "setup repair"
   repair_with_budget hold -hold_margin $margin
   report_eco "hold repair"
   settle flow
   report_eco "flow, estimated"
+  # The settled estimate is worse than the repair's own (ECO 7 on routing
+  # run 7: +0.232 ns repaired, +0.085 ns settled), so setup is repaired again
+  # on the settled nets, twice at most.
+  for { set round 1 } { $round <= 2 && [sta::worst_slack_cmd max] < 1e-9 * $::env(ECO_SETUP_MARGIN) } { incr round } {
+    repair_with_budget setup -setup_margin $::env(ECO_SETUP_MARGIN)
+    settle flow_setup_$round
+    report_eco "flow setup round $round, estimated"
+  }
 
   # Hold in each chip mode, its SDC alone
   # Input ports that the test modes clock through the clock muxes (adc_data,
@@ -425,6 +566,14 @@ if { $step eq "repair" } {
       report_eco "flow setup after $mode, estimated"
     }
   }
+  # Slew and load once more in the flow's constraints, on the settled nets:
+  # on routing run 7 the first pass missed a flop's output at 320 fF that
+  # the settled estimate showed again.
+  read_mode flow
+  annotate
+  fix_leftover_limits
+  settle limits
+  report_eco "flow, limits settled"
   global_route -end_incremental -congestion_report_file $work/congestion_end.rpt
 
   foreach corner {slow fast} {
