@@ -380,10 +380,11 @@ if { $step eq "repair" } {
   # On routing run 7 it found the two load misses of its extraction (a flop
   # of the access-address CRC table at 320 fF against 300, an SRAM output
   # at 66.5 fF against 64) and left them, and it does not repair tie nets:
-  # a tie-high cell 390 um from the SRAM byte-mask pins that it holds gave
-  # 0.386 ns of slew at fast against the SRAM's 0.38. A tie net is split in
-  # two, each tie cell at its half's centre; any other driver gets an
-  # sg13g2_buf_4 beside its pin that takes all its loads. Pad cells' pins face the board and are left out.
+  # a tie-high cell holding eight SRAM byte-mask pins over a net 660 um
+  # wide gave 0.386 ns of slew at fast against the SRAM's 0.38. A tie net is
+  # split in two at its widest gap, each tie cell at its group's centre; any
+  # other driver gets an sg13g2_buf_4 beside its pin that takes all its
+  # loads. Pad cells' pins face the board and are left out.
   set ::eco_limit_index 0
   proc fix_leftover_limits { } {
     set block [ord::get_db_block]
@@ -440,9 +441,9 @@ if { $step eq "repair" } {
         }
       }
       if { [string match sg13g2_tie* [[$inst getMaster] getName]] } {
-        # The loads are cut in two along the wider side of their spread; the
-        # tie cell moves to the first half's centre and a second one of its
-        # kind takes the other half.
+        # The loads are cut in two at the widest gap along the wider side of
+        # their spread; the tie cell moves to the first group's centre and a
+        # second one of its kind takes the other group.
         set points {}
         foreach load $loads {
           set box [$load getBBox]
@@ -454,10 +455,18 @@ if { $step eq "repair" } {
         set axis [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
           >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2 }]
         set points [lsort -integer -index $axis $points]
-        set half [expr { ([llength $points] + 1) / 2 }]
-        set groups [list [lrange $points 0 [expr { $half - 1 }]]]
+        set cut 1
+        set widest_gap -1
+        for { set index 1 } { $index < [llength $points] } { incr index } {
+          set gap [expr { [lindex $points $index $axis] - [lindex $points [expr { $index - 1 }] $axis] }]
+          if { $gap > $widest_gap } {
+            set widest_gap $gap
+            set cut $index
+          }
+        }
+        set groups [list [lrange $points 0 [expr { $cut - 1 }]]]
         if { [llength $points] > 1 } {
-          lappend groups [lrange $points $half end]
+          lappend groups [lrange $points $cut end]
         }
         set tie $inst
         foreach group $groups {

@@ -8,70 +8,74 @@ time stamp, its CRC result and the IQ pairs of its constant tone extension.
 The core runs at 144 MHz with 12 kit SRAMs inside a 64-pad ring. The
 documents start at [doc/index.rst](doc/index.rst).
 
-![routed chip](runs/route_6.png)
+![routed chip](runs/route_7.png)
 
 ## Targets and measured results
 
-The chip is not signed off. Its latest build is routing run 6, made by
-`make signoff` from a clean clone (the build of commit 47d8143, whose later
-commits change only records, documents and the ECO), and judged by
-sign-off run 7, which ended in SIGNOFF FAIL: slack, electrical and DRC are
-open, and clocks failed only on a pending row that its pass made stale. Routing run 5 (commit dcda6f3) showed that
-the clock gate left open in routing run 4 is fixed: every class it had
-failed passes. Every figure below names its run.
+The chip is not signed off. Its latest build is routing run 7, made by
+`make signoff` from a clean clone (the build of commit 8f74114; the later
+commits change only the ECO, which is not part of `make final`, records and
+documents), and judged by sign-off run 8, which ended in SIGNOFF FAIL:
+setup (-0.185 ns in the page queue) and three electrical pins are open; DRC
+is clean and failed only on its stale pending row; the mutants check failed
+on a repeat run that left an empty log while the machine was overloaded,
+and passed when run again alone on the same chip. Every figure below names
+its run.
 
 | target | specification's limit | measured | run |
 |---|---|---|---|
-| workload packets received | at least 40 | 40 | bench `test=workload`, sign-off 7 |
-| workload cycles | at most 50,000 | 41,885 | bench `test=workload`, sign-off 7 |
-| latency, ADC pad to stamp | at most 300 cycles | 115 to 116 | bench, sign-off 7 |
-| latency spread over channels and lanes | at most 1 cycle | 0 (1 at most over the bench runs) | bench, sign-off 7 |
-| bench runs | all pass | 17 of 17 items | sign-off 7 |
-| mutants caught | 26 of 30, 14 of 20 | pass | sign-off 7 |
-| coverage | 90% of lines and branches | pass | sign-off 7 |
-| planned size | 32,000 cells (ceiling 64,000) | 68,072 synthesised, 15,304 flops | [route 4](runs/route_4.rst), [synthesis 2](runs/synth_2.rst) |
-| outline (goal) | die at most 7,479,000 um2 | 2700 x 2770 um | floorplan check, route 6 |
-| RTL against netlist, equivalence | pass | pass | [sign-off 7](runs/signoff_7.rst) |
-| gate-level bench | pass | 24 of 24 | sign-off 7 |
-| structure, crossings, constraints | pass | pass | sign-off 7 |
-| setup at slow with OCV | slack at least 0 | -0.616 ns in func and bist, 24 endpoints of the page queue (open); ECO estimate -0.206 ns | sign-off 7, [ECO 3](runs/eco_3.rst) |
-| recovery | slack at least 0 | met | sign-off 7 |
-| hold at every corner | slack at least 0 | -0.0002 ns at fast, one scan input (open); ECO estimate +0.100 ns | sign-off 7, ECO 3 |
-| port skew, clock-pin slew at typical | 1.2 ns, 150 ps | met | sign-off 7 |
-| slew, load, fanout | Liberty's | 2, 2 and 2 pins over (open) | sign-off 7 |
-| SRAM clock lead | about 1.0 ns at slow | 0.67 to 1.23 ns (mean 1.03) | [route 6](runs/route_6.rst) |
-| routing, antenna, grid, macros | clean | pass | sign-off 7 |
-| LVS | clean | pass | sign-off 7 |
-| DRC | clean | 2 markers of TM1.b at two VSS pad stubs (open); density and slits clean | sign-off 7 |
-| static IR drop at peak | 1.6% | VDD 0.613% (7.36 mV), VSS 0.607%; 211.6 mW on the workload | sign-off 7 |
-| drop at 1.25 times peak | 24 mV a rail | VDD 9.21 mV, VSS 8.66 mV | `make power` on route 6, floorplan document, Power grid |
-| DC current density at 1.25 times peak | 70% of the LEF limit | pass, worst a VDD Metal1 rail at 61% | `make power` on route 6 |
-| scan shift simulation | pass | pass, 8 chains | by hand on route 6, sign-off 7 record |
-| four-state reset simulation | pass | pass | by hand on route 6 |
-| memory BIST on the routed netlist | every macro passes, a planted fault found | pass: all twelve clean, a stuck cell in L1B found alone | by hand on route 6 |
-| pinout check | the document matches the layout | pass, 64 pads | by hand on route 6 |
+| workload packets received | at least 40 | 40 | bench `test=workload`, sign-off 8 |
+| workload cycles | at most 50,000 | 41,885 | bench `test=workload`, sign-off 8 |
+| latency, ADC pad to stamp | at most 300 cycles | 115 to 116 | bench, sign-off 8 |
+| latency spread over channels and lanes | at most 1 cycle | 0 (1 at most over the bench runs) | bench, sign-off 8 |
+| bench runs | all pass | 17 of 17 items | sign-off 8 |
+| mutants caught | 26 of 30, 14 of 20 | error in sign-off 8 (a repeat run left an empty log under load); pass when run again alone | [sign-off 8](runs/signoff_8.rst) |
+| coverage | 90% of lines and branches | 99.3% of lines, 98.9% of branches | sign-off 8 |
+| planned size | 32,000 cells (ceiling 64,000) | 68,040 synthesised, 15,304 flops | sign-off 8, [synthesis 2](runs/synth_2.rst) |
+| outline (goal) | die at most 7,479,000 um2 | 2700 x 2770 um | sign-off 8 |
+| RTL against netlist, equivalence | pass | pass | sign-off 8 |
+| gate-level bench | pass | 24 of 24 | sign-off 8 |
+| structure, crossings, constraints, clocks | pass | pass | sign-off 8 |
+| setup at slow with OCV | slack at least 0 | -0.185 ns in func and bist, 5 endpoints of the page queue (open); ECO 4 estimate +0.138 ns | sign-off 8, [ECO 4](runs/eco_4.rst) |
+| recovery | slack at least 0 | met | sign-off 8 |
+| hold at every corner | slack at least 0 | met, +0.026 ns at fast | sign-off 8 |
+| port skew, clock-pin slew at typical | 1.2 ns, 150 ps | met | sign-off 8 |
+| slew, load, fanout | Liberty's | 1 slew pin at fast, 2 load pins at slow (open), fanout met | sign-off 8 |
+| SRAM clock lead | about 1.0 ns at slow | 0.62 to 1.18 ns (mean 1.00) | [route 7](runs/route_7.rst) |
+| routing, antenna, grid, macros | clean | pass | sign-off 8 |
+| LVS | clean | pass | sign-off 8 |
+| DRC | clean | clean (the two TM1.b markers of sign-off 7 are gone) | sign-off 8 |
+| static IR drop at peak | 1.6% | VDD 0.623% (7.47 mV), VSS 0.608%; 211.6 mW on the workload | sign-off 8 |
+| drop at 1.25 times peak | 24 mV a rail | VDD 9.32 mV, VSS 8.80 mV | `make power` in sign-off 8's `make signoff`, floorplan document, Power grid |
+| DC current density at 1.25 times peak | 70% of the LEF limit | pass, worst a VDD Metal1 rail at 74% of that bar | `make power`, same run |
+| scan shift simulation | pass | pass, 8 chains | `make signoff`, route 7 |
+| four-state reset simulation | pass | pass | `make signoff`, route 7 |
+| memory BIST on the routed netlist | every macro passes, a planted fault found | pass: all twelve clean, a stuck cell in L1B found alone | `make signoff`, route 7 |
+| pinout check | the document matches the layout | pass, 64 pads | `make signoff`, route 7 |
+| hand-off views | built | built | `make signoff`, route 7 |
 
 What is closed: the RTL after freeze with its unit benches, the top-level
-bench and its latency figure, mutants and coverage, the floorplan and its
-design review, the grid fed from every supply pad (with stub stripes for
-the slit rule), the clock tree plan (port skew, clock-pin slew and the SRAM
-lead met; gates kept apart, far registers moved to leaves, clock buffers
-held to 8 loads), the flow's wire RC fitted to the sign-off extraction
+bench and its latency figure, coverage, the floorplan and its design
+review, the grid fed from every supply pad (stub stripes for the slit rule,
+clear of their own net's straps), the clock tree plan (port skew, clock-pin
+slew and the SRAM lead met; gates kept apart, far registers moved to
+leaves, clock buffers and the ADC test clock's inverters held to 8 loads),
+the flow's wire RC fitted to the sign-off extraction
 ([RC fit 1](runs/rc_fit_1.rst)), timing repair on global-route parasitics
-in every mode, recovery, antennas, equivalence, the gate-level bench,
-power and drop at peak, LVS, the pinout table and its check, the ring
-register map, the integration notes, the scan shift and reset simulations
-and the memory BIST on the routed netlist.
+in every mode with fanout repair, hold, recovery, antennas, DRC,
+equivalence, the gate-level bench, power and drop at peak and at 1.25 times
+peak, current density, LVS, the pinout table and its check, the ring
+register map, the integration notes, the scan shift and reset simulations,
+the memory BIST on the routed netlist and the views.
 
 What is open is listed in `signoff/pending`: setup in the page queue
-(-0.616 ns) and a 0.2 ps hold miss, two slew, two load and two fanout pins,
-and two TopMetal1 spacing markers at the VSS pad stubs. `make eco` repairs on the
-routed chip's extraction; on routing run 6 its estimate clears hold and
-takes setup to -0.206 ns with no class worse ([ECO 3](runs/eco_3.rst)), but
-its route step had not finished, so it is not yet part of `make final`.
-`make power` of routing run 6 passed inside its `make signoff`; the views
-were still being built when these figures were taken. No
-release has been made (doc/release.rst).
+(-0.185 ns on 5 endpoints), two load pins (a CRC table flop at 320 fF, an
+SRAM output at 66.5 fF) and one slew pin at fast (an SRAM byte-mask pin on
+a long tie net). `make eco` repairs on the routed chip's extraction; on
+routing run 7 its estimate clears all three with no class worse
+([ECO 4](runs/eco_4.rst)), and it is not yet part of `make final`. The
+mutants item must pass in a clean `make signoff`. No release has been made
+(doc/release.rst).
 
 ## Building and checking
 
