@@ -6,27 +6,32 @@ No release has been made. Release 1.0 is to be the commit whose
 project's checks passing, or whose remaining misses stand in
 ``signoff/pending`` after three well-founded attempts each.
 
-The latest candidate is routing run 6, the build of commit 47d8143 by
-``make signoff`` from a clean clone, judged by sign-off run 7 (runs/). It is
-not released: sign-off run 7 ended in SIGNOFF FAIL with setup, hold,
-electrical and DRC open. The open clock gate of
-routing run 4, which made that chip lose channel 13, is fixed and was seen
-fixed on routing runs 5 and 6 (structure, equivalence, the gate-level bench,
-power and drop all pass).
+The latest candidate is routing run 7, the build of commit 8f74114 by
+``make signoff`` from a clean clone, judged by sign-off run 8 (runs/). It is
+not released: sign-off run 8 ended in SIGNOFF FAIL with setup and three
+electrical pins open, and its mutants check failed on a repeat bench run
+that left an empty log while the machine was overloaded (the check passed
+when run again alone on the same chip). DRC is clean, hold and fanout are
+met, and every project check of that ``make signoff`` passed: the scan
+shift and reset simulations, the floorplan and pinout checks, ``make
+power`` (drop 9.32 mV on VDD and 8.80 mV on VSS at 1.25 times peak, current
+density within its bar), the BIST on the routed netlist and the views.
 
 The items still open are those of ``signoff/pending``, each with its figure
 and cause:
 
-- setup at slow, -0.616 ns on 24 endpoints of the packet buffer's page
-  queue, and hold at fast, -0.0002 ns on one scan input;
-- slew on two pins, capacitance on two and fanout on two;
-- DRC: two TopMetal1 spacing markers (TM1.b) at the VSS pad stubs.
+- setup at slow, -0.185 ns on 5 endpoints of the packet buffer's page
+  queue;
+- capacitance on two pins at slow (a CRC table flop at 320.2 fF, an SRAM
+  output at 66.5 fF) and slew on one SRAM byte-mask pin at fast (0.386 ns
+  against 0.38, on a long tie net).
 
-The ECO on the routed chip (``make eco``, ECO 3) estimates setup at
--0.206 ns and hold met with no class worse; its route step had not
-finished, so it is not part of ``make final``. ``make power`` of routing
-run 6 passed (drop 9.21 mV on VDD and 8.66 mV on VSS at 1.25 times peak);
-its views were still being built when it was recorded.
+The ECO on the routed chip (``make eco``, ECO 4) estimates all three
+classes closed with no class worse; its route and sign-off run had not
+finished when this was written, and it is not part of ``make final``.
+Setup in the page queue has now had three attempts (the flow's repair at
+global route in routing run 6, ECO 3, and the repair after the routed hold
+buffers with a margin in routing run 7); the ECO's fourth is under way.
 
 ``signoff run signoff/blerx_chip.toml --release`` was not run, since
 nothing may be open for it to pass.

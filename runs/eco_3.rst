@@ -59,7 +59,28 @@ hold again "same" under the old rounding; the judge now keeps 0.1 ps and
 counts fewer failing endpoints as better). Routed, setup is 0.16 ns worse
 than the estimate before routing (-0.206 ns): the repaired page-queue nets
 routed longer than their global route. The ECO's result then went through
-the flow's final report, GDS, seal ring and fill, and a sign-off run
-(``signoff_eco_3``, below or in its own record). Fanout is not among the
+the flow's final report, GDS, seal ring and fill (the first try of the fill
+stopped on a missing report folder of the copy, and was run again), and a
+sign-off run with 7 cores on a copy of the configuration that names the
+ECO's databases. The kernel stopped that run for lack of memory after
+25 minutes, in its ``ir`` step or just after, while routing run 7's own
+sign-off run and ECO 4's repair ran beside it, so it has no verdict and no
+DRC. Its checks up to then:
+
+.. code-block:: text
+
+   PASS  structure, bench, equiv, crossings, antenna, placement, coverage, grid,
+         parasitics, corners, constrained, clocks, exceptions, sdc, power,
+         macros, routing, rtl, ir
+   FAIL  electrical   25 of 37 items passed
+   FAIL  slack        76 of 78 items passed
+           fail setup/bist/slow_1p08V_125C: -0.36828 ns (at least 0), u_core/u_buffer/u_page_queue/read_high[5]$_DFF_PN0_/Q to u_core/u_buffer/u_page_queue/head_page[3]$_DFF_P_/D; 6 of 32581 endpoints miss, by 0.4634 ns in all
+
+Setup is exactly the ECO's own figure after routing. Against sign-off run
+7 (routing run 6 before the ECO) electrical went from 17 to 25 items
+passed: slew and capacitance pass in every mode, and the 12 fanout items
+(the two fanout pins, which the ECO does not repair) remain; the two
+failing ``slack`` items are the setup above, and every hold item passed.
+No class that ran got worse. Fanout is not among the
 ECO's classes: the two fanout misses of sign-off run 7 are not repaired by
 it; the flow now splits them itself.

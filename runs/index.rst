@@ -304,9 +304,36 @@ wrote. A '-' marks a figure that the run did not reach or did not measure.
      - -
      - -
    * - eco_3
-     - ECO on route 6's extraction: repair, checks and judge; route step running when recorded
-     - -0.206 (estimate, slow)
-     - -0.21
+     - ECO on route 6's extraction, routed; its sign-off run was stopped by the kernel for memory
+     - -0.368 (routed, own extraction, slow)
+     - -0.46
+     - +0.082 (routed, fast)
+     - -
+     - -
+     - -
+     - -
+   * - route_7
+     - stubs clear of own straps, fanout split, setup repaired after the hold buffers, ``make signoff`` of 8f74114
+     - +0.114 (global route after repair, fitted RC)
+     - 0
+     - +0.044 (fast, global route)
+     - 0
+     - 0 (router)
+     - -
+     - -
+   * - signoff_8
+     - sign-off of route 7, SIGNOFF FAIL: setup and 3 electrical pins open, DRC clean, mutants run error under load
+     - -0.185 (func, slow)
+     - -0.45
+     - +0.026 (fast)
+     - -
+     - 0
+     - -
+     - -
+   * - eco_4
+     - ECO on route 7's extraction: leftover slew and load fixed, setup repaired again after settling
+     - +0.138 (estimate, slow)
+     - 0
      - +0.100 (estimate, fast)
      - -
      - -

@@ -1,0 +1,71 @@
+ECO 4: repair on routing run 7's extraction
+===========================================
+
+``make eco`` with ``flow/eco.tcl`` of commit 5753961 ran in a copy of
+routing run 7's final databases, with 8 threads. Its SPEFs are the flow's
+own extraction of that chip (``6_final.spef``, the kit's rules) with the
+capacitance scaled to 1.12 for slow and 0.88 for fast, as sign-off's SPEFs
+carry. The ECO's check step on these SPEFs gave exactly sign-off run 8's
+setup (-0.1847 ns on 5 endpoints) and the same load and slew misses, as its
+check on ECO 3's routed chip had given exactly its sign-off setup
+(-0.368 ns), so the scaled extraction stands in for sign-off's within this
+stage.
+
+Against ECO 3 the stage gained three things, each from a reading of that
+run or of sign-off run 8:
+
+- setup is repaired to a margin of 0.2 ns (was 0.05), since ECO 3's routed
+  setup came out 0.16 ns under its estimate before routing;
+- setup is repaired again on the settled nets, twice at most, since the
+  settled estimate was 0.15 ns under the repair's own (+0.232 against
+  +0.085 ns in a first start on this chip);
+- slew and load misses that repair_design leaves are fixed in the database:
+  a tie net is split in two with a second tie cell, any other driver gets an
+  ``sg13g2_buf_4`` at its pin, before the timing repair and once more at the
+  end. repair_design had found the two load misses and left them, and it
+  does not repair tie nets.
+
+A first start of this ECO with the code of commit 7a749aa (only the first
+change) reached +0.085 ns estimated with the same 14 slew and 15 load
+misses as before, and was stopped in its route step for this one. A first
+start of the new repair found only the SRAM output and the tie net, since
+the limit report names ``aa_crc_init[40]`` without the database's escapes;
+names are now matched with them, and a name that matches no pin or port
+stops the stage.
+
+.. code-block:: text
+
+   [INFO FLW-0130] before, slow: setup -0.185 ns (TNS -0.45), hold 0.134 ns (TNS 0.00)
+   [INFO FLW-0130] before, fast: setup 2.096 ns (TNS 0.00), hold 0.026 ns (TNS 0.00)
+   [INFO FLW-0131] before: 14 slew and 15 load misses
+   [INFO FLW-0157] net13518 (sg13g2_tiehi): 8 loads, over its slew or load limit.
+   [INFO FLW-0157] u_core/aa_crc_init\[40\] (sg13g2_sdfrbpq_1): 6 loads, over its slew or load limit.
+   [INFO FLW-0157] u_core/u_lane0/u_context_high/macro_read_data\[62\] (RM_IHPSG13_1P_64x64_c2_bm_bist): 1 loads, over its slew or load limit.
+   [INFO FLW-0158] 1 tie nets split in two at their loads and 2 drivers buffered for slew and load.
+   [INFO FLW-0130] setup repair, slow: setup 0.232 ns (TNS 0.00), hold 0.134 ns (TNS 0.00)
+   [INFO FLW-0130] flow, estimated, slow: setup 0.085 ns (TNS 0.00), hold 0.134 ns (TNS 0.00)
+   [INFO FLW-0130] flow setup round 2, estimated, slow: setup 0.138 ns (TNS 0.00), hold 0.134 ns (TNS 0.00)
+   [INFO FLW-0131] flow after capture: 13 slew and 13 load misses
+   [INFO FLW-0151] 10 classes better and none worse.
+
+The 13 slew and 13 load misses left are the output pads' own pins into the
+board's 10 pF, which sign-off does not count. This run split the tie net at
+its middle load, which put ``A_BM[5]`` (x = 503 um) with three pins at
+1,096 to 1,118 um; the split now cuts at the widest gap between loads
+(commit a08f04e), which would give ``A_BM[5]`` a tie cell of its own. That
+version was run through its repair only, to see the split and the name
+matching work.
+
+================================== ========================= =========================
+class, corner (every mode alike    before (routing run 7,    estimate after the repair
+unless named)                      scaled extraction)
+================================== ========================= =========================
+setup, func and bist, slow         -0.185 ns (5 endpoints)   +0.138 ns
+hold, fast                         +0.026 ns                 +0.100 ns
+slew misses (pins, pads left out)  1 at fast                 none
+load misses (pins, pads left out)  2 at slow                 none
+================================== ========================= =========================
+
+The route step (detailed routing with antenna repair, extraction and the
+checks after routing), the final report, GDS, seal ring and fill, and a
+sign-off run on the result were running when this record was written.
