@@ -26,9 +26,11 @@ and cause:
   output at 66.5 fF) and slew on one SRAM byte-mask pin at fast (0.386 ns
   against 0.38, on a long tie net).
 
-The ECO on the routed chip (``make eco``, ECO 4) estimates all three
-classes closed with no class worse; its route and sign-off run had not
-finished when this was written, and it is not part of ``make final``.
+The ECO on the routed chip (``make eco``, ECO 4), routed and extracted
+again, meets setup (+0.048 ns) and clears those three pins with no class
+worse, but another SRAM output came out at about 66 fF against its 64 fF.
+Its sign-off run had not finished when this was written, and the ECO is not
+part of ``make final``.
 Setup in the page queue has now had three attempts (the flow's repair at
 global route in routing run 6, ECO 3, and the repair after the routed hold
 buffers with a margin in routing run 7); the ECO's fourth is under way.

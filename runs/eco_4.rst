@@ -66,6 +66,39 @@ slew misses (pins, pads left out)  1 at fast                 none
 load misses (pins, pads left out)  2 at slow                 none
 ================================== ========================= =========================
 
-The route step (detailed routing with antenna repair, extraction and the
-checks after routing), the final report, GDS, seal ring and fill, and a
-sign-off run on the result were running when this record was written.
+The route step started at 07:15 and ended at 08:01 with 8 threads: detailed
+routing to no violation, then two rounds of antenna repair (23 and 5
+diodes), each followed by a detailed route, and no antenna violation left;
+5.58 m of wire. Extracted again and timed one corner at a time in every
+mode:
+
+================================== ========================= =========================
+class, corner (every mode alike    before (routing run 7,    after routing (the ECO's
+unless named)                      scaled extraction)        own extraction)
+================================== ========================= =========================
+setup, func and bist, slow         -0.185 ns (5 endpoints)   +0.048 ns
+setup, shift and capture, slow     +0.555 ns                 met
+hold, slow                         +0.134 ns                 +0.133 ns
+hold, fast                         +0.026 ns                 +0.090 ns
+slew misses, fast (pads left out)  1                         none
+load misses, slow (pads left out)  2                         1
+antenna violations                 0                         0
+================================== ========================= =========================
+
+.. code-block:: text
+
+   [INFO FLW-0149] func slow setup: -0.1847 (5) to 0.0483 (0), better
+   [INFO FLW-0149] func slow load:  (15) to  (14), better
+   [INFO FLW-0149] func fast slew:  (14) to  (13), better
+   [INFO FLW-0151] 10 classes better and none worse.
+
+Routed, setup lost 0.09 ns against the settled estimate (+0.138 ns), less
+than ECO 3's 0.16 ns, and stays met. The load miss left is a new one: lane
+1's lower context SRAM drives ``A_DOUT[6]`` at about 66 fF against its 64 fF
+(read on the routed chip with the slow SPEF), a net that the estimate had
+under the limit. The two misses that the repair took on are gone. SRAM
+outputs have the smallest load limit of the chip (64 fF), and two of them
+have now crossed it after routing; no margin is kept on them yet.
+
+The final report, GDS, seal ring and fill, and a sign-off run on the
+result (8 cores) were running when this record was written.
