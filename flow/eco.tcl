@@ -428,6 +428,36 @@ if { $step eq "repair" } {
         }
       }
     }
+    # Macro outputs get a margin: their Liberty limit (64 fF on the SRAMs)
+    # is the chip's smallest, and after ECO 4's route lane 1's lower context
+    # SRAM drove A_DOUT[6] at about 66 fF, which its estimate had under the
+    # limit. An output whose net's total capacitance at either corner
+    # exceeds ECO_MACRO_OUTPUT_CAP_PF is buffered like a miss.
+    set near 0
+    foreach inst [$block getInsts] {
+      if { ![[$inst getMaster] isBlock] } {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if { ![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL" \
+             || [llength [$net getBTerms]] > 0 || [dict exists $drivers [$net getName]] } {
+          continue
+        }
+        sta::redirect_string_begin
+        report_net -digits 4 [get_full_name [get_nets [$net getName]]]
+        set text [sta::redirect_string_end]
+        if { ![regexp {Total capacitance: (\S+)} $text -> range] } {
+          utl::error FLW 160 "No total capacitance in the report of [$net getName]."
+        }
+        set total [tcl::mathfunc::max {*}[split $range -]]
+        if { $total > $::env(ECO_MACRO_OUTPUT_CAP_PF) } {
+          dict set drivers [$net getName] $iterm
+          incr near
+        }
+      }
+    }
+    utl::info FLW 161 "$near macro outputs over $::env(ECO_MACRO_OUTPUT_CAP_PF) pF taken with the misses."
     set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
     set moved 0
     set buffered 0
