@@ -28,9 +28,10 @@ and cause:
 
 The ECO on the routed chip (``make eco``, ECO 4), routed and extracted
 again, meets setup (+0.048 ns) and clears those three pins with no class
-worse, but another SRAM output came out at about 66 fF against its 64 fF.
-Its sign-off run had not finished when this was written, and the ECO is not
-part of ``make final``.
+worse, but another SRAM output came out at 68.3 fF against its 64 fF. Its
+sign-off run passed slack and left that pin in electrical; its LVS and DRC
+had not ended when this was written. The ECO is not part of ``make
+final``.
 Setup in the page queue has now had three attempts (the flow's repair at
 global route in routing run 6, ECO 3, and the repair after the routed hold
 buffers with a margin in routing run 7); the ECO's fourth is under way.

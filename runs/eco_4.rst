@@ -100,5 +100,30 @@ under the limit. The two misses that the repair took on are gone. SRAM
 outputs have the smallest load limit of the chip (64 fF), and two of them
 have now crossed it after routing; no margin is kept on them yet.
 
-The final report, GDS, seal ring and fill, and a sign-off run on the
-result (8 cores) were running when this record was written.
+The ECO's result then went through the flow's final report, GDS, seal ring
+and fill, and ``signoff run`` with 8 cores on a copy of the configuration
+that names the ECO's databases (not a ``make signoff``, since the ECO is not
+part of ``make final``). Its first 19 checks, in the order they ended:
+
+.. code-block:: text
+
+   PASS  design, size, structure, bench, placement, antenna, equiv, crossings,
+         parasitics, corners, coverage, grid, constrained, clocks,
+         exceptions, sdc, power
+   PASS  slack        78 of 78 items passed, 317 s
+   FAIL  electrical   33 of 37 items passed, 283 s
+           fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_core/u_lane1/u_context_low/u_macro/A_DOUT[6] 68.34 fF (at most 64)
+
+Against sign-off run 8 (routing run 7 before the ECO), slack went from
+open (-0.185 ns) to passing in every mode and corner, and electrical from
+29 to 33 items passed: the two load pins and the slew pin are gone, and
+one SRAM output is over, as the ECO's own check had shown. No check that
+had ended got worse. The remaining checks (gate-level bench, macros,
+routing, RTL comparison, drop, LVS and DRC) were still running when this
+record was written, so this run has no verdict yet.
+
+ECO 5, the same stage with macro outputs over 51.2 fF (80% of the SRAMs'
+64 fF) buffered as well (commit 685a773), took 26 SRAM outputs on routing
+run 7 besides the three misses, and its estimate left only the pads'
+misses. Its route step, final GDS and sign-off run were started at 08:35
+and had not ended when this record was written.

@@ -36,7 +36,7 @@ its run.
 | RTL against netlist, equivalence | pass | pass | sign-off 8 |
 | gate-level bench | pass | 24 of 24 | sign-off 8 |
 | structure, crossings, constraints, clocks | pass | pass | sign-off 8 |
-| setup at slow with OCV | slack at least 0 | -0.185 ns in func and bist, 5 endpoints of the page queue (open); ECO 4 +0.048 ns after routing, on its own extraction | sign-off 8, [ECO 4](runs/eco_4.rst) |
+| setup at slow with OCV | slack at least 0 | -0.185 ns in func and bist, 5 endpoints of the page queue (open); ECO 4: +0.048 ns after routing on its own extraction, and `slack` passes in its sign-off run | sign-off 8, [ECO 4](runs/eco_4.rst) |
 | recovery | slack at least 0 | met | sign-off 8 |
 | hold at every corner | slack at least 0 | met, +0.026 ns at fast | sign-off 8 |
 | port skew, clock-pin slew at typical | 1.2 ns, 150 ps | met | sign-off 8 |
@@ -74,9 +74,11 @@ SRAM output at 66.5 fF) and one slew pin at fast (an SRAM byte-mask pin on
 a long tie net). `make eco` repairs on the routed chip's extraction; on
 routing run 7, routed and extracted again, it meets setup (+0.048 ns) and
 clears those three pins with no class worse, but another SRAM output came
-out at about 66 fF against 64 ([ECO 4](runs/eco_4.rst)). Its sign-off run
-had not finished when these figures were taken, and the ECO is not yet part
-of `make final`. The
+out at 68.3 fF against 64 ([ECO 4](runs/eco_4.rst)). Its sign-off run
+passed slack and left that one pin in electrical; its LVS and DRC had not
+ended when these figures were taken. ECO 5 buffers SRAM outputs over 80%
+of that limit too and was running. The ECO is not yet part of `make
+final`. The
 mutants item must pass in a clean `make signoff`. No release has been made
 (doc/release.rst).
 
