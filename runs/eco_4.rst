@@ -118,9 +118,22 @@ Against sign-off run 8 (routing run 7 before the ECO), slack went from
 open (-0.185 ns) to passing in every mode and corner, and electrical from
 29 to 33 items passed: the two load pins and the slew pin are gone, and
 one SRAM output is over, as the ECO's own check had shown. No check that
-had ended got worse. The remaining checks (gate-level bench, macros,
-routing, RTL comparison, drop, LVS and DRC) were still running when this
-record was written, so this run has no verdict yet.
+had ended got worse. Then, by 09:00:
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 1056 s
+   PASS  routing      6 of 6 items passed, 1124 s
+   PASS  macros       11 of 11 items passed, 1150 s
+   PASS  rtl          6 of 6 items passed, 1156 s
+   PASS  gatesim      24 of 24 items passed, 1324 s
+   PASS  mutants      2 of 2 items passed, 2144 s
+   PASS  lvs          24 of 24 items passed, 2248 s
+
+DRC was still running when this record was written, so this run has no
+verdict yet. Every class that has ended is as good as or better than in
+sign-off run 8, the gate-level bench passes on the ECO's netlist, and LVS
+is clean.
 
 ECO 5, the same stage with macro outputs over 51.2 fF (80% of the SRAMs'
 64 fF) buffered as well (commit 685a773), took 26 SRAM outputs on routing
