@@ -30,7 +30,7 @@ The ECO on the routed chip (``make eco``, ECO 4), routed and extracted
 again, meets setup (+0.048 ns) and clears those three pins with no class
 worse, but another SRAM output came out at 68.3 fF against its 64 fF. Its
 sign-off run passed slack, LVS and the gate-level bench and left that pin
-in electrical; its DRC had not ended when this was written. The ECO is not part of ``make
+in electrical; eight of its nine DRC decks had ended clean and the last was running when this was written. The ECO is not part of ``make
 final``.
 Setup in the page queue has now had three attempts (the flow's repair at
 global route in routing run 6, ECO 3, and the repair after the routed hold

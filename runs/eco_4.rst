@@ -130,8 +130,10 @@ had ended got worse. Then, by 09:00:
    PASS  mutants      2 of 2 items passed, 2144 s
    PASS  lvs          24 of 24 items passed, 2248 s
 
-DRC was still running when this record was written, so this run has no
-verdict yet. Every class that has ended is as good as or better than in
+At 09:27 eight of DRC's nine decks had ended with no marker outside the
+kit's black boxes (front, back, wells, density and the extra decks 1 to 5);
+the ninth (extra deck 0) was still running when this record was written, so
+this run has no verdict yet. Every class that has ended is as good as or better than in
 sign-off run 8, the gate-level bench passes on the ECO's netlist, and LVS
 is clean.
 

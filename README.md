@@ -76,7 +76,7 @@ routing run 7, routed and extracted again, it meets setup (+0.048 ns) and
 clears those three pins with no class worse, but another SRAM output came
 out at 68.3 fF against 64 ([ECO 4](runs/eco_4.rst)). Its sign-off run
 passed slack, LVS, the gate-level bench and mutants and left that one pin
-in electrical; its DRC had not ended when these figures were taken. ECO 5 buffers SRAM outputs over 80%
+in electrical; eight of its nine DRC decks had ended clean and the last was running when these figures were taken. ECO 5 buffers SRAM outputs over 80%
 of that limit too and was running. The ECO is not yet part of `make
 final`. The
 mutants item must pass in a clean `make signoff`. No release has been made
