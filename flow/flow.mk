@@ -66,11 +66,11 @@ ROUTED_ODB = $(FLOW_RESULTS)/5_route.odb
 route: cts
 	$(FLOW_ORFS) route
 
-# Stock final report and GDS of the routed chip, whose extracted parasitics
-# the ECO repairs on
+# Stock final report and GDS of the routed chip (the base), whose extracted
+# parasitics the ECO repairs on
 BASE_FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
 
-# ECO on the routed database (flow/eco.tcl), not part of make final
+# ECO on the routed database (flow/eco.tcl), the last stage of make final.
 # Repair on the extracted parasitics, the changed nets estimated on their
 # incremental global route, then one corner at a time every chip mode is
 # timed before and after. The changed nets are routed only when no class
@@ -82,9 +82,20 @@ ECO_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/blerx_chip/eco
 ECO_REPORTS = $(FLOW_BUILD)/reports/ihp-sg13g2/blerx_chip/eco
 ECO_ODB = $(ECO_RESULTS)/6_1_fill.odb
 ECO_INPUT = $(FLOW_RESULTS)/6_1_fill.odb
-# The stock flow writes one nominal SPEF
-ECO_SPEF_SLOW ?= $(FLOW_RESULTS)/6_final.spef
-ECO_SPEF_FAST ?= $(FLOW_RESULTS)/6_final.spef
+# The stock flow writes one nominal SPEF. Each corner's copy scales its
+# capacitance unit by the factor that the hand-off views use (flow/views.tcl):
+# 1.12 at slow and 0.88 at fast. On routing run 7 the slow copy gave the same
+# worst setup as the sign-off run (-0.185 ns) and the ECO's own route met
+# setup at sign-off (ECO 4).
+ECO_SPEF_SLOW = $(ECO_REPORTS)/base_slow.spef
+ECO_SPEF_FAST = $(ECO_REPORTS)/base_fast.spef
+$(ECO_REPORTS)/base_slow.spef: ECO_C_SCALE = 1.12
+$(ECO_REPORTS)/base_fast.spef: ECO_C_SCALE = 0.88
+$(ECO_REPORTS)/base_%.spef: $(BASE_FINAL_ODB)
+	mkdir -p $(ECO_REPORTS)
+	sed -e '0,/^\*C_UNIT 1 PF$$/s//*C_UNIT $(ECO_C_SCALE) PF/' $(FLOW_RESULTS)/6_final.spef > $@.tmp
+	grep -qx '\*C_UNIT $(ECO_C_SCALE) PF' $@.tmp || { echo "eco: no '*C_UNIT 1 PF' line in $(FLOW_RESULTS)/6_final.spef"; rm $@.tmp; exit 1; }
+	mv $@.tmp $@
 # The platform's DONT_USE_CELLS and the flow's (flow/config.mk)
 ECO_DONT_USE = sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
 ECO_WEAK_CELLS = sg13g2_buf_1
@@ -99,7 +110,8 @@ ECO_MACRO_OUTPUT_CAP_PF = 0.0512
 ECO_FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 # Chip modes whose hold checks are repaired after the flow's constraints
 ECO_MODES = shift capture
-ECO_THREADS = 4
+# Pinned, since the router's result depends on the thread count
+ECO_THREADS = 8
 ECO_RUN = env ECO_WORK=$(ECO_REPORTS) ECO_THREADS=$(ECO_THREADS) \
   ECO_SPEF_SLOW=$(ECO_SPEF_SLOW) ECO_SPEF_FAST=$(ECO_SPEF_FAST) ECO_MODES="$(ECO_MODES)" \
   ECO_WEAK_CELLS="$(ECO_WEAK_CELLS)" ECO_MAX_WIRE_UM=$(ECO_MAX_WIRE_UM) \
@@ -108,10 +120,14 @@ ECO_RUN = env ECO_WORK=$(ECO_REPORTS) ECO_THREADS=$(ECO_THREADS) \
   DONT_USE_CELLS="$(ECO_DONT_USE)" FILL_CELLS="$(ECO_FILL_CELLS)" FLOW_HOME=$(FLOW_HOME)
 ECO_OPENROAD = openroad -no_init -exit $(CURDIR)/flow/eco.tcl
 
+# When a judge refuses the ECO (FLW-0150), the base goes on unchanged as the
+# ECO's result, and eco_refused.txt says which judge refused; any other
+# failure stops the build.
 .PHONY: eco
 eco: $(ECO_ODB)
-$(ECO_ODB): $(BASE_FINAL_ODB) flow/eco.tcl
+$(ECO_ODB): $(BASE_FINAL_ODB) flow/eco.tcl $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST)
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
+	rm -f $(ECO_REPORTS)/eco_refused.txt $(ECO_RESULTS)/eco.odb
 	set -o pipefail; $(ECO_RUN) ECO_STEP=repair ECO_INPUT_ODB=$(ECO_INPUT) ECO_OUTPUT_ODB=$(ECO_RESULTS)/eco_placed.odb \
 	  $(ECO_OPENROAD) 2>&1 | tee $(ECO_REPORTS)/eco_repair.log > /dev/null
 	set -o pipefail; pids=; for corner in slow fast; do \
@@ -125,27 +141,41 @@ $(ECO_ODB): $(BASE_FINAL_ODB) flow/eco.tcl
 	      $(ECO_OPENROAD) 2>&1 | tee $(ECO_REPORTS)/check_estimate_$$corner.log > /dev/null ) & pids="$$pids $$!"; \
 	done; for pid in $$pids; do wait $$pid || exit 1; done
 	set -o pipefail; $(ECO_RUN) ECO_STEP=judge ECO_JUDGE_BEFORE=$(ECO_REPORTS)/check_before \
-	  ECO_JUDGE_AFTER=$(ECO_REPORTS)/check_estimate $(ECO_OPENROAD) 2>&1 | tee $(ECO_REPORTS)/judge_estimate.log
-	set -o pipefail; $(ECO_RUN) ECO_STEP=route ECO_INPUT_ODB=$(ECO_RESULTS)/eco_placed.odb ECO_OUTPUT_ODB=$(ECO_RESULTS)/eco.odb \
-	  $(ECO_OPENROAD) 2>&1 | tee $(ECO_REPORTS)/eco_route.log > /dev/null
-	set -o pipefail; pids=; for corner in slow fast; do \
+	  ECO_JUDGE_AFTER=$(ECO_REPORTS)/check_estimate $(ECO_OPENROAD) 2>&1 | tee $(ECO_REPORTS)/judge_estimate.log \
+	  || $(call eco_refused,judge_estimate)
+	test -e $(ECO_REPORTS)/eco_refused.txt || { set -o pipefail; $(ECO_RUN) ECO_STEP=route ECO_INPUT_ODB=$(ECO_RESULTS)/eco_placed.odb ECO_OUTPUT_ODB=$(ECO_RESULTS)/eco.odb \
+	  $(ECO_OPENROAD) 2>&1 | tee $(ECO_REPORTS)/eco_route.log > /dev/null; }
+	test -e $(ECO_REPORTS)/eco_refused.txt || { set -o pipefail; pids=; for corner in slow fast; do \
 	  ( $(ECO_RUN) ECO_THREADS=2 ECO_STEP=check ECO_CHECK_CORNER=$$corner ECO_CHECK_ODB=$(ECO_RESULTS)/eco.odb \
 	      ECO_CHECK_SPEF=$(ECO_REPORTS)/eco_$$corner.spef ECO_CHECK_ANTENNAS=1 \
 	      ECO_CHECK_TABLE=$(ECO_REPORTS)/check_after_$$corner.tsv \
 	      $(ECO_OPENROAD) 2>&1 | tee $(ECO_REPORTS)/check_after_$$corner.log > /dev/null ) & pids="$$pids $$!"; \
-	done; for pid in $$pids; do wait $$pid || exit 1; done
-	set -o pipefail; $(ECO_RUN) ECO_STEP=judge ECO_JUDGE_BEFORE=$(ECO_REPORTS)/check_before \
-	  ECO_JUDGE_AFTER=$(ECO_REPORTS)/check_after $(ECO_OPENROAD) 2>&1 | tee $(ECO_REPORTS)/judge_after.log
+	done; for pid in $$pids; do wait $$pid || exit 1; done; }
+	test -e $(ECO_REPORTS)/eco_refused.txt || { set -o pipefail; $(ECO_RUN) ECO_STEP=judge ECO_JUDGE_BEFORE=$(ECO_REPORTS)/check_before \
+	  ECO_JUDGE_AFTER=$(ECO_REPORTS)/check_after $(ECO_OPENROAD) 2>&1 | tee $(ECO_REPORTS)/judge_after.log \
+	  || $(call eco_refused,judge_after); }
 	cp $(FLOW_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(FLOW_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
-	mv $(ECO_RESULTS)/eco.odb $@
+	if test -e $(ECO_REPORTS)/eco_refused.txt; then cp $(ECO_INPUT) $@; else mv $(ECO_RESULTS)/eco.odb $@; fi
 
-# Final database and GDS of the stock flow, then seal ring and metal fill
-FINAL_RESULTS = $(FLOW_RESULTS)
+# A judge's failure counts as a refusal only with its FLW-0150 line
+eco_refused = { grep -q 'FLW-0150' $(ECO_REPORTS)/$(1).log && \
+  { echo "The $(1) step refused the ECO; the base chip goes on unchanged."; grep 'FLW-0150' $(ECO_REPORTS)/$(1).log; } \
+  > $(ECO_REPORTS)/eco_refused.txt; }
+
+# The ECO chip's final report and GDS, in the flow's variant eco
+ECO_FINAL_GDS = $(ECO_RESULTS)/6_1_merged.gds
+$(ECO_FINAL_GDS): $(ECO_ODB)
+	$(FLOW_ORFS) FLOW_VARIANT=eco do-6_report do-gds
+
+# Final database and GDS: the stock flow's on the routed chip, the ECO on
+# them, its report and GDS, then seal ring and metal fill
+FINAL_RESULTS = $(ECO_RESULTS)
 FINAL_ODB = $(FINAL_RESULTS)/6_final.odb
 FINAL_GDS = $(FINAL_RESULTS)/6_final.gds
 final: route
 	$(FLOW_ORFS) final
+	$(MAKE) --no-print-directory -f flow/flow.mk $(ECO_FINAL_GDS)
 	$(MAKE) --no-print-directory -f flow/flow.mk clock-report CLOCK_REPORT_ODB=$(FINAL_ODB) \
 	  CLOCK_REPORT_PARASITICS=extracted CLOCK_REPORT_STAGE=6_final
 	$(MAKE) --no-print-directory -f flow/flow.mk seal-fill

@@ -5,8 +5,8 @@ patience = 4
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/blerx_chip/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/blerx_chip/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/blerx_chip/base/6_final.gds"
+odb = "build/flow/results/ihp-sg13g2/blerx_chip/eco/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/blerx_chip/eco/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
