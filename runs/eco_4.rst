@@ -132,13 +132,17 @@ had ended got worse. Then, by 09:00:
 
 At 09:27 eight of DRC's nine decks had ended with no marker outside the
 kit's black boxes (front, back, wells, density and the extra decks 1 to 5);
-the ninth (extra deck 0) was still running when this record was written, so
-this run has no verdict yet. Every class that has ended is as good as or better than in
+the ninth (extra deck 0) was still running when the machine's session
+ended, which stopped the run: its log ends at 08:33 with the deck's start,
+and the run has no DRC item and no verdict. Every class that has ended is as good as or better than in
 sign-off run 8, the gate-level bench passes on the ECO's netlist, and LVS
 is clean.
 
 ECO 5, the same stage with macro outputs over 51.2 fF (80% of the SRAMs'
 64 fF) buffered as well (commit 685a773), took 26 SRAM outputs on routing
 run 7 besides the three misses, and its estimate left only the pads'
-misses. Its route step, final GDS and sign-off run were started at 08:35
-and had not ended when this record was written.
+misses. Its repair and estimate were judged at 08:38 (10 classes better, none
+worse; setup +0.138 ns estimated in func and bist, load misses 15 to 13,
+which are the pads' own). Its route step was running when the machine's
+session ended, which stopped it; it has no routed result. The same stage,
+now the last of ``make final``, is in the next build.

@@ -95,8 +95,8 @@ IHP SG13G2 kit in `$PDK_ROOT`.
 | `make bench` | the top-level bench and its mutants through `signoff` |
 | `make place` | synthesis, floorplan, power grid and global placement under `build/flow` |
 | `make cases` | regenerates the bench cases in `tests/cases` from the reference model |
-| `make final` | clock tree, global route with timing repair in every mode, detailed route, GDS with seal ring and fill |
-| `make eco` | trial ECO on the routed database (not part of `make final`) |
+| `make final` | clock tree, global route with timing repair in every mode, detailed route, the ECO on the routed chip's extraction, GDS with seal ring and fill |
+| `make eco` | the ECO on the routed database alone (the last stage of `make final`) |
 | `make power` | static drop of each rail and current density at 1.25 times the workload's peak, from the sign-off run's power table |
 | `make pinout` | the interface document's pinout table against the final layout (`make pinout-table` writes it) |
 | `make bist_sim` | memory BIST through the ring on the routed netlist, clean and with one stuck cell |
