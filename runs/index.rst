@@ -339,3 +339,21 @@ wrote. A '-' marks a figure that the run did not reach or did not measure.
      - -
      - -
      - -
+   * - eco_5
+     - the ECO as the last stage of ``make final`` on route 7 (SRAM outputs over 51.2 fF buffered), routed and extracted again
+     - +0.048 (func, slow)
+     - 0
+     - +0.090 (fast)
+     - -
+     - 0 (router)
+     - -
+     - -
+   * - signoff_9
+     - sign-off of ECO 5, SIGNOFF FAIL only on the two stale pending rows; every item passes, DRC and LVS clean
+     - +0.048 (func, slow)
+     - 0
+     - +0.090 (fast)
+     - -
+     - 0
+     - -
+     - -
