@@ -10,9 +10,9 @@ document (dunmurry-blerx interface), which holds the pad order, the pinout
 with its coordinates, the register map and the page format.
 
 Figures measured on the layout name their run, as the run table (Runs)
-lists it. They come from the release build of the frozen RTL and will
-change with the next build. The chip is not signed off, and what is still open is
-listed at the end.
+lists it. They come from release 1.0: routing run 8 with its ECO, judged by
+sign-off run 10 (the release notes name the commit). Nothing is open at
+sign-off; the last section says what the checks leave out.
 
 Board pins
 ----------
@@ -258,11 +258,12 @@ and ``out_clk`` leave through pads of the same kind, launched on opposite
 ``core_clk`` edges, so the rising ``out_clk`` edge at the pins falls in the
 middle of the data.
 
-In sign-off run 3 no port missed its budget in func or bist at any corner.
-The clock report gave the stream +2.75 ns of setup and +1.65 ns of hold at
-the pins at the slow corner, after the frozen RTL's clock tree (Design
-review, section Status after the first full pass). In shift and
-capture the tester inputs missed hold (see Open items).
+In sign-off run 10 no port missed its budget in any mode at any corner.
+The stream outputs into 10 pF had, at the slow corner in func and bist,
++1.326 ns of setup (``irq``) and +1.901 ns of hold (``out_valid``) at the
+pins; at the fast corner hold was +2.497 ns (``ring_sdo``). In shift and
+capture the tester outputs had +1.326 ns of setup and +2.633 ns of hold at
+worst, and the tester inputs met setup (+1.399 ns at slow) and hold.
 
 Power
 -----
@@ -275,57 +276,45 @@ that power.
 =========================================== ====================== ==================
 figure                                      value                  run
 =========================================== ====================== ==================
-power, workload                             216.7 mW               sign-off run 3
+power, workload (typical corner)            211.7 mW, 100% of      sign-off run 10
+                                            292,302 pins annotated
 clock                                       73.6 mW of 212.97 mW   power run 1
 SRAMs                                       47.7 mW of 212.97 mW   power run 1
 pad cells                                   14.2 mW of 212.97 mW   power run 1
-static drop at peak, all 12 pads feeding    1.263% (15.2 mV),      sign-off run 2
+static drop at peak, every supply pad       VDD 0.623% (7.47 mV),  sign-off run 10
+feeding                                     VSS 0.608% (7.30 mV),
                                             limit 1.6%
-current density at 1.25 times peak          straps, vias and pad   sign-off run 3
-                                            connections within 70%
-                                            of their limits
+static drop at 1.25 times peak              VDD 9.32 mV, VSS       ``make power`` in
+                                            8.81 mV, limit 24 mV   sign-off run 10's
+                                                                   ``make signoff``
+current density at 1.25 times peak          every strap, rail,     same
+                                            via, cut and pad
+                                            connection within 70%
+                                            of its LEF limit; the
+                                            worst a VDD Metal1
+                                            rail at 72.4% of that
+                                            bar
 =========================================== ====================== ==================
 
-Sign-off run 3 passed the drop check on the same database as sign-off run 2
-without recording the figure. The drop analysis leaves out the pad cells'
-own current, and the rest of the power is drawn from VDD, about 170 mA at
-1.2 V when the pads' share is taken from power run 1. The plan estimated
-150 mW.
+The drop analysis leaves out the pad cells' own current, and the rest of
+the power is drawn from VDD, about 165 mA at 1.2 V when the pads' share is
+taken from power run 1. The plan estimated 150 mW. The split by group comes
+from power run 1 on an earlier build and was not measured again.
 
 Open items
 ----------
 
-These are the misses of sign-off run 3 on the release chip, as the open
-items of sign-off list them.
+Sign-off run 10 ended in SIGNOFF PASS in func, bist, shift and capture at
+every corner, and nothing is listed as open. What the checks leave out, as
+that run's notes say:
 
-================== ======================================================= ==================================
-item               figure                                                  bearing on a board
-================== ======================================================= ==================================
-latency spread     36 core cycles against 1                                stamps of packets on different
-                                                                           channels may be one frame (250 ns)
-                                                                           apart
-setup              -1.637 ns in func at slow (BIST bus into an SRAM        144 MHz is not shown at the slow
-                   collar, 187 endpoints), -1.152 ns in bist               corner
-recovery           -1.189 ns at slow, core reset into lane 1               release of ``core_rst_n`` is not
-                                                                           shown at the slow corner
-hold in func       -0.082 ns at fast, 19 scan inputs                       func hold not shown at the fast
-                                                                           corner
-hold in test       -0.841 ns at slow and -0.619 ns at fast in shift and    tester only
-                   capture (``ring_cs_n`` and ``adc_data`` into their
-                   capture flops)
-port skew          1.471 ns against 1.2 ns on 12 ADC capture flops in      tester only
-                   shift and capture
-slew and load      2.20 ns against 0.60 ns at the SRAM BIST address pins,  not shown at the slow corner
-                   load up to 827 fF
-antenna            1 net into lane 1's context collar, ratio 381.8         manufacturing rule
-                   against 200
-DRC                M2Fil.h, three Metal2 windows at 24.1% to 24.9%         manufacturing rule
-                   against 25%
-current density    3,277 Metal1 items over 0.7 mA/um, from the analysis'   rails not yet judged by a check
-                   model of the decap cells' supply pins                   that passes
-================== ======================================================= ==================================
-
-The bench measured a latency of 300 core cycles from the ADC pads to the
-stamp, the specification's limit, on the workload. The current RTL releases
-each unit's reset through a stage placed with the unit, which the release
-chip lacks, so the recovery figure will change with the next build.
+- the bond pads, I/O cells, corner and filler pads and the SRAMs are black
+  boxes to DRC and LVS, and 801 markers where a bond pad meets its I/O cell
+  lie inside them;
+- the output pads' pins into the board are held to their delay tables'
+  range, not to their Liberty load limits, and their slew is not judged;
+- the RTL comparison and equivalence hold ``scan_en`` and ``test_mode`` low;
+- the resets, ``out_hold``, ``irq`` and the straps are bounded inside the
+  chip by set_max_delay alone, with no budget at the pin;
+- the drop analysis is static, with ideal supplies at the pads, and leaves
+  out the pads' own current; power has no glitch share.

@@ -357,3 +357,21 @@ wrote. A '-' marks a figure that the run did not reach or did not measure.
      - 0
      - -
      - -
+   * - route_8
+     - ``make signoff`` from a clean clone (409bb32, moved to 3786c87 before sign-off): the same databases as route 7, then the ECO in ``make final``
+     - +0.048 (func, slow, the ECO's extraction)
+     - 0
+     - +0.090 (fast)
+     - 0
+     - 0 (router)
+     - -
+     - -
+   * - signoff_10
+     - sign-off of route 8, SIGNOFF PASS, 28 checks passed (release 1.0)
+     - +0.048 (func, slow)
+     - 0
+     - +0.090 (fast)
+     - -
+     - 0
+     - -
+     - -

@@ -3,17 +3,17 @@ blerx_chip,bench_latency_cycles,115
 blerx_chip,bench_latency_spread,0
 blerx_chip,bench_workload_cycles,41885
 blerx_chip,bench_workload_packets,40
-blerx_chip,cell_area_um2,1.74994e+06
+blerx_chip,cell_area_um2,1.75482e+06
 blerx_chip,core_area_um2,4.0116e+06
 blerx_chip,die_area_um2,7.479e+06
-blerx_chip,excepted_endpoints,6900
+blerx_chip,excepted_endpoints,6908
 blerx_chip,exceptions,31
-blerx_chip,hold_slack_ns,0.025839
+blerx_chip,hold_slack_ns,0.089932
 blerx_chip,max_delays_ns,6.944
 blerx_chip,multicycles,3
 blerx_chip,period_ns,6.944
-blerx_chip,power_mw,211.621
-blerx_chip,setup_slack_ns,-0.184748
+blerx_chip,power_mw,211.72
+blerx_chip,setup_slack_ns,0.048331
 blerx_chip,synth_cells,68040
-blerx_chip,timed_endpoints,136204
-blerx_chip,wire_length_um,5.5711e+06
+blerx_chip,timed_endpoints,136208
+blerx_chip,wire_length_um,5.57706e+06

@@ -62,5 +62,8 @@ the sign-off run had failed.
 Its figures were not committed to runs/signoff.csv, which comes from the
 clean build of the same commit (routing run 8, sign-off run 10).
 
-.. image:: eco_5.png
+The layout picture of this chip is runs/route_8.png: routing run 8's
+picture came out byte for byte the same.
+
+.. image:: route_8.png
    :width: 400

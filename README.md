@@ -8,79 +8,71 @@ time stamp, its CRC result and the IQ pairs of its constant tone extension.
 The core runs at 144 MHz with 12 kit SRAMs inside a 64-pad ring. The
 documents start at [doc/index.rst](doc/index.rst).
 
-![routed chip](runs/route_7.png)
+![routed chip](runs/route_8.png)
 
 ## Targets and measured results
 
-The chip is not signed off. Its latest build is routing run 7, made by
-`make signoff` from a clean clone (the build of commit 8f74114; the later
-commits change only the ECO, which is not part of `make final`, records and
-documents), and judged by sign-off run 8, which ended in SIGNOFF FAIL:
-setup (-0.185 ns in the page queue) and three electrical pins are open; DRC
-is clean and failed only on its stale pending row; the mutants check failed
-on a repeat run that left an empty log while the machine was overloaded,
-and passed when run again alone on the same chip. Every figure below names
-its run.
+The chip is signed off. Release 1.0 is commit 3786c87
+([release notes](doc/release.rst)): `make signoff` from a clean clone (made at
+409bb32 and moved to 3786c87 before its sign-off run; the two differ only in
+records, documents and the removed pending list) built routing run 8 with
+its ECO (the ECO's own record is [ECO 5](runs/eco_5.rst)),
+and sign-off run 10 on it ended in SIGNOFF PASS in func, bist, shift and
+capture at every corner, with every project check after it passing. The
+figures below come from that run unless the row names another; the later
+commits change only records and documents.
 
 | target | specification's limit | measured | run |
 |---|---|---|---|
-| workload packets received | at least 40 | 40 | bench `test=workload`, sign-off 8 |
-| workload cycles | at most 50,000 | 41,885 | bench `test=workload`, sign-off 8 |
-| latency, ADC pad to stamp | at most 300 cycles | 115 to 116 | bench, sign-off 8 |
-| latency spread over channels and lanes | at most 1 cycle | 0 (1 at most over the bench runs) | bench, sign-off 8 |
-| bench runs | all pass | 17 of 17 items | sign-off 8 |
-| mutants caught | 26 of 30, 14 of 20 | error in sign-off 8 (a repeat run left an empty log under load); pass when run again alone | [sign-off 8](runs/signoff_8.rst) |
-| coverage | 90% of lines and branches | 99.3% of lines, 98.9% of branches | sign-off 8 |
-| planned size | 32,000 cells (ceiling 64,000) | 68,040 synthesised, 15,304 flops | sign-off 8, [synthesis 2](runs/synth_2.rst) |
-| outline (goal) | die at most 7,479,000 um2 | 2700 x 2770 um | sign-off 8 |
-| RTL against netlist, equivalence | pass | pass | sign-off 8 |
-| gate-level bench | pass | 24 of 24 | sign-off 8 |
-| structure, crossings, constraints, clocks | pass | pass | sign-off 8 |
-| setup at slow with OCV | slack at least 0 | -0.185 ns in func and bist, 5 endpoints of the page queue (open); ECO 4: +0.048 ns after routing on its own extraction, and `slack` passes in its sign-off run | sign-off 8, [ECO 4](runs/eco_4.rst) |
-| recovery | slack at least 0 | met | sign-off 8 |
-| hold at every corner | slack at least 0 | met, +0.026 ns at fast | sign-off 8 |
-| port skew, clock-pin slew at typical | 1.2 ns, 150 ps | met | sign-off 8 |
-| slew, load, fanout | Liberty's | 1 slew pin at fast, 2 load pins at slow (open), fanout met | sign-off 8 |
-| SRAM clock lead | about 1.0 ns at slow | 0.62 to 1.18 ns (mean 1.00) | [route 7](runs/route_7.rst) |
-| routing, antenna, grid, macros | clean | pass | sign-off 8 |
-| LVS | clean | pass | sign-off 8 |
-| DRC | clean | clean (the two TM1.b markers of sign-off 7 are gone) | sign-off 8 |
-| static IR drop at peak | 1.6% | VDD 0.623% (7.47 mV), VSS 0.608%; 211.6 mW on the workload | sign-off 8 |
-| drop at 1.25 times peak | 24 mV a rail | VDD 9.32 mV, VSS 8.80 mV | `make power` in sign-off 8's `make signoff`, floorplan document, Power grid |
-| DC current density at 1.25 times peak | 70% of the LEF limit | pass, worst a VDD Metal1 rail at 74% of that bar | `make power`, same run |
-| scan shift simulation | pass | pass, 8 chains | `make signoff`, route 7 |
-| four-state reset simulation | pass | pass | `make signoff`, route 7 |
-| memory BIST on the routed netlist | every macro passes, a planted fault found | pass: all twelve clean, a stuck cell in L1B found alone | `make signoff`, route 7 |
-| pinout check | the document matches the layout | pass, 64 pads | `make signoff`, route 7 |
-| hand-off views | built | built | `make signoff`, route 7 |
+| workload packets received | at least 40 | 40 | bench `test=workload`, sign-off 10 |
+| workload cycles | at most 50,000 | 41,885 | bench `test=workload`, sign-off 10 |
+| latency, ADC pad to stamp | at most 300 cycles | 115 | bench, sign-off 10 |
+| latency spread over channels and lanes | at most 1 cycle | 0 | bench, sign-off 10 |
+| bench runs | all pass | 17 of 17 items | sign-off 10 |
+| mutants caught | 26 of 30, 14 of 20 | pass (survivors 4, 11, 93, 103, 106) | sign-off 10 |
+| coverage | 90% of lines and branches | pass | sign-off 10 |
+| planned size | 32,000 cells (ceiling 64,000) | 68,040 synthesised | sign-off 10, [synthesis 2](runs/synth_2.rst) |
+| outline (goal) | die at most 7,479,000 um2 | 2700 x 2770 um | sign-off 10 |
+| RTL against netlist, equivalence | pass | pass | sign-off 10 |
+| gate-level bench | pass | 24 of 24 | sign-off 10 |
+| structure, crossings, constraints, clocks | pass | pass | sign-off 10 |
+| setup at slow with OCV | slack at least 0 | +0.048 ns (page queue, func and bist) | sign-off 10 |
+| recovery | slack at least 0 | +0.549 ns at slow | sign-off 10 |
+| hold at every corner | slack at least 0 | +0.090 ns at fast | sign-off 10 |
+| port skew, clock-pin slew at typical | 1.2 ns, 150 ps | met | sign-off 10 |
+| slew, load, fanout | Liberty's | met (fanout 8 at most) | sign-off 10 |
+| SRAM clock lead | about 1.0 ns at slow | 0.62 to 1.18 ns (mean 1.00) | the final clock report of `make final`, route 8 |
+| routing, antenna, grid, macros | clean | pass | sign-off 10 |
+| LVS | clean | pass | sign-off 10 |
+| DRC | clean | clean | sign-off 10 |
+| static IR drop at peak | 1.6% | VDD 0.623% (7.47 mV), VSS 0.608%; 211.7 mW on the workload | sign-off 10 |
+| drop at 1.25 times peak | 24 mV a rail | VDD 9.32 mV, VSS 8.81 mV | `make power` in sign-off 10's `make signoff`, floorplan document, Power grid |
+| DC current density at 1.25 times peak | 70% of the LEF limit | pass, worst a VDD Metal1 rail at 72.4% of that bar | `make power`, same run |
+| scan shift simulation | pass | pass, 8 chains | `make signoff`, route 8 |
+| four-state reset simulation | pass | pass | `make signoff`, route 8 |
+| memory BIST on the routed netlist | every macro passes, a planted fault found | pass: all twelve clean, a stuck cell in L1B found alone | `make signoff`, route 8 |
+| pinout check | the document matches the layout | pass, 64 pads | `make signoff`, route 8 |
+| hand-off views | built | built | `make signoff`, route 8 |
 
-What is closed: the RTL after freeze with its unit benches, the top-level
+What is closed: everything the specification asks of the chip, as the
+table shows: the RTL after freeze with its unit benches, the top-level
 bench and its latency figure, coverage, the floorplan and its design
-review, the grid fed from every supply pad (stub stripes for the slit rule,
-clear of their own net's straps), the clock tree plan (port skew, clock-pin
-slew and the SRAM lead met; gates kept apart, far registers moved to
-leaves, clock buffers and the ADC test clock's inverters held to 8 loads),
-the flow's wire RC fitted to the sign-off extraction
-([RC fit 1](runs/rc_fit_1.rst)), timing repair on global-route parasitics
-in every mode with fanout repair, hold, recovery, antennas, DRC,
-equivalence, the gate-level bench, power and drop at peak and at 1.25 times
-peak, current density, LVS, the pinout table and its check, the ring
-register map, the integration notes, the scan shift and reset simulations,
-the memory BIST on the routed netlist and the views.
+review, the grid fed from every supply pad, the clock tree plan, timing
+repair on global-route parasitics in every mode, the ECO on the routed
+chip's extraction as the last stage of `make final`, setup, hold,
+recovery, slew, load and fanout, antennas, DRC, LVS, equivalence, the
+gate-level bench, power and drop at peak and at 1.25 times peak, current
+density, the pinout table and its check, the ring register map, the
+integration notes, the scan shift and reset simulations, the memory BIST
+on the routed netlist and the views.
 
-What is open is listed in `signoff/pending`: setup in the page queue
-(-0.185 ns on 5 endpoints), two load pins (a CRC table flop at 320 fF, an
-SRAM output at 66.5 fF) and one slew pin at fast (an SRAM byte-mask pin on
-a long tie net). `make eco` repairs on the routed chip's extraction; on
-routing run 7, routed and extracted again, it meets setup (+0.048 ns) and
-clears those three pins with no class worse, but another SRAM output came
-out at 68.3 fF against 64 ([ECO 4](runs/eco_4.rst)). Its sign-off run
-passed slack, LVS, the gate-level bench and mutants and left that one pin
-in electrical; eight of its nine DRC decks had ended clean and the last was running when these figures were taken. ECO 5 buffers SRAM outputs over 80%
-of that limit too and was running. The ECO is not yet part of `make
-final`. The
-mutants item must pass in a clean `make signoff`. No release has been made
-(doc/release.rst).
+What is open: nothing is pending at sign-off (`signoff/pending` is gone).
+`signoff run signoff/blerx_chip.toml --release` has not completed: a run
+on the same chip was killed by the kernel for memory beside the release
+build's sign-off run, after 24 checks had passed and none had failed, and it
+has to be run again alone (doc/release.rst). The release notes also list
+what the checks leave out, and the mutants that survive (4, 11, 93, 103 and
+106), which the bench does not catch.
 
 ## Building and checking
 
