@@ -32,18 +32,16 @@ Nothing is pending at sign-off: ``signoff/pending`` no longer exists.
 The release bars
 ----------------
 
-``signoff run signoff/blerx_chip.toml --release`` has not completed. It was
-started on the ECO chip of routing run 7's build folder, which is the same
-chip as the release build's (its final netlist, DEF and extraction are
-equal, byte for byte apart from the header's date, to routing run 8's; see
-runs/eco_5.rst), with the checkout at commit 31aabe5 and that build's own
-figures in runs/signoff.csv. Beside the release build's sign-off run and a
-CI run, the machine ran out of memory and the kernel killed it, as it had
-been set up to be killed first (oom_score_adj 1000), so that the release
-build's run went on. By then 24 checks had passed under the release bars
-(among them slack, electrical, gatesim, mutants and ir), none had failed,
-and routing, LVS, DRC, goals and record had not ended. It has to be run
-again, alone, on the release build.
+``signoff run signoff/blerx_chip.toml --release`` passed on the release
+build: sign-off run 11 (runs/signoff_11.rst) ended in SIGNOFF PASS with 30
+checks passed and nothing open. It read the same chip as sign-off run 10,
+with the checkout at commit e9758e2, whose runs/signoff.csv holds run 10's
+figures, and its record check found every figure equal to them. Its lock
+check found the project's copy of the specification's limits unchanged.
+
+Under the release bars the command runs 591 of the kit's DRC rules and leaves
+its extra rules out for a design of this size. Sign-off run 10 had run all
+863 on the same GDS, with no violation.
 
 What the checks leave out
 -------------------------

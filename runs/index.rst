@@ -375,3 +375,12 @@ wrote. A '-' marks a figure that the run did not reach or did not measure.
      - 0
      - -
      - -
+   * - signoff_11
+     - release bars on route 8's ECO chip, SIGNOFF PASS, 30 checks passed
+     - +0.048 (func, slow)
+     - 0
+     - +0.090 (fast)
+     - -
+     - 0
+     - -
+     - -

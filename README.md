@@ -18,9 +18,11 @@ The chip is signed off. Release 1.0 is commit 3786c87
 records, documents and the removed pending list) built routing run 8 with
 its ECO (the ECO's own record is [ECO 5](runs/eco_5.rst)),
 and sign-off run 10 on it ended in SIGNOFF PASS in func, bist, shift and
-capture at every corner, with every project check after it passing. The
-figures below come from that run unless the row names another; the later
-commits change only records and documents.
+capture at every corner, with every project check after it passing.
+Sign-off run 11 then passed the release bars (`--release`) on the same chip
+with nothing open. The figures below come from sign-off run 10 unless the
+row names another; the later commits change only records, documents and
+the project's own check scripts, and none of them an input of the chip.
 
 | target | specification's limit | measured | run |
 |---|---|---|---|
@@ -66,12 +68,10 @@ density, the pinout table and its check, the ring register map, the
 integration notes, the scan shift and reset simulations, the memory BIST
 on the routed netlist and the views.
 
-What is open: nothing is pending at sign-off (`signoff/pending` is gone).
-`signoff run signoff/blerx_chip.toml --release` has not completed: a run
-on the same chip was killed by the kernel for memory beside the release
-build's sign-off run, after 24 checks had passed and none had failed, and it
-has to be run again alone (doc/release.rst). The release notes also list
-what the checks leave out, and the mutants that survive (4, 11, 93, 103 and
+What is open: nothing is pending at sign-off (`signoff/pending` is gone),
+and `signoff run signoff/blerx_chip.toml --release` passed on the release
+build (sign-off run 11, runs/signoff_11.rst). The release notes list what
+the checks leave out, and the mutants that survive (4, 11, 93, 103 and
 106), which the bench does not catch.
 
 ## Building and checking
