@@ -278,9 +278,11 @@ figure                                      value                  run
 =========================================== ====================== ==================
 power, workload (typical corner)            211.7 mW, 100% of      sign-off run 10
                                             292,302 pins annotated
-clock                                       73.6 mW of 212.97 mW   power run 1
-SRAMs                                       47.7 mW of 212.97 mW   power run 1
-pad cells                                   14.2 mW of 212.97 mW   power run 1
+clock network (tree buffers, loads, gates)  67.4 mW (31.8%)        sign-off run 10,
+flip-flops and latches                      60.7 mW (28.7%)        grouped by
+SRAMs                                       47.5 mW (22.4%)        ``make power``
+other logic                                 22.0 mW (10.4%)
+pad cells                                   14.1 mW (6.7%)
 static drop at peak, every supply pad       VDD 0.623% (7.47 mV),  sign-off run 10
 feeding                                     VSS 0.608% (7.30 mV),
                                             limit 1.6%
@@ -297,9 +299,9 @@ current density at 1.25 times peak          every strap, rail,     same
 =========================================== ====================== ==================
 
 The drop analysis leaves out the pad cells' own current, and the rest of
-the power is drawn from VDD, about 165 mA at 1.2 V when the pads' share is
-taken from power run 1. The plan estimated 150 mW. The split by group comes
-from power run 1 on an earlier build and was not measured again.
+the power is drawn from VDD, about 165 mA at 1.2 V. The plan estimated
+150 mW. The clock network is every cell that the tree builder placed, with
+the clock gates, and hold delay cells count as other logic.
 
 Open items
 ----------

@@ -227,6 +227,28 @@ def read_instances(path):
     return powers, cells
 
 
+# Power groups by cell and instance name
+# The clock network is every cell that the tree builder named, with the clock
+# gates. Hold delay cells count as logic.
+GROUPS = (
+    ("SRAMs", lambda name, cell: cell.startswith("RM_IHPSG13_")),
+    ("pad cells", lambda name, cell: cell.startswith("sg13g2_IOPad")),
+    ("clock network", lambda name, cell: re.match(r"(clkbuf_|clkload[0-9])", name) is not None
+     or re.match(r"sg13g2_s?lgcp_", cell) is not None),
+    ("flip-flops and latches", lambda name, cell: re.match(r"sg13g2_(s?df|dl[hl])", cell) is not None),
+    ("other logic", lambda name, cell: True),
+)
+
+
+def group_powers(powers, cells):
+    totals = {group: [0.0, 0] for group, _ in GROUPS}
+    for name, watts in powers.items():
+        group = next(group for group, test in GROUPS if test(name, cells[name]))
+        totals[group][0] += watts
+        totals[group][1] += 1
+    return totals
+
+
 def read_power_log(path):
     pins = None
     finished = False
@@ -460,6 +482,9 @@ def main():
         lines.append(f"analysed at {args.scale:g} times peak: {args.scale * peak_mw:.2f} mW,"
                      f" limit {args.limit_mv:g} mV per rail ({100 * args.limit_mv / 1000 / SUPPLY_VOLTS:.1f}%"
                      f" of {SUPPLY_VOLTS} V)")
+        for group, (watts, count) in group_powers(powers, cells).items():
+            lines.append(f"  {group}: {1000 * watts:.2f} mW in {count} instances"
+                         f" ({100 * watts / sum(powers.values()):.1f}%)")
 
         # Drop analysis of each net, both at once on one thread each
         table = work / "cells.tsv"
