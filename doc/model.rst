@@ -122,6 +122,7 @@ workload  35,040  40        0         0 of 1,728   -2.2 to +2.5    0.35
 single    29,952  2         0         0 of 80      -0.3 to +2.0    0.47
 errors    40,000  9         9         0 of 304     -1.2 to +3.8    0.39
 traffic   30,000  12        0         0 of 392     -3.4 to +1.9    0.40
+restart   10,368  40        0         0 of 960     -2.2 to +3.2    0.36
 ========= ======= ========= ========= ============ =============== ===========
 
 The table is from the float bank. The eye is the smallest decision value
@@ -177,10 +178,10 @@ chip's 8-bit pairs.
 Cases
 -----
 
-Every case starts with about 2,000 samples of noise alone (the first preamble
-bit is at sample 2,048 or later), so the lanes' offset estimates settle
-before the first packet. Both access-address entries are enabled in every
-case:
+Every case but the restart case starts with about 2,000 samples of noise
+alone (the first preamble bit is at sample 2,048 or later), so the lanes'
+offset estimates settle before the first packet. Both access-address entries
+are enabled in every case:
 
 ===== ============ ==================
 entry address      CRC initial value
@@ -214,6 +215,13 @@ traffic   Two packets on each of channels 2, 9, 16, 23, 30 and 37, which
           staggered by 8 us so packets overlap all the time. Packets carry
           1 to 3 bytes, and two carry a 16 us extension. No
           packet lasts over 112 us.
+restart   A 1-byte packet on every channel, starting from sample 220 on, each
+          at its own phase of the symbol (53 samples further on for each
+          channel, modulo 96). Its sample 0 lies 3 bin sets after the ADC
+          reset instead of 20, so the packets ramp up within the first 9 bin
+          sets after the reset, while the delay line still holds samples
+          from before it. The last 960 samples are noise alone, which the
+          testbench plays to fill the delay line first.
 ========= ===================================================================
 
 The workload sets the throughput figure. Each packet returns 4 stamp bytes,

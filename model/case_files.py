@@ -20,9 +20,9 @@ def write_adc(path, words, command):
             stream.write(f"{int(word):03x}\n")
 
 
-def expect_words(length, entries, packets, deciding):
+def expect_words(length, entries, packets, deciding, lead_frames=LEAD_FRAMES):
     """Words of expect.mem with the comment lines that go in front of some of them."""
-    words = [(FORMAT, None), (length, "samples"), (LEAD_FRAMES, "frames from the ADC reset to sample 0"),
+    words = [(FORMAT, None), (length, "samples"), (lead_frames, "frames from the ADC reset to sample 0"),
              (len(entries), "access-address entries")]
     for address, crc_initial, enable in entries:
         words.append((address, None))

@@ -118,11 +118,35 @@ def traffic(generator):
     return packets, length
 
 
+# Restart: one packet on every channel, each starting within the first frames
+# after the ADC reset at its own phase of the symbol, and noise after the last
+RESTART_LEAD_FRAMES = 3
+RESTART_FIRST_START = 220
+RESTART_PHASE_STEP = 53
+RESTART_LENGTH = 10368
+
+
+def restart(generator):
+    offsets = channel_offsets(generator)
+    packets = []
+    for channel in range(40):
+        entry = int(generator.integers(0, 2))
+        start = RESTART_FIRST_START + (RESTART_PHASE_STEP * channel) % SYMBOL_SAMPLES
+        packets.append(packet(generator, offsets, channel, entry, start, 1))
+    return packets, RESTART_LENGTH
+
+
 CASES = {
     "workload": (workload, 1),
     "single": (single, 2),
     "errors": (errors, 3),
     "traffic": (traffic, 4),
+    "restart": (restart, 9),
+}
+
+# Frames from the ADC reset to sample 0, where a case differs from LEAD_FRAMES
+LEAD = {
+    "restart": RESTART_LEAD_FRAMES,
 }
 
 
@@ -146,8 +170,10 @@ def main():
         folder = os.path.join(arguments.out, name)
         os.makedirs(folder, exist_ok=True)
         write_adc(os.path.join(folder, "adc.mem"), words, COMMAND)
-        deciding = deciding_samples(words, packets, ENTRIES, LEAD_FRAMES)
-        write_expect(os.path.join(folder, "expect.mem"), expect_words(length, ENTRIES, packets, deciding), COMMAND)
+        lead = LEAD.get(name, LEAD_FRAMES)
+        deciding = deciding_samples(words, packets, ENTRIES, lead)
+        write_expect(os.path.join(folder, "expect.mem"), expect_words(length, ENTRIES, packets, deciding, lead),
+                     COMMAND)
         print(f"{name}: {length} samples, {len(packets)} packets")
 
 
