@@ -74,7 +74,8 @@ cycles after ``out_hold`` rose while it is still high.
 
 At the end of a run, each received packet is matched with a packet of the
 case on the same channel by its stamp (the latency must lie between -600 and
-900 cycles for a match). A received packet with no match fails, and so does
+900 cycles for a match). Only packets played since the same ``sync_in`` pulse
+are candidates, because every pulse starts the timer again. A received packet with no match fails, and so does
 a packet of the case that had to arrive and did not. For a packet that no
 reset, BIST or hold disturbed, the bench checks:
 
@@ -95,8 +96,9 @@ the case on the chip's frame grid. After programming, it pulses
 ``adc_rst_n`` for 1 us with reception on and releases it 5 ns after a
 falling ``adc_clk`` edge, so the first bin set starts with the sample
 captured on the fourth rising edge (interface document, section Time
-stamps). The case's sample 0 then starts the 20th bin set after the reset,
-which is where the reference model starts its frames. For every packet,
+stamps). The case's sample 0 then starts the 20th bin set after the reset
+(the third in the restart case), which is where the reference model starts
+its frames. For every packet,
 ``expect.mem`` gives the newest sample of the bin set on which the model's
 lane (``model/lane.py``, bit-exact to ``demod_lane`` up to its OPEN events)
 decides the last address bit, when it is run on the channelizer's bit-exact
@@ -166,8 +168,14 @@ reset_core   ``core_rst_n`` for 1 us at a random point of the traffic, a ring   
              (the response is either busy, or done with the written value, and
              IRQ_MASK then reads 0), and a sweep of 8 core resets at successive
              half core cycles after an ``adc_clk`` edge with reception on
-             (frames run after each, with no FIFO status). Last, the replayed
-             round is received.
+             (frames run after each, with no FIFO status). Then the replayed
+             round is received. Last, ``core_rst_n`` again while noise of the
+             restart case fills the delay line, with ``adc_rst_n`` held low
+             until the chip is programmed again, and the restart case on the
+             frame grid. Its 40 packets ramp up in the first 9 bin sets,
+             while the filter must still zero the samples from before the
+             reset (channelizer document, section Delay line), and all 40
+             must arrive whole and are judged.
 reset_adc    ``adc_rst_n`` for 1 us at a random point of the traffic, samples    R5
              driven without a break. Packets away from the reset are received,
              the registers keep their values and no FIFO status is set. Then a

@@ -21,6 +21,10 @@ int          case_entries = 0;
 logic [31:0] case_aa_address [8];
 logic [31:0] case_aa_config [8];
 int          case_packets = 0;
+int          case_first = 0;
+int          case_byte_fill = 0;
+int          case_step_fill = 0;
+string       packet_case [PACKET_MAX];
 int          packet_channel [PACKET_MAX];
 int          packet_entry [PACKET_MAX];
 int          packet_flags [PACKET_MAX];
@@ -33,8 +37,10 @@ int          packet_step_start [PACKET_MAX];
 logic [7:0]  expect_byte [BYTE_MAX];
 int          expect_step [STEP_MAX];
 
-// ADC edges: timer and core edge count at each, for stamps and cycle counts
+// ADC edges: timer, its sync_in pulse and core edge count at each, for
+// stamps and cycle counts
 int edge_timer [EDGE_MAX];
+int edge_epoch [EDGE_MAX];
 int edge_core [EDGE_MAX];
 int adc_edge = -1;
 
@@ -53,6 +59,7 @@ int instance_packet [INSTANCE_MAX];
 int instance_capture [INSTANCE_MAX];
 int instance_deciding [INSTANCE_MAX];
 bit instance_aligned [INSTANCE_MAX];
+int instance_grid [INSTANCE_MAX];
 int instance_begin [INSTANCE_MAX];
 int instance_end [INSTANCE_MAX];
 int instance_tone [INSTANCE_MAX];
@@ -82,12 +89,19 @@ bit grid_ready = 1'b0;
 int frame_edge = 0;
 
 // A reset, BIST or reception turned off restarts the frames and the lanes,
-// so packets after it are off the grid
-int grid_end_edge = 0;
+// so packets after it are off the grid. Each ADC reset on the grid starts a
+// new one, and grid 0 is none.
+localparam int GRID_MAX = 16;
+int grid_number = 0;
+int grid_end_edge [GRID_MAX];
+
+initial begin
+  grid_end_edge[0] = 0;
+end
 
 task automatic end_grid();
-  if (grid_end_edge > adc_edge) begin
-    grid_end_edge = adc_edge;
+  if (grid_end_edge[grid_number] > adc_edge) begin
+    grid_end_edge[grid_number] = adc_edge;
   end
 endtask
 
@@ -104,10 +118,16 @@ function automatic int packet_tail_us(input int packet);
 endfunction
 
 task automatic load_case(input string name);
+  case_packets = 0;
+  case_byte_fill = 0;
+  case_step_fill = 0;
+  add_case(name);
+endtask
+
+// A further case, whose packets follow those already loaded
+task automatic add_case(input string name);
   int position;
   int count;
-  int byte_fill;
-  int step_fill;
   logic [31:0] word;
   string directory;
 
@@ -136,10 +156,14 @@ task automatic load_case(input string name);
     case_aa_config[entry] = case_word[position++];
   end
 
-  case_packets = case_word[position++];
-  byte_fill = 0;
-  step_fill = 0;
-  for (int packet = 0; packet < case_packets; packet++) begin
+  case_first = case_packets;
+  case_packets = case_first + case_word[position++];
+  if (case_packets > PACKET_MAX) begin
+    fail("more than PACKET_MAX packets loaded");
+    case_packets = PACKET_MAX;
+  end
+  for (int packet = case_first; packet < case_packets; packet++) begin
+    packet_case[packet] = name;
     packet_channel[packet] = case_word[position++];
     packet_entry[packet] = case_word[position++];
     packet_flags[packet] = case_word[position++];
@@ -147,26 +171,26 @@ task automatic load_case(input string name);
     packet_deciding[packet] = case_word[position++];
     packet_bytes[packet] = case_word[position++];
     packet_pairs[packet] = case_word[position++];
-    packet_byte_start[packet] = byte_fill;
+    packet_byte_start[packet] = case_byte_fill;
     count = (packet_bytes[packet] + 3) / 4;
     for (int index = 0; index < count; index++) begin
       word = case_word[position++];
       for (int lane = 0; lane < 4; lane++) begin
         if (index * 4 + lane < packet_bytes[packet]) begin
-          expect_byte[byte_fill++] = word[8 * lane +: 8];
+          expect_byte[case_byte_fill++] = word[8 * lane +: 8];
         end
       end
     end
-    packet_step_start[packet] = step_fill;
+    packet_step_start[packet] = case_step_fill;
     for (int index = 0; index < packet_pairs[packet]; index++) begin
-      expect_step[step_fill++] = case_word[position++];
+      expect_step[case_step_fill++] = case_word[position++];
     end
   end
   if (case_word[position] !== CASE_END) begin
     fail({"no end word in ", directory, "/expect.mem"});
   end
   $display("case %s: %0d samples, %0d entries, %0d packets", name, case_samples,
-           case_entries, case_packets);
+           case_entries, case_packets - case_first);
 endtask
 
 // Start a play of samples [first, first + count) and list the packets that
@@ -193,7 +217,7 @@ task automatic play_case(input int first, input int count);
   wait (play_active);
   base = play_base - first;
 
-  for (int packet = 0; packet < case_packets; packet++) begin
+  for (int packet = case_first; packet < case_packets; packet++) begin
     begin_sample = packet_complete[packet] + 1 - ACCESS_SYMBOLS * SAMPLES_PER_US;
     end_sample = packet_complete[packet] + packet_tail_us(packet) * SAMPLES_PER_US;
     if (end_sample >= first && begin_sample < first + count) begin
@@ -201,6 +225,7 @@ task automatic play_case(input int first, input int count);
       instance_capture[instances] = base + packet_complete[packet] + 1;
       instance_deciding[instances] = base + packet_deciding[packet] + 1;
       instance_aligned[instances] = aligned;
+      instance_grid[instances] = aligned ? grid_number : 0;
       instance_begin[instances] = base + begin_sample - 2 * SAMPLES_PER_US;
       instance_end[instances] = base + end_sample + 6 * SAMPLES_PER_US;
       instance_tone[instances] = base + packet_complete[packet] + 1

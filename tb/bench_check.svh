@@ -94,7 +94,7 @@ task automatic check_packet(input int packet_index, input int item, input bit ma
   pad = pdu_bytes % 2;
   iq_offset = 4 + pdu_bytes + pad;
   whole = iq_offset + 2 * packet_pairs[packet];
-  label = $sformatf("%s packet %0d (channel %0d)", case_name, packet, packet_channel[packet]);
+  label = $sformatf("%s packet %0d (channel %0d)", packet_case[packet], packet, packet_channel[packet]);
 
   if (received_aa[packet_index] != packet_entry[packet]) begin
     fail($sformatf("%s: address index %0d, expected %0d", label, received_aa[packet_index],
@@ -225,7 +225,7 @@ task automatic evaluate_packets();
     for (int item = 0; item < instances; item++) begin
       packet = instance_packet[item];
       if (packet_channel[packet] == received_channel[index] && instance_match[item] < 0
-          && packet_flags[packet][1]) begin
+          && packet_flags[packet][1] && edge_epoch[instance_capture[item]] == received_epoch[index]) begin
         latency = stamp - edge_timer[instance_capture[item]];
         if (latency >= LATENCY_LOW && latency <= LATENCY_HIGH
             && (latency - LATENCY_GUESS) * (latency - LATENCY_GUESS) < best_distance) begin
@@ -252,7 +252,7 @@ task automatic evaluate_packets();
       // earlier than the capture of the address's last sample
       if (latency < blerx_pkg::STAMP_LATENCY) begin
         fail($sformatf("%s packet %0d (channel %0d): stamp %0d cycles after the address end, below %0d",
-                       case_name, packet, packet_channel[packet], latency, blerx_pkg::STAMP_LATENCY));
+                       packet_case[packet], packet, packet_channel[packet], latency, blerx_pkg::STAMP_LATENCY));
       end
       if (latency < air_min) begin
         air_min = latency;
@@ -263,14 +263,14 @@ task automatic evaluate_packets();
 
       // Latency from the newest sample of the deciding bin set, where the
       // play sits on the frame grid
-      if (instance_aligned[best] && instance_deciding[best] < grid_end_edge) begin
+      if (instance_aligned[best] && instance_deciding[best] < grid_end_edge[instance_grid[best]]) begin
         latency = stamp - edge_timer[instance_deciding[best]];
         if (verbose) begin
-          $display("latency %0d: %s packet %0d, channel %0d, deciding sample %0d", latency, case_name,
+          $display("latency %0d: %s packet %0d, channel %0d, deciding sample %0d", latency, packet_case[packet],
                    packet, packet_channel[packet], packet_deciding[packet]);
         end
         if (latency < LATENCY_LOWEST || latency > LATENCY_LOWEST + LATENCY_SPREAD_LIMIT) begin
-          fail($sformatf("%s packet %0d (channel %0d): latency %0d, expected %0d or %0d", case_name,
+          fail($sformatf("%s packet %0d (channel %0d): latency %0d, expected %0d or %0d", packet_case[packet],
                          packet, packet_channel[packet], latency, LATENCY_LOWEST, LATENCY_LOWEST + 1));
         end
         if (latency < latency_min) begin
@@ -294,7 +294,7 @@ task automatic evaluate_packets();
     end else if (kind == DISTURB_STOP || kind == DISTURB_PAGES) begin
       check_packet(index, best, 1'b1);
       if (must_truncate && !received_truncated[index]) begin
-        fail($sformatf("%s packet %0d: open when reception stopped but not truncated", case_name,
+        fail($sformatf("%s packet %0d: open when reception stopped but not truncated", packet_case[packet],
                        packet));
       end
     end
@@ -310,7 +310,7 @@ task automatic evaluate_packets();
       expected_count++;
       if (instance_match[item] < 0) begin
         fail($sformatf("%s packet %0d (channel %0d, completing sample %0d) not received",
-                       case_name, packet, packet_channel[packet], packet_complete[packet]));
+                       packet_case[packet], packet, packet_channel[packet], packet_complete[packet]));
       end
     end
   end

@@ -90,7 +90,10 @@ task automatic align_frames();
   adc_rst_n = 1'b1;
   frame_edge = adc_edge + 7;
   grid_ready = 1'b1;
-  grid_end_edge = EDGE_MAX;
+  if (grid_number < GRID_MAX - 1) begin
+    grid_number++;
+  end
+  grid_end_edge[grid_number] = EDGE_MAX;
 endtask
 
 task automatic check_status(input logic [31:0] value, input logic [31:0] mask, input string what);
@@ -308,7 +311,7 @@ function automatic int busiest_sample(input int first, input int last);
   best_count = -1;
   for (int sample = first; sample < last; sample += SAMPLES_PER_US) begin
     count = 0;
-    for (int packet = 0; packet < case_packets; packet++) begin
+    for (int packet = case_first; packet < case_packets; packet++) begin
       tail = packet_complete[packet] + packet_tail_us(packet) * SAMPLES_PER_US;
       if (packet_flags[packet][1] && packet_complete[packet] + 8 * SAMPLES_PER_US < sample
           && tail > sample + 8 * SAMPLES_PER_US) begin
@@ -498,6 +501,7 @@ task automatic run_reset_core();
   check_registers("after the core reset sweeps");
   recover_core(adc_edge);
   second_round();
+  restart_reception();
 endtask
 
 task automatic run_reset_adc();

@@ -100,6 +100,7 @@ bit received_crc [RECEIVED_MAX];
 bit received_truncated [RECEIVED_MAX];
 int received_pairs [RECEIVED_MAX];
 int received_core_edge [RECEIVED_MAX];
+int received_epoch [RECEIVED_MAX];
 logic [7:0] pool [POOL_MAX];
 int pool_fill = 0;
 
@@ -209,6 +210,7 @@ task automatic page_done();
       received_truncated[received] = page_byte[3][1];
       received_pairs[received] = {page_byte[5], page_byte[4]};
       received_core_edge[received] = core_edges;
+      received_epoch[received] = timer_epoch;
       for (int index = 0; index < channel_fill[channel]; index++) begin
         pool[pool_fill++] = channel_data[channel][index];
       end

@@ -94,6 +94,9 @@ module blerx_tb;
   int sync_edges = 0;
   int timer_model = 0;
 
+  // Stamps compare only with captures of the same sync_in pulse
+  int timer_epoch = 0;
+
   always @(posedge core_clk) begin
     core_edges++;
     sync_edges++;
@@ -111,6 +114,7 @@ module blerx_tb;
     sync_in = 1'b1;
     sync_edges = 0;
     timer_model = -3;
+    timer_epoch++;
     repeat (SYNC_HIGH_CYCLES) @(posedge core_clk);
     #(core_period_ns * 0.23);
     sync_in = 1'b0;
@@ -122,6 +126,7 @@ module blerx_tb;
   `include "bench_stream.svh"
   `include "bench_check.svh"
   `include "bench_runs.svh"
+  `include "bench_restart.svh"
 
   // ADC clock and data. Sample n of a play is driven 2 ns after edge n of
   // the play and captured by the chip on edge n + 1. Even edges rise. A play
@@ -133,6 +138,7 @@ module blerx_tb;
       adc_clk = ~adc_clk;
       adc_edge++;
       edge_timer[adc_edge] = timer_model;
+      edge_epoch[adc_edge] = timer_epoch;
       edge_core[adc_edge] = core_edges;
       if (play_request && (play_edge < 0 ? adc_clk : adc_edge == play_edge)) begin
         play_request = 1'b0;
