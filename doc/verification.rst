@@ -256,11 +256,12 @@ errors       9        115 to 116       248 to 284
 ppm_fast     12       115 to 116       247 to 320
 ppm_slow     12       115 to 116       248 to 319
 reset_ring   12       115 to 116       247 to 319
+reset_core   40       116              239 to 305
 ============ ======== ================ ============================
 
 Sign-off reads a largest latency of 116 cycles and a largest spread of 1.
-The other runs judge no packet, because their packets come after a reset or
-BIST, or are disturbed. A separate simulation with a monitor on the frame
+In reset_core only the restart case is judged. The other runs judge no
+packet, because their packets come after a reset or BIST, or are disturbed. A separate simulation with a monitor on the frame
 controller counted frames of 34 cycles about every 58 frames at 0.1% fast
 and of 38 cycles as often at 0.1% slow, and 4 frames of 38 cycles in the
 workload at the nominal rate. With the tag taken at the frame start instead
@@ -281,7 +282,15 @@ must read 0x55 past its valid bytes. These are the first page to leave after
 each BIST and every single-page packet whose stamp lies at least 500 cycles
 before that page left, and at least two are needed after each BIST, because
 successive packets alternate between PB0 and PB1. With the stuck enable,
-PB0 keeps its old contents and the run fails. These mutants survive:
+PB0 keeps its old contents and the run fails.
+
+The age of the DL0 side inverted in read stage 1 of the filter survived
+that draw, because every case left the delay line at zero before its grid.
+The end of reset_core now reaches it. With the inversion in a scratch copy
+of the RTL, channel 14 of the restart case decides one bin set early
+(latency 80) and the run fails at seed 1 and at seeds 3 to 7, and passes at
+seeds 2 and 8, because the stale samples that the inversion lets through
+depend on the reset point. These mutants survive:
 
 ============================================ ==================================================
 mutant                                       why no run sees it
@@ -289,23 +298,39 @@ mutant                                       why no run sees it
 ``lane_cordic``, lane 1, parity copy of the  The inversion sits inside the copy's own toggle,
 x path of unit 3 inverted                    so the copy stops and unit 3 always takes x from
                                              unit 2. In a running lane that changes only x and
-                                             y after the last rotation, which nothing reads.
-                                             The angle can differ only after a reset, while
-                                             the reset holds the parity in the odd cycle for
-                                             several cycles, and then out_valid is low and the
-                                             lane ignores the angle. We take it as equivalent.
-                                             An induction proof on the CORDIC alone did not
-                                             finish in 25 minutes.
-``pfb_filter``, age of the DL0 side inverted It changes which half words count as written only
-in read stage 1                              in the 8 frames (2 us) after frames restart from a
-                                             core reset or BIST. Every case leaves at least
-                                             21 us before its first packet. In the bit-exact
-                                             model, BIST's residue (21 + 21j in every sample)
-                                             left in all taps of those 8 frames moves no
-                                             packet's deciding bin set in any case. A test
-                                             needs a new case whose first packet starts inside
-                                             the 2 us after a restart, with the model's
-                                             deciding bin sets for it.
+                                             y after the last rotation, which nothing reads,
+                                             because the direction of the last rotation comes
+                                             from the y path, whose copy is intact. The angle
+                                             can differ only in the first cycles after a
+                                             reset, while out_valid is low and the lane
+                                             ignores the angle. We take it as equivalent. A
+                                             simulation of the CORDIC beside a copy with this
+                                             change, over 4,000,000 cycles of random samples
+                                             with 184 resets and random clears, saw the
+                                             outputs differ in 51 cycles, all within 10
+                                             cycles of a reset, and never later. With the copy
+                                             toggling instead, it saw 500,187. An induction
+                                             proof on the CORDIC alone did not finish in 25
+                                             minutes.
+``demod_lane``, lane 2, valid flag of the    Lane 2 takes its input register only for a bin
+input register stuck at 0                    that arrives in the lane's even cycle. The lane's
+                                             parity and the frame controller's start in the
+                                             same cycle after the core reset,
+                                             ``frame_start`` comes only in cycles of one
+                                             parity, frames are 34, 36 or 38 cycles long,
+                                             and the transform sends lane 2's bins at a
+                                             fixed offset from ``frame_start``. So every bin of
+                                             lane 2 arrives in an odd cycle, and of lane 0
+                                             too, while every bin of lane 1 arrives in an even
+                                             cycle. ADC clock rate, ADC reset, BIST and the
+                                             channel mask change none of these, and a core
+                                             reset restarts both parities together. A monitor
+                                             in a scratch copy of the RTL counted the bins of
+                                             every run by parity and found none in an even
+                                             cycle for lanes 0 and 2. Before the transform
+                                             registered its ping-pong read word, lanes 0 and 2
+                                             had the other parity, and an earlier sign-off
+                                             run caught this mutant.
 ``ring_request``, acknowledge toggle not     The ring side looks only for changes of the
 cleared by the core reset                    toggle. A core reset that the ring domain sees
                                              (3 ``ring_clk`` cycles) blocks the ring side while
