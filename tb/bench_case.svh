@@ -57,6 +57,7 @@ int instance_begin [INSTANCE_MAX];
 int instance_end [INSTANCE_MAX];
 int instance_tone [INSTANCE_MAX];
 bit instance_cut [INSTANCE_MAX];
+bit instance_off [INSTANCE_MAX];
 int instance_match [INSTANCE_MAX];
 
 // Disturbances in ADC edges: resets, reception stopped, page exhaustion
@@ -206,6 +207,7 @@ task automatic play_case(input int first, input int count);
       instance_tone[instances] = base + packet_complete[packet] + 1
                                  + (packet_bytes[packet] + 3) * 8 * SAMPLES_PER_US;
       instance_cut[instances] = begin_sample < first || end_sample >= first + count;
+      instance_off[instances] = 1'b0;
       instance_match[instances] = -1;
       instances++;
     end

@@ -225,7 +225,7 @@ task automatic evaluate_packets();
     for (int item = 0; item < instances; item++) begin
       packet = instance_packet[item];
       if (packet_channel[packet] == received_channel[index] && instance_match[item] < 0
-          && packet_flags[packet][1]) begin
+          && packet_flags[packet][1] && !instance_off[item]) begin
         latency = stamp - edge_timer[instance_capture[item]];
         if (latency >= LATENCY_LOW && latency <= LATENCY_HIGH
             && (latency - LATENCY_GUESS) * (latency - LATENCY_GUESS) < best_distance) begin
@@ -305,8 +305,8 @@ task automatic evaluate_packets();
   for (int item = 0; item < instances; item++) begin
     packet = instance_packet[item];
     kind = instance_disturbance(item, must_truncate);
-    if (packet_flags[packet][1] && (kind == 0 || kind == DISTURB_PAGES
-                                    || (kind == DISTURB_STOP && must_truncate))) begin
+    if (packet_flags[packet][1] && !instance_off[item]
+        && (kind == 0 || kind == DISTURB_PAGES || (kind == DISTURB_STOP && must_truncate))) begin
       expected_count++;
       if (instance_match[item] < 0) begin
         fail($sformatf("%s packet %0d (channel %0d, completing sample %0d) not received",

@@ -646,5 +646,14 @@ task automatic run_hold();
   if ((value & STATUS_ERRORS) !== STATUS_PACKET_TRUNCATED) begin
     fail($sformatf("STATUS reads %08h after the hold, expected only PACKET_TRUNCATED", value));
   end
+
+  // The case again, with the pages read out one at a time
+  ring_write(REG_STATUS, STATUS_ERRORS, 32'd0, STATUS_ERRORS);
+  paced_readout();
+  reg_read(REG_STATUS, value);
+  if ((value & STATUS_ERRORS) !== STATUS_PACKET_TRUNCATED) begin
+    fail($sformatf("STATUS reads %08h after the paced read-out, expected only PACKET_TRUNCATED",
+                   value));
+  end
   read_packets_register();
 endtask

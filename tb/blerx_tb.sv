@@ -121,6 +121,7 @@ module blerx_tb;
   `include "bench_ring.svh"
   `include "bench_stream.svh"
   `include "bench_check.svh"
+  `include "bench_pace.svh"
   `include "bench_runs.svh"
 
   // ADC clock and data. Sample n of a play is driven 2 ns after edge n of
