@@ -194,7 +194,16 @@ hold         Workload case with ``out_hold`` high from 2 us before the first    
              arrive with its first page, in sequence, with no page lost and no
              two packets joined. At least one must run out of pages and end
              truncated with a correct prefix, and STATUS must show
-             PACKET_TRUNCATED and no other error bit.
+             PACKET_TRUNCATED and no other error bit. Then a slow host: the
+             case is played with only lane 0's channels enabled, then lanes 0
+             and 1, so the lanes' page counts end 8 apart, and these packets
+             must arrive whole while no packet appears on a disabled channel.
+             Two more plays with every channel hold the pages for 40 and 50 us
+             of the tone extension and then lower ``out_hold`` for 100 ns
+             every 2.04 us, which lets one page leave at a time while packets
+             still wait for one. Each play must truncate a packet, every
+             packet must arrive with a correct prefix and every page in its
+             channel's sequence.
 ============ =================================================================== ========
 
 Around a reset the bench excuses the packets that overlap it, from the
@@ -237,7 +246,10 @@ The bench was first debugged against a behavioural stand-in of the chip that
 is not part of the repository. On the current RTL, run with
 ``signoff run signoff/blerx_chip.toml --only lock,design,bench,mutants``,
 all twelve runs pass and take 10.6 s of simulation together. The workload
-returns its 40 packets whole in 41,883 cycles.
+returns its 40 packets whole in 41,883 cycles. The hold run's slow host was
+added after that run. It makes the hold run 2.16 ms of chip time, and the
+twelve runs took 10.9 s together when run one after another with the
+sign-off tool's Verilator command.
 
 ============ ======== ================ ============================
 run          judged   latency, cycles  stamp after the address end
@@ -273,7 +285,20 @@ must read 0x55 past its valid bytes. These are the first page to leave after
 each BIST and every single-page packet whose stamp lies at least 500 cycles
 before that page left, and at least two are needed after each BIST, because
 successive packets alternate between PB0 and PB1. With the stuck enable,
-PB0 keeps its old contents and the run fails. These mutants survive:
+PB0 keeps its old contents and the run fails.
+
+A packet buffer whose decision stage takes a new page sequence number in
+every cycle, and not only when the next event enters, survived every run
+until the hold run's slow host was added. It differs only when the decision
+stage waits, for a free page to reach its candidate register or for room in
+a write queue, while an event of another channel with a different sequence
+number sits in the pick stage. The workload does make the stage wait three
+times, but its channels all stand at the same page count. The slow host
+frees pages one at a time while packets wait for them, and the plays with
+lanes off set neighbouring channels' counts apart. On a scratch copy of the
+RTL with that change, the hold run failed with 4 to 7 pages out of sequence
+(for example ``channel 36: page page_sequence 21, expected 5``) for each of
+16 seeds, and the other eleven runs passed. These mutants survive:
 
 ============================================ ==================================================
 mutant                                       why no run sees it
@@ -311,7 +336,13 @@ cleared by the core reset                    toggle. A core reset that the ring 
                                              by side, with random frames and 12,000 random
                                              resets of 300 ns to 3 us, saw no difference at
                                              ``ring_sdo`` or at the register port, and saw
-                                             differences with resets of 5 to 400 ns.
+                                             differences with resets of 5 to 400 ns. The
+                                             runs ring, bist, reset_core, reset_ring,
+                                             reset_all and hold, over five seeds each, gave
+                                             the same values at every output pin with both
+                                             versions, although in reset_core the toggle
+                                             was left at 1 after 7 to 15 of the 23 core
+                                             resets.
 ============================================ ==================================================
 
 Four-state reset simulation
