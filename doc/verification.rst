@@ -342,7 +342,12 @@ cleared by the core reset                    toggle. A core reset that the ring 
                                              the same values at every output pin with both
                                              versions, although in reset_core the toggle
                                              was left at 1 after 7 to 15 of the 23 core
-                                             resets.
+                                             resets. A scratch run of 80 resets of both
+                                             domains, the ring released first and the core
+                                             at 40 offsets over three ring cycles, each
+                                             followed by a 2-bit frame on the earliest edges
+                                             that the interface document allows, also gave
+                                             the same ``ring_sdo`` with both versions.
 ============================================ ==================================================
 
 Four-state reset simulation
