@@ -125,6 +125,7 @@ module blerx_tb;
   `include "bench_ring.svh"
   `include "bench_stream.svh"
   `include "bench_check.svh"
+  `include "bench_pace.svh"
   `include "bench_runs.svh"
   `include "bench_restart.svh"
 
