@@ -250,14 +250,17 @@ drives 0 before and after the file.
 =========================== =====================================================
 word                        content
 =========================== =====================================================
-format                      0xB1E00001
+format                      0xB1E00002
 samples                     number of lines in adc.mem
+lead                        frames from the ADC reset to the case's first sample
 N                           number of access-address entries (at most 2)
 N pairs                     access address, then {enable in bit 31, CRC initial
                             value in bits 23:0}
 P                           number of packets, in order of completing sample
 per packet                  RF channel (0 to 39), entry index, flags, completing
-                            sample, number of PDU bytes B, number of IQ pairs Q,
+                            sample, newest sample of the deciding bin set
+                            (0xFFFFFFFF when not received), number of PDU bytes
+                            B, number of IQ pairs Q,
                             then ceil(B/4) words of PDU bytes (byte 0 in bits
                             7:0), then Q phase steps
 end                         0xE0F0E0F0
