@@ -52,4 +52,6 @@ inside them); the output pads' pins into the board are held to their delay
 tables, not to their Liberty load limits, and their slew is not judged; the
 RTL comparison holds ``scan_en`` and ``test_mode`` low; the drop analysis is
 static and leaves out the pads' own current; power leaves out glitches.
-Mutants 4, 11, 93, 103 and 106 survive the bench.
+Mutants 4, 11, 93, 103 and 106 survive the bench of this release. A later
+bench (sign-off run 12) catches 11 and 93, and the verification document
+shows why 4, 103 and 106 change nothing at the pins.

@@ -251,13 +251,11 @@ Results
 -------
 
 The bench was first debugged against a behavioural stand-in of the chip that
-is not part of the repository. On the current RTL, run with
-``signoff run signoff/blerx_chip.toml --only lock,design,bench,mutants``,
-all twelve runs pass and take 10.6 s of simulation together. The workload
-returns its 40 packets whole in 41,883 cycles. The hold run's slow host was
-added after that run. It makes the hold run 2.16 ms of chip time, and the
-twelve runs took 10.9 s together when run one after another with the
-sign-off tool's Verilator command.
+is not part of the repository. In sign-off run 12 (runs/signoff_12.rst),
+on the current RTL and bench, all twelve runs pass, and the workload returns
+its 40 packets whole in 41,885 cycles. The hold run's slow host makes the
+hold run 2.16 ms of chip time, and the twelve runs took 10.9 s together when
+run one after another with the sign-off tool's Verilator command.
 
 ============ ======== ================ ============================
 run          judged   latency, cycles  stamp after the address end
@@ -280,8 +278,11 @@ workload at the nominal rate. With the tag taken at the frame start instead
 of at the arrival of the frame's last entry, as a trial change, the ppm runs
 give 115 to 117 cycles and fail, while the workload still passes.
 
-Sign-off's mutants catch 28 of 30 over all modules (26 needed) and 19 of 20
-in control logic (14 needed). Five of the caught ones needed the checks
+Sign-off's mutants catch 29 of 30 over all modules (26 needed) and 18 of 20
+in control logic (14 needed) in sign-off run 12 (runs/signoff_12.rst), with
+the restart at the end of reset_core and the hold run's slow host described
+below. Before those two checks, sign-off runs 10 and 11 caught 28 of 30 and
+17 of 20 on the same draw. Five of the caught ones needed the checks
 above: a lost bit in a byte's error count of the access-address match (the
 error case's three errors in three upper nibbles), ``sync_in`` inverted at
 its pad and an edge detector that zeroes the timer on the level (the long

@@ -384,3 +384,12 @@ wrote. A '-' marks a figure that the run did not reach or did not measure.
      - 0
      - -
      - -
+   * - signoff_12
+     - bench, coverage, mutants and gatesim with the new checks, 29 of 30 and 18 of 20 mutants
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

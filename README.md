@@ -71,8 +71,9 @@ on the routed netlist and the views.
 What is open: nothing is pending at sign-off (`signoff/pending` is gone),
 and `signoff run signoff/blerx_chip.toml --release` passed on the release
 build (sign-off run 11, runs/signoff_11.rst). The release notes list what
-the checks leave out, and the mutants that survive (4, 11, 93, 103 and
-106), which the bench does not catch.
+the checks leave out. Mutants 4, 11, 93, 103 and 106 survived the bench of
+release 1.0. A later bench (sign-off run 12) catches 11 and 93, and the
+verification document shows why 4, 103 and 106 change nothing at the pins.
 
 ## Building and checking
 
