@@ -21,8 +21,10 @@ and sign-off run 10 on it ended in SIGNOFF PASS in func, bist, shift and
 capture at every corner, with every project check after it passing.
 Sign-off run 11 then passed the release bars (`--release`) on the same chip
 with nothing open. The figures below come from sign-off run 10 unless the
-row names another; the later commits change only records, documents and
-the project's own check scripts, and none of them an input of the chip.
+row names another. The later commits change only records, documents, the
+bench, its cases and the project's own check scripts, none of them an input
+of the chip. The mutant figures come from sign-off run 12 on the later
+bench (commit d59c1e7).
 
 | target | specification's limit | measured | run |
 |---|---|---|---|
@@ -31,7 +33,7 @@ the project's own check scripts, and none of them an input of the chip.
 | latency, ADC pad to stamp | at most 300 cycles | 115 | bench, sign-off 10 |
 | latency spread over channels and lanes | at most 1 cycle | 0 | bench, sign-off 10 |
 | bench runs | all pass | 17 of 17 items | sign-off 10 |
-| mutants caught | 26 of 30, 14 of 20 | pass (survivors 4, 11, 93, 103, 106) | sign-off 10 |
+| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 (survivors 4, 103, 106) | sign-off 12 (28 and 17 in sign-off 10) |
 | coverage | 90% of lines and branches | pass | sign-off 10 |
 | planned size | 32,000 cells (ceiling 64,000) | 68,040 synthesised | sign-off 10, [synthesis 2](runs/synth_2.rst) |
 | outline (goal) | die at most 7,479,000 um2 | 2700 x 2770 um | sign-off 10 |
