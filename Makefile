@@ -10,6 +10,7 @@ all: place
 
 -include flow/flow.mk
 -include model/model.mk
+-include eco/aa_errors/eco.mk
 
 # Bench, mutants and the pre-route checks that CI runs
 test: check-cases bench units place early check-floorplan
