@@ -13,10 +13,15 @@ all: place
 -include eco/aa_errors/eco.mk
 
 # Bench, mutants and the pre-route checks that CI runs
-test: check-cases bench units place early check-floorplan
+test: check-cases bench units aa-bench place early check-floorplan
 
 bench:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench
+
+# The bench on the patched copy of release 1.1
+.PHONY: aa-bench
+aa-bench: aa-copy
+	signoff run signoff/blerx_chip_aa_errors.toml --only lock,design,bench --out $(BUILD)/signoff/aa_bench
 
 units:
 	@for script in tests/unit/*/run.sh; do echo "== $$script"; bash $$script || exit 1; done
@@ -31,25 +36,50 @@ early: place
 # (-o), so that no stage is entered again.
 # Every step runs, and the target fails if any of them failed. The sign-off
 # run writes its figures to runs/signoff.csv, which is committed with it.
-signoff: final
+# make signoff builds release 1.0's chip and the ECO aa_errors on it, and
+# signs off the ECO chip (release 1.1). make signoff-base signs off release
+# 1.0's chip alone.
+SIGNOFF_CONFIG ?= $(CONFIG)
+SIGNOFF_OUT ?= $(BUILD)/signoff/full
+.PHONY: signoff-base signoff-checks
+signoff: final aa-final
+	$(MAKE) --no-print-directory signoff-checks SIGNOFF_CONFIG=signoff/blerx_chip_aa_errors.toml \
+	  SIGNOFF_OUT=$(BUILD)/signoff/aa_errors FINAL_RESULTS=$(AA_RESULTS) RESET_ROOT=$(AA_COPY)/source \
+	  POWER_DIR=$(BUILD)/power_aa_errors BIST_WORK=$(BUILD)/bist_gate_aa_errors VIEWS_DIR=$(CURDIR)/$(BUILD)/views_aa_errors
+
+signoff-base: final
+	$(MAKE) --no-print-directory signoff-checks
+
+RESET_ROOT ?= .
+BIST_WORK ?= $(BUILD)/bist_gate
+signoff-checks:
 	status=0; \
-	signoff run $(CONFIG) --record --out $(BUILD)/signoff/full || status=1; \
+	date '+%T sign-off run'; \
+	signoff run $(SIGNOFF_CONFIG) --record --out $(SIGNOFF_OUT) || status=1; \
+	date '+%T scan shift'; \
 	$(PYTHON) scripts/scan_shift_sim.py --odb $(FINAL_ODB) --chains $(FLOW_REPORTS)/scan_chains.rpt || status=1; \
-	bash scripts/reset_x_check.sh || status=1; \
+	date '+%T four-state reset'; \
+	bash scripts/reset_x_check.sh --root $(RESET_ROOT) || status=1; \
+	date '+%T floorplan'; \
 	$(MAKE) --no-print-directory -o place check-floorplan || status=1; \
+	date '+%T power'; \
 	$(MAKE) --no-print-directory power || status=1; \
+	date '+%T pinout'; \
 	$(MAKE) --no-print-directory pinout || status=1; \
+	date '+%T memory BIST'; \
 	$(MAKE) --no-print-directory bist_sim || status=1; \
+	date '+%T views'; \
 	$(MAKE) --no-print-directory -o final views || status=1; \
+	date '+%T end'; \
 	exit $$status
 
 # Static drop of each rail and current density at 1.25 times the workload's
 # peak power, from the sign-off run's power table and the final database.
 # It rebuilds nothing, and fails on a missing input or a drop over 24 mV.
-POWER_DIR = $(BUILD)/power
+POWER_DIR ?= $(BUILD)/power
 .PHONY: power
 power:
-	$(PYTHON) scripts/power_integrity.py --odb $(FINAL_ODB) --signoff-dir $(BUILD)/signoff/full --out $(POWER_DIR)
+	$(PYTHON) scripts/power_integrity.py --odb $(FINAL_ODB) --signoff-dir $(SIGNOFF_OUT) --out $(POWER_DIR)
 
 # Pinout table of the interface document against the final layout, and its
 # rewrite after the pad ring has changed
@@ -66,7 +96,7 @@ pinout-table:
 # once with a stuck cell in one of them
 .PHONY: bist_sim
 bist_sim:
-	$(PYTHON) tests/bist_gate/run.py --netlist $(FINAL_RESULTS)/6_final.v --work $(BUILD)/bist_gate
+	$(PYTHON) tests/bist_gate/run.py --netlist $(FINAL_RESULTS)/6_final.v --work $(BIST_WORK)
 
 clean:
 	rm -rf $(BUILD)/*

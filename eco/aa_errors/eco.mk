@@ -19,8 +19,76 @@ $(AA_COPY)/design.json: $(AA_PATCHES) $(AA_ECO_DIR)/copy_design.py $(shell git l
 	$(PYTHON) $(AA_ECO_DIR)/copy_design.py --source $(AA_COPY)/source/design.json --prefix $(AA_COPY)/source --out $@
 
 # Synthesis of the patched copy, with the frozen flow's settings
+# It follows the RTL patch and the frozen RTL and flow alone, so that a new
+# bench patch does not start the ECO again.
 AA_FLOW_BUILD = $(CURDIR)/$(AA_COPY)/flow
 AA_SYNTH_NETLIST = $(AA_FLOW_BUILD)/results/ihp-sg13g2/blerx_chip/base/1_2_yosys.v
 aa-synth: $(AA_SYNTH_NETLIST)
-$(AA_SYNTH_NETLIST): $(AA_COPY)/design.json
+$(AA_SYNTH_NETLIST): $(AA_ECO_DIR)/rtl.patch $(shell git ls-files rtl flow constraints 2>/dev/null) | $(AA_COPY)/design.json
 	$(MAKE) --no-print-directory -C $(AA_COPY)/source -f flow/flow.mk synth FLOW_BUILD=$(AA_FLOW_BUILD)
+
+# The ECO on release 1.0's final database
+# The logic difference comes from the patched synthesis, flattened with the
+# chip's hierarchy separator. The edit adds the new registers and the changed
+# cones beside their loads and removes the logic that drives nothing. The
+# frozen flow's route step (flow/eco.tcl) then puts back the decap cells,
+# routes in detail with antenna repair, fills and extracts, and its check
+# step times every mode at both corners. The judge compares them with
+# release 1.0's own check after its timing ECO.
+AA_START_ODB ?= $(ECO_RESULTS)/6_final.odb
+AA_START_REPORTS ?= $(ECO_REPORTS)
+AA_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/blerx_chip/aa_errors
+AA_REPORTS = $(FLOW_BUILD)/reports/ihp-sg13g2/blerx_chip/aa_errors
+AA_ODB = $(AA_RESULTS)/6_1_fill.odb
+AA_NEW_REGISTERS = u_core/aa_max_errors*
+AA_PLATFORM_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+AA_SRAM_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+AA_RUN = $(ECO_RUN) ECO_WORK=$(AA_REPORTS) ECO_SPEF_SLOW=$(AA_START_REPORTS)/base_slow.spef \
+  ECO_SPEF_FAST=$(AA_START_REPORTS)/base_fast.spef
+AA_OPENROAD = openroad -no_init -exit $(CURDIR)/$(AA_ECO_DIR)/eco.tcl
+
+.PHONY: aa-eco aa-final
+aa-eco: $(AA_ODB)
+$(AA_ODB): $(AA_START_ODB) $(AA_SYNTH_NETLIST) $(AA_ECO_DIR)/eco.tcl $(AA_ECO_DIR)/cone.py flow/eco.tcl
+	mkdir -p $(AA_RESULTS) $(AA_REPORTS)
+	printf '%s\n' "read_liberty -lib $(AA_PLATFORM_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib" \
+	  "read_liberty -lib $(AA_PLATFORM_LIB)/sg13g2_io_slow_1p08V_3p0V_125C.lib" \
+	  "read_liberty -lib $(AA_SRAM_LIB)/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib" \
+	  "read_liberty -lib $(AA_SRAM_LIB)/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib" \
+	  "read_verilog $(AA_SYNTH_NETLIST)" "hierarchy -top blerx_chip" \
+	  "setattr -mod -unset keep_hierarchy *" "flatten -separator /" \
+	  "write_json $(AA_REPORTS)/patched.json" > $(AA_REPORTS)/flatten.ys
+	yosys -q -l $(AA_REPORTS)/flatten.log $(AA_REPORTS)/flatten.ys
+	set -o pipefail; $(AA_RUN) ECO_STEP=names ECO_INPUT_ODB=$(AA_START_ODB) $(AA_OPENROAD) 2>&1 | tee $(AA_REPORTS)/names.log > /dev/null
+	$(PYTHON) $(AA_ECO_DIR)/cone.py --netlist $(AA_REPORTS)/patched.json \
+	  --chip-cells $(AA_REPORTS)/chip_cells.txt --chip-nets $(AA_REPORTS)/chip_nets.txt \
+	  --new '$(AA_NEW_REGISTERS)' --out $(AA_REPORTS)/changes.json --report $(AA_REPORTS)/difference.txt
+	set -o pipefail; $(AA_RUN) ECO_STEP=edit ECO_INPUT_ODB=$(AA_START_ODB) ECO_CHANGES=$(AA_REPORTS)/changes.json \
+	  ECO_OUTPUT_ODB=$(AA_RESULTS)/eco_placed.odb $(AA_OPENROAD) 2>&1 | tee $(AA_REPORTS)/edit.log > /dev/null
+	set -o pipefail; $(AA_RUN) ECO_STEP=route ECO_INPUT_ODB=$(AA_RESULTS)/eco_placed.odb ECO_OUTPUT_ODB=$(AA_RESULTS)/eco.odb \
+	  $(ECO_OPENROAD) 2>&1 | tee $(AA_REPORTS)/route.log > /dev/null
+	set -o pipefail; pids=; for corner in slow fast; do \
+	  ( $(AA_RUN) ECO_THREADS=2 ECO_STEP=check ECO_CHECK_CORNER=$$corner ECO_CHECK_ODB=$(AA_RESULTS)/eco.odb \
+	      ECO_CHECK_SPEF=$(AA_REPORTS)/eco_$$corner.spef ECO_CHECK_ANTENNAS=1 \
+	      ECO_CHECK_TABLE=$(AA_REPORTS)/check_after_$$corner.tsv \
+	      $(ECO_OPENROAD) 2>&1 | tee $(AA_REPORTS)/check_after_$$corner.log > /dev/null ) & pids="$$pids $$!"; \
+	done; for pid in $$pids; do wait $$pid || exit 1; done
+	set -o pipefail; pids=; for corner in slow fast; do \
+	  ( $(AA_RUN) ECO_STEP=paths ECO_PATHS_CORNER=$$corner ECO_INPUT_ODB=$(AA_RESULTS)/eco.odb \
+	      ECO_PATHS_SPEF=$(AA_REPORTS)/eco_$$corner.spef ECO_CELLS_ADDED=$(AA_REPORTS)/cells_added.txt \
+	      ECO_PATHS_REPORT=$(AA_REPORTS)/paths_$$corner.rpt \
+	      $(AA_OPENROAD) 2>&1 | tee $(AA_REPORTS)/paths_$$corner.log > /dev/null ) & pids="$$pids $$!"; \
+	done; for pid in $$pids; do wait $$pid || exit 1; done
+	set -o pipefail; $(AA_RUN) ECO_STEP=judge ECO_JUDGE_BEFORE=$(AA_START_REPORTS)/check_after \
+	  ECO_JUDGE_AFTER=$(AA_REPORTS)/check_after $(AA_OPENROAD) 2>&1 | tee $(AA_REPORTS)/judge.log
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(AA_RESULTS)/6_1_fill.sdc
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(AA_RESULTS)/6_final.sdc
+	mv $(AA_RESULTS)/eco.odb $@
+
+# The ECO chip's final report and GDS in the flow's variant aa_errors, its
+# clock report, then seal ring and fill as for release 1.0
+aa-final: $(AA_ODB)
+	$(FLOW_ORFS) FLOW_VARIANT=aa_errors do-6_report do-gds
+	$(MAKE) --no-print-directory -f flow/flow.mk clock-report CLOCK_REPORT_ODB=$(AA_RESULTS)/6_final.odb \
+	  CLOCK_REPORT_PARASITICS=extracted CLOCK_REPORT_STAGE=6_final_aa_errors
+	$(MAKE) --no-print-directory -f flow/flow.mk seal-fill FINAL_RESULTS=$(AA_RESULTS) FLOW_REPORTS=$(AA_REPORTS)
