@@ -222,10 +222,17 @@ lost, or end with a bad CRC. All others must arrive.
 Figures
 -------
 
-The workload run prints these lines, which sign-off turns into
-``bench_workload_packets`` and so on. The latency lines come from every run
-with judged packets, and sign-off holds the largest over the runs to the
-goal.
+The workload run prints all four lines, and every other run with judged
+packets prints the two latency lines. Sign-off takes ``bench_workload_packets``,
+``bench_workload_cycles``, ``bench_latency_cycles`` and
+``bench_latency_spread`` from the workload run's lines alone. These are the
+figures on its summary line and in runs/signoff.csv. It also keeps the
+smallest and the largest value of each figure over every run that prints it
+(``bench_max_latency_cycles`` and so on), and its goals hold
+``bench_max_latency_cycles`` and ``bench_max_latency_spread`` to the limits
+below. The summary line can therefore read 115 and 0 while the goals judge
+116 and 1. In sign-off run 10 the workload printed 115 and 0, and errors,
+ppm_fast, ppm_slow and reset_ring printed 116 and 1.
 
 ======================== ====================================================== ===========
 figure                   meaning                                                goal
@@ -269,9 +276,18 @@ reset_ring   12       115 to 116       247 to 319
 reset_core   40       116              239 to 305
 ============ ======== ================ ============================
 
-Sign-off reads a largest latency of 116 cycles and a largest spread of 1.
-In reset_core only the restart case is judged. The other runs judge no
-packet, because their packets come after a reset or BIST, or are disturbed. A separate simulation with a monitor on the frame
+Sign-off's summary line gives the workload's 115 and 0. Over all runs the
+largest latency is 116 cycles and the largest spread 1, which are
+``bench_max_latency_cycles`` and ``bench_max_latency_spread`` in its report.
+A bench-only run on commit 771c9e3 (``signoff run signoff/blerx_chip.toml
+--only lock,design,bench``), whose RTL, bench and cases are those of sign-off
+run 12, printed the same lines as the table. In reset_core only the restart
+case is judged. The other runs judge no packet, because their packets come
+after a reset or BIST, or are disturbed. The bench of release 1.0 (sign-off
+run 10) had no restart case, so its reset_core judged no packet, and its
+other rows equal the table's.
+
+A separate simulation with a monitor on the frame
 controller counted frames of 34 cycles about every 58 frames at 0.1% fast
 and of 38 cycles as often at 0.1% slow, and 4 frames of 38 cycles in the
 workload at the nominal rate. With the tag taken at the frame start instead

@@ -30,8 +30,8 @@ bench (commit d59c1e7).
 |---|---|---|---|
 | workload packets received | at least 40 | 40 | bench `test=workload`, sign-off 10 |
 | workload cycles | at most 50,000 | 41,885 | bench `test=workload`, sign-off 10 |
-| latency, ADC pad to stamp | at most 300 cycles | 115 | bench, sign-off 10 |
-| latency spread over channels and lanes | at most 1 cycle | 0 | bench, sign-off 10 |
+| latency, ADC pad to stamp | at most 300 cycles | 116, the largest over every bench run with judged packets (workload 115) | bench logs, sign-off 10 |
+| latency spread over channels and lanes | at most 1 cycle | 1, the largest over those runs (workload 0) | bench logs, sign-off 10 |
 | bench runs | all pass | 17 of 17 items | sign-off 10 |
 | mutants caught | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 (survivors 4, 103, 106) | sign-off 12 (28 and 17 in sign-off 10) |
 | coverage | 90% of lines and branches | pass | sign-off 10 |
