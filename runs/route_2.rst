@@ -33,9 +33,10 @@ stopped the stage:
 The incremental route has no congestion iterations of its own, and routing
 run 1 already needed 17 of them in its first pass. The diodes sit between
 the logic and the SRAM pin edges, where every SRAM net fans in, and each
-adds a pin there. They were taken out. The SRAM abstracts state no antenna
-areas, so nets into and out of the macros stay unchecked for antennas by the
-router, and the kit's antenna deck was not run on them.
+adds a pin there. They were taken out. The router's antenna check sees
+these nets without them, since the kit's SRAM LEFs give a gate area on every
+input and a diffusion area on every output (floorplan document, section
+Routing). The kit's antenna deck was not run on them.
 
 The run also showed that the bond pad's pin, once moved to Metal5, lies
 inside the bond pad's Metal5 obstruction. The flow now keeps the pad cell's
