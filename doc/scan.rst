@@ -13,23 +13,23 @@ and their timing are given in the interface document, section Tester pins.
 Chains
 ------
 
-The figures below are from the placed design of the RTL before the BIST
-bus and unit reset stages were added and the access-address table was cut to
-two entries, with 15,020 scan flops. The chains of the present RTL have not
-been placed and measured yet.
+The chains of the release chip, with its 15,239 scan flops, are those of
+routing run 8, from the scan report of its placement. The final database
+after the ECO holds the same flops, and the shift simulation on it (section
+Shift simulation) found every chain at this length.
 
 ======= ============= ============= ======= ============= ======= =============
 chain   scan in       scan out      flops   shift cycles  falling clock trees
                                                           edge    crossed
 ======= ============= ============= ======= ============= ======= =============
-0       adc_data[0]   out_data[0]   1,878   1,877         1       3
-1       adc_data[1]   out_data[1]   1,878   1,877         1       3
-2       adc_data[2]   out_data[2]   1,878   1,877         1       3
-3       adc_data[3]   out_data[3]   1,878   1,877         1       3
-4       adc_data[4]   out_data[4]   1,877   1,876         1       3
-5       adc_data[5]   out_data[5]   1,877   1,876         2       5
-6       adc_data[6]   out_data[6]   1,877   1,876         1       1
-7       adc_data[7]   out_data[7]   1,877   1,876         5       1
+0       adc_data[0]   out_data[0]   1,905   1,904         1       1
+1       adc_data[1]   out_data[1]   1,905   1,904         1       1
+2       adc_data[2]   out_data[2]   1,905   1,904         1       1
+3       adc_data[3]   out_data[3]   1,905   1,904         1       3
+4       adc_data[4]   out_data[4]   1,905   1,904         1       1
+5       adc_data[5]   out_data[5]   1,905   1,904         2       3
+6       adc_data[6]   out_data[6]   1,905   1,904         1       1
+7       adc_data[7]   out_data[7]   1,904   1,903         5       1
 ======= ============= ============= ======= ============= ======= =============
 
 The chains differ by at most one flop. The flow writes the table with the
@@ -48,7 +48,7 @@ a stripe the chain walks narrow columns from west to east, up one column and
 down the next. The column width is chosen so that the vertical and horizontal
 wire in a stripe are about equal, which for ``n`` flops in a stripe of width
 ``w`` and height ``h`` is ``sqrt(3 w h / n)``. The sum of the distances
-between neighbours in all chains is about 320 mm.
+between neighbours in all chains is 283 mm in routing run 8.
 
 Inside a stripe each clock domain stays in one piece. The ADC flops come
 first, since they stand at the west end, then the core flops west of the ring
@@ -98,13 +98,14 @@ registers. A first stage is a flop whose D input comes, through buffers or
 a test mux's functional input, from a flop of another domain, from an
 asynchronous pin (``out_hold``, ``sync_in``, the straps or a reset pad) or
 from a tie cell, which marks a reset synchroniser or a unit's reset stage.
-The present RTL has 109 such flops, the 97 found in the placed design above
-and the 12 unit reset stages. Where a first stage feeds a single flop, that
-flop follows it in the chain, so the first stage drives nothing new. This
-holds for 31 of them, which are all the two-stage synchronisers. The others
-are the 12 unit reset stages, which drive their bypass mux, and data
-registers that take a word from another domain. None of them may end a
-chain, and the script moves the last flop forward if it would.
+The script finds 241 such flops in routing run 8. Where a first stage feeds
+a single flop, that flop follows it in the chain, so the first stage drives
+nothing new. This holds for 31 of them, which are all the two-stage
+synchronisers. The others are the 12 unit reset stages, which drive their
+bypass mux, and data registers that take a word from another domain. None
+of them may end a chain, and the script moves the last flop forward if it
+would. In routing run 8 this moved one flop of the filter to the end of
+chain 7.
 
 Stitching in the flow
 ---------------------
@@ -151,13 +152,18 @@ globally placed and stitched    all 8 chains at the expected lag, 1,977  1 min 3
                                 or 1,978 bits compared, no error
 after ``repair_design`` (8,465  all 8 chains at the expected lag, no     1 min 34 s
 buffers added)                  error
+release 1.0, final database     all 8 chains at the expected lag (1,903
+(routing run 8 with its ECO),   or 1,904 cycles), 2,004 or 2,005 bits
+in sign-off run 10's            compared, no error
+``make signoff``
 scratch copy, chain 3 cut at    chain 3 matches at no lag (1,011 bit     1 min 50 s
 its 900th flop                  errors), the script fails
 scratch copy, chain 6 with one  chain 6 matches at 1,875 in place of     1 min 50 s
 flop bypassed                   1,876 (969 errors), the script fails
 =============================== ======================================== ==========
 
-The two scratch copies were made from the stitched database for the test
-only. The simulation has no delays, so it shows the connections and the
+The first two runs and the scratch copies used the placed design of an
+earlier RTL, whose chains held 1,877 or 1,878 flops. The two scratch copies
+were made from its stitched database for the test only. The simulation has no delays, so it shows the connections and the
 order of edges, not timing. Capture mode and test patterns for faults are
 not covered here.
