@@ -8,7 +8,6 @@ checks. It ended in SIGNOFF PASS: 28 checks passed, none failed.
 
 .. code-block:: text
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    N/A   frozen       the configuration freezes nothing
    N/A   rebuilt      no [[rebuilt]] view is listed
    PASS  design       14 of 14 items passed, 2 s
@@ -44,10 +43,11 @@ checks. It ended in SIGNOFF PASS: 28 checks passed, none failed.
    N/A   record       18 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS blerx_chip: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
 
-lock was not applicable, since the clone stood where no locked
-specification lies beside it; the configuration includes the project's
-copy of the specification's limits. record wrote the run's 18 figures to
-runs/signoff.csv (committed from this run) and compared nothing.
+lock, whose line is left out above, was not applicable, since no locked
+limits stood beside the clone, so it compared nothing. The configuration
+includes the project's copy of the specification's limits. record wrote
+the run's 18 figures to runs/signoff.csv (committed from this run) and
+compared nothing.
 
 Every item's text in its report equals that of sign-off run 9 on the same
 chip in routing run 7's folder (a script compared the two reports' items:
