@@ -111,7 +111,7 @@ IHP SG13G2 kit in `$PDK_ROOT`.
 | `tests/unit/` | unit benches of the channelizer, lanes, packet buffer and infrastructure |
 | `constraints/` | SDC by clock and interface, for the modes `func`, `bist`, `shift` and `capture` |
 | `flow/` | ORFS configuration, synthesis script, floorplan generator, power grid and placement hooks |
-| `scripts/` | the project's own checks (floorplan, scan shift, reset, current density), the clock report and the fill |
+| `scripts/` | the project's own checks (floorplan, scan shift, reset, current density), the clock report and census, and the fill |
 | `signoff/` | sign-off configuration, the specification's limits and the open items |
 | `doc/` | specification, interface, unit sections and design review |
 | `runs/` | run table and records |
