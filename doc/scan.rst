@@ -167,3 +167,22 @@ earlier RTL, whose chains held 1,877 or 1,878 flops. The two scratch copies
 were made from its stitched database for the test only. The simulation has no delays, so it shows the connections and the
 order of edges, not timing. Capture mode and test patterns for faults are
 not covered here.
+
+Release 1.1
+-----------
+
+The ECO of release 1.1 adds four flops, the MAX_ERRORS fields of the two
+access-address table entries (``aa_max_errors[0]`` to ``aa_max_errors[3]``
+in the netlist). They are plain ``sg13g2_dfrbpq_1`` cells outside the
+chains, because stitching them in would move flops of the frozen chains and
+change every chain's length. The chains, their order and their lengths stay
+those of release 1.0, and the shift simulation runs on the ECO chip
+unchanged.
+
+The four flops cannot be loaded or read through the chains. In capture
+mode they hold what the last reset or register write left, which after a
+core reset is 2 for both entries. The compare logic behind them is still
+observed, since the match registers of the three lanes and the two
+response-data bits that it feeds are scan flops. A fault that only shows
+with a limit of 0 or 1, or a stuck-at fault on the four flops themselves, is
+not detected by scan tests. That is 4 of 15,243 flops.

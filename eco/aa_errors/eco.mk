@@ -41,6 +41,11 @@ AA_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/blerx_chip/aa_errors
 AA_REPORTS = $(FLOW_BUILD)/reports/ihp-sg13g2/blerx_chip/aa_errors
 AA_ODB = $(AA_RESULTS)/6_1_fill.odb
 AA_NEW_REGISTERS = u_core/aa_max_errors*
+# Setup margin of the edit's repair on placement estimates. The first ECO
+# route (without a repair) missed setup by 1.38 ns in lane 2, and at 0.2 ns
+# the repair left lane 1's compare path at +0.41 ns estimated with two
+# gates of about 1 ns, so it aims higher than the frozen ECO's 0.2 ns.
+AA_SETUP_MARGIN = 0.6
 AA_PLATFORM_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 AA_SRAM_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 AA_RUN = $(ECO_RUN) ECO_WORK=$(AA_REPORTS) ECO_SPEF_SLOW=$(AA_START_REPORTS)/base_slow.spef \
@@ -63,7 +68,7 @@ $(AA_ODB): $(AA_START_ODB) $(AA_SYNTH_NETLIST) $(AA_ECO_DIR)/eco.tcl $(AA_ECO_DI
 	$(PYTHON) $(AA_ECO_DIR)/cone.py --netlist $(AA_REPORTS)/patched.json \
 	  --chip-cells $(AA_REPORTS)/chip_cells.txt --chip-nets $(AA_REPORTS)/chip_nets.txt \
 	  --new '$(AA_NEW_REGISTERS)' --out $(AA_REPORTS)/changes.json --report $(AA_REPORTS)/difference.txt
-	set -o pipefail; $(AA_RUN) ECO_STEP=edit ECO_INPUT_ODB=$(AA_START_ODB) ECO_CHANGES=$(AA_REPORTS)/changes.json \
+	set -o pipefail; $(AA_RUN) ECO_STEP=edit ECO_SETUP_MARGIN=$(AA_SETUP_MARGIN) ECO_INPUT_ODB=$(AA_START_ODB) ECO_CHANGES=$(AA_REPORTS)/changes.json \
 	  ECO_OUTPUT_ODB=$(AA_RESULTS)/eco_placed.odb $(AA_OPENROAD) 2>&1 | tee $(AA_REPORTS)/edit.log > /dev/null
 	set -o pipefail; $(AA_RUN) ECO_STEP=route ECO_INPUT_ODB=$(AA_RESULTS)/eco_placed.odb ECO_OUTPUT_ODB=$(AA_RESULTS)/eco.odb \
 	  $(ECO_OPENROAD) 2>&1 | tee $(AA_REPORTS)/route.log > /dev/null
@@ -92,3 +97,9 @@ aa-final: $(AA_ODB)
 	$(MAKE) --no-print-directory -f flow/flow.mk clock-report CLOCK_REPORT_ODB=$(AA_RESULTS)/6_final.odb \
 	  CLOCK_REPORT_PARASITICS=extracted CLOCK_REPORT_STAGE=6_final_aa_errors
 	$(MAKE) --no-print-directory -f flow/flow.mk seal-fill FINAL_RESULTS=$(AA_RESULTS) FLOW_REPORTS=$(AA_REPORTS)
+
+# Layout picture of the ECO chip with the new cells marked
+.PHONY: aa-image
+aa-image:
+	klayout -zz -r $(AA_ECO_DIR)/image.py -rd def=$(AA_RESULTS)/6_final.def -rd png=$(FLOW_BUILD)/aa_errors.png \
+	  -rd lyp=$(FLOW_PLATFORM_DIR)/sg13g2.lyp -rd lefs="$(FLOW_IMAGE_LEFS)" -rd cells=$(AA_REPORTS)/cells_added.txt

@@ -4,6 +4,7 @@
 
 package require json
 
+set root [file dirname [file dirname [file dirname [file normalize [info script]]]]]
 set work $::env(ECO_WORK)
 file mkdir $work
 set step $::env(ECO_STEP)
@@ -45,6 +46,39 @@ proc is_register { inst } {
   return [regexp {^sg13g2_(s?df|dl|s?lgcp)} [[$inst getMaster] getName]]
 }
 
+# Liberty of the slow and fast corners, as the frozen ECO reads them
+proc read_views { corners } {
+  set cells $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+  set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+  array set views {
+    slow {sg13g2_stdcell_slow_1p08V_125C sg13g2_io_slow_1p08V_3p0V_125C slow_1p08V_125C}
+    fast {sg13g2_stdcell_fast_1p32V_m40C sg13g2_io_fast_1p32V_3p6V_m40C fast_1p32V_m55C}
+  }
+  if { [llength $corners] > 1 } {
+    define_corners {*}$corners
+  }
+  foreach corner $corners {
+    lassign $views($corner) stdcell io macros
+    set files [list $cells/$stdcell.lib $cells/$io.lib]
+    foreach size {64x64 256x64} {
+      lappend files $sram/RM_IHPSG13_1P_${size}_c2_bm_bist_$macros.lib
+    }
+    foreach file $files {
+      if { [llength $corners] > 1 } {
+        read_liberty -corner $corner $file
+      } else {
+        read_liberty $file
+      }
+    }
+  }
+}
+
+proc report_eco { stage } {
+  utl::info FLW 183 [format "%s: setup %.3f ns, hold %.3f ns, %d slew and %d load misses" $stage \
+    [expr { 1e9 * [sta::worst_slack_cmd max] }] [expr { 1e9 * [sta::worst_slack_cmd min] }] \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+
 if { $step eq "names" } {
   # Cell and net names of the chip, without the database's escapes
   read_db [require_file ECO_INPUT_ODB]
@@ -61,9 +95,14 @@ if { $step eq "names" } {
 
 } elseif { $step eq "edit" } {
   set_thread_count $::env(ECO_THREADS)
+  read_views {slow fast}
   read_db [require_file ECO_INPUT_ODB]
   set block [ord::get_db_block]
   set changes [json::json2dict [read [open [require_file ECO_CHANGES]]]]
+  set start_cells [dict create]
+  foreach inst [$block getInsts] {
+    dict set start_cells [$inst getName] 1
+  }
 
   # Fillers out; decap cells kept aside for the frozen route step, which
   # puts them back where they still fit
@@ -76,6 +115,11 @@ if { $step eq "names" } {
   }
   close $decap_file
   remove_fillers
+
+  # Estimates and cells as in the frozen ECO (flow/eco.tcl)
+  source [file join $root flow set_rc.tcl]
+  set_dont_use $::env(DONT_USE_CELLS)
+  set_dont_use $::env(ECO_WEAK_CELLS)
 
   # Global routing layers as in the flow, and a fresh global route for the
   # guides of the nets that keep their wires
@@ -108,26 +152,85 @@ if { $step eq "names" } {
     }
   }
 
+  # Chip nets that carry a signal: the net itself and, through buffers,
+  # every net of its buffer tree, each with the places of its pins
+  proc tree_nets { net } {
+    set found {}
+    set pending [list $net]
+    while { [llength $pending] > 0 } {
+      set current [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      set points {}
+      foreach iterm [$current getITerms] {
+        lappend points [centre [$iterm getInst]]
+        if { [$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]] } {
+          foreach output [[$iterm getInst] getITerms] {
+            if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
+              lappend pending [$output getNet]
+            }
+          }
+        }
+      }
+      lappend found [list $current $points]
+    }
+    return $found
+  }
+
+  proc nearest_net { trees x y } {
+    set best ""
+    foreach tree $trees {
+      lassign $tree net points
+      foreach point $points {
+        set distance [expr { abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y) }]
+        if { $best eq "" || $distance < $best } {
+          set best $distance
+          set chosen [list $net $point]
+        }
+      }
+    }
+    return $chosen
+  }
+
+  proc chip_net { reference } {
+    if { [dict exists $reference net] } {
+      return [find_net [dict get $reference net]]
+    }
+    lassign [dict get $reference driver] driver driver_pin
+    return [[[find_inst $driver] findITerm $driver_pin] getNet]
+  }
+
   # Places from the data pins
-  # A cell sits at the mean of what it connects to: the driver of a chip net
-  # that it reads, a chip register that it reads or feeds, and the other new
-  # cells on its nets, which settle over a few rounds.
+  # A cell sits at the mean of what it connects to: the chip registers that
+  # it reads or feeds, the other new cells on its nets, and, once a first
+  # place is known, the nearest pin of the buffer tree of each chip signal
+  # that it reads. The places settle over a few rounds. In the first ECO
+  # route the lane's compare cells sat halfway to the register table, and
+  # lane 2 missed setup by 1.38 ns.
   set anchors [dict create]
   set neighbours [dict create]
   set members [dict create]
+  set trees [dict create]
+  set registers [dict create]
   foreach cell [dict get $changes cells] {
     set name [dict get $cell name]
     dict set anchors $name {}
+    if { [regexp {^sg13g2_s?df} [dict get $cell master]] } {
+      dict set registers $name 1
+    }
     dict for {pin reference} [dict get $cell pins] {
-      if { [dict exists $reference new] } {
+      if { [dict exists $reference beside] && [dict exists $registers $name] } {
+        foreach candidate [dict get $reference beside] {
+          dict lappend anchors $name [centre [find_inst [lindex $candidate 0]]]
+        }
+      } elseif { [dict exists $reference new] } {
         dict lappend members [dict get $reference new] $name
-      } elseif { [dict exists $reference driver] } {
-        dict lappend anchors $name [centre [find_inst [lindex [dict get $reference driver] 0]]]
-      } elseif { [dict exists $reference net] } {
-        foreach iterm [[find_net [dict get $reference net]] getITerms] {
-          if { [$iterm isOutputSignal] } {
-            dict lappend anchors $name [centre [$iterm getInst]]
-          }
+      } elseif { [dict exists $reference driver] || [dict exists $reference net] } {
+        set key $reference
+        if { ![dict exists $trees $key] } {
+          dict set trees $key [tree_nets [chip_net $reference]]
+        }
+        if { [dict exists $reference driver] } {
+          dict lappend anchors $name [centre [find_inst [lindex [dict get $reference driver] 0]]]
         }
       }
     }
@@ -140,49 +243,69 @@ if { $step eq "names" } {
       }
     }
   }
+  # A new register stands among the registers of its clock gate and reset
+  # tree. It neither pulls nor is pulled by the logic on its nets, which
+  # would otherwise drift between the table and the lanes.
   dict for {net_name names} $members {
     foreach name $names {
       foreach other $names {
-        if { $other ne $name } {
+        if { $other ne $name && ![dict exists $registers $name] && ![dict exists $registers $other] } {
           dict lappend neighbours $name $other
         }
       }
     }
   }
-  set places [dict create]
-  dict for {name points} $anchors {
-    if { [llength $points] == 0 } {
-      set points [list [centre [lindex [$block getInsts] 0]]]
-    }
-    dict set places $name [lindex $points 0]
-  }
-  for { set round 0 } { $round < 30 } { incr round } {
-    set next [dict create]
-    dict for {name place} $places {
-      set points [dict get $anchors $name]
-      if { [dict exists $neighbours $name] } {
-        foreach other [dict get $neighbours $name] {
-          lappend points [dict get $places $other]
+
+  proc settle_places { places anchors neighbours } {
+    for { set round 0 } { $round < 30 } { incr round } {
+      set next [dict create]
+      dict for {name place} $places {
+        set points [dict get $anchors $name]
+        if { [dict exists $neighbours $name] } {
+          foreach other [dict get $neighbours $name] {
+            lappend points [dict get $places $other]
+          }
         }
+        if { [llength $points] == 0 } {
+          dict set next $name $place
+          continue
+        }
+        set sum_x 0
+        set sum_y 0
+        foreach point $points {
+          incr sum_x [lindex $point 0]
+          incr sum_y [lindex $point 1]
+        }
+        dict set next $name [list [expr { $sum_x / [llength $points] }] [expr { $sum_y / [llength $points] }]]
       }
-      if { [llength $points] == 0 } {
-        dict set next $name $place
-        continue
-      }
-      set sum_x 0
-      set sum_y 0
-      foreach point $points {
-        incr sum_x [lindex $point 0]
-        incr sum_y [lindex $point 1]
-      }
-      dict set next $name [list [expr { $sum_x / [llength $points] }] [expr { $sum_y / [llength $points] }]]
+      set places $next
     }
-    set places $next
+    return $places
   }
 
+  set places [dict create]
+  set middle [centre [find_inst [dict get [lindex [dict get $changes rewired] 0] cell]]]
+  dict for {name points} $anchors {
+    dict set places $name [expr { [llength $points] > 0 ? [lindex $points 0] : $middle }]
+  }
+  set places [settle_places $places $anchors $neighbours]
+  foreach cell [dict get $changes cells] {
+    set name [dict get $cell name]
+    lassign [dict get $places $name] x y
+    dict for {pin reference} [dict get $cell pins] {
+      if { [dict exists $reference net] } {
+        lassign [nearest_net [dict get $trees $reference] $x $y] net point
+        dict lappend anchors $name $point
+      }
+    }
+  }
+  set places [settle_places $places $anchors $neighbours]
+
   # Connections
-  # A clock or reset pin joins the tree's net of the nearest chip register
-  # that the synthesis has on the same net.
+  # A chip signal is taken from the net of its buffer tree with the pin
+  # nearest to the cell. A clock or reset pin joins the tree's net of the
+  # nearest chip register that the synthesis has on the same net.
+  set tree_pins {}
   foreach cell [dict get $changes cells] {
     set name [dict get $cell name]
     set inst [dict get $new_cells $name]
@@ -190,12 +313,7 @@ if { $step eq "names" } {
     dict for {pin reference} [dict get $cell pins] {
       if { [dict exists $reference new] } {
         set net [dict get $new_nets [dict get $reference new]]
-      } elseif { [dict exists $reference net] } {
-        set net [find_net [dict get $reference net]]
-      } elseif { [dict exists $reference driver] } {
-        lassign [dict get $reference driver] driver driver_pin
-        set net [[[find_inst $driver] findITerm $driver_pin] getNet]
-      } else {
+      } elseif { [dict exists $reference beside] } {
         set best ""
         foreach candidate [dict get $reference beside] {
           lassign $candidate other other_pin
@@ -207,6 +325,9 @@ if { $step eq "names" } {
             set net [[$other_inst findITerm $other_pin] getNet]
           }
         }
+        lappend tree_pins [$inst findITerm $pin]
+      } else {
+        lassign [nearest_net [dict get $trees $reference] $x $y] net point
       }
       if { $net eq "NULL" } {
         utl::error FLW 175 "$name/$pin has no net in the chip."
@@ -235,15 +356,12 @@ if { $step eq "names" } {
   # A combinational cell whose outputs have no load left goes, and so do
   # the nets that it leaves without pins. Its input nets are looked at next.
   set removed {}
-  set touched [dict create]
   set pending [lmap net $old_nets { $net getName }]
+  set lost_pin $pending
   while { [llength $pending] > 0 } {
     set net [$block findNet [lindex $pending 0]]
     set pending [lrange $pending 1 end]
-    if { $net eq "NULL" } {
-      continue
-    }
-    if { [llength [$net getBTerms]] > 0 } {
+    if { $net eq "NULL" || [llength [$net getBTerms]] > 0 } {
       continue
     }
     set driver ""
@@ -255,71 +373,139 @@ if { $step eq "names" } {
         set loaded 1
       }
     }
-    if { $loaded } {
-      dict set touched [$net getName] 1
+    if { $loaded || $driver eq "" || [is_register $driver] || [[$driver getMaster] isBlock] \
+         || [[$driver getMaster] isPad] || ![dict exists $start_cells [$driver getName]] } {
       continue
     }
-    if { $driver ne "" } {
-      if { [is_register $driver] || [[$driver getMaster] isBlock] || [[$driver getMaster] isPad] \
-           || [dict exists $new_cells [string map {\\ {}} [$driver getName]]] } {
-        dict set touched [$net getName] 1
-        continue
-      }
-      set live 0
-      foreach iterm [$driver getITerms] {
-        set other [$iterm getNet]
-        if { [$iterm isOutputSignal] && $other ne "NULL" && $other ne $net } {
-          foreach load [$other getITerms] {
-            if { [$load isInputSignal] } {
-              set live 1
-            }
+    set live 0
+    foreach iterm [$driver getITerms] {
+      set other [$iterm getNet]
+      if { [$iterm isOutputSignal] && $other ne "NULL" && $other ne $net } {
+        foreach load [$other getITerms] {
+          if { [$load isInputSignal] } {
+            set live 1
           }
         }
       }
-      if { $live } {
-        dict set touched [$net getName] 1
-        continue
-      }
-      foreach iterm [$driver getITerms] {
-        set other [$iterm getNet]
-        if { [$iterm isInputSignal] && $other ne "NULL" && [$other getSigType] eq "SIGNAL" } {
-          lappend pending [$other getName]
-        }
-      }
-      lappend removed [$driver getName]
-      odb::dbInst_destroy $driver
     }
-    dict unset touched [$net getName]
+    if { $live } {
+      continue
+    }
+    foreach iterm [$driver getITerms] {
+      set other [$iterm getNet]
+      if { [$iterm isInputSignal] && $other ne "NULL" && [$other getSigType] eq "SIGNAL" } {
+        lappend pending [$other getName]
+        lappend lost_pin [$other getName]
+      }
+    }
+    lappend removed [$driver getName]
+    odb::dbInst_destroy $driver
     odb::dbNet_destroy $net
   }
 
   # Placement of the new cells with every chip cell locked
-  set locked {}
-  foreach inst [$block getInsts] {
-    if { [$inst getPlacementStatus] eq "PLACED" && ![dict exists $new_cells [string map {\\ {}} [$inst getName]]] } {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
+  proc place_new { start_cells } {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if { [$inst getPlacementStatus] eq "PLACED" && [dict exists $start_cells [$inst getName]] } {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
     }
   }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
+  place_new $start_cells
+  global_connect
+
+  # Repair of the ECO's own logic
+  # Every chip cell and net is marked untouchable but the new cells, their
+  # nets and the nets that gained or lost a pin. Clock and reset trees stay
+  # untouched.
+  # The repair then sees the whole chip's timing and changes only these.
+  foreach inst [$block getInsts] {
+    $inst setDoNotTouch [dict exists $start_cells [$inst getName]]
+  }
+  set open_nets [dict create]
+  foreach inst [$block getInsts] {
+    if { ![dict exists $start_cells [$inst getName]] } {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if { $net ne "NULL" && [$net getSigType] eq "SIGNAL" } {
+          dict set open_nets [$net getName] 1
+        }
+      }
+    }
+  }
+  foreach move [dict get $changes rewired] {
+    dict set open_nets [[[[find_inst [dict get $move cell]] findITerm [dict get $move pin]] getNet] getName] 1
+  }
+  foreach name $lost_pin {
+    if { [$block findNet $name] ne "NULL" } {
+      dict set open_nets $name 1
+    }
+  }
+  foreach iterm $tree_pins {
+    dict unset open_nets [[$iterm getNet] getName]
+  }
+  foreach net [$block getNets] {
+    $net setDoNotTouch [expr { ![dict exists $open_nets [$net getName]] }]
+  }
+
+  set ::clock_tree_built 1
+  source $::env(FLOW_SDC)
+  set_false_path -to [get_ports {out_data[*] out_valid out_sop}]
+  set_false_path -hold -from [get_ports scan_en]
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  report_eco "before repair"
+  repair_design -max_wire_length $::env(ECO_MAX_WIRE_UM)
+  place_new $start_cells
+  estimate_parasitics -placement
+  report_eco "after repair_design"
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal -max_iterations 1000
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_buffer_removal -max_iterations 1000
+  place_new $start_cells
+  estimate_parasitics -placement
+  report_eco "after repair_timing"
+  report_check_types -max_slew -max_capacitance -violators
+  set pins {}
+  foreach inst [$block getInsts] {
+    if { ![dict exists $start_cells [$inst getName]] } {
+      set cell [get_cells -quiet [$inst getName]]
+      if { [llength $cell] != 1 } {
+        utl::error FLW 185 "The timer finds no cell [$inst getName]."
+      }
+      lappend pins {*}[get_pins -of_objects $cell]
+    }
+  }
+  report_checks -path_delay max -through $pins -group_path_count 3 -digits 3 > $work/paths_estimate.rpt
+  report_checks -path_delay min -through $pins -group_path_count 3 -digits 3 >> $work/paths_estimate.rpt
+  foreach inst [$block getInsts] {
+    $inst setDoNotTouch 0
+  }
+  foreach net [$block getNets] {
+    $net setDoNotTouch 0
   }
   global_connect
 
   # Wires of every net with a new, moved or removed pin go, and those nets
   # are routed globally again.
-  dict for {name inst} $new_cells {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} } {
-        dict set touched [$net getName] 1
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    if { ![dict exists $start_cells [$inst getName]] } {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} } {
+          dict set touched [$net getName] 1
+        }
       }
     }
   }
-  foreach move [dict get $changes rewired] {
-    set net [[[find_inst [dict get $move cell]] findITerm [dict get $move pin]] getNet]
-    dict set touched [$net getName] 1
+  dict for {name flag} $open_nets {
+    dict set touched $name 1
   }
   set nets_file [open $work/nets_rerouted.txt w]
   dict for {name flag} $touched {
@@ -339,12 +525,16 @@ if { $step eq "names" } {
   set cells_file [open $work/cells_removed.txt w]
   puts $cells_file [join [lsort $removed] \n]
   close $cells_file
+  set added 0
   set cells_file [open $work/cells_added.txt w]
-  dict for {name inst} $new_cells {
-    puts $cells_file "[$inst getName] [[$inst getMaster] getName] [$inst getLocation]"
+  foreach inst [$block getInsts] {
+    if { ![dict exists $start_cells [$inst getName]] } {
+      puts $cells_file "[$inst getName] [[$inst getMaster] getName] [$inst getLocation]"
+      incr added
+    }
   }
   close $cells_file
-  utl::info FLW 176 "[dict size $new_cells] cells added, [llength $removed] cells removed,\
+  utl::info FLW 176 "$added cells added, [llength $removed] cells removed,\
     [llength [dict get $changes rewired]] data pins moved, [dict size $touched] nets to route."
   write_db $::env(ECO_OUTPUT_ODB)
 
@@ -403,7 +593,13 @@ if { $step eq "names" } {
   }
   set failed 0
   foreach corner {slow fast} {
-    set old [read_table [require_file ECO_JUDGE_BEFORE]_$corner.tsv]
+    foreach side {BEFORE AFTER} {
+      set file $::env(ECO_JUDGE_$side)_$corner.tsv
+      if { ![file exists $file] } {
+        utl::error FLW 184 "The check table $file does not exist."
+      }
+    }
+    set old [read_table $::env(ECO_JUDGE_BEFORE)_$corner.tsv]
     set new [read_table $::env(ECO_JUDGE_AFTER)_$corner.tsv]
     dict for {key figures} $new {
       lassign $figures new_worst new_count
