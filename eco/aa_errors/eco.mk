@@ -41,10 +41,10 @@ AA_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/blerx_chip/aa_errors
 AA_REPORTS = $(FLOW_BUILD)/reports/ihp-sg13g2/blerx_chip/aa_errors
 AA_ODB = $(AA_RESULTS)/6_1_fill.odb
 AA_NEW_REGISTERS = u_core/aa_max_errors*
-# Setup margin of the edit's repair on placement estimates. The first ECO
-# route (without a repair) missed setup by 1.38 ns in lane 2, and at 0.2 ns
-# the repair left lane 1's compare path at +0.41 ns estimated with two
-# gates of about 1 ns, so it aims higher than the frozen ECO's 0.2 ns.
+# Setup margin of the edit's repair. The first ECO route (without a repair)
+# missed setup by 1.38 ns in lane 2, and at 0.2 ns the repair left lane 1's
+# compare path at +0.41 ns estimated with two gates of about 1 ns, so it
+# aims higher than the frozen ECO's 0.2 ns.
 AA_SETUP_MARGIN = 0.6
 AA_PLATFORM_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 AA_SRAM_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib

@@ -200,12 +200,14 @@ if { $step eq "names" } {
   }
 
   # Places from the data pins
-  # A cell sits at the mean of what it connects to: the chip registers that
-  # it reads or feeds, the other new cells on its nets, and, once a first
-  # place is known, the nearest pin of the buffer tree of each chip signal
-  # that it reads. The places settle over a few rounds. In the first ECO
-  # route the lane's compare cells sat halfway to the register table, and
-  # lane 2 missed setup by 1.38 ns.
+  # A cell sits at the mean of the chip registers that it reads or feeds and
+  # of the other new cells on its nets, settled over a few rounds. A chip
+  # signal taken from a buffer tree does not pull, because the lanes read the
+  # register table over wires of up to a millimetre. In the first ECO route
+  # the lane's compare cells sat halfway to the table, and lane 2 missed
+  # setup by 1.38 ns. In the second, the nearest pin of the table's trees
+  # still pulled them 250 um away from lane 2's registers, and it missed by
+  # 3.40 ns.
   set anchors [dict create]
   set neighbours [dict create]
   set members [dict create]
@@ -287,17 +289,6 @@ if { $step eq "names" } {
   set middle [centre [find_inst [dict get [lindex [dict get $changes rewired] 0] cell]]]
   dict for {name points} $anchors {
     dict set places $name [expr { [llength $points] > 0 ? [lindex $points 0] : $middle }]
-  }
-  set places [settle_places $places $anchors $neighbours]
-  foreach cell [dict get $changes cells] {
-    set name [dict get $cell name]
-    lassign [dict get $places $name] x y
-    dict for {pin reference} [dict get $cell pins] {
-      if { [dict exists $reference net] } {
-        lassign [nearest_net [dict get $trees $reference] $x $y] net point
-        dict lappend anchors $name $point
-      }
-    }
   }
   set places [settle_places $places $anchors $neighbours]
 
@@ -455,20 +446,29 @@ if { $step eq "names" } {
   }
 
   set ::clock_tree_built 1
+  # The estimates come from the global route of the changed nets, which
+  # the incremental route gives between the repair's rounds. The first two
+  # ECO routes gave 2.3 times the placement estimate's capacitance on
+  # lane 2's new nets.
   source $::env(FLOW_SDC)
   set_false_path -to [get_ports {out_data[*] out_valid out_sop}]
   set_false_path -hold -from [get_ports scan_en]
   set_propagated_clock [all_clocks]
-  estimate_parasitics -placement
+  proc settle_routes { } {
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+  }
+  settle_routes
   report_eco "before repair"
   repair_design -max_wire_length $::env(ECO_MAX_WIRE_UM)
   place_new $start_cells
-  estimate_parasitics -placement
+  settle_routes
   report_eco "after repair_design"
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal -max_iterations 1000
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_buffer_removal -max_iterations 1000
   place_new $start_cells
-  estimate_parasitics -placement
+  settle_routes
   report_eco "after repair_timing"
   report_check_types -max_slew -max_capacitance -violators
   set pins {}
@@ -483,6 +483,18 @@ if { $step eq "names" } {
   }
   report_checks -path_delay max -through $pins -group_path_count 3 -digits 3 > $work/paths_estimate.rpt
   report_checks -path_delay min -through $pins -group_path_count 3 -digits 3 >> $work/paths_estimate.rpt
+
+  # The route and its checks take most of an hour, so an estimate that
+  # misses stops the stage here.
+  foreach min_max {max min} {
+    set path [lindex [find_timing_paths -path_delay $min_max -through $pins -sort_by_slack -group_path_count 1] 0]
+    set slack [get_property $path slack]
+    utl::info FLW 186 [format "Worst %s slack through the new cells, estimated: %.3f ns." \
+      [expr { $min_max eq "max" ? "setup" : "hold" }] $slack]
+    if { $slack < 0 } {
+      utl::error FLW 187 "The new cells miss timing on the estimate."
+    }
+  }
   foreach inst [$block getInsts] {
     $inst setDoNotTouch 0
   }
