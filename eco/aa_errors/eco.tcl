@@ -466,10 +466,57 @@ if { $step eq "names" } {
   settle_routes
   report_eco "after repair_design"
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal -max_iterations 1000
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_buffer_removal -max_iterations 1000
   place_new $start_cells
   settle_routes
   report_eco "after repair_timing"
+
+  # Hold of the changed and new registers
+  # A delay cell goes in front of a data pin whose hold slack lies under the
+  # margin at either corner, while its setup slack keeps the margin, four at
+  # most. The routed hold of lane 0's match register came out 0.20 ns under
+  # its estimate in the second ECO route (-0.016 ns), and the resizer's own
+  # hold repair stops where a buffer would follow a chip register.
+  set data_pins {}
+  foreach move [dict get $changes rewired] {
+    lappend data_pins [list [dict get $move cell] [dict get $move pin]]
+  }
+  dict for {name flag} $registers {
+    lappend data_pins [list $name D]
+  }
+  set delay_master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
+  set delays 0
+  foreach data_pin $data_pins {
+    lassign $data_pin cell_name pin_name
+    set register [find_inst $cell_name]
+    for { set round 0 } { $round < 4 } { incr round } {
+      set pin [get_pins -quiet [$register getName]/$pin_name]
+      set hold [get_property [lindex [find_timing_paths -to $pin -path_delay min] 0] slack]
+      set setup [get_property [lindex [find_timing_paths -to $pin -path_delay max] 0] slack]
+      if { $hold >= $::env(HOLD_SLACK_MARGIN) || $setup < 2 * $::env(ECO_SETUP_MARGIN) } {
+        break
+      }
+      set iterm [$register findITerm $pin_name]
+      set net [$iterm getNet]
+      incr delays
+      set delay [odb::dbInst_create $block $delay_master aa_errors_hold_$delays]
+      set delay_net [odb::dbNet_create $block aa_errors_hold_net_$delays]
+      [$delay findITerm A] connect $net
+      [$delay findITerm X] connect $delay_net
+      set untouchable [$register isDoNotTouch]
+      $register setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $delay_net
+      $register setDoNotTouch $untouchable
+      $delay setLocation {*}[centre $register]
+      $delay setPlacementStatus PLACED
+      dict set open_nets [$delay_net getName] 1
+      place_new $start_cells
+      settle_routes
+    }
+    utl::info FLW 188 [format "%s/%s: hold %.3f ns, setup %.3f ns estimated." $cell_name $pin_name $hold $setup]
+  }
+  global_connect
+  report_eco "after the hold delays ($delays)"
   report_check_types -max_slew -max_capacitance -violators
   set pins {}
   foreach inst [$block getInsts] {
