@@ -150,13 +150,17 @@ During search each decision shifts the bit into the top of a 32-bit history,
 so after the address the history equals ``aa_address`` (sent least
 significant bit first). ``lane_access_match`` counts the differing bits
 against every entry (saturating at three) and reports the lowest enabled
-entry with two errors or fewer. It works beside stages 1 and 2. In stage 1
-it counts the errors of the 31 bits that the decision shifts down, straight
-from the read context, and in stage 2 it adds the newly decided bit. The
-match is therefore applied in stage 3 of the visit that decides the last
-address bit, so the packet opens in that visit, four samples before the
-first header bit. A slot searches only while ``rx_enable`` and its
-channel's ``channel_enable`` bit are high.
+entry whose errors are within the entry's own limit, ``aa_max_errors``
+(0, 1 or 2). Release 1.0 has no such input and accepts two errors on every
+entry. The comparator works beside stages 1 and 2. In stage 1 it counts the
+errors of the 31 bits that the decision shifts down, straight from the read
+context. In stage 2 it adds the newly decided bit: with that bit wrong the
+entry matches when the count of the 31 bits lies below the limit, and with
+it right when the count is at most the limit. A count saturated at three
+exceeds every limit. The match is therefore applied in stage 3 of the visit
+that decides the last address bit, so the packet opens in that visit, four
+samples before the first header bit. A slot searches only while
+``rx_enable`` and its channel's ``channel_enable`` bit are high.
 
 At the match the lane seeds the whitening register with 1 in bit 6 and the
 channel index in bits 5:0, loads the entry's ``aa_crc_init`` into the CRC

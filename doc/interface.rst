@@ -414,12 +414,27 @@ address name         bits  field            access reset      side effects
                                                               RX_ENABLE is 1
 0x11+2n AA_CONFIG n  31    enable           RW     0          writes ignored while
                                                               RX_ENABLE is 1
+\                    25:24 MAX_ERRORS,      RW     2          as bit 31, a write of 3
+                           bit errors                         stores 2 (release 1.1)
+                           accepted
 \                    23:0  CRC initial      RW     0          as bit 31
                            value
 ======= ============ ===== ================ ====== ========== ==========================
 
 Bits that are not listed read as zero and ignore writes. The table is shared
 by all lanes and all channels, and ``n`` runs from 0 to ``AA_PER_LANE`` - 1.
+
+MAX_ERRORS is the largest number of bit errors over the 32 access-address
+bits with which entry ``n`` matches (specification, section Access-address
+match). It holds 0, 1 or 2. A write of 3 is stored as 2 and reads back as 2,
+so the field always shows the limit that the lanes apply. The field exists
+from release 1.1 on, and its reset value of 2 gives release 1.0's behaviour.
+Release 1.0 accepts two errors on every entry and reads bits 25:24 as zero.
+
+Note that every write of AA_CONFIG sets the field. A host written for
+release 1.0, which writes zero into bits 25:24, sets a limit of 0 on release
+1.1 and then receives only packets whose address has no bit error. Such a
+host must write 2 there, or read AA_CONFIG first and keep bits 25:24.
 
 RX_ENABLE starts and stops reception. While it is 1, frames start as samples
 arrive, and a channel takes part when its CHANNEL_EN bit is also 1. When it
@@ -491,6 +506,12 @@ neighbouring cycles, the outcome is as follows.
    * - a write of the channel enables or the table during BIST
      - Ignored while RX_ENABLE is 1, as at any time. With RX_ENABLE at 0 the
        write is taken.
+   * - a write of AA_CONFIG during reception (RX_ENABLE at 1)
+     - Ignored, MAX_ERRORS included. The response shows the unchanged value,
+       and the lanes go on matching with the limits held before the write.
+   * - a write of AA_CONFIG in the command after RX_ENABLE is written 0
+     - Taken. The new limit applies to the matches of the next reception,
+       because a lane applies a match only while it receives.
    * - BIST requested during reception
      - The write's response shows CONTROL with BIST_REQUEST 1. STATUS shows
        BIST_PENDING 1 and BIST_BUSY 0 while the lanes close their packets,

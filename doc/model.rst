@@ -102,7 +102,8 @@ For each channel the receiver takes the phase change over each microsecond
 (the sum of four discriminator outputs), slices it and compares every 32-bit
 window with each enabled access address. A window within three errors is
 recorded, so a packet with three address errors is seen and shown to stay
-out of reach of a match within two. The best alignment is refined to a
+out of reach of a match within two, or within its entry's limit from release
+1.1 on (section Limits of release 1.1). The best alignment is refined to a
 fraction of a bin sample from the correlation's peak. The frequency offset
 is taken as the mean of the 8 preamble bits and removed before the PDU is
 sliced, dewhitened and checked.
@@ -274,8 +275,9 @@ from the previous pair, and the first pair's word is 0. The flags are:
 bit  meaning
 ==== ==========================================================================
 0    the CRC good flag is expected to be 1
-1    the packet must be received (0 for a packet with 3 address errors, which
-     must not appear)
+1    the packet must be received (0 for a packet with 3 address errors, or
+     with more than its entry's limit from release 1.1 on, which must not
+     appear)
 2    the packet may be truncated or lost (for the testbench's own runs, always
      0 in the files)
 ==== ==========================================================================
@@ -284,3 +286,61 @@ bit  meaning
 fails when the committed files differ from a fresh generation, when the
 sample packets of the Core Specification are not reproduced, or when the
 reference receiver finds any fault above.
+
+Limits of release 1.1
+---------------------
+
+Release 1.1 gives each access-address entry its own limit of bit errors,
+the MAX_ERRORS field of AA_CONFIG (specification, section Access-address
+match). The model of release 1.0 in ``model/`` stays as it is. The change is
+the patch ``eco/aa_errors/model.patch``, which ``make aa-copy`` applies to
+the copy of the model in ``build/aa_errors/source``.
+
+With the patch, an entry of the table carries the limit that the host
+writes, and the model stores it as the register does (a written 3 becomes
+2). Where an entry has no limit, as in every case of release 1.0, it is 2.
+The bit-exact lane opens a packet for the lowest enabled entry whose errors
+are within that entry's limit, the flags of ``expect.mem`` mark a packet as
+received when its address errors are within its entry's limit, and the
+reference receiver requires that no window matches beyond an entry's limit.
+The cases of release 1.0 come out of the patched model unchanged.
+
+Three new cases judge the limits, each with its own table. Every case has
+24 packets of 1 to 3 payload bytes, eight on channels of each lane and
+started 8 us apart, so that 12 are on air at a time. On each lane, each
+entry carries one packet with 0, 1, 2 and 3 address errors. The inverted
+bits are the first address bit (bit 0), the middle ones (bits 15 and 16),
+the last bits before the decided one (bits 29 and 30), and the decided bit
+31, in these sets:
+
+======= ===============================================================
+errors  inverted address bits
+======= ===============================================================
+1       0; 16; 30; 31
+2       0 and 31; 15 and 16; 30 and 31; 0 and 30
+3       0, 16 and 31; 0, 15 and 30; 29, 30 and 31; 0, 1 and 2
+======= ===============================================================
+
+========== ============== ============== ==================================
+case       entry 0 limit  entry 1 limit  packets received of 24
+========== ============== ============== ==================================
+limits_0_1 0              1              9 (entry 0 with no error, entry 1
+                                         with up to one)
+limits_2_0 2              0              12
+limits_1_3 1              3, stored as 2 15
+========== ============== ============== ==================================
+
+The entries hold the two addresses and CRC initial values of the other
+cases. These addresses differ in all 32 bits, so a packet can only match its
+own entry, and the lowest-entry rule is left to the unit bench of the
+comparator.
+
+``expect.mem`` of these cases has the format word 0xB1E00003. It differs
+from 0xB1E00002 only in the entry's second word, which is the AA_CONFIG
+value that the testbench writes: enable in bit 31, the limit as written
+(0 to 3) in bits 25:24 and the CRC initial value in bits 23:0. The files are
+committed in ``eco/aa_errors/cases``. ``make aa-cases`` writes them again
+with the patched model, and ``make aa-check-cases`` fails when they differ
+from a fresh generation, when the patched model writes any case of release
+1.0 differently, or when the reference receiver of the patched model finds
+a fault in any case.

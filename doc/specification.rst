@@ -72,6 +72,33 @@ which the synchronised FIFO write pointer first showed the frame's last
 entry. The tag travels with the frame through the filter and the transform
 to the lanes.
 
+Access-address match
+--------------------
+
+While a slot searches, its lane compares the last 32 decided bits with every
+entry of the access-address table in each visit that decides a bit. Entry
+``n`` matches when it is enabled and the 32 bits differ from its address in
+no more bits than its limit. The lowest matching entry wins, and the packet
+opens with that entry's index and CRC initial value.
+
+The limit of entry ``n`` is the MAX_ERRORS field of its AA_CONFIG register,
+which holds 0, 1 or 2 (interface document, section Registers). The field
+exists from release 1.1 on and resets to 2. Release 1.0 has no field. It
+accepts two errors on every entry and reads bits 25:24 of AA_CONFIG as zero.
+
+=================== ======== ======== ========
+errors in 32 bits   limit 0  limit 1  limit 2
+=================== ======== ======== ========
+0                   match    match    match
+1                   no       match    match
+2                   no       no       match
+3 or more           no       no       no
+=================== ======== ======== ========
+
+For example, with entry 0 at limit 0 and entry 1 at limit 2, an address
+that differs from entry 0's in one bit opens no packet as entry 0. If it
+also lies within two bits of entry 1's address, the packet opens as entry 1.
+
 Time stamps and latency
 -----------------------
 
@@ -210,8 +237,10 @@ Configuration into the lanes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The register file drives every lane with the same access-address table of
-``AA_PER_LANE`` entries (``aa_address`` 32 bits, ``aa_crc_init`` 24 bits and
-``aa_enable`` for each), the 40-bit channel enable mask, and ``rx_enable``.
+``AA_PER_LANE`` entries (``aa_address`` 32 bits, ``aa_crc_init`` 24 bits,
+``aa_enable`` and, from release 1.1 on, the limit ``aa_max_errors`` of 2 bits
+for each), the 40-bit channel enable mask, and ``rx_enable``. The limit is
+the stored MAX_ERRORS field, so it is never 3.
 The register file ignores writes to the table and to the mask while
 CONTROL.RX_ENABLE is 1, so both are static while a lane can receive.
 ``rx_enable`` is the register bit, held low from a BIST request until BIST
@@ -376,6 +405,7 @@ reset, for example ``event_op``, ``event_channel``, ``event_data`` and
      input  logic [AA_PER_LANE*32-1:0] aa_address,
      input  logic [AA_PER_LANE*24-1:0] aa_crc_init,
      input  logic [AA_PER_LANE-1:0]    aa_enable,
+     input  logic [AA_PER_LANE*2-1:0]  aa_max_errors,  // from release 1.1
      input  logic        bin_valid,
      input  logic        bin_first,
      input  logic [3:0]  bin_slot,
