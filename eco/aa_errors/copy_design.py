@@ -27,4 +27,8 @@ bench = design["bench"]
 bench["files"] = [moved(path) for path in bench["files"]]
 bench["inc"] = [moved(path) for path in bench["inc"]]
 bench["data"] = [moved(path) for path in bench["data"]]
+
+# Every run starts in the project's root, so the bench is pointed at the
+# copy's cases, which hold those of release 1.1 as well.
+bench["plusargs"] = [f"{arguments} +cases={prefix}/tests/cases" for arguments in bench["plusargs"]]
 pathlib.Path(arguments.out).write_text(json.dumps(design, indent=2) + "\n")
