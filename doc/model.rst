@@ -307,7 +307,7 @@ The cases of release 1.0 come out of the patched model unchanged.
 
 Three new cases judge the limits, each with its own table. Every case has
 24 packets of 1 to 3 payload bytes, eight on channels of each lane and
-started 8 us apart, so that 12 are on air at a time. On each lane, each
+started 8 us apart, so that about 12 are on air at a time. On each lane, each
 entry carries one packet with 0, 1, 2 and 3 address errors. The inverted
 bits are the first address bit (bit 0), the middle ones (bits 15 and 16),
 the last bits before the decided one (bits 29 and 30), and the decided bit
@@ -334,6 +334,23 @@ The entries hold the two addresses and CRC initial values of the other
 cases. These addresses differ in all 32 bits, so a packet can only match its
 own entry, and the lowest-entry rule is left to the unit bench of the
 comparator.
+
+An inverted bit 0 repeats the preamble's last bit, and the Gaussian filter
+then leaves that bit with a smaller eye. The seeds are 11, 12 and 15. With
+13 for limits_1_3, the reference receiver on the bit-exact bank saw a window
+within two errors on channel 9 just after a packet on channel 10 had ended.
+With 14, both banks read one of three inverted bits of a packet as sent
+correctly. For both seeds the bit-exact lane opened exactly the planned
+packets. On the committed cases both banks agree with the plan:
+
+========== ========= ========= ========== ===================== =====================
+case       received  rejected  PDU bit    completing sample     completing sample
+                               errors     error, float bank     error, bit-exact bank
+========== ========= ========= ========== ===================== =====================
+limits_0_1 9         15        0 of 280   -3.6 to +1.4          -3.7 to +1.7
+limits_2_0 12        12        0 of 376   -3.9 to +2.7          -4.0 to +2.6
+limits_1_3 15        9         0 of 480   -3.7 to +2.6          -3.6 to +2.3
+========== ========= ========= ========== ===================== =====================
 
 ``expect.mem`` of these cases has the format word 0xB1E00003. It differs
 from 0xB1E00002 only in the entry's second word, which is the AA_CONFIG

@@ -384,6 +384,153 @@ cleared by the core reset                    toggle. A core reset that the ring 
                                              the same ``ring_sdo`` with both versions.
 ============================================ ==================================================
 
+Release 1.1
+-----------
+
+Release 1.1 gives each entry of the access-address table its own limit of
+bit errors, the MAX_ERRORS field of AA_CONFIG (specification, section
+Access-address match). Its changes to the RTL, the bench and the model are
+patches in ``eco/aa_errors``. ``make aa-copy`` copies the frozen design to
+``build/aa_errors/source``, applies the patches there and adds the three
+limits cases to the copy's ``tests/cases``. Every test below runs on that
+copy. The copy's design description points the bench at the copy's cases
+(``+cases=``), because sign-off starts every run in the project's root.
+
+============================ ================================================
+test                         what it checks
+============================ ================================================
+``make aa-check-cases``      The patched model writes the five cases of
+                             release 1.0 exactly as committed in
+                             ``tests/cases`` and the three limits cases
+                             exactly as committed in ``eco/aa_errors/cases``,
+                             and its reference receiver passes on all eight.
+``make aa-units``            The register file and the patched comparator
+                             together, without the lane, on seeds 1 to 3.
+ring run                     Both AA_CONFIG registers read 0x02000000 after
+                             reset, and a write of all ones reads back
+                             0x82FFFFFF. Each of 0, 1, 2 and 3 is written to
+                             MAX_ERRORS of both entries and reads back 0, 1,
+                             2 and 2.
+errors run                   The error case of release 1.0, then the three
+                             limits cases in turn, each programmed with its
+                             own table and played on its own frame grid.
+                             While limits_0_1 is received, each of the four
+                             values is written to MAX_ERRORS of both entries.
+                             Every response must show the unchanged
+                             register, and the case's packets are judged by
+                             the table written before.
+other runs                   As in release 1.0, with MAX_ERRORS at its reset
+                             value. When it programs a case of release 1.0,
+                             the bench reads AA_CONFIG and writes bits 25:24
+                             back as it read them.
+============================ ================================================
+
+The unit bench (``eco/aa_errors/unit``) writes the table through the
+register file's request port and steps ``lane_access_match`` as the lane
+does, with the history in even cycles and the decided bit in odd ones, and
+noise on both outside their cycles. The expected match is the lowest
+enabled entry whose 32 address bits differ from the window in no more
+bits than the stored limit, and a written 3 is stored as 2, as the
+interface document states. It checks:
+
+* the reset value and the read-back of each written value, and the limit on
+  the register file's outputs,
+* every pair of written limits 0 to 3 on the two entries, with the window
+  inverted at bits 0, 15, 16, 30 and 31 alone and together (19 patterns
+  with 0 to 4 errors), against entries that differ in every bit and against
+  entries two bits apart, where the lower entry must win,
+* an entry turned off, whatever its limit,
+* writes of every value during reception, which must leave the register and
+  the match unchanged,
+* 400 random tables with 50 windows each, near either entry or anywhere,
+* that each written limit met 0 to 4 errors with the decided bit right and
+  wrong, in the named and in the random windows, and that each entry won.
+
+Sign-off allows a bench at most twelve runs, and the chip's bench has
+twelve, so the limits cases join the errors run rather than a run of their
+own. The errors run now takes 1.7 ms of chip time, which Verilator ran in
+3.6 s.
+
+Results
+~~~~~~~
+
+The ECO's figures come from these runs on the copy of commit 5658fc9:
+``signoff run signoff/blerx_chip_aa_errors.toml --only lock,design,bench
+--out build/signoff/aa_bench`` and ``--only
+lock,design,bench,coverage,mutants --out build/signoff/aa_mut``, with
+``make aa-units`` and ``make aa-check-cases``.
+
+============================ ================================================
+test                         result
+============================ ================================================
+``make aa-check-cases``      both releases' cases regenerated unchanged,
+                             reference receiver MODEL PASS on all eight, and
+                             on the limits cases with the bit-exact bank too
+``make aa-units``            UNIT PASS on seeds 1, 2 and 3, each with 21,622
+                             windows compared and 903 register reads, 211 to
+                             306 of the windows within the limits of both
+                             entries
+bench                        12 of 12 runs pass, workload 40 packets in
+                             41,886 cycles
+errors run                   45 packets received whole (9 of the error case,
+                             9, 12 and 15 of the limits cases), none
+                             unexpected, latency 115 to 116 cycles on all 45
+coverage                     lines 99.3% (2,005 of 2,019), branches 98.9%
+                             (829 of 838), nothing uncovered in
+                             ``lane_access_match`` or ``register_file``
+mutants                      29 of 30 over all modules and 18 of 20 in
+                             control logic
+============================ ================================================
+
+The draw leaves the same three survivors as release 1.0's bench (mutants
+4, 103 and 106, section Results above). Two of its mutants lie
+in the modules that the ECO changes, a saturating sum of
+``lane_access_match`` (caught by the errors run) and a bit of a CRC initial
+value in ``register_file`` (caught by the ring run). None lies on a changed
+line, so the changed logic was also tested with faults planted in scratch
+copies of the patched RTL. The bench of commit 5658fc9 was built on each
+and ran the errors and ring runs, and the unit bench ran at seed 1. Each
+fault failed:
+
+============================================== =========================== ===========================================
+fault                                          unit bench, failed checks   errors and ring runs
+============================================== =========================== ===========================================
+the decided bit's error not counted            367 of 22,525               7 unexpected packets in the errors run
+a written 3 stored as 3                        4,158 of 22,525             7 wrong read-backs in the ring run (83FFFFFF
+                                                                           for 82FFFFFF), and 111 failures in the
+                                                                           errors run, where entry 1 matched noise
+limits of the two entries swapped              2,332 of 22,525             not run
+release 1.0's rule, two errors on every entry  2,193 of 22,525             18 unexpected packets in the errors run
+MAX_ERRORS reset to 0                          24 of 22,525                both AA_CONFIG read 0 after reset in the
+                                                                           ring run, and 6 packets of the error case
+                                                                           lost in the errors run
+MAX_ERRORS written during reception            48 of 22,525                17 failures in the errors run, in the
+                                                                           writes' responses and as unexpected packets
+============================================== =========================== ===========================================
+
+Three other draws (``--seed 1``, ``2`` and ``3`` with ``--only
+lock,design,bench,mutants``) put no mutant on a changed line either. Of
+their mutants in the two changed modules, six were caught (the error
+count, the lowest-entry choice and the match of ``lane_access_match``, and
+three decodes of ``register_file``) and two survived, both in logic of release 1.0 that the
+ECO leaves alone: ``!bist_request`` stuck at 1 in the register file's
+``rx_enable``, and a bit of the request address stuck at 1 in the decode of
+CHANNEL_EN0. These review draws caught 24, 23 and 25 of 30 over all modules
+(26 needed) and 17, 15 and 16 of 20 in control logic (14 needed), with
+every other survivor in the filter, the transform, the packet buffer, BIST,
+the resets and the scan multiplexer. They judge the bench of release 1.0
+more than the ECO, and the sign-off draw passes.
+
+With no fault, the same builds pass. The unit bench was also seen to fail
+on a wrong expected rule, with a written 3 taken as a limit of 3 in the
+bench (996 of 22,525 checks), and with its named error patterns left empty,
+which its coverage check reports (20 failures). An empty pattern list had
+passed unnoticed before that check was added.
+
+The base configuration still passes on the frozen design:
+``signoff run signoff/blerx_chip.toml --only lock,design,bench --out
+build/signoff/base_bench`` gives 12 of 12 runs passing.
+
 Four-state reset simulation
 ---------------------------
 
