@@ -449,12 +449,13 @@ interface document states. It checks:
 Sign-off allows a bench at most twelve runs, and the chip's bench has
 twelve, so the limits cases join the errors run rather than a run of their
 own. The errors run now takes 1.7 ms of chip time, which Verilator ran in
-3.6 s.
+2.5 s.
 
 Results
 ~~~~~~~
 
-The ECO's figures come from these runs on the copy of commit 5658fc9:
+The ECO's figures come from these runs on the copy that the patches of
+commit 5658fc9 give:
 ``signoff run signoff/blerx_chip_aa_errors.toml --only lock,design,bench
 --out build/signoff/aa_bench`` and ``--only
 lock,design,bench,coverage,mutants --out build/signoff/aa_mut``, with
