@@ -165,7 +165,9 @@ reset as a whole by either side. At power-up:
    cycles and 3 ``ring_clk`` cycles after ``core_rst_n`` rose.
 #. Write the channel enables and the access-address table, then set
    CONTROL.RX_ENABLE. The table and the enables ignore writes while
-   RX_ENABLE is 1.
+   RX_ENABLE is 1. From release 1.1 on, each write of AA_CONFIG also sets
+   the entry's limit of address errors in bits 25:24, so write 2 there for
+   the two errors of release 1.0.
 
 Register ring
 -------------
