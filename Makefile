@@ -13,7 +13,7 @@ all: place
 -include eco/aa_errors/eco.mk
 
 # Bench, mutants and the pre-route checks that CI runs
-test: check-cases bench units aa-bench place early check-floorplan
+test: check-cases bench units aa-check-cases aa-units aa-bench place early check-floorplan
 
 bench:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench
