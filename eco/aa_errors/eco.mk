@@ -67,11 +67,11 @@ AA_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/blerx_chip/aa_errors
 AA_REPORTS = $(FLOW_BUILD)/reports/ihp-sg13g2/blerx_chip/aa_errors
 AA_ODB = $(AA_RESULTS)/6_1_fill.odb
 AA_NEW_REGISTERS = u_core/aa_max_errors*
-# Setup margin of the edit's repair. The first ECO route (without a repair)
-# missed setup by 1.38 ns in lane 2, and at 0.2 ns the repair left lane 1's
-# compare path at +0.41 ns estimated with two gates of about 1 ns, so it
-# aims higher than the frozen ECO's 0.2 ns.
-AA_SETUP_MARGIN = 0.6
+# Setup margin of the edit's repair. The third ECO route lost 0.72 ns
+# against the estimate on lane 2's compare path (+0.601 to -0.115 ns),
+# whose long nets extracted at about 0.4 fF/um in a crowded area, so the
+# repair aims at 1.2 ns, not the frozen ECO's 0.2 ns.
+AA_SETUP_MARGIN = 1.2
 # Hold margin of the changed and new registers' data pins. The second ECO
 # route gave lane 0's match register 0.20 ns less hold than its estimate.
 AA_HOLD_MARGIN = 0.3

@@ -200,10 +200,13 @@ if { $step eq "names" } {
   }
 
   # Places from the data pins
-  # A cell sits at the mean of the chip registers that it reads or feeds and
-  # of the other new cells on its nets, settled over a few rounds. A chip
-  # signal taken from a buffer tree does not pull, because the lanes read the
-  # register table over wires of up to a millimetre. In the first ECO route
+  # A cell sits at the mean of the chip registers that it feeds, the drivers
+  # of the chip signals of its own unit that it reads, and the other new
+  # cells on its nets, settled over many rounds. A signal of another unit
+  # does not pull, because the lanes read the register table over wires of
+  # up to a millimetre. In the third ECO route, with no pull from lane 2's
+  # own registers, its entry-0 cells stood 250 um from them and setup
+  # missed by 0.115 ns. In the first ECO route
   # the lane's compare cells sat halfway to the table, and lane 2 missed
   # setup by 1.38 ns. In the second, the nearest pin of the table's trees
   # still pulled them 250 um away from lane 2's registers, and it missed by
@@ -231,8 +234,12 @@ if { $step eq "names" } {
         if { ![dict exists $trees $key] } {
           dict set trees $key [tree_nets [chip_net $reference]]
         }
-        if { [dict exists $reference driver] } {
-          dict lappend anchors $name [centre [find_inst [lindex [dict get $reference driver] 0]]]
+        set unit [string range [dict get $cell source] 0 [string last / [dict get $cell source]]]
+        foreach iterm [[chip_net $reference] getITerms] {
+          if { [$iterm isOutputSignal] && [string first $unit [string map {\\ {}} [[$iterm getInst] getName]]] == 0
+               && [string first / [string range [string map {\\ {}} [[$iterm getInst] getName]] [string length $unit] end]] < 0 } {
+            dict lappend anchors $name [centre [$iterm getInst]]
+          }
         }
       }
     }
@@ -259,7 +266,7 @@ if { $step eq "names" } {
   }
 
   proc settle_places { places anchors neighbours } {
-    for { set round 0 } { $round < 30 } { incr round } {
+    for { set round 0 } { $round < 200 } { incr round } {
       set next [dict create]
       dict for {name place} $places {
         set points [dict get $anchors $name]
