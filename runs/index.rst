@@ -393,3 +393,30 @@ wrote. A '-' marks a figure that the run did not reach or did not measure.
      - -
      - -
      - -
+   * - aa_errors_1
+     - ECO aa_errors on release 1.0, routed and checked, setup missed in lane 2
+     - -1.382
+     - -2.089
+     - +0.133 at slow (the fast table was not kept)
+     - -
+     - 0
+     - -
+     - -
+   * - aa_errors_2
+     - ECO aa_errors with a repair on placement estimates, setup and hold missed
+     - -3.399
+     - -5.100
+     - -0.016 (fast)
+     - -
+     - 0
+     - -
+     - -
+   * - aa_errors_3
+     - ECO aa_errors with a repair on the global route, setup missed by one endpoint
+     - -0.115
+     - -0.115
+     - +0.033 (fast)
+     - -
+     - 0
+     - -
+     - -
