@@ -420,3 +420,12 @@ wrote. A '-' marks a figure that the run did not reach or did not measure.
      - 0
      - -
      - -
+   * - aa_errors_4
+     - ECO aa_errors routed, checked and judged: release 1.1's chip
+     - +0.048 (func, slow)
+     - 0
+     - +0.055 (fast)
+     - -
+     - 0
+     - -
+     - -

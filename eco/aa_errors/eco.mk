@@ -75,6 +75,9 @@ AA_SETUP_MARGIN = 1.2
 # Hold margin of the changed and new registers' data pins. The second ECO
 # route gave lane 0's match register 0.20 ns less hold than its estimate.
 AA_HOLD_MARGIN = 0.3
+# The specification's fanout limit, which the clock and reset pins of the
+# new flops keep on the tree nets that they join
+AA_MAX_FANOUT = 8
 AA_PLATFORM_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 AA_SRAM_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 AA_RUN = $(ECO_RUN) ECO_WORK=$(AA_REPORTS) ECO_SPEF_SLOW=$(AA_START_REPORTS)/base_slow.spef \
@@ -97,7 +100,7 @@ $(AA_ODB): $(AA_START_ODB) $(AA_SYNTH_NETLIST) $(AA_ECO_DIR)/eco.tcl $(AA_ECO_DI
 	$(PYTHON) $(AA_ECO_DIR)/cone.py --netlist $(AA_REPORTS)/patched.json \
 	  --chip-cells $(AA_REPORTS)/chip_cells.txt --chip-nets $(AA_REPORTS)/chip_nets.txt \
 	  --new '$(AA_NEW_REGISTERS)' --out $(AA_REPORTS)/changes.json --report $(AA_REPORTS)/difference.txt
-	set -o pipefail; $(AA_RUN) ECO_STEP=edit ECO_SETUP_MARGIN=$(AA_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(AA_HOLD_MARGIN) ECO_INPUT_ODB=$(AA_START_ODB) ECO_CHANGES=$(AA_REPORTS)/changes.json \
+	set -o pipefail; $(AA_RUN) ECO_STEP=edit ECO_SETUP_MARGIN=$(AA_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(AA_HOLD_MARGIN) ECO_MAX_FANOUT=$(AA_MAX_FANOUT) ECO_INPUT_ODB=$(AA_START_ODB) ECO_CHANGES=$(AA_REPORTS)/changes.json \
 	  ECO_OUTPUT_ODB=$(AA_RESULTS)/eco_placed.odb $(AA_OPENROAD) 2>&1 | tee $(AA_REPORTS)/edit.log > /dev/null
 	set -o pipefail; $(AA_RUN) ECO_STEP=route ECO_INPUT_ODB=$(AA_RESULTS)/eco_placed.odb ECO_OUTPUT_ODB=$(AA_RESULTS)/eco.odb \
 	  $(ECO_OPENROAD) 2>&1 | tee $(AA_REPORTS)/route.log > /dev/null

@@ -302,7 +302,19 @@ if { $step eq "names" } {
   # Connections
   # A chip signal is taken from the net of its buffer tree with the pin
   # nearest to the cell. A clock or reset pin joins the tree's net of the
-  # nearest chip register that the synthesis has on the same net.
+  # nearest chip register that the synthesis has on the same net, among the
+  # nets that still drive fewer loads than the specification's fanout limit.
+  # In the fourth ECO route the nearest nets took the four flops beyond it:
+  # a reset buffer drove 11 loads and two clock buffers 9.
+  proc fanout { net } {
+    set loads [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        incr loads
+      }
+    }
+    return $loads
+  }
   set tree_pins {}
   foreach cell [dict get $changes cells] {
     set name [dict get $cell name]
@@ -316,12 +328,20 @@ if { $step eq "names" } {
         foreach candidate [dict get $reference beside] {
           lassign $candidate other other_pin
           set other_inst [find_inst $other]
+          set other_net [[$other_inst findITerm $other_pin] getNet]
+          if { [fanout $other_net] >= $::env(ECO_MAX_FANOUT) } {
+            continue
+          }
           lassign [centre $other_inst] other_x other_y
           set distance [expr { abs($other_x - $x) + abs($other_y - $y) }]
           if { $best eq "" || $distance < $best } {
             set best $distance
-            set net [[$other_inst findITerm $other_pin] getNet]
+            set net $other_net
           }
+        }
+        if { $best eq "" } {
+          utl::error FLW 189 "$name/$pin: every net of its tree in the chip drives\
+            $::env(ECO_MAX_FANOUT) loads already."
         }
         lappend tree_pins [$inst findITerm $pin]
       } else {
