@@ -1,6 +1,40 @@
 Release
 =======
 
+Release 1.1
+-----------
+
+Release 1.1 adds the per-entry access-address error limit (AA_CONFIG n,
+bits 25:24, MAX_ERRORS) as an ECO on release 1.0's signed-off chip. The
+frozen design (``rtl/``, ``tb/``, ``model/``, ``constraints/`` and
+``flow/``) is unchanged, and ``make final`` still builds release 1.0's chip
+from it. The RTL, model and bench changes are patches in ``eco/aa_errors/``,
+which ``make aa-copy`` applies to a copy under ``build/aa_errors``. The copy
+is synthesised with the frozen flow, and ``eco/aa_errors/eco.tcl`` adds the
+logic difference to release 1.0's final database (runs/aa_errors_4.rst).
+The ECO's sign-off configuration, ``signoff/blerx_chip_aa_errors.toml``,
+has the same limits, a ``[frozen]`` table that starts from release 1.0's
+final database, and goals on the frozen figures.
+
+Release 1.1 is not signed off yet. ``make signoff`` of commit 6b00e6d ran in
+routing run 8's build folder, where release 1.0's chip was up to date, and
+built the ECO chip (ECO aa_errors 4). Its sign-off run, sign-off run 13
+(runs/signoff_13.rst), ended in SIGNOFF FAIL with 29 checks passed and one
+failed: fanout, since the four new flops took a reset buffer to 11 loads and
+two clock buffers to 9 against the specification's 8. Setup (+0.048 ns),
+hold (+0.055 ns at fast), DRC with all 863 rules, LVS, the frozen check and
+its goals, equivalence with the patched synthesis and the RTL comparison
+all passed. The fix is committed (ffffb2e) and waits for its route and
+sign-off run, and ``signoff/pending`` lists the miss. The release bars
+(``signoff run signoff/blerx_chip_aa_errors.toml --release``) have not been
+run, since something is pending.
+
+What the checks leave out is as for release 1.0 below. In addition, the
+four new flops lie outside the scan chains (scan document, section Release
+1.1), and a host written for release 1.0, which writes zero into bits 25:24
+of AA_CONFIG, sets a limit of 0 on release 1.1 (interface document, section
+Registers).
+
 Release 1.0
 -----------
 

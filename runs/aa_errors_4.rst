@@ -119,5 +119,7 @@ estimated at +0.333 ns, so it got no delay cell:
 
 This endpoint's routed hold came out 0.20 and 0.28 ns under its estimate
 in ECO routes 2 and 4. The cause was not traced, and a hold margin above
-0.3 ns would have put a delay cell there. The judge passed every class,
-and sign-off run 13 judged the chip.
+0.3 ns would have put a delay cell there. The judge passed every class.
+Sign-off run 13 then failed the chip on fanout (runs/signoff_13.rst): the
+four new flops' clock and reset pins had joined the nearest tree nets, and
+three of them went over eight loads. The judge does not count fanout.

@@ -429,3 +429,12 @@ wrote. A '-' marks a figure that the run did not reach or did not measure.
      - 0
      - -
      - -
+   * - signoff_13
+     - sign-off of release 1.1's ECO chip (ECO aa_errors 4), SIGNOFF FAIL on fanout, 29 checks passed
+     - +0.048 (func, slow)
+     - 0
+     - +0.055 (fast)
+     - -
+     - 0
+     - -
+     - -

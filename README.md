@@ -12,70 +12,84 @@ documents start at [doc/index.rst](doc/index.rst).
 
 ## Targets and measured results
 
-The chip is signed off. Release 1.0 is commit 3786c87
-([release notes](doc/release.rst)): `make signoff` from a clean clone (made at
-409bb32 and moved to 3786c87 before its sign-off run; the two differ only in
-records, documents and the removed pending list) built routing run 8 with
-its ECO (the ECO's own record is [ECO 5](runs/eco_5.rst)),
-and sign-off run 10 on it ended in SIGNOFF PASS in func, bist, shift and
-capture at every corner, with every project check after it passing.
-Sign-off run 11 then passed the release bars (`--release`) on the same chip
-with nothing open. The figures below come from sign-off run 10 unless the
-row names another. The later commits change only records, documents, the
-bench, its cases and the project's own check scripts, none of them an input
-of the chip. The mutant figures come from sign-off run 12 on the later
-bench (commit d59c1e7).
+Release 1.0 (commit 3786c87, [release notes](doc/release.rst)) is signed off.
+`make signoff` from a clean clone (made at 409bb32 and moved to 3786c87
+before its sign-off run; the two differ only in records, documents and the
+removed pending list) built routing run 8 with its ECO (the ECO's own record
+is [ECO 5](runs/eco_5.rst)), and sign-off run 10 on it ended in SIGNOFF PASS
+in func, bist, shift and capture at every corner, with every project check
+after it passing. Sign-off run 11 then passed the release bars (`--release`)
+on the same chip with nothing open.
 
-| target | specification's limit | measured | run |
-|---|---|---|---|
-| workload packets received | at least 40 | 40 | bench `test=workload`, sign-off 10 |
-| workload cycles | at most 50,000 | 41,885 | bench `test=workload`, sign-off 10 |
-| latency, ADC pad to stamp | at most 300 cycles | 116, the largest over every bench run with judged packets (workload 115) | bench logs, sign-off 10 |
-| latency spread over channels and lanes | at most 1 cycle | 1, the largest over those runs (workload 0) | bench logs, sign-off 10 |
-| bench runs | all pass | 17 of 17 items | sign-off 10 |
-| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 (survivors 4, 103, 106) | sign-off 12 (28 and 17 in sign-off 10) |
-| coverage | 90% of lines and branches | pass | sign-off 10 |
-| planned size | 32,000 cells (ceiling 64,000) | 68,040 synthesised | sign-off 10, [synthesis 2](runs/synth_2.rst) |
-| outline (goal) | die at most 7,479,000 um2 | 2700 x 2770 um | sign-off 10 |
-| RTL against netlist, equivalence | pass | pass | sign-off 10 |
-| gate-level bench | pass | 24 of 24 | sign-off 10 |
-| structure, crossings, constraints, clocks | pass | pass | sign-off 10 |
-| setup at slow with OCV | slack at least 0 | +0.048 ns (page queue, func and bist) | sign-off 10 |
-| recovery | slack at least 0 | +0.549 ns at slow | sign-off 10 |
-| hold at every corner | slack at least 0 | +0.090 ns at fast | sign-off 10 |
-| port skew, clock-pin slew at typical | 1.2 ns, 150 ps | met | sign-off 10 |
-| slew, load, fanout | Liberty's | met (fanout 8 at most) | sign-off 10 |
-| SRAM clock lead | about 1.0 ns at slow | 0.62 to 1.18 ns (mean 1.00) | the final clock report of `make final`, route 8 |
-| routing, antenna, grid, macros | clean | pass | sign-off 10 |
-| LVS | clean | pass | sign-off 10 |
-| DRC | clean | clean | sign-off 10 |
-| static IR drop at peak | 1.6% | VDD 0.623% (7.47 mV), VSS 0.608%; 211.7 mW on the workload | sign-off 10 |
-| drop at 1.25 times peak | 24 mV a rail | VDD 9.32 mV, VSS 8.81 mV | `make power` in sign-off 10's `make signoff`, floorplan document, Power grid |
-| DC current density at 1.25 times peak | 70% of the LEF limit | pass, worst a VDD Metal1 rail at 72.4% of that bar | `make power`, same run |
-| scan shift simulation | pass | pass, 8 chains | `make signoff`, route 8 |
-| four-state reset simulation | pass | pass | `make signoff`, route 8 |
-| memory BIST on the routed netlist | every macro passes, a planted fault found | pass: all twelve clean, a stuck cell in L1B found alone | `make signoff`, route 8 |
-| pinout check | the document matches the layout | pass, 64 pads | `make signoff`, route 8 |
-| hand-off views | built | built | `make signoff`, route 8 |
+Release 1.1 adds the per-entry access-address error limit (AA_CONFIG,
+bits 25:24) as an ECO on release 1.0's chip, and is not signed off yet. The
+ECO ([ECO aa_errors 4](runs/aa_errors_4.rst)) met setup and hold in every
+mode at both corners on its own extraction, and sign-off run 13
+([record](runs/signoff_13.rst)) on it @S13_SUMMARY@ The fix is in
+`eco/aa_errors/eco.tcl` at commit ffffb2e; its route and sign-off run are
+the next work, and `signoff/pending` holds the miss.
 
-What is closed: everything the specification asks of the chip, as the
-table shows: the RTL after freeze with its unit benches, the top-level
-bench and its latency figure, coverage, the floorplan and its design
-review, the grid fed from every supply pad, the clock tree plan, timing
-repair on global-route parasitics in every mode, the ECO on the routed
-chip's extraction as the last stage of `make final`, setup, hold,
+The release 1.0 column comes from sign-off run 10 unless the row names
+another run, and the release 1.1 column from sign-off run 13 and the
+`make signoff` steps after it (commit @S13_COMMIT@). The release 1.0 mutant
+figures come from sign-off run 12 on the later bench (commit d59c1e7).
+
+| target | specification's limit | release 1.1, sign-off 13 | release 1.0 | release 1.0's run |
+|---|---|---|---|---|
+| workload packets received | at least 40 | @@bench_workload_packets@@ | 40 | bench `test=workload`, sign-off 10 |
+| workload cycles | at most 50,000 | @@bench_workload_cycles@@ | 41,885 | bench `test=workload`, sign-off 10 |
+| latency, ADC pad to stamp | at most 300 cycles | @@bench_max_latency_cycles@@ over every run with judged packets | 116, the largest over every bench run with judged packets (workload 115) | bench logs, sign-off 10 |
+| latency spread over channels and lanes | at most 1 cycle | @@bench_max_latency_spread@@ | 1, the largest over those runs (workload 0) | bench logs, sign-off 10 |
+| bench runs | all pass | @@bench@@ | 17 of 17 items | sign-off 10 |
+| mutants caught | 26 of 30, 14 of 20 | @@mutants@@ | 29 of 30, 18 of 20 (survivors 4, 103, 106) | sign-off 12 (28 and 17 in sign-off 10) |
+| coverage | 90% of lines and branches | @@coverage@@ | pass | sign-off 10 |
+| planned size | 32,000 cells (ceiling 64,000) | @@synth_cells@@ synthesised | 68,040 synthesised | sign-off 10, [synthesis 2](runs/synth_2.rst) |
+| outline (goal) | die at most 7,479,000 um2 | @@outline@@ | 2700 x 2770 um | sign-off 10 |
+| frozen against release 1.0 (goals of the ECO) | ports, placement, pins, pin order, outline and clock tree kept | @@frozen@@ | n/a | |
+| RTL against netlist, equivalence | pass | @@equiv@@ | pass | sign-off 10 |
+| gate-level bench | pass | @@gatesim@@ | 24 of 24 | sign-off 10 |
+| structure, crossings, constraints, clocks | pass | @@structure@@ | pass | sign-off 10 |
+| setup at slow with OCV | slack at least 0 | @@setup@@ | +0.048 ns (page queue, func and bist) | sign-off 10 |
+| recovery | slack at least 0 | @@recovery@@ | +0.549 ns at slow | sign-off 10 |
+| hold at every corner | slack at least 0 | @@hold@@ | +0.090 ns at fast | sign-off 10 |
+| port skew, clock-pin slew at typical | 1.2 ns, 150 ps | @@clocks@@ | met | sign-off 10 |
+| slew, load, fanout | Liberty's, fanout 8 | @@electrical@@ | met (fanout 8 at most) | sign-off 10 |
+| SRAM clock lead | about 1.0 ns at slow | 0.62 to 1.18 ns (mean 1.00), the clock report of `make aa-final` | 0.62 to 1.18 ns (mean 1.00) | the final clock report of `make final`, route 8 |
+| routing, antenna, grid, macros | clean | @@routing@@ | pass | sign-off 10 |
+| LVS | clean | @@lvs@@ | pass | sign-off 10 |
+| DRC | clean | @@drc@@ | clean | sign-off 10 |
+| static IR drop at peak | 1.6% | @@ir@@ | VDD 0.623% (7.47 mV), VSS 0.608%; 211.7 mW on the workload | sign-off 10 |
+| drop at 1.25 times peak | 24 mV a rail | @@drop@@ | VDD 9.32 mV, VSS 8.81 mV | `make power` in sign-off 10's `make signoff`, floorplan document, Power grid |
+| DC current density at 1.25 times peak | 70% of the LEF limit | @@density@@ | pass, worst a VDD Metal1 rail at 72.4% of that bar | `make power`, same run |
+| scan shift simulation | pass | @@scan@@ | pass, 8 chains | `make signoff`, route 8 |
+| four-state reset simulation | pass | @@reset@@ | pass | `make signoff`, route 8 |
+| memory BIST on the routed netlist | every macro passes, a planted fault found | @@bist@@ | pass: all twelve clean, a stuck cell in L1B found alone | `make signoff`, route 8 |
+| pinout check | the document matches the layout | @@pinout@@ | pass, 64 pads | `make signoff`, route 8 |
+| hand-off views | built | @@views@@ | built | `make signoff`, route 8 |
+
+What is closed: for release 1.0, everything the specification asks of the
+chip, as the table shows: the RTL after freeze with its unit benches, the
+top-level bench and its latency figure, coverage, the floorplan and its
+design review, the grid fed from every supply pad, the clock tree plan,
+timing repair on global-route parasitics in every mode, the ECO on the
+routed chip's extraction as the last stage of `make final`, setup, hold,
 recovery, slew, load and fanout, antennas, DRC, LVS, equivalence, the
 gate-level bench, power and drop at peak and at 1.25 times peak, current
 density, the pinout table and its check, the ring register map, the
 integration notes, the scan shift and reset simulations, the memory BIST
-on the routed netlist and the views.
+on the routed netlist and the views. For release 1.1: its specification,
+interface and model, the RTL, model and bench patches, its cases, unit
+bench and bench, the ECO script on release 1.0's database and its frozen
+figures, and every item of sign-off run 13 but the one in `signoff/pending`.
 
-What is open: nothing is pending at sign-off (`signoff/pending` is gone),
-and `signoff run signoff/blerx_chip.toml --release` passed on the release
-build (sign-off run 11, runs/signoff_11.rst). The release notes list what
-the checks leave out. Mutants 4, 11, 93, 103 and 106 survived the bench of
-release 1.0. A later bench (sign-off run 12) catches 11 and 93, and the
-verification document shows why 4, 103 and 106 change nothing at the pins.
+What is open: release 1.1's fanout miss (`signoff/pending`), whose fix
+waits for its route and sign-off run, then `signoff run
+signoff/blerx_chip_aa_errors.toml --release` on that chip. `make signoff`
+of release 1.1 has not yet run from a clean clone: sign-off run 13 ran in
+routing run 8's build folder (its record gives the steps and their times).
+The release notes list what the checks leave out. Mutants 4, 103 and 106
+survive the bench, and the verification document shows why they change
+nothing at the pins.
 
 ## Building and checking
 
@@ -86,7 +100,7 @@ IHP SG13G2 kit in `$PDK_ROOT`.
 
 | command | what it does |
 |---|---|
-| `make test` | the CI set: case files against their generator, unit benches, `signoff run --only lock,design,bench,coverage,mutants`, synthesis through global placement, `signoff run --early` on the placed database, and the floorplan check |
+| `make test` | the CI set: case files against their generator, unit benches, `signoff run --only lock,design,bench,coverage,mutants`, the cases, unit bench and bench of release 1.1 on its patched copy, synthesis through global placement, `signoff run --early` on the placed database, and the floorplan check |
 | `make bench` | the top-level bench and its mutants through `signoff` |
 | `make place` | synthesis, floorplan, power grid and global placement under `build/flow` |
 | `make cases` | regenerates the bench cases in `tests/cases` from the reference model |
@@ -96,7 +110,11 @@ IHP SG13G2 kit in `$PDK_ROOT`.
 | `make pinout` | the interface document's pinout table against the final layout (`make pinout-table` writes it) |
 | `make bist_sim` | memory BIST through the ring on the routed netlist, clean and with one stuck cell |
 | `make views` | hand-off views in `build/views`: GDS, LEF abstract, netlists, SPEF and Liberty of each corner, SDC of each mode |
-| `make signoff` | rebuild to GDS, the whole sign-off run with its figures recorded in `runs/signoff.csv`, the project's own checks (scan shift simulation, four-state reset simulation, floorplan check), then power, pinout, BIST on the routed netlist and the views |
+| `make aa-copy` | the patched copy of release 1.1 in `build/aa_errors` (the patches of `eco/aa_errors` on the frozen design) |
+| `make aa-final` | release 1.1's chip: the copy's synthesis, the ECO on release 1.0's final database (`eco/aa_errors/eco.tcl`), its final report, GDS, seal ring and fill |
+| `make aa-bench`, `make aa-units`, `make aa-check-cases` | the bench, the unit bench of the access comparison and the case check of release 1.1 |
+| `make signoff` | release 1.0's chip, the ECO on it, the sign-off run of `signoff/blerx_chip_aa_errors.toml` with its figures recorded in `runs/signoff.csv`, and the project's own checks on the ECO chip (scan shift simulation, four-state reset simulation, floorplan check, power, pinout, BIST on the routed netlist, views) |
+| `make signoff-base` | the same for release 1.0's chip alone and `signoff/blerx_chip.toml` |
 
 `.ci/run` installs what the checks use and calls `make test`.
 
@@ -114,4 +132,5 @@ IHP SG13G2 kit in `$PDK_ROOT`.
 | `scripts/` | the project's own checks (floorplan, scan shift, reset, current density), the clock report and census, and the fill |
 | `signoff/` | sign-off configuration, the specification's limits and the open items |
 | `doc/` | specification, interface, unit sections and design review |
+| `eco/aa_errors/` | release 1.1: RTL, model and bench patches, its cases and unit bench, the logic difference and the ECO script |
 | `runs/` | run table and records |
