@@ -25,47 +25,50 @@ Release 1.1 adds the per-entry access-address error limit (AA_CONFIG,
 bits 25:24) as an ECO on release 1.0's chip, and is not signed off yet. The
 ECO ([ECO aa_errors 4](runs/aa_errors_4.rst)) met setup and hold in every
 mode at both corners on its own extraction, and sign-off run 13
-([record](runs/signoff_13.rst)) on it @S13_SUMMARY@ The fix is in
+([record](runs/signoff_13.rst)) on it ended in SIGNOFF FAIL with 29 checks
+passed and one failed: fanout, where the four new flops took a reset buffer
+to 11 loads and two clock buffers to 9 against the specification's 8. The
+project's checks after it passed. The fix is in
 `eco/aa_errors/eco.tcl` at commit ffffb2e; its route and sign-off run are
 the next work, and `signoff/pending` holds the miss.
 
 The release 1.0 column comes from sign-off run 10 unless the row names
 another run, and the release 1.1 column from sign-off run 13 and the
-`make signoff` steps after it (commit @S13_COMMIT@). The release 1.0 mutant
+`make signoff` steps after it (commit 6b00e6d). The release 1.0 mutant
 figures come from sign-off run 12 on the later bench (commit d59c1e7).
 
 | target | specification's limit | release 1.1, sign-off 13 | release 1.0 | release 1.0's run |
 |---|---|---|---|---|
-| workload packets received | at least 40 | @@bench_workload_packets@@ | 40 | bench `test=workload`, sign-off 10 |
-| workload cycles | at most 50,000 | @@bench_workload_cycles@@ | 41,885 | bench `test=workload`, sign-off 10 |
-| latency, ADC pad to stamp | at most 300 cycles | @@bench_max_latency_cycles@@ over every run with judged packets | 116, the largest over every bench run with judged packets (workload 115) | bench logs, sign-off 10 |
-| latency spread over channels and lanes | at most 1 cycle | @@bench_max_latency_spread@@ | 1, the largest over those runs (workload 0) | bench logs, sign-off 10 |
-| bench runs | all pass | @@bench@@ | 17 of 17 items | sign-off 10 |
-| mutants caught | 26 of 30, 14 of 20 | @@mutants@@ | 29 of 30, 18 of 20 (survivors 4, 103, 106) | sign-off 12 (28 and 17 in sign-off 10) |
-| coverage | 90% of lines and branches | @@coverage@@ | pass | sign-off 10 |
-| planned size | 32,000 cells (ceiling 64,000) | @@synth_cells@@ synthesised | 68,040 synthesised | sign-off 10, [synthesis 2](runs/synth_2.rst) |
-| outline (goal) | die at most 7,479,000 um2 | @@outline@@ | 2700 x 2770 um | sign-off 10 |
-| frozen against release 1.0 (goals of the ECO) | ports, placement, pins, pin order, outline and clock tree kept | @@frozen@@ | n/a | |
-| RTL against netlist, equivalence | pass | @@equiv@@ | pass | sign-off 10 |
-| gate-level bench | pass | @@gatesim@@ | 24 of 24 | sign-off 10 |
-| structure, crossings, constraints, clocks | pass | @@structure@@ | pass | sign-off 10 |
-| setup at slow with OCV | slack at least 0 | @@setup@@ | +0.048 ns (page queue, func and bist) | sign-off 10 |
-| recovery | slack at least 0 | @@recovery@@ | +0.549 ns at slow | sign-off 10 |
-| hold at every corner | slack at least 0 | @@hold@@ | +0.090 ns at fast | sign-off 10 |
-| port skew, clock-pin slew at typical | 1.2 ns, 150 ps | @@clocks@@ | met | sign-off 10 |
-| slew, load, fanout | Liberty's, fanout 8 | @@electrical@@ | met (fanout 8 at most) | sign-off 10 |
+| workload packets received | at least 40 | 40 | 40 | bench `test=workload`, sign-off 10 |
+| workload cycles | at most 50,000 | 41,886 | 41,885 | bench `test=workload`, sign-off 10 |
+| latency, ADC pad to stamp | at most 300 cycles | 116 over every run with judged packets | 116, the largest over every bench run with judged packets (workload 115) | bench logs, sign-off 10 |
+| latency spread over channels and lanes | at most 1 cycle | 1 | 1, the largest over those runs (workload 0) | bench logs, sign-off 10 |
+| bench runs | all pass | pass, 17 of 17 items | 17 of 17 items | sign-off 10 |
+| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 (survivors 4, 103, 106) | 29 of 30, 18 of 20 (survivors 4, 103, 106) | sign-off 12 (28 and 17 in sign-off 10) |
+| coverage | 90% of lines and branches | lines 99.3%, branches 98.9% | pass | sign-off 10 |
+| planned size | 32,000 cells (ceiling 64,000) | 68,061 synthesised | 68,040 synthesised | sign-off 10, [synthesis 2](runs/synth_2.rst) |
+| outline (goal) | die at most 7,479,000 um2 | 2700 x 2770 um | 2700 x 2770 um | sign-off 10 |
+| frozen against release 1.0 (goals of the ECO) | ports, placement, pins, pin order, outline and clock tree kept | pass: 236 cells added, 156 removed, 0 resized, 0 moved, 1,209 nets rerouted | n/a | |
+| RTL against netlist, equivalence | pass | pass (patched synthesis) | pass | sign-off 10 |
+| gate-level bench | pass | pass, 24 of 24 items | 24 of 24 | sign-off 10 |
+| structure, crossings, constraints, clocks | pass | pass, pass, pass, pass | pass | sign-off 10 |
+| setup at slow with OCV | slack at least 0 | +0.048 ns (page queue, func and bist) | +0.048 ns (page queue, func and bist) | sign-off 10 |
+| recovery | slack at least 0 | +0.548 ns at slow (the ECO's check; sign-off's slack passes) | +0.549 ns at slow | sign-off 10 |
+| hold at every corner | slack at least 0 | +0.055 ns at fast (lane 0's new entry logic) | +0.090 ns at fast | sign-off 10 |
+| port skew, clock-pin slew at typical | 1.2 ns, 150 ps | pass | met | sign-off 10 |
+| slew, load, fanout | Liberty's, fanout 8 | FAIL: fanout 11 on a reset buffer and 9 on two clock buffers (signoff/pending); slew and load met | met (fanout 8 at most) | sign-off 10 |
 | SRAM clock lead | about 1.0 ns at slow | 0.62 to 1.18 ns (mean 1.00), the clock report of `make aa-final` | 0.62 to 1.18 ns (mean 1.00) | the final clock report of `make final`, route 8 |
-| routing, antenna, grid, macros | clean | @@routing@@ | pass | sign-off 10 |
-| LVS | clean | @@lvs@@ | pass | sign-off 10 |
-| DRC | clean | @@drc@@ | clean | sign-off 10 |
-| static IR drop at peak | 1.6% | @@ir@@ | VDD 0.623% (7.47 mV), VSS 0.608%; 211.7 mW on the workload | sign-off 10 |
-| drop at 1.25 times peak | 24 mV a rail | @@drop@@ | VDD 9.32 mV, VSS 8.81 mV | `make power` in sign-off 10's `make signoff`, floorplan document, Power grid |
-| DC current density at 1.25 times peak | 70% of the LEF limit | @@density@@ | pass, worst a VDD Metal1 rail at 72.4% of that bar | `make power`, same run |
-| scan shift simulation | pass | @@scan@@ | pass, 8 chains | `make signoff`, route 8 |
-| four-state reset simulation | pass | @@reset@@ | pass | `make signoff`, route 8 |
-| memory BIST on the routed netlist | every macro passes, a planted fault found | @@bist@@ | pass: all twelve clean, a stuck cell in L1B found alone | `make signoff`, route 8 |
-| pinout check | the document matches the layout | @@pinout@@ | pass, 64 pads | `make signoff`, route 8 |
-| hand-off views | built | @@views@@ | built | `make signoff`, route 8 |
+| routing, antenna, grid, macros | clean | pass, pass, pass, pass | pass | sign-off 10 |
+| LVS | clean | pass | pass | sign-off 10 |
+| DRC | clean | pass, 0 violations | clean | sign-off 10 |
+| static IR drop at peak | 1.6% | 0.611% (7.34 mV), 207.1 mW on the workload | VDD 0.623% (7.47 mV), VSS 0.608%; 211.7 mW on the workload | sign-off 10 |
+| drop at 1.25 times peak | 24 mV a rail | VDD 9.15 mV, VSS 8.63 mV | VDD 9.32 mV, VSS 8.81 mV | `make power` in sign-off 10's `make signoff`, floorplan document, Power grid |
+| DC current density at 1.25 times peak | 70% of the LEF limit | pass, worst a VDD Metal1 rail at 72.1% of that bar | pass, worst a VDD Metal1 rail at 72.4% of that bar | `make power`, same run |
+| scan shift simulation | pass | pass, 8 chains | pass, 8 chains | `make signoff`, route 8 |
+| four-state reset simulation | pass | pass | pass | `make signoff`, route 8 |
+| memory BIST on the routed netlist | every macro passes, a planted fault found | pass: all twelve clean, a stuck cell in L1B found alone | pass: all twelve clean, a stuck cell in L1B found alone | `make signoff`, route 8 |
+| pinout check | the document matches the layout | pass, 64 pads | pass, 64 pads | `make signoff`, route 8 |
+| hand-off views | built | built | built | `make signoff`, route 8 |
 
 What is closed: for release 1.0, everything the specification asks of the
 chip, as the table shows: the RTL after freeze with its unit benches, the
