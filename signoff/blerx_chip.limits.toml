@@ -131,7 +131,8 @@ min = 40
 figure = "bench_workload_cycles"
 max = 50000
 
-# Latency from the completing ADC sample to the match's stamp
+# Latency from the last ADC sample of the access address at the west pads
+# (the completing sample) to the match's stamp, on every channel and lane
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 300
