@@ -10,18 +10,12 @@ all: place
 
 -include flow/flow.mk
 -include model/model.mk
--include eco/aa_errors/eco.mk
 
 # Bench, mutants and the pre-route checks that CI runs
-test: check-cases bench units aa-check-cases aa-units aa-bench place early check-floorplan
+test: check-cases bench units place early check-floorplan
 
 bench:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench
-
-# The bench on the patched copy of release 1.1
-.PHONY: aa-bench
-aa-bench: aa-copy
-	signoff run signoff/blerx_chip_aa_errors.toml --only lock,design,bench --out $(BUILD)/signoff/aa_bench
 
 units:
 	@for script in tests/unit/*/run.sh; do echo "== $$script"; bash $$script || exit 1; done
@@ -36,18 +30,10 @@ early: place
 # (-o), so that no stage is entered again.
 # Every step runs, and the target fails if any of them failed. The sign-off
 # run writes its figures to runs/signoff.csv, which is committed with it.
-# make signoff builds release 1.0's chip and the ECO aa_errors on it, and
-# signs off the ECO chip (release 1.1). make signoff-base signs off release
-# 1.0's chip alone.
 SIGNOFF_CONFIG ?= $(CONFIG)
 SIGNOFF_OUT ?= $(BUILD)/signoff/full
-.PHONY: signoff-base signoff-checks
-signoff: final aa-final
-	$(MAKE) --no-print-directory signoff-checks SIGNOFF_CONFIG=signoff/blerx_chip_aa_errors.toml \
-	  SIGNOFF_OUT=$(BUILD)/signoff/aa_errors FINAL_RESULTS=$(AA_RESULTS) RESET_ROOT=$(AA_COPY)/source \
-	  POWER_DIR=$(BUILD)/power_aa_errors BIST_WORK=$(BUILD)/bist_gate_aa_errors VIEWS_DIR=$(CURDIR)/$(BUILD)/views_aa_errors
-
-signoff-base: final
+.PHONY: signoff-checks
+signoff: final
 	$(MAKE) --no-print-directory signoff-checks
 
 RESET_ROOT ?= .

@@ -4,6 +4,14 @@ import os
 FORMAT = 0xB1E00002
 END = 0xE0F0E0F0
 
+# Entries with their own limit of address errors (release 1.1), the limit as
+# written in bits 25:24 of the entry's configuration word
+FORMAT_LIMITS = 0xB1E00003
+LIMIT_SHIFT = 24
+
+# Release 1.0's limit, and the reset value of MAX_ERRORS
+DEFAULT_LIMIT = 2
+
 FLAG_CRC_GOOD = 1
 FLAG_RECEIVED = 2
 
@@ -20,18 +28,38 @@ def write_adc(path, words, command):
             stream.write(f"{int(word):03x}\n")
 
 
+def written_limit(entry):
+    """MAX_ERRORS as the host writes it, None for an entry of release 1.0."""
+    return entry[3] if len(entry) > 3 else None
+
+
+def entry_limit(entry):
+    """Errors with which the entry matches. A written 3 is stored as 2."""
+    written = written_limit(entry)
+    if written is None:
+        return DEFAULT_LIMIT
+    return min(written, 2)
+
+
 def expect_words(length, entries, packets, deciding, lead_frames=LEAD_FRAMES):
     """Words of expect.mem with the comment lines that go in front of some of them."""
-    words = [(FORMAT, None), (length, "samples"), (lead_frames, "frames from the ADC reset to sample 0"),
-             (len(entries), "access-address entries")]
-    for address, crc_initial, enable in entries:
-        words.append((address, None))
-        words.append(((enable << 31) | crc_initial, None))
+    limits = any(written_limit(entry) is not None for entry in entries)
+    words = [(FORMAT_LIMITS if limits else FORMAT, None), (length, "samples"),
+             (lead_frames, "frames from the ADC reset to sample 0"), (len(entries), "access-address entries")]
+    for entry in entries:
+        address, crc_initial, enable = entry[:3]
+        config = (enable << 31) | crc_initial
+        note = None
+        if limits:
+            config |= written_limit(entry) << LIMIT_SHIFT
+            note = f"MAX_ERRORS written {written_limit(entry)}, stored {entry_limit(entry)}"
+        words.append((address, note))
+        words.append((config, None))
     words.append((len(packets), "packets"))
     for packet, newest in zip(packets, deciding):
         pdu = packet.pdu()
         flags = 0 if packet.crc_error else FLAG_CRC_GOOD
-        if len(packet.aa_errors) <= 2:
+        if len(packet.aa_errors) <= entry_limit(entries[packet.entry]):
             flags |= FLAG_RECEIVED
         note = (f"channel {packet.channel}, entry {packet.entry}, "
                 f"{len(packet.aa_errors)} address errors, "
@@ -90,7 +118,8 @@ def read_expect(path):
         return words[position - 1]
 
     case = Expected()
-    if take() != FORMAT:
+    case.format = take()
+    if case.format not in (FORMAT, FORMAT_LIMITS):
         raise ValueError(f"{path}: unknown format word")
     case.samples = take()
     case.lead_frames = take()
@@ -98,7 +127,10 @@ def read_expect(path):
     for _ in range(take()):
         address = take()
         config = take()
-        case.entries.append((address, config & 0xFFFFFF, config >> 31))
+        entry = (address, config & 0xFFFFFF, config >> 31)
+        if case.format == FORMAT_LIMITS:
+            entry += ((config >> LIMIT_SHIFT) & 3,)
+        case.entries.append(entry)
     case.packets = []
     for _ in range(take()):
         packet = Expected()

@@ -9,7 +9,7 @@ import numpy as np
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from adc import NOISE_POWER, pack, quantise, unpack
-from case_files import FLAG_CRC_GOOD, FLAG_RECEIVED, case_names, read_expect, read_words
+from case_files import FLAG_CRC_GOOD, FLAG_RECEIVED, case_names, entry_limit, read_expect, read_words
 import channelizer
 import make_cases
 import pfb_coefficients
@@ -48,13 +48,15 @@ def receive(words, entries, channelize):
     for channel in range(40):
         stream = bins[:, receiver.channel_bin(channel)]
         metric = receiver.bit_metric(stream)
-        for entry, (address, crc_initial, enable) in enumerate(entries):
+        for entry, item in enumerate(entries):
+            address, crc_initial, enable = item[:3]
             if not enable:
                 continue
             for detection in receiver.search(metric, address, 3):
                 detection.channel = channel
                 detection.entry = entry
-                if detection.errors <= 2:
+                detection.limit = entry_limit(item)
+                if detection.errors <= detection.limit:
                     if receiver.decode(stream, metric, detection, channel, crc_initial) is None:
                         detection.pdu = None
                 found.append(detection)
@@ -88,7 +90,7 @@ def check(name, case, words, found, errors_intended, report):
                 if detection.channel == packet.channel and detection.entry == packet.entry
                 and abs(detection.completing_sample - packet.completing_sample) < SAME_PACKET]
         used.update(near)
-        matched = [found[index] for index in near if found[index].errors <= 2]
+        matched = [found[index] for index in near if found[index].errors <= found[index].limit]
         if not packet.flags & FLAG_RECEIVED:
             rejected.extend(found[index].errors for index in near)
             if matched:
@@ -122,7 +124,7 @@ def check(name, case, words, found, errors_intended, report):
         for measured, expected in zip(detection.phase_steps[1:], packet.phase_steps[1:]):
             step_errors.append((measured - expected + 128) % 256 - 128)
     for index, detection in enumerate(found):
-        if index not in used and detection.errors <= 2:
+        if index not in used and detection.errors <= detection.limit:
             failures.append(f"{name}: unexpected match on channel {detection.channel} entry "
                             f"{detection.entry} near sample {detection.completing_sample:.0f}")
     if len(words) != case.samples:
@@ -167,7 +169,7 @@ def margin(channelize, steps_db, runs=4):
             words = pack(*quantise(samples))
             found = receive(words, make_cases.ENTRIES, channelize)
             for packet in packets:
-                matched = [item for item in found if item.channel == packet.channel and item.errors <= 2
+                matched = [item for item in found if item.channel == packet.channel and item.errors <= item.limit
                            and abs(item.completing_sample - packet.completing_sample()) < SAME_PACKET]
                 errors = pdu_bit_errors(packet.pdu(), matched[0].pdu) if matched else None
                 if errors is None:

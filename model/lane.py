@@ -7,6 +7,7 @@ import numpy as np
 
 from adc import unpack
 from ble import channel_index
+from case_files import entry_limit
 import channelizer
 from receiver import channel_bin
 
@@ -63,8 +64,9 @@ class Slot:
         self.fields = {}
 
     def matched_entry(self, history):
-        for index, (address, _, enable) in enumerate(self.entries):
-            if enable and bin(history ^ address).count("1") <= 2:
+        for index, entry in enumerate(self.entries):
+            address, _, enable = entry[:3]
+            if enable and bin(history ^ address).count("1") <= entry_limit(entry):
                 return index
         return None
 
@@ -243,7 +245,7 @@ def deciding_samples(words, packets, entries, lead_frames):
                 raise ValueError(f"channel {channel}: OPEN in frame {frame} with entry {entry}")
             result[owners[0]] = newest
     for packet, newest in zip(packets, result):
-        if (newest is not None) != (len(packet.aa_errors) <= 2):
+        if (newest is not None) != (len(packet.aa_errors) <= entry_limit(entries[packet.entry])):
             raise ValueError(f"channel {packet.channel}: packet completing at sample "
                              f"{packet.completing_sample()} {'opened' if newest is not None else 'not opened'}")
     return result

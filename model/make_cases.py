@@ -136,6 +136,67 @@ def restart(generator):
     return packets, RESTART_LENGTH
 
 
+# Limits of release 1.1: each case writes its own MAX_ERRORS to the two
+# entries, and every lane gets one packet with 0 to 3 address errors for each
+# entry. The inverted bits cover the first address bit, the middle, the last
+# bits of the 31-bit count and the decided bit 31.
+# The seed of limits_1_3 is the third tried: with 13 the float receiver saw a
+# false match beside the end of a packet on the next channel, and with 14 it
+# misread one of the three inverted bits at the start of the address. The
+# bit-exact lane agreed with the plan on both.
+LIMIT_TABLES = {
+    "limits_0_1": ((0, 1), 11),
+    "limits_2_0": ((2, 0), 12),
+    "limits_1_3": ((1, 3), 15),
+}
+LIMIT_COMMAND = "make aa-cases, with eco/aa_errors/model.patch"
+
+LIMIT_ERRORS = [
+    [()],
+    [(0,), (16,), (30,), (31,)],
+    [(0, 31), (15, 16), (30, 31), (0, 30)],
+    [(0, 16, 31), (0, 15, 30), (29, 30, 31), (0, 1, 2)],
+]
+LIMIT_SPACING = 8 * SYMBOL_SAMPLES
+LIMIT_LENGTH = 30000
+
+
+def lane_channels():
+    """RF channels of each lane, from the bin index modulo 3."""
+    lanes = [[], [], []]
+    for channel in range(40):
+        lanes[((channel - 19) % 48) % 3].append(channel)
+    return lanes
+
+
+def limits(generator, number):
+    offsets = channel_offsets(generator)
+    turns = []
+    for lane, channels in enumerate(lane_channels()):
+        chosen = generator.permutation(channels)[:8].tolist()
+        items = []
+        for entry in range(2):
+            for choices in LIMIT_ERRORS:
+                items.append((entry, choices[(3 * entry + lane + number) % len(choices)]))
+        order = generator.permutation(len(items)).tolist()
+        turns.append([(chosen[index], *items[position]) for index, position in enumerate(order)])
+
+    # Lanes take turns, so that the packets on air together are on all lanes
+    packets = []
+    for index in range(24):
+        channel, entry, positions = turns[index % 3][index // 3]
+        start = LEAD_IN + LIMIT_SPACING * index
+        payload_bytes = int(generator.integers(1, 4))
+        packets.append(packet(generator, offsets, channel, entry, start, payload_bytes, aa_errors=positions))
+    return packets, LIMIT_LENGTH
+
+
+def limit_entries(written):
+    return [ENTRIES[entry] + (written[entry],) for entry in range(2)]
+
+
+LIMIT_ENTRIES = [limit_entries(written) for written, _ in LIMIT_TABLES.values()]
+
 CASES = {
     "workload": (workload, 1),
     "single": (single, 2),
@@ -143,6 +204,15 @@ CASES = {
     "traffic": (traffic, 4),
     "restart": (restart, 9),
 }
+for number, (name, (_, seed)) in enumerate(LIMIT_TABLES.items()):
+    CASES[name] = ((lambda generator, number=number: limits(generator, number)), seed)
+
+
+def case_entries(name):
+    """Access-address table of a case, with the written limits where it has them."""
+    if name in LIMIT_TABLES:
+        return LIMIT_ENTRIES[list(LIMIT_TABLES).index(name)]
+    return ENTRIES
 
 # Frames from the ADC reset to sample 0, where a case differs from LEAD_FRAMES
 LEAD = {
@@ -169,11 +239,13 @@ def main():
         packets, length, words, _ = build(name)
         folder = os.path.join(arguments.out, name)
         os.makedirs(folder, exist_ok=True)
-        write_adc(os.path.join(folder, "adc.mem"), words, COMMAND)
+        command = LIMIT_COMMAND if name in LIMIT_TABLES else COMMAND
+        entries = case_entries(name)
+        write_adc(os.path.join(folder, "adc.mem"), words, command)
         lead = LEAD.get(name, LEAD_FRAMES)
-        deciding = deciding_samples(words, packets, ENTRIES, lead)
-        write_expect(os.path.join(folder, "expect.mem"), expect_words(length, ENTRIES, packets, deciding, lead),
-                     COMMAND)
+        deciding = deciding_samples(words, packets, entries, lead)
+        write_expect(os.path.join(folder, "expect.mem"), expect_words(length, entries, packets, deciding, lead),
+                     command)
         print(f"{name}: {length} samples, {len(packets)} packets")
 
 

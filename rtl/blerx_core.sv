@@ -245,6 +245,7 @@ module blerx_core #(
   logic [AA_PER_LANE*32-1:0] aa_address;
   logic [AA_PER_LANE*24-1:0] aa_crc_init;
   logic [AA_PER_LANE-1:0]    aa_enable;
+  logic [AA_PER_LANE*2-1:0]  aa_max_errors;
   logic                      bist_request;
   logic                      bist_pending;
   logic                      bist_busy;
@@ -364,6 +365,7 @@ module blerx_core #(
     .aa_address(aa_address),
     .aa_crc_init(aa_crc_init),
     .aa_enable(aa_enable),
+    .aa_max_errors(aa_max_errors),
     .bin_valid(bin_valid[0]),
     .bin_first(bin_first[0]),
     .bin_slot(bin_slot[0]),
@@ -393,6 +395,7 @@ module blerx_core #(
     .aa_address(aa_address),
     .aa_crc_init(aa_crc_init),
     .aa_enable(aa_enable),
+    .aa_max_errors(aa_max_errors),
     .bin_valid(bin_valid[1]),
     .bin_first(bin_first[1]),
     .bin_slot(bin_slot[1]),
@@ -422,6 +425,7 @@ module blerx_core #(
     .aa_address(aa_address),
     .aa_crc_init(aa_crc_init),
     .aa_enable(aa_enable),
+    .aa_max_errors(aa_max_errors),
     .bin_valid(bin_valid[2]),
     .bin_first(bin_first[2]),
     .bin_slot(bin_slot[2]),
@@ -565,6 +569,7 @@ module blerx_core #(
     .aa_address(aa_address),
     .aa_crc_init(aa_crc_init),
     .aa_enable(aa_enable),
+    .aa_max_errors(aa_max_errors),
     .irq(irq)
   );
 

@@ -18,6 +18,7 @@ module demod_lane #(
   input  logic [AA_PER_LANE*32-1:0] aa_address,
   input  logic [AA_PER_LANE*24-1:0] aa_crc_init,
   input  logic [AA_PER_LANE-1:0]    aa_enable,
+  input  logic [AA_PER_LANE*2-1:0]  aa_max_errors,
   input  logic        bin_valid,
   input  logic        bin_first,
   input  logic [3:0]  bin_slot,
@@ -445,6 +446,7 @@ module demod_lane #(
     .decided_bit(decided_bit),
     .aa_address(aa_address),
     .aa_enable(aa_enable),
+    .aa_max_errors(aa_max_errors),
     .match(stage2_match),
     .match_entry(stage2_match_entry)
   );

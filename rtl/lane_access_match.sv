@@ -12,6 +12,7 @@ module lane_access_match #(
   input  logic                      decided_bit,
   input  logic [AA_PER_LANE*32-1:0] aa_address,
   input  logic [AA_PER_LANE-1:0]    aa_enable,
+  input  logic [AA_PER_LANE*2-1:0]  aa_max_errors,
   output logic                      match,
   output logic [2:0]                match_entry
 );
@@ -51,7 +52,8 @@ module lane_access_match #(
     end
   end
 
-  // Stage 2: the decided bit, then two errors or fewer, lowest entry wins
+  // Stage 2: the decided bit, then the entry's own limit, lowest entry wins
+  // The limit is 0, 1 or 2, and a total of 3 stands for three errors or more.
   logic [AA_PER_LANE-1:0] entry_match;
 
   for (genvar entry = 0; entry < AA_PER_LANE; entry++) begin : g_total
@@ -59,12 +61,14 @@ module lane_access_match #(
     logic [1:0] high_half;
     logic [1:0] total;
     logic       newest_error;
+    logic [1:0] limit;
 
     assign low_half = add_saturated(byte_errors[entry][0], byte_errors[entry][1]);
     assign high_half = add_saturated(byte_errors[entry][2], byte_errors[entry][3]);
     assign total = add_saturated(low_half, high_half);
     assign newest_error = decided_bit != aa_address[entry*32 + 31];
-    assign entry_match[entry] = aa_enable[entry] && (newest_error ? total <= 2'd1 : total != 2'd3);
+    assign limit = aa_max_errors[entry*2 +: 2];
+    assign entry_match[entry] = aa_enable[entry] && (newest_error ? total < limit : total <= limit);
   end
 
   logic [2:0] first_entry;

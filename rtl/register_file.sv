@@ -31,6 +31,7 @@ module register_file #(
   output logic [AA_PER_LANE*32-1:0] aa_address,
   output logic [AA_PER_LANE*24-1:0] aa_crc_init,
   output logic [AA_PER_LANE-1:0]    aa_enable,
+  output logic [AA_PER_LANE*2-1:0]  aa_max_errors,
   output logic                      irq
 );
 
@@ -171,9 +172,16 @@ module register_file #(
   end
 
   // Access address table
+  // A written limit of 3 is stored as 2, so that the field reads back the
+  // limit that the lanes apply.
+  logic [1:0] write_max_errors;
+
+  assign write_max_errors = request_write_data[25] ? 2'd2 : request_write_data[25:24];
+
   logic [31:0] table_address [AA_PER_LANE];
   logic [23:0] table_crc_init [AA_PER_LANE];
   logic        table_enable [AA_PER_LANE];
+  logic [1:0]  table_max_errors [AA_PER_LANE];
 
   for (genvar entry = 0; entry < AA_PER_LANE; entry++) begin : g_table
     localparam logic [6:0] ADDRESS_ENTRY = ADDRESS_TABLE + 7'(2 * entry);
@@ -183,6 +191,7 @@ module register_file #(
         table_address[entry] <= '0;
         table_crc_init[entry] <= '0;
         table_enable[entry] <= 1'b0;
+        table_max_errors[entry] <= 2'd2;
       end else if (write && table_open) begin
         if (request_address == ADDRESS_ENTRY) begin
           table_address[entry] <= request_write_data;
@@ -190,6 +199,7 @@ module register_file #(
         if (request_address == ADDRESS_ENTRY + 7'd1) begin
           table_crc_init[entry] <= request_write_data[23:0];
           table_enable[entry] <= request_write_data[31];
+          table_max_errors[entry] <= write_max_errors;
         end
       end
     end
@@ -197,6 +207,7 @@ module register_file #(
     assign aa_address[entry*32+:32] = table_address[entry];
     assign aa_crc_init[entry*24+:24] = table_crc_init[entry];
     assign aa_enable[entry] = table_enable[entry];
+    assign aa_max_errors[entry*2+:2] = table_max_errors[entry];
   end
 
   // Read
@@ -209,7 +220,7 @@ module register_file #(
         table_read = table_address[entry];
       end
       if (request_address == ADDRESS_TABLE + 7'(2 * entry + 1)) begin
-        table_read = {table_enable[entry], 7'd0, table_crc_init[entry]};
+        table_read = {table_enable[entry], 5'd0, table_max_errors[entry], table_crc_init[entry]};
       end
     end
   end

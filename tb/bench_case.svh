@@ -9,6 +9,7 @@ localparam int EDGE_MAX = 1 << 18;
 localparam int SAMPLES_PER_US = 96;
 localparam int ACCESS_SYMBOLS = 40;
 localparam logic [31:0] CASE_FORMAT = 32'hB1E00002;
+localparam logic [31:0] CASE_FORMAT_LIMITS = 32'hB1E00003;
 localparam logic [31:0] CASE_END = 32'hE0F0E0F0;
 
 // Case contents
@@ -18,6 +19,7 @@ string       case_name = "";
 int          case_samples = 0;
 int          case_lead_frames = 0;
 int          case_entries = 0;
+bit          case_limits = 1'b0;
 logic [31:0] case_aa_address [8];
 logic [31:0] case_aa_config [8];
 int          case_packets = 0;
@@ -139,10 +141,11 @@ task automatic add_case(input string name);
   end
   $readmemh({directory, "/adc.mem"}, case_adc);
   $readmemh({directory, "/expect.mem"}, case_word);
-  if (case_word[0] !== CASE_FORMAT) begin
+  if (case_word[0] !== CASE_FORMAT && case_word[0] !== CASE_FORMAT_LIMITS) begin
     fail({"cannot read ", directory, "/expect.mem"});
     return;
   end
+  case_limits = case_word[0] === CASE_FORMAT_LIMITS;
 
   position = 1;
   case_samples = case_word[position++];

@@ -10,6 +10,8 @@ localparam logic [6:0] REG_CHANNEL_EN0 = 7'h06;
 localparam logic [6:0] REG_CHANNEL_EN1 = 7'h07;
 localparam logic [6:0] REG_PACKETS = 7'h08;
 localparam logic [6:0] REG_AA_BASE = 7'h10;
+localparam logic [31:0] AA_MAX_ERRORS = 32'h03000000;
+localparam logic [31:0] AA_CONFIG_RESET = 32'h02000000;
 localparam logic [31:0] CHIP_ID = 32'h424C5201;
 
 localparam logic [31:0] STATUS_FIFO_OVERFLOW = 32'h001;
@@ -64,7 +66,14 @@ localparam int AA_TABLE_ENTRIES = 2;
 logic [6:0] strap_latched = 7'd0;
 logic [31:0] shadow [128];
 
+function automatic bit is_aa_config(input int address);
+  return address >= REG_AA_BASE && address < REG_AA_BASE + 2 * AA_TABLE_ENTRIES && address[0];
+endfunction
+
 function automatic logic [31:0] reset_value(input int address);
+  if (is_aa_config(address)) begin
+    return AA_CONFIG_RESET;
+  end
   case (address)
     REG_ID:          return CHIP_ID;
     REG_STRAPS:      return {25'd0, strap_latched};
@@ -76,7 +85,7 @@ endfunction
 
 function automatic logic [31:0] write_mask(input int address);
   if (address >= REG_AA_BASE && address < REG_AA_BASE + 2 * AA_TABLE_ENTRIES) begin
-    return address[0] ? 32'h80FFFFFF : 32'hFFFFFFFF;
+    return address[0] ? 32'h83FFFFFF : 32'hFFFFFFFF;
   end
   case (address)
     REG_CONTROL:     return 32'h00000001;
@@ -228,12 +237,28 @@ task automatic ring_write(input logic [6:0] address, input logic [31:0] data,
   expect_response(address, value, mask, $sformatf("write %02h", address));
 endtask
 
+// Value of a register after a write. The table and the channel enables
+// ignore writes while RX_ENABLE is 1, and MAX_ERRORS stores a 3 as 2.
+function automatic logic [31:0] written_value(input int address, input logic [31:0] data);
+  logic [31:0] mask;
+  logic [31:0] value;
+
+  if (shadow[REG_CONTROL][0]
+      && (address == REG_CHANNEL_EN0 || address == REG_CHANNEL_EN1
+          || (address >= REG_AA_BASE && address < REG_AA_BASE + 2 * AA_TABLE_ENTRIES))) begin
+    return shadow[address];
+  end
+  mask = write_mask(address);
+  value = (shadow[address] & ~mask) | (data & mask);
+  if (is_aa_config(address) && (value & AA_MAX_ERRORS) == AA_MAX_ERRORS) begin
+    value = (value & ~AA_MAX_ERRORS) | AA_CONFIG_RESET;
+  end
+  return value;
+endfunction
+
 // Write of a mapped register, checked against the register model
 task automatic reg_write(input logic [6:0] address, input logic [31:0] data);
-  logic [31:0] mask;
-
-  mask = write_mask(address);
-  shadow[address] = (shadow[address] & ~mask) | (data & mask);
+  shadow[address] = written_value(address, data);
   ring_write(address, data, shadow[address], read_mask(address));
 endtask
 

@@ -29,15 +29,25 @@ task automatic bring_up();
   sync_pulse();
 endtask
 
-// The table may only be written while RX_ENABLE is 0
+// The table may only be written while RX_ENABLE is 0. A case of release 1.0
+// carries no limit, so MAX_ERRORS keeps the value that it reads, which is
+// the reset value of two errors.
 task automatic program_case();
+  logic [31:0] config_value;
+  logic [31:0] held;
+
   if (shadow[REG_CONTROL][0]) begin
     reg_write(REG_CONTROL, 32'd0);
     end_grid();
   end
   for (int entry = 0; entry < case_entries && entry < AA_TABLE_ENTRIES; entry++) begin
+    config_value = case_aa_config[entry];
+    if (!case_limits) begin
+      reg_read(REG_AA_BASE + 7'(2 * entry + 1), held);
+      config_value = (config_value & ~AA_MAX_ERRORS) | (held & AA_MAX_ERRORS);
+    end
     reg_write(REG_AA_BASE + 7'(2 * entry), case_aa_address[entry]);
-    reg_write(REG_AA_BASE + 7'(2 * entry + 1), case_aa_config[entry]);
+    reg_write(REG_AA_BASE + 7'(2 * entry + 1), config_value);
   end
   reg_write(REG_CONTROL, 32'd1);
   ring_flush();
@@ -133,9 +143,39 @@ task automatic run_single();
   read_packets_register();
 endtask
 
+// Release 1.1 cases, each with its own limits, after the error case. While
+// the first one is received, writes of every MAX_ERRORS value to both
+// entries must be ignored, and its packets are judged by the table written
+// before them.
+localparam int LIMIT_CASES = 3;
+localparam string LIMIT_CASE [LIMIT_CASES] = '{"limits_0_1", "limits_2_0", "limits_1_3"};
+
 task automatic run_errors();
+  logic [31:0] config_address;
+
   play_whole_case("errors");
   check_status(32'd0, STATUS_ERRORS, "status after the error case");
+
+  for (int index = 0; index < LIMIT_CASES; index++) begin
+    add_case(LIMIT_CASE[index]);
+    program_case();
+    if (index == 0) begin
+      for (int written = 0; written < 4; written++) begin
+        for (int entry = 0; entry < AA_TABLE_ENTRIES; entry++) begin
+          config_address = REG_AA_BASE + 2 * entry + 1;
+          ring_write(config_address[6:0], (shadow[config_address] & ~AA_MAX_ERRORS) | (32'(written) << 24),
+                     shadow[config_address], 32'hFFFFFFFF);
+        end
+      end
+      check_registers("after writes during reception");
+    end
+    align_frames();
+    play_case(0, case_samples);
+    wait_play_end();
+    wait_stream_idle(30.0, 500.0);
+    note($sformatf("%s played", LIMIT_CASE[index]));
+  end
+  check_status(32'd0, STATUS_ERRORS, "status after the limits cases");
   read_packets_register();
 endtask
 
@@ -231,6 +271,12 @@ task automatic run_ring();
   reg_write(REG_AA_BASE + 7'd2, 32'h13579BDF);
   reg_write(REG_AA_BASE + 7'd3, 32'h7F000001);
 
+  // MAX_ERRORS keeps 0, 1 and 2 and stores a 3 as 2, in both entries
+  for (int written = 0; written < 5; written++) begin
+    reg_write(REG_AA_BASE + 7'd1, 32'h00A5A5A5 | (32'(written % 4) << 24));
+    reg_write(REG_AA_BASE + 7'd3, 32'h805A5A5A | (32'(3 - written % 4) << 24));
+  end
+
   // Table entries past the first two exist up to the table's size and then read 0
   for (int entry = 2; entry < 8; entry++) begin
     pattern = 32'h9E3779B9 * (entry + 1);
@@ -242,13 +288,13 @@ task automatic run_ring();
                      value, pattern, AA_TABLE_ENTRIES));
     end
     reg_read(REG_AA_BASE + 7'(2 * entry + 1), value);
-    if (value != (entry < AA_TABLE_ENTRIES ? 32'h80FFFFFF : 32'd0)) begin
+    if (value != (entry < AA_TABLE_ENTRIES ? 32'h82FFFFFF : 32'd0)) begin
       fail($sformatf("AA_CONFIG %0d reads %08h, table of %0d entries", entry, value, AA_TABLE_ENTRIES));
     end
   end
   for (int entry = 2; entry < AA_TABLE_ENTRIES; entry++) begin
     shadow[REG_AA_BASE + 2 * entry] = 32'h9E3779B9 * (entry + 1);
-    shadow[REG_AA_BASE + 2 * entry + 1] = 32'h80FFFFFF;
+    shadow[REG_AA_BASE + 2 * entry + 1] = 32'h82FFFFFF;
   end
   check_registers("after writes");
 
