@@ -37,7 +37,8 @@ adc_clk      in           48 MHz forwarded ADC clock
 adc_data     in    adc    I in [5:0], Q in [11:6], two's complement, one
                           sample after each edge of adc_clk
 adc_rst_n    in    async  ADC capture reset, active low
-ring_clk     in           10 MHz ring clock, free running
+ring_clk     in           ring clock, free running at any rate up to
+                          10 MHz
 ring_rst_n   in    async  ring reset, active low
 ring_cs_n    in    ring   frame select, active low
 ring_sdi     in    ring   serial data in
@@ -202,6 +203,12 @@ edge of ``sync_in`` (held at least 3 core cycles each way) zeroes it. The
 timer reads 0 after the third rising ``core_clk`` edge that follows the edge
 at the pad.
 
+A core reset zeroes the timer too. It holds 0 until the third rising
+``core_clk`` edge after ``core_rst_n`` rises and counts from there, so it
+reads 1 after the fourth edge, as after a ``sync_in`` edge. A ``sync_in``
+that is already high when the reset ends counts as a rising edge and zeroes
+the timer again on the sixth edge.
+
 The ADC stream is cut into bin sets of 24 samples. The tag of a bin set is
 the timer value at the core cycle in which its last sample was seen in the
 core domain. The stamp of a packet is the tag of the bin set in which the
@@ -260,15 +267,19 @@ byte   bits   field
               after a core reset and after BIST, and wrapping at 256
 2      4:0    valid data bytes in this page, 0 to 24
 2      7:5    index of the matched access address
-3      0      CRC good (last page only)
+3      0      CRC good (last page only), 0 whenever truncated is 1
 3      1      truncated: the packet ended early for lack of pages, or
               because RX_ENABLE or its channel's enable bit went low, or
               for BIST (last page only)
 3      7:2    zero
-4..7          number of IQ pairs in the packet (last page only), 16 bits,
-              then 16 zero bits
+4..7          number of IQ pairs stored in the packet's pages (last page
+              only), 16 bits, then 16 zero bits
 8..31         data bytes; bytes past the valid length are undefined
 ====== ====== ============================================================
+
+The fields marked last page only (byte 3 bits 1:0 and bytes 4 and 5) are
+zero on every other page. For example, a packet truncated in its tone
+extension for lack of pages has CRC good at 0 even when its CRC was good.
 
 The data bytes of a packet, across its pages in sequence order, are:
 
@@ -278,7 +289,11 @@ bytes         content
 4             stamp, 32 bits
 2 or 3        PDU header, and CTEInfo when the CP bit is set, dewhitened
 Length        PDU payload, dewhitened (Length from the PDU header)
-0 or 1        a zero pad byte, so that IQ pairs start at an even offset
+0 or 1        a zero pad byte, present when IQ pairs follow and the
+              bytes before them are odd in number (with CTEInfo, an even
+              Length), so that the pairs start at an even offset. A packet
+              with CP at 0 never has it. A packet truncated at its first
+              pair can end with it.
 2 per pair    IQ pairs: I then Q, 8-bit two's complement
 ============= ==============================================================
 
@@ -304,10 +319,45 @@ each 1 us sample slot, which begins 2 us after the previous one. A 160 us
 extension gives 8 + 74 = 82 pairs. The CTEType field is recorded in the PDU
 bytes but does not change the slot timing.
 
+The lanes cannot tell a data-channel PDU from an advertising one, so they
+take bit 5 of the first header byte as CP on every channel and for every
+access address. Only a PDU with that bit set gets IQ pairs. The tone
+extension of connectionless direction finding, announced by CTEInfo in the
+extended header of AUX_SYNC_IND, is not captured, and such a PDU comes out
+whole without pairs. Note that bit 5 is ChSel in ADV_IND, ADV_DIRECT_IND and
+CONNECT_IND. Such a PDU with ChSel set is read as if it carried CTEInfo.
+The lane takes its first payload byte as CTEInfo, so its data bytes run one
+byte past the payload into the CRC, and CRC good is 0 unless the 8 bits
+after the packet dewhiten to zero. The lane then takes a tone of 8 us times
+bits 4:0 of that byte, up to 248 us, and receives nothing else on the
+channel meanwhile.
+
 Each pair is the channel's bin sample at the symbol centre (12 bits for each
 of I and Q) divided by 4, rounded to nearest with halves rounded up, and
 saturated to -128 and 127. A bin of 280, a lone channel at an ADC level of
 8 LSB RMS, gives a pair of about 70. Bins above 509 saturate.
+
+Packets in succession
+~~~~~~~~~~~~~~~~~~~~~
+
+A lane looks for the next packet on a channel as soon as the previous one
+ends. Without a tone extension it returns to search in the visit that
+decides the last CRC bit, and with one at the first symbol centre after the
+tone, about 0.5 us after its end. It then needs the next packet's preamble,
+on which it settles its timing and frequency offset starting from those of
+the previous packet, and all 32 bits of the address. A bin sample spans 2 us
+of ADC samples (the 192-tap prototype at 96 Msps), so a packet whose
+preamble begins 1 us or more after the end of the previous one, its tone
+included, finds the lane searching and reaches it clear of the previous
+packet. Both packets are then received. This gap is far below the Core
+Specification's 150 us between packets. An advertising PDU with ChSel set
+is the exception, because the lane stays in a tone after it (section Tone
+extension).
+
+The bench has received two packets 16 us apart on one channel, the first
+with a 16 us tone extension, in the runs ppm_fast, ppm_slow and reset_ring
+(verification document, section Runs), which passed in sign-off runs 12 and
+13. No shorter gap was simulated.
 
 Register ring
 -------------
@@ -577,7 +627,10 @@ Resets
 
 Each reset pad is asserted asynchronously and released through a
 synchroniser in its own domain. All clocks must run while a reset is
-asserted. The minimum length of each reset is 1 us.
+asserted. The minimum length of each reset is 1 us. With ``ring_clk`` below
+3 MHz, ``core_rst_n`` and ``ring_rst_n`` must also last 3 ``ring_clk``
+cycles, which covers what each of them needs in the ring domain
+(integration notes, section Resets).
 
 ============ ===============================================================
 reset        effect
