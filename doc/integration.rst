@@ -94,7 +94,9 @@ clock        pad   rate     period    source                        relation
 ``core_clk`` north 144 MHz  6.944 ns  board, from the ADC's         three times ``adc_clk``, 1.5 times
                                       reference                     the sample rate
 ``adc_clk``  west  48 MHz   20.833 ns ADC, forwarded with the data  one sample on each edge, 96 Msps
-``ring_clk`` south 10 MHz   100 ns    host, free running            asynchronous to the others
+``ring_clk`` south 10 MHz   100 ns    host, free running            asynchronous to the others, its
+                                                                    range in the interface document
+                                                                    (section Pads)
 ``out_clk``  east  72 MHz   13.889 ns output, ``core_clk`` / 2      toggles on falling ``core_clk``
                                                                     edges
 ============ ===== ======== ========= ============================= ==================================
@@ -103,9 +105,15 @@ Inside the chip the three input clocks are asynchronous, and every crossing
 passes a synchroniser. The ADC cannot be held, so the FIFO between
 ``adc_clk`` and ``core_clk`` follows a frequency offset only by starting
 frames after 34 or 38 core cycles instead of 36. Derive ``core_clk`` and the
-ADC's clock from one reference. The bench received every packet with
-``adc_clk`` 0.1% fast and 0.1% slow, and at 10% off the chip sets
-FIFO_OVERFLOW or FIFO_UNDERFLOW in STATUS (Verification, section Runs).
+ADC's clock from one reference. Every packet is received while ``adc_clk``
+lies within 0.1% of one third of ``core_clk``, the range that the bench
+verified. Its runs ppm_fast and ppm_slow received every traffic packet whole,
+with the FIFO status clear, at 0.1% fast and 0.1% slow, in sign-off runs 12
+and 13 (Verification, section Runs). The frame rule alone would follow
+``adc_clk`` up to about 5.3% slow and 5.9% fast, where 24 samples take 38 or
+34 core cycles, but no run lies between 0.1% and 10%, so we give no wider
+range. At about 10% off the chip sets FIFO_OVERFLOW or FIFO_UNDERFLOW in
+STATUS.
 
 The constraints give each clock 0.2 ns of setup and 0.05 ns of hold
 uncertainty, which is all that is left for the jitter of the board's
@@ -146,9 +154,10 @@ The last column is the length that each reset needs at the nominal clock
 rates. A core reset must last until the ring has seen it, 3 ``ring_clk``
 cycles. The ADC reset needs 2 ``adc_clk`` cycles with 3 core cycles for the
 core to block first, and the ring reset 2 ``ring_clk`` cycles with the same
-3 core cycles (Capture, crossings, ring, BIST and pads, section Resets). The specification's
-minimum length for each reset is 1 us, which covers all three, and every
-clock must run while a reset is asserted. No port accepts a transfer while
+3 core cycles (Capture, crossings, ring, BIST and pads, section Resets). The
+minimum length of each reset in the interface document (section Resets)
+covers all three at any ``ring_clk`` rate, and every clock must run while a
+reset is asserted. No port accepts a transfer while
 the logic behind it is in reset: ``out_valid`` is low, the ring answers
 busy, and the FIFO takes no samples.
 
@@ -157,7 +166,7 @@ reset as a whole by either side. At power-up:
 
 #. Hold ``core_rst_n``, ``adc_rst_n`` and ``ring_rst_n`` low with both
    supplies up and ``core_clk``, ``adc_clk`` and ``ring_clk`` running, for
-   at least 1 us.
+   at least the minimum length of the interface document, section Resets.
 #. Release the three resets. The straps are taken as the core reset ends.
 #. Start ring frames from the 3rd rising ``ring_clk`` edge after
    ``ring_rst_n`` rose, and read ID until the response shows it completed.
