@@ -217,8 +217,9 @@ event_aa         3     OPEN: index of the matched access address
 
 A channel's events always run OPEN, then BYTE and IQ events, then one CLOSE
 or ABORT. The lane sends no event for a channel without an open packet,
-except OPEN. CLOSE follows the last CRC bit, or the last IQ pair when the
-packet has a tone extension. An IQ pair is the bin divided by 4, rounded to
+except OPEN. CLOSE is sent in the visit in which the lane returns to
+search after the CRC or the tone extension (interface document, section
+Packets in succession). An IQ pair is the bin divided by 4, rounded to
 nearest and saturated to 8 bits.
 
 Two cases end a packet early. When ``rx_enable`` or the channel's
