@@ -107,9 +107,9 @@ passes a synchroniser. The ADC cannot be held, so the FIFO between
 frames after 34 or 38 core cycles instead of 36. Derive ``core_clk`` and the
 ADC's clock from one reference. Every packet is received while ``adc_clk``
 lies within 0.1% of one third of ``core_clk``, the range that the bench
-verified. Its runs ppm_fast and ppm_slow received every traffic packet whole,
-with the FIFO status clear, at 0.1% fast and 0.1% slow, in sign-off runs 12
-and 13 (Verification, section Runs). The frame rule alone would follow
+verified. Its runs at 0.1% fast and 0.1% slow received every packet of the
+traffic case whole, with the FIFO status clear, in sign-off runs 12 and 13
+(Verification, section Runs). The frame rule alone would follow
 ``adc_clk`` up to about 5.3% slow and 5.9% fast, where 24 samples take 38 or
 34 core cycles, but no run lies between 0.1% and 10%, so we give no wider
 range. At about 10% off the chip sets FIFO_OVERFLOW or FIFO_UNDERFLOW in

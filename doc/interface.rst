@@ -229,13 +229,21 @@ first bin set starts with the sample captured on the fourth rising edge after
 the release, and every later one 24 samples on.
 
 For the host, the stamp follows the capture of the last sample of the access
-address on air by the latency and 1.5 cycles for every sample from there to
-the newest sample of the deciding bin set. Where the lane's symbol timing
-sits on the symbol centre, that distance is 96 to 120 samples, depending on
-where the end of the address falls between bin sets, and the stamp follows
-by 259 to 296 cycles. A lane can decide the last bit one bin set early or
-late on a channel, which moves the stamp by 36 cycles, so the host must allow
-for 223 to 332 cycles.
+address on air by 115 or 116 cycles and 1.5 cycles for every sample from
+there to the newest sample of the deciding bin set. That distance is the
+prototype's group delay (95.5 samples) and the distance from the end of the
+address to the bin sample on which the lane decides the last bit. Where the
+end of the address falls between bin samples moves the stamp over 36 cycles.
+The lane's timing loop moves its centre only when a neighbouring sample
+holds more energy by its margin, so it can sit one bin sample early or late
+of the symbol centre, which moves the stamp by 36 cycles more either way.
+The stamps therefore lie within a window of 109 cycles (three bin samples
+and the cycle of crossing), but where the lane decides a bit against its end
+on air is not known to better than a few samples, so the window is placed
+by measurement. The bench measured 231 to 320 cycles on every undisturbed
+packet of its runs (verification document, section Results). Every window
+of 109 cycles that holds both ends lies within 211 to 340 cycles, so the
+host must allow for 211 to 340 cycles.
 
 Output stream
 -------------
@@ -355,9 +363,10 @@ is the exception, because the lane stays in a tone after it (section Tone
 extension).
 
 The bench has received two packets 16 us apart on one channel, the first
-with a 16 us tone extension, in the runs ppm_fast, ppm_slow and reset_ring
-(verification document, section Runs), which passed in sign-off runs 12 and
-13. No shorter gap was simulated.
+with a 16 us tone extension, in its runs of the whole traffic case (the
+reset_ring run and the runs with ``adc_clk`` 0.1% off, verification
+document, section Runs), which passed in sign-off runs 12 and 13. No
+shorter gap was simulated.
 
 Register ring
 -------------
