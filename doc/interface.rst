@@ -327,6 +327,11 @@ each 1 us sample slot, which begins 2 us after the previous one. A 160 us
 extension gives 8 + 74 = 82 pairs. The CTEType field is recorded in the PDU
 bytes but does not change the slot timing.
 
+Each pair is the channel's bin sample at the symbol centre (12 bits for each
+of I and Q) divided by 4, rounded to nearest with halves rounded up, and
+saturated to -128 and 127. A bin of 280, a lone channel at an ADC level of
+8 LSB RMS, gives a pair of about 70. Bins above 509 saturate.
+
 The lanes cannot tell a data-channel PDU from an advertising one, so they
 take bit 5 of the first header byte as CP on every channel and for every
 access address. Only a PDU with that bit set gets IQ pairs. The tone
@@ -339,11 +344,6 @@ byte past the payload into the CRC, and CRC good is 0 unless the 8 bits
 after the packet dewhiten to zero. The lane then takes a tone of 8 us times
 bits 4:0 of that byte, up to 248 us, and receives nothing else on the
 channel meanwhile.
-
-Each pair is the channel's bin sample at the symbol centre (12 bits for each
-of I and Q) divided by 4, rounded to nearest with halves rounded up, and
-saturated to -128 and 127. A bin of 280, a lone channel at an ADC level of
-8 LSB RMS, gives a pair of about 70. Bins above 509 saturate.
 
 Packets in succession
 ~~~~~~~~~~~~~~~~~~~~~
