@@ -215,35 +215,24 @@ core domain. The stamp of a packet is the tag of the bin set in which the
 last bit of its access address was decided, plus 112 cycles
 (``STAMP_LATENCY``).
 
-The sample that completes the access address is the newest sample of that
-bin set. The decision cannot depend on a later sample, and it depends on the
-last sample on air only after the filter's group delay, so the chip places
-the end of the address only to one bin set. The latency of a packet is its
-stamp less the timer value at the ``adc_clk`` edge that captured the
-completing sample. It is 115 or 116 cycles on every channel and lane, against
-the specification's limit of at most 300 cycles, the same within one cycle.
-
 Bin sets restart after an ADC reset. When ``adc_rst_n`` rises with
 CONTROL.RX_ENABLE at 1, at least 5 ns before a rising ``adc_clk`` edge, the
 first bin set starts with the sample captured on the fourth rising edge after
 the release, and every later one 24 samples on.
 
 For the host, the stamp follows the capture of the last sample of the access
-address on air by 115 or 116 cycles and 1.5 cycles for every sample from
-there to the newest sample of the deciding bin set. That distance is the
-prototype's group delay (95.5 samples) and the distance from the end of the
-address to the bin sample on which the lane decides the last bit. Where the
-end of the address falls between bin samples moves the stamp over 36 cycles.
-The lane's timing loop moves its centre only when a neighbouring sample
-holds more energy by its margin, so it can sit one bin sample early or late
-of the symbol centre, which moves the stamp by 36 cycles more either way.
-The stamps therefore lie within a window of 109 cycles (three bin samples
-and the cycle of crossing), but where the lane decides a bit against its end
-on air is not known to better than a few samples, so the window is placed
-by measurement. The bench measured 231 to 320 cycles on every undisturbed
-packet of its runs (verification document, section Results). Every window
-of 109 cycles that holds both ends lies within 211 to 340 cycles, so the
-host must allow for 211 to 340 cycles.
+address on air by the latency (specification, section Time stamps and
+latency). That latency depends on where the end of the address falls
+between bin samples (36 cycles) and on the lane's timing loop, which can sit
+one bin sample early or late of the symbol centre (36 cycles more either
+way). The stamps therefore lie within a window of 109 cycles (three bin
+samples and the cycle of crossing), but where the lane decides a bit against
+its end on air is not known to better than a few samples, so the window is
+placed by measurement. The bench measured 231 to 320 cycles on every
+undisturbed packet of its runs (verification document, section Results).
+Every window of 109 cycles that holds both ends lies within 211 to 340
+cycles, so the host must allow for 211 to 340 cycles. This misses the
+specification's limit of 300 cycles and its spread of one cycle.
 
 Output stream
 -------------

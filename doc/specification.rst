@@ -110,27 +110,39 @@ core asserts that every OPEN leaves before the timer reaches its stamp. The stam
 cycle in which OPEN leaves the lane, only on the tag.
 
 The specification's limit is taken from the pads. The sample that completes
-a match is the newest ADC sample in the input window of the bin set on which
-the lane decides the last address bit. It is not the last sample of the
-address on air, because the decision depends on that sample only a filter
-group delay later, and the chip resolves where the address ended only to one
-bin sample. Measured from the end on air, the latency would follow the
-36-cycle grid of the bin sets rather than the chip's own delay.
+a match is the last ADC sample of the access address on air, that is the
+last sample of its 32nd bit. The latency of a packet is its stamp less the
+timer value at the ``adc_clk`` edge that captures the completing sample. It
+must be at most 300 core cycles, and the same within one cycle on every
+channel and lane.
 
-The latency of a packet is its stamp less the timer value at the ``adc_clk``
-edge that captures the completing sample. It must be at most 300 core cycles,
-and the same within one cycle on every channel and lane. In the chip it is
-115 or 116 cycles, which is ``STAMP_LATENCY`` and 3 or 4 cycles of crossing.
-The completing sample is the second of a pair and is captured on a falling
-edge. The pair is written on the next rising edge, 1.5 core cycles later, its
-write pointer crosses two synchroniser stages, and the tag is taken in the
-cycle after. The phase between the clocks decides between 3 and 4. The FIFO
-fill and the frame length do not enter, because the tag is taken when the
-entry arrives and not when the frame starts.
+The chip misses both limits. The tag of the deciding bin set follows the
+completing sample by the FIFO crossing (3 or 4 cycles), the prototype's
+group delay (95.5 samples, 143 cycles) and the distance from the end of the
+address to the bin sample on which the lane decides the last bit. That
+distance lies anywhere within one bin sample (36 cycles), depending on where
+the symbol boundary falls between bin samples, and the lane's timing loop
+can sit one bin sample early or late of the symbol centre, which moves it by
+36 cycles more. The bench measured 231 to 320 cycles over every judged
+packet of its runs, with a spread of up to 73 cycles within one run
+(verification document, section Results). The demodulator lane document,
+section Latency, gives the attempts at a finer stamp.
 
-The testbench takes the deciding bin set from the reference model's lane, not
-from the stamp, and measures the latency on every channel and lane and with
-the ADC clock 0.1% fast and slow, as the verification section describes.
+Inside the chip the stamp follows the newest ADC sample of the deciding bin
+set by 115 or 116 cycles on every channel and lane, which is
+``STAMP_LATENCY`` and 3 or 4 cycles of crossing. That newest sample is the
+second of a pair and is captured on a falling edge. The pair is written on
+the next rising edge, 1.5 core cycles later, its write pointer crosses two
+synchroniser stages, and the tag is taken in the cycle after. The phase
+between the clocks decides between 3 and 4. The FIFO fill and the frame
+length do not enter, because the tag is taken when the entry arrives and
+not when the frame starts.
+
+The testbench takes the deciding bin set from the reference model's lane,
+not from the stamp, checks the 115 or 116 cycles on every packet whose
+deciding bin set it knows, and measures the latency from the completing
+sample on every channel and lane and with the ADC clock 0.1% fast and slow,
+as the verification document describes.
 
 Internal interfaces
 -------------------

@@ -21,6 +21,15 @@ in func, bist, shift and capture at every corner, with every project check
 after it passing. Sign-off run 11 then passed the release bars (`--release`)
 on the same chip with nothing open.
 
+Both releases miss the specification's latency target. Those sign-off runs
+judged the latency from the newest ADC sample of the deciding bin set, where
+it is 115 or 116 cycles by construction. Judged from the last ADC sample of
+the access address, as the target reads, the bench of commit a682bb2
+measured 231 to 320 cycles over every judged packet and a spread of up to 73
+cycles within one run, against 300 and 1 (specification, section Time stamps
+and latency). The bench's latency run and the two latency goals stand in
+`signoff/pending` for both releases.
+
 Release 1.1 adds the per-entry access-address error limit (AA_CONFIG,
 bits 25:24) as an ECO on release 1.0's chip, and is not signed off yet. The
 ECO ([ECO aa_errors 4](runs/aa_errors_4.rst)) met setup and hold in every
@@ -41,8 +50,8 @@ figures come from sign-off run 12 on the later bench (commit d59c1e7).
 |---|---|---|---|---|
 | workload packets received | at least 40 | 40 | 40 | bench `test=workload`, sign-off 10 |
 | workload cycles | at most 50,000 | 41,886 | 41,885 | bench `test=workload`, sign-off 10 |
-| latency, ADC pad to stamp | at most 300 cycles | 116 over every run with judged packets | 116, the largest over every bench run with judged packets (workload 115) | bench logs, sign-off 10 |
-| latency spread over channels and lanes | at most 1 cycle | 1 | 1, the largest over those runs (workload 0) | bench logs, sign-off 10 |
+| latency, last ADC sample of the access address to stamp | at most 300 cycles | MISSED: 320 (231 to 320 over every judged packet; signoff/pending) | MISSED: 320 (231 to 320) | bench of commit a682bb2 for both releases |
+| latency spread over channels and lanes | at most 1 cycle | MISSED: 73 within one run (signoff/pending) | MISSED: 73 within one run | bench of commit a682bb2 for both releases |
 | bench runs | all pass | pass, 17 of 17 items | 17 of 17 items | sign-off 10 |
 | mutants caught | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 (survivors 4, 103, 106) | 29 of 30, 18 of 20 (survivors 4, 103, 106) | sign-off 12 (28 and 17 in sign-off 10) |
 | coverage | 90% of lines and branches | lines 99.3%, branches 98.9% | pass | sign-off 10 |
