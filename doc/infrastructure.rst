@@ -141,7 +141,10 @@ ring_rst_n  2 ``ring_clk`` cycles of release and 3 core     200 ns
             cycles for the core to block
 =========== =============================================== ==================
 
-The minimum length of 1 us of the interface document covers every case. A
+With ``ring_clk`` at 10 MHz the minimum length of 1 us of the interface
+document covers every case. Below 3 MHz the three ``ring_clk`` cycles that
+``core_rst_n`` and ``ring_rst_n`` need take longer, and the interface
+document's section Resets asks for them as well. A
 ring frame may begin on the third rising ``ring_clk`` edge after
 ``ring_rst_n`` rises, when the ring domain has left reset. Until the ring sees
 the core out of reset, a command is answered busy and not performed.

@@ -123,8 +123,9 @@ than ``STAMP_LATENCY`` after its completing sample.
 
 A packet that ends early because reception was stopped or pages ran out must
 carry the truncated flag, and its bytes must be an exact prefix of the whole
-packet. With no IQ pairs the pad byte may be left out, because the interface
-document does not say whether it follows a packet without a tone extension.
+packet. The bench accepts a packet without IQ pairs with or without a trailing zero
+pad byte, so it does not check the interface document's rule that such a
+packet has none.
 
 Runs
 ----
