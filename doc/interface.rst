@@ -37,7 +37,8 @@ adc_clk      in           48 MHz forwarded ADC clock
 adc_data     in    adc    I in [5:0], Q in [11:6], two's complement, one
                           sample after each edge of adc_clk
 adc_rst_n    in    async  ADC capture reset, active low
-ring_clk     in           10 MHz ring clock, free running
+ring_clk     in           ring clock, free running at any rate up to
+                          10 MHz
 ring_rst_n   in    async  ring reset, active low
 ring_cs_n    in    ring   frame select, active low
 ring_sdi     in    ring   serial data in
@@ -202,19 +203,17 @@ edge of ``sync_in`` (held at least 3 core cycles each way) zeroes it. The
 timer reads 0 after the third rising ``core_clk`` edge that follows the edge
 at the pad.
 
+A core reset zeroes the timer too. It holds 0 until the third rising
+``core_clk`` edge after ``core_rst_n`` rises and counts from there, so it
+reads 1 after the fourth edge, as after a ``sync_in`` edge. A ``sync_in``
+that is already high when the reset ends counts as a rising edge and zeroes
+the timer again on the sixth edge.
+
 The ADC stream is cut into bin sets of 24 samples. The tag of a bin set is
 the timer value at the core cycle in which its last sample was seen in the
 core domain. The stamp of a packet is the tag of the bin set in which the
 last bit of its access address was decided, plus 112 cycles
 (``STAMP_LATENCY``).
-
-The sample that completes the access address is the newest sample of that
-bin set. The decision cannot depend on a later sample, and it depends on the
-last sample on air only after the filter's group delay, so the chip places
-the end of the address only to one bin set. The latency of a packet is its
-stamp less the timer value at the ``adc_clk`` edge that captured the
-completing sample. It is 115 or 116 cycles on every channel and lane, against
-the specification's limit of at most 300 cycles, the same within one cycle.
 
 Bin sets restart after an ADC reset. When ``adc_rst_n`` rises with
 CONTROL.RX_ENABLE at 1, at least 5 ns before a rising ``adc_clk`` edge, the
@@ -222,13 +221,18 @@ first bin set starts with the sample captured on the fourth rising edge after
 the release, and every later one 24 samples on.
 
 For the host, the stamp follows the capture of the last sample of the access
-address on air by the latency and 1.5 cycles for every sample from there to
-the newest sample of the deciding bin set. Where the lane's symbol timing
-sits on the symbol centre, that distance is 96 to 120 samples, depending on
-where the end of the address falls between bin sets, and the stamp follows
-by 259 to 296 cycles. A lane can decide the last bit one bin set early or
-late on a channel, which moves the stamp by 36 cycles, so the host must allow
-for 223 to 332 cycles.
+address on air by the latency (specification, section Time stamps and
+latency). That latency depends on where the end of the address falls
+between bin samples (36 cycles) and on the lane's timing loop, which can sit
+one bin sample early or late of the symbol centre (36 cycles more either
+way). The stamps therefore lie within a window of 109 cycles (three bin
+samples and the cycle of crossing), but where the lane decides a bit against
+its end on air is not known to better than a few samples, so the window is
+placed by measurement. The bench measured 231 to 320 cycles on every
+undisturbed packet of its runs (verification document, section Results).
+Every window of 109 cycles that holds both ends lies within 211 to 340
+cycles, so the host must allow for 211 to 340 cycles. This misses the
+specification's limit of 300 cycles and its spread of one cycle.
 
 Output stream
 -------------
@@ -260,15 +264,19 @@ byte   bits   field
               after a core reset and after BIST, and wrapping at 256
 2      4:0    valid data bytes in this page, 0 to 24
 2      7:5    index of the matched access address
-3      0      CRC good (last page only)
+3      0      CRC good (last page only), 0 whenever truncated is 1
 3      1      truncated: the packet ended early for lack of pages, or
               because RX_ENABLE or its channel's enable bit went low, or
               for BIST (last page only)
 3      7:2    zero
-4..7          number of IQ pairs in the packet (last page only), 16 bits,
-              then 16 zero bits
+4..7          number of IQ pairs stored in the packet's pages (last page
+              only), 16 bits, then 16 zero bits
 8..31         data bytes; bytes past the valid length are undefined
 ====== ====== ============================================================
+
+The fields marked last page only (byte 3 bits 1:0 and bytes 4 and 5) are
+zero on every other page. For example, a packet truncated in its tone
+extension for lack of pages has CRC good at 0 even when its CRC was good.
 
 The data bytes of a packet, across its pages in sequence order, are:
 
@@ -278,7 +286,11 @@ bytes         content
 4             stamp, 32 bits
 2 or 3        PDU header, and CTEInfo when the CP bit is set, dewhitened
 Length        PDU payload, dewhitened (Length from the PDU header)
-0 or 1        a zero pad byte, so that IQ pairs start at an even offset
+0 or 1        a zero pad byte, present when IQ pairs follow and the
+              bytes before them are odd in number (with CTEInfo, an even
+              Length), so that the pairs start at an even offset. A packet
+              with CP at 0 never has it. A packet truncated at its first
+              pair can end with it.
 2 per pair    IQ pairs: I then Q, 8-bit two's complement
 ============= ==============================================================
 
@@ -308,6 +320,42 @@ Each pair is the channel's bin sample at the symbol centre (12 bits for each
 of I and Q) divided by 4, rounded to nearest with halves rounded up, and
 saturated to -128 and 127. A bin of 280, a lone channel at an ADC level of
 8 LSB RMS, gives a pair of about 70. Bins above 509 saturate.
+
+The lanes cannot tell a data-channel PDU from an advertising one, so they
+take bit 5 of the first header byte as CP on every channel and for every
+access address. Only a PDU with that bit set gets IQ pairs. The tone
+extension of connectionless direction finding, announced by CTEInfo in the
+extended header of AUX_SYNC_IND, is not captured, and such a PDU comes out
+whole without pairs. Note that bit 5 is ChSel in ADV_IND, ADV_DIRECT_IND and
+CONNECT_IND. Such a PDU with ChSel set is read as if it carried CTEInfo.
+The lane takes its first payload byte as CTEInfo, so its data bytes run one
+byte past the payload into the CRC, and CRC good is 0 unless the 8 bits
+after the packet dewhiten to zero. The lane then takes a tone of 8 us times
+bits 4:0 of that byte, up to 248 us, and receives nothing else on the
+channel meanwhile.
+
+Packets in succession
+~~~~~~~~~~~~~~~~~~~~~
+
+A lane looks for the next packet on a channel as soon as the previous one
+ends. Without a tone extension it returns to search in the visit that
+decides the last CRC bit, and with one at the first symbol centre after the
+tone, about 0.5 us after its end. It then needs the next packet's preamble,
+on which it settles its timing and frequency offset starting from those of
+the previous packet, and all 32 bits of the address. A bin sample spans 2 us
+of ADC samples (the 192-tap prototype at 96 Msps), so a packet whose
+preamble begins 1 us or more after the end of the previous one, its tone
+included, finds the lane searching and reaches it clear of the previous
+packet. Both packets are then received. This gap is far below the Core
+Specification's 150 us between packets. An advertising PDU with ChSel set
+is the exception, because the lane stays in a tone after it (section Tone
+extension).
+
+The bench has received two packets 16 us apart on one channel, the first
+with a 16 us tone extension, in its runs of the whole traffic case (the
+reset_ring run and the runs with ``adc_clk`` 0.1% off, verification
+document, section Runs), which passed in sign-off runs 12 and 13. No
+shorter gap was simulated.
 
 Register ring
 -------------
@@ -577,7 +625,10 @@ Resets
 
 Each reset pad is asserted asynchronously and released through a
 synchroniser in its own domain. All clocks must run while a reset is
-asserted. The minimum length of each reset is 1 us.
+asserted. The minimum length of each reset is 1 us. With ``ring_clk`` below
+3 MHz, ``core_rst_n`` and ``ring_rst_n`` must also last 3 ``ring_clk``
+cycles, which covers what each of them needs in the ring domain
+(integration notes, section Resets).
 
 ============ ===============================================================
 reset        effect
