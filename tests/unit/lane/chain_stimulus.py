@@ -14,6 +14,7 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 
 import channelizer  # noqa: E402
 from adc import unpack  # noqa: E402
+from ble import bytes_to_bits, crc24  # noqa: E402
 from case_files import FLAG_CRC_GOOD, FLAG_RECEIVED, entry_limit, read_expect, read_words  # noqa: E402
 
 HOP = channelizer.HOP
@@ -31,6 +32,21 @@ FRAME_START = 40
 
 # Frames without bins in an ADC reset of 1 us and its restart
 GAP_FRAMES = 8
+
+
+# RF channels of the advertising channels, whose header has no CP bit
+ADVERTISING = (0, 12, 39)
+
+
+def advertising_reading(pdu, crc_initial):
+    """PDU bytes and CRC result of a packet sent with CP set on an advertising channel.
+
+    The lane takes its 2 + Length PDU bytes and the 24 bits after them as the
+    CRC, and looks for no tone.
+    """
+    taken = 2 + pdu[1]
+    bits = bytes_to_bits(pdu) + crc24(bytes_to_bits(pdu), crc_initial)
+    return pdu[:taken], crc24(bits[:8 * taken], crc_initial) == bits[8 * taken:8 * taken + 24]
 
 
 def cache_key(adc_path):
@@ -139,12 +155,21 @@ def main():
     for packet in case.packets:
         if packet.channel not in channels:
             continue
+        pdu = list(packet.pdu)
+        crc_good = bool(packet.flags & FLAG_CRC_GOOD)
+        phase_steps = packet.phase_steps
+        if packet.channel in ADVERTISING and pdu[0] & 0x20:
+            if not crc_good:
+                raise ValueError(f"{args.case}: channel {packet.channel} packet with a bad CRC and bit 5 set")
+            pdu, crc_good = advertising_reading(pdu, case.entries[packet.entry][1])
+            phase_steps = []
         packets.append({
             "channel": packet.channel, "entry": packet.entry,
-            "crc_good": bool(packet.flags & FLAG_CRC_GOOD), "opens": bool(packet.flags & FLAG_RECEIVED),
-            "completing_sample": packet.completing_sample, "pdu": list(packet.pdu),
-            "phase_steps": packet.phase_steps})
+            "crc_good": crc_good, "opens": bool(packet.flags & FLAG_RECEIVED),
+            "completing_sample": packet.completing_sample, "pdu": pdu, "phase_steps": phase_steps})
+    last_bin = starts[args.gap - 1] + max(offsets) if gap is not None else None
     expect = {"case": args.case, "lane": args.lane, "frame_starts": starts, "gap": gap,
+              "gap_last_bin": last_bin, "gap_resume": starts[args.gap + GAP_FRAMES] + min(offsets) if gap else None,
               "entries": case.entries, "packets": packets, "channels": channels}
     with open(args.expect, "w") as handle:
         json.dump(expect, handle)

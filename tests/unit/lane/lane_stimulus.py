@@ -24,6 +24,15 @@ DISABLED_ENTRY = 1
 UNKNOWN_ADDRESS = 0x4D2E1A97
 DISABLED_SLOT = 6
 
+# Advertising channels (indices 37, 38 and 39), whose header has ChSel in bit 5
+# and no CP
+ADVERTISING = (0, 12, 39)
+
+# Stops of the bin stream, as an ADC reset makes them: start and end in
+# microseconds, and rx_enable from the second frame of the stop on. Every
+# slot has a packet open when the bins stop.
+STOPS = [(2760.0, 2800.0, 1), (3400.0, 3600.0, 0)]
+
 
 def ble_channel_index(rf_channel):
     if rf_channel == 0:
@@ -76,7 +85,7 @@ def gaussian_pulse():
 PULSE = gaussian_pulse()
 
 
-def make_packet(rng, kind):
+def make_packet(rng, kind, rf_channel):
     """Bits on air and the expected PDU bytes of one packet."""
     if kind.get("unknown"):
         address, crc_init, entry = UNKNOWN_ADDRESS, 0x123456, -1
@@ -86,7 +95,10 @@ def make_packet(rng, kind):
     length = kind.get("length", int(rng.integers(0, 37)))
     tone_time = kind.get("tone_time", 0)
     header0 = int(rng.integers(0, 32))
-    if tone_time:
+    if rf_channel in ADVERTISING:
+        tone_time = 0
+        header0 = int(rng.integers(0, 256)) | 0x20
+    elif tone_time:
         header0 |= 0x20
     pdu = [header0, length]
     if tone_time:
@@ -161,7 +173,9 @@ def main():
                 kind = {"length": 16, "tone_time": 20}
             elif choice == 6:
                 kind = {"unknown": True}
-            packet = make_packet(rng, kind)
+            if SLOT_CHANNELS[slot] in ADVERTISING and (index % 2 == 0 or "tone_time" in kind):
+                kind = {}
+            packet = make_packet(rng, kind, SLOT_CHANNELS[slot])
             bits = 8 + 32 + len(packet["pdu_bits"]) + 24 + packet["tone_time"] * 8
             length_us = 4 + bits
             # Keep the address of every packet away from the reception gap
@@ -176,7 +190,17 @@ def main():
             kinds.append(packet)
             time += length_us + float(rng.uniform(30, 120))
             index += 1
+
+        # Stops: every slot has a packet open when the bins stop, and a packet
+        # that starts after they resume
+        for stop in STOPS:
+            for start in (stop[0] - float(rng.uniform(110, 140)), stop[1] + float(rng.uniform(5, 60))):
+                packet = make_packet(rng, {"length": int(rng.integers(20, 37))}, SLOT_CHANNELS[slot])
+                packet["start_us"] = start
+                packet["length_us"] = 4 + 8 + 32 + len(packet["pdu_bits"]) + 24
+                kinds.append(packet)
         schedules.append(kinds)
+    duration = STOPS[-1][1] + 460.0
 
     # Samples, with the ADC running fast by the rate error
     sample_count = int(duration * 4)
@@ -203,6 +227,7 @@ def main():
                      and slot != DISABLED_SLOT)
             end_time_us = packet["start_us"] + packet["length_us"]
             aborted = packet["start_us"] < abort_window[0] < end_time_us
+            cut = [k for k, stop in enumerate(STOPS) if packet["start_us"] < stop[0] < end_time_us]
             tone_pairs = 0
             tone_length = packet["tone_time"] * 8
             if packet["tone_time"]:
@@ -210,7 +235,7 @@ def main():
                                   if 4 <= u <= 11 or (u >= 13 and u % 2 == 1)])
             expect["packets"].append({
                 "slot": slot, "channel": rf_channel, "entry": packet["entry"],
-                "opens": bool(opens), "aborted": bool(aborted),
+                "opens": bool(opens), "aborted": bool(aborted), "cut": cut[0] if cut else None,
                 "address_sample": address_sample, "pdu": packet["pdu"],
                 "crc_good": packet["crc_good"], "tone_pairs": tone_pairs,
                 "offset_hz": offset_hz, "errors": packet["errors"],
@@ -223,6 +248,8 @@ def main():
     # Frames of 34 to 38 cycles, bins at least two cycles apart
     frame_start = 20
     frames = []
+    stops = [{} for _ in STOPS]
+    last_bin = None
     with open(args.out, "w") as out:
         out.write(f"{sample_count}\n")
         for n in range(sample_count):
@@ -241,6 +268,20 @@ def main():
             tag = (frame_start + 100000) & 0xFFFFFFFF
             time_us = n / 4.0
             rx_enable = 0 if abort_window[0] <= time_us < abort_window[1] else 1
+            stopped = [k for k, stop in enumerate(STOPS) if stop[0] <= time_us < stop[1]]
+            if stopped:
+                # No bins in a stop, whose samples are lost
+                stop = stops[stopped[0]]
+                if not stop:
+                    stop["last_bin"] = last_bin
+                else:
+                    rx_enable = STOPS[stopped[0]][2]
+                offsets = [-1] * SLOTS
+            else:
+                for stop in stops:
+                    if stop and "resume" not in stop:
+                        stop["resume"] = frame_start + offsets[0]
+                last_bin = frame_start + offsets[-1]
             out.write(f"{length} {tag} {rx_enable}\n")
             for slot in range(SLOTS):
                 out.write(f"{offsets[slot]} {slot} {SLOT_CHANNELS[slot]} "
@@ -248,6 +289,7 @@ def main():
             frames.append([frame_start, tag, offsets[0]])
             frame_start += length
     expect["frames"] = frames
+    expect["stops"] = stops
     expect["disabled_channel"] = SLOT_CHANNELS[DISABLED_SLOT]
     with open(args.expect, "w") as handle:
         json.dump(expect, handle)

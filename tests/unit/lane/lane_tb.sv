@@ -80,6 +80,16 @@ module lane_tb;
     end
   end
 
+  // Changes of lane_idle
+  logic idle_seen = 1'b1;
+
+  always @(posedge clk) begin
+    if (rst_n && lane_idle != idle_seen) begin
+      $display("IDLE %0d %0d", cycle, lane_idle);
+      idle_seen <= lane_idle;
+    end
+  end
+
   // Event log, at most one event every two cycles
   always @(posedge clk) begin
     if (rst_n && event_valid) begin

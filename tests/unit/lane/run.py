@@ -15,6 +15,9 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 SRAM = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref", "sg13g2_sram", "verilog")
 OPEN, BYTE, IQ, CLOSE, ABORT = range(5)
 
+# RF channels of the advertising channels, whose header has no CP bit
+ADVERTISING = (0, 12, 39)
+
 
 def package_latency():
     with open(os.path.join(ROOT, "rtl", "blerx_pkg.sv")) as handle:
@@ -68,16 +71,51 @@ def wrap(degrees):
     return (degrees + 180.0) % 360.0 - 180.0
 
 
+# Cycles from the last bin before a stop to the CLOSE of the last packet that
+# the stop cut: 64 until the lane's count of idle cycles reaches its limit of
+# 63, one to the next even cycle, then one CLOSE every two cycles for each of
+# 14 slots, the last leaving one cycle after its even cycle
+BREAK_BOUND = 64 + 1 + 2 * 14
+
+
+def check_stops(stops, idle_changes, closes, failures, figures):
+    """Every packet cut by a stop closes within the bound, and lane_idle rises and stays high."""
+    for number, stop in enumerate(stops):
+        latest = stop["last_bin"] + BREAK_BOUND
+        late = [cycle for k, cycle in closes if k == number and cycle > latest]
+        if late:
+            failures.append(f"stop {number}: {len(late)} cut packets closed later than {BREAK_BOUND} cycles "
+                            f"after the last bin, the first {late[0] - stop['last_bin']} cycles after it")
+        figures[f"stop{number}_cut_closed"] = len([1 for k, _ in closes if k == number])
+        figures[f"stop{number}_last_close_cycles"] = max([cycle - stop["last_bin"] for k, cycle in closes
+                                                          if k == number], default=None)
+        level = 1
+        for cycle, value in idle_changes:
+            if cycle <= latest + 1:
+                level = value
+            elif cycle < stop["resume"]:
+                level = min(level, value)
+        rise = [cycle - stop["last_bin"] for cycle, value in idle_changes
+                if value == 1 and stop["last_bin"] < cycle <= stop["resume"]]
+        figures[f"stop{number}_idle_cycles"] = rise[-1] if rise else None
+        if level != 1:
+            failures.append(f"stop {number}: lane_idle not high from {BREAK_BOUND + 1} cycles after the last "
+                            f"bin until the bins resume")
+
+
 def check(expect, log_lines):
     failures = []
     first_cycle = {}
     events = {}
+    idle_changes = []
     done = False
     for line in log_lines:
         fields = line.split()
         if not fields:
             continue
-        if fields[0] == "FIRST":
+        if fields[0] == "IDLE":
+            idle_changes.append((int(fields[1]), int(fields[2])))
+        elif fields[0] == "FIRST":
             first_cycle[int(fields[2]) & 0xFFFFFFFF] = int(fields[1])
         elif fields[0] == "EVENT":
             cycle, op, channel, data, entry = int(fields[1]), int(fields[2]), int(fields[3]), int(fields[4], 16), int(fields[5])
@@ -94,8 +132,9 @@ def check(expect, log_lines):
     used = set()
     latencies = []
     stamp_errors = []
-    figures = {"opened": 0, "closed": 0, "aborted": 0, "bytes": 0, "iq_pairs": 0,
-               "matched_errors": [0, 0, 0], "crc_bad_seen": 0}
+    figures = {"opened": 0, "closed": 0, "aborted": 0, "cut": 0, "advertising_chsel": 0, "bytes": 0,
+               "iq_pairs": 0, "matched_errors": [0, 0, 0], "crc_bad_seen": 0}
+    closes = []
 
     for channel, stream in events.items():
         position = 0
@@ -138,7 +177,7 @@ def check(expect, log_lines):
                 elif op == IQ:
                     pairs.append((signed8(data & 0xFF), signed8((data >> 8) & 0xFF)))
                 elif op in (CLOSE, ABORT):
-                    end = (op, data)
+                    end = (op, data, cycle)
                     break
                 else:
                     failures.append(f"channel {channel}: OPEN inside a packet at cycle {cycle}")
@@ -155,6 +194,15 @@ def check(expect, log_lines):
                 if received != packet["pdu"][:len(received)]:
                     failures.append(f"{name}: bytes before ABORT differ")
                 continue
+            if packet["cut"] is not None:
+                figures["cut"] += 1
+                closes.append((packet["cut"], end[2]))
+                if end[0] != CLOSE or end[1] & 1:
+                    failures.append(f"{name}: cut by stop {packet['cut']}, ended with op {end[0]} "
+                                    f"data {end[1]}, expected CLOSE with CRC good 0")
+                if received != packet["pdu"][:len(received)] or len(received) == len(packet["pdu"]):
+                    failures.append(f"{name}: bytes before the stop differ, or the packet was not cut")
+                continue
             figures["closed"] += 1
             if end[0] != CLOSE:
                 failures.append(f"{name}: ended with ABORT")
@@ -165,6 +213,8 @@ def check(expect, log_lines):
                 failures.append(f"{name}: CRC good {end[1] & 1}, expected {int(packet['crc_good'])}")
             if not packet["crc_good"]:
                 figures["crc_bad_seen"] += 1
+            elif channel in ADVERTISING and packet["pdu"][0] & 0x20:
+                figures["advertising_chsel"] += 1
             if len(pairs) != packet["tone_pairs"]:
                 failures.append(f"{name}: {len(pairs)} IQ pairs, expected {packet['tone_pairs']}")
             angles = [math.degrees(math.atan2(q, i)) for i, q in pairs]
@@ -176,6 +226,7 @@ def check(expect, log_lines):
                     failures.append(f"{name}: IQ pair {k} phase step off by {error:.1f} degrees")
                     break
 
+    check_stops(expect["stops"], idle_changes, closes, failures, figures)
     for index, packet in enumerate(packets):
         if packet["opens"] and index not in used:
             failures.append(f"channel {packet['channel']}: packet at {packet['start_us']:.1f} us "
@@ -208,12 +259,15 @@ def read_events(log_lines):
     failures = []
     first_cycle = {}
     events = {}
+    idle_changes = []
     done = False
     for line in log_lines:
         fields = line.split()
         if not fields:
             continue
-        if fields[0] == "FIRST":
+        if fields[0] == "IDLE":
+            idle_changes.append((int(fields[1]), int(fields[2])))
+        elif fields[0] == "FIRST":
             first_cycle[int(fields[2]) & 0xFFFFFFFF] = int(fields[1])
         elif fields[0] == "EVENT":
             cycle, op, channel, data, entry = (int(fields[1]), int(fields[2]), int(fields[3]),
@@ -227,7 +281,7 @@ def read_events(log_lines):
             failures.append(line.strip())
     if not done:
         failures.append("testbench did not finish")
-    return failures, first_cycle, events
+    return failures, first_cycle, events, idle_changes
 
 
 def disturbed(packet, gap):
@@ -241,7 +295,8 @@ def disturbed(packet, gap):
 
 
 def check_chain(expect, log_lines):
-    failures, first_cycle, events = read_events(log_lines)
+    failures, first_cycle, events, idle_changes = read_events(log_lines)
+    closes = []
     starts = expect["frame_starts"]
     packets = expect["packets"]
     used = set()
@@ -274,7 +329,7 @@ def check_chain(expect, log_lines):
                 elif next_op == IQ:
                     pairs.append((signed8(next_data & 0xFF), signed8((next_data >> 8) & 0xFF)))
                 elif next_op in (CLOSE, ABORT):
-                    end = (next_op, next_data)
+                    end = (next_op, next_data, stream[position - 1][0])
                     break
                 else:
                     failures.append(f"channel {channel}: OPEN inside a packet")
@@ -289,6 +344,10 @@ def check_chain(expect, log_lines):
                 figures["disturbed"] += 1
                 if end is None or end[0] != CLOSE:
                     failures.append(f"channel {channel}: packet across the gap not closed")
+                elif end[2] > expect["gap_last_bin"]:
+                    closes.append((0, end[2]))
+                    if end[1] & 1:
+                        failures.append(f"channel {channel}: packet cut by the gap closed with CRC good 1")
                 continue
             figures["received"] += 1
             figures["stamp_frames"].append(stamp_position * 24 - packet["completing_sample"] - STAMP_SAMPLES)
@@ -321,6 +380,9 @@ def check_chain(expect, log_lines):
                     failures.append(f"{name}: IQ pair {k} phase step off by {error:.1f}/256 turn")
                     break
 
+    if expect["gap"] is not None:
+        check_stops([{"last_bin": expect["gap_last_bin"], "resume": expect["gap_resume"]}],
+                    idle_changes, closes, failures, figures)
     for index, packet in enumerate(packets):
         if packet["opens"] and not disturbed(packet, expect["gap"]):
             figures["packets"] += 1
