@@ -175,7 +175,8 @@ class Slot:
     def header_byte(self, value):
         fields = self.fields
         if fields["header"] == 0:
-            fields["tone"] = (value >> 5) & 1
+            # Bit 5 is CP only on the data channels
+            fields["tone"] = (value >> 5) & 1 if channel_index(self.channel) < 37 else 0
             fields["header"] = 1
         elif fields["header"] == 1:
             fields["count"] = value

@@ -212,7 +212,8 @@ module demod_lane #(
   // Bins of a lane are at most 8 cycles apart while frames run. A longer gap
   // means that the ADC side was reset and the channelizer restarts from an
   // empty delay line. Every slot then starts again from an idle search, and
-  // an open packet is closed with a CRC failure at the slot's next visit.
+  // the open packets are closed at once with a CRC failure, one every two
+  // cycles, because reception may stay off and no visit may come.
   localparam logic [5:0] GAP_LIMIT = 6'd63;
 
   logic [5:0] idle_cycles;
@@ -343,6 +344,22 @@ module demod_lane #(
   // holds random data after power-up and after BIST.
   logic [SLOT_COUNT-1:0] slot_written;
   logic [SLOT_COUNT-1:0] slot_open;
+
+  // Closing after a break, lowest open slot first
+  logic [SLOT_COUNT-1:0]      break_slot;
+  logic                       break_close;
+  logic [SLOT_COUNT-1:0][5:0] slot_channel;
+  logic [5:0]                 break_channel;
+
+  assign break_slot = slot_open & (~slot_open + 1'b1);
+  assign break_close = stream_break && slot_open != '0;
+
+  always_comb begin
+    break_channel = '0;
+    for (int slot = 0; slot < SLOT_COUNT; slot++) begin
+      break_channel |= break_slot[slot] ? slot_channel[slot] : 6'd0;
+    end
+  end
 
   // Written flag of the slot in the last CORDIC unit
   // It is registered in the odd cycle before stage 1 takes the context, which
@@ -631,6 +648,12 @@ module demod_lane #(
   assign stage2_fields = stage2_context.history;
   assign received_byte = stage2_fields.shift;
   assign receiving = rx_enable && channel_enable[stage2_meta.channel];
+
+  // Bit 5 of an advertising channel's header is ChSel or RFU, not CP
+  logic data_channel;
+
+  assign data_channel = stage2_meta.channel != 6'd0 && stage2_meta.channel != 6'd12 && stage2_meta.channel != 6'd39;
+
   assign applied_entry = stage2_match_entry;
   assign apply_match = stage2_decided && stage2_match && receiving;
 
@@ -716,7 +739,7 @@ module demod_lane #(
             next_event_valid = 1'b1;
             case (stage2_fields.header)
               2'd0: begin
-                fields.tone_present = received_byte[5];
+                fields.tone_present = received_byte[5] && data_channel;
                 fields.header = 2'd1;
               end
               2'd1: begin
@@ -801,7 +824,7 @@ module demod_lane #(
     if (!rst_n) begin
       event_valid <= 1'b0;
     end else if (even_cycle) begin
-      event_valid <= stage2_valid && next_event_valid && !lane_clear;
+      event_valid <= (stage2_valid && next_event_valid || break_close) && !lane_clear;
     end else begin
       event_valid <= 1'b0;
     end
@@ -809,7 +832,11 @@ module demod_lane #(
 
   // Event fields, read only with event_valid
   always_ff @(posedge clk) begin
-    if (even_cycle) begin
+    if (even_cycle && break_close) begin
+      event_op <= EVENT_CLOSE;
+      event_channel <= break_channel;
+      event_data <= '0;
+    end else if (even_cycle) begin
       event_op <= next_event_op;
       event_channel <= stage2_meta.channel;
       event_data <= next_event_data;
@@ -827,6 +854,9 @@ module demod_lane #(
       slot_open <= '0;
     end else if (stream_break) begin
       slot_written <= '0;
+      if (even_cycle) begin
+        slot_open <= slot_open & ~break_slot;
+      end
     end else begin
       for (int slot = 0; slot < SLOT_COUNT; slot++) begin
         if (even_cycle && stage2_valid && stage2_meta.slot == 4'(slot)) begin
@@ -841,11 +871,28 @@ module demod_lane #(
     end
   end
 
+  // Channel of each slot's last visit
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < SLOT_COUNT; slot++) begin
+      if (even_cycle && stage2_valid && stage2_meta.slot == 4'(slot)) begin
+        slot_channel[slot] <= stage2_meta.channel;
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lane_idle <= 1'b1;
     end else begin
       lane_idle <= slot_open == '0;
+    end
+  end
+
+  // A break's CLOSE takes the event port, which no sample in flight may need
+  always_ff @(posedge clk) begin
+    if (rst_n && stream_break) begin
+      assert (!(phase_valid || stage1_valid || stage2_valid))
+        else $error("demod_lane: stream break with a sample in flight");
     end
   end
 

@@ -31,7 +31,7 @@ ADVERTISING = (0, 12, 39)
 # Stops of the bin stream, as an ADC reset makes them: start and end in
 # microseconds, and rx_enable from the second frame of the stop on. Every
 # slot has a packet open when the bins stop.
-STOPS = [(2760.0, 2800.0, 1), (3400.0, 3600.0, 0)]
+STOPS = [(2760.0, 2800.0, 1), (3700.0, 3900.0, 0)]
 
 
 def ble_channel_index(rf_channel):
@@ -192,15 +192,17 @@ def main():
             index += 1
 
         # Stops: every slot has a packet open when the bins stop, and a packet
-        # that starts after they resume
+        # that starts after they resume and the cut packet has ended on air
         for stop in STOPS:
-            for start in (stop[0] - float(rng.uniform(110, 140)), stop[1] + float(rng.uniform(5, 60))):
+            start = stop[0] - float(rng.uniform(110, 140))
+            for _ in range(2):
                 packet = make_packet(rng, {"length": int(rng.integers(20, 37))}, SLOT_CHANNELS[slot])
                 packet["start_us"] = start
                 packet["length_us"] = 4 + 8 + 32 + len(packet["pdu_bits"]) + 24
                 kinds.append(packet)
+                start = max(stop[1], start + packet["length_us"]) + float(rng.uniform(5, 60))
         schedules.append(kinds)
-    duration = STOPS[-1][1] + 460.0
+    duration = max(packet["start_us"] + packet["length_us"] for kinds in schedules for packet in kinds) + 20.0
 
     # Samples, with the ADC running fast by the rate error
     sample_count = int(duration * 4)
