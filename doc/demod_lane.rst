@@ -59,8 +59,8 @@ slot's pending write-back. The RTL checks this with an assertion at every
 read, and another assertion checks that bins for the lane are at least two
 cycles apart.
 
-Each slot has three flags in flops, all cleared by ``rst_n`` and
-``lane_clear``: written, open and match pending. Until its first write-back
+Each slot has two flags in flops, both cleared by ``rst_n`` and
+``lane_clear``: written and open. Until its first write-back
 a slot's context reads as all zeros, which is an idle search, because the
 macros hold random data after power-up and after BIST. ``lane_clear`` also
 drops every sample in flight, so no write-back follows it.
@@ -185,9 +185,13 @@ PDU, CRC and tone
 Every bit after the address is dewhitened (x^7 + x^4 + 1, output bit 0,
 register shifted right with bit 0 fed to bit 6 and into bit 2) and shifted
 into a byte from the top, so the first bit on air ends in bit 0. Each
-complete byte is sent as a BYTE event. The header's byte 0 gives CP (bit 5)
-and byte 1 the Length. With CP set the next byte is CTEInfo, whose bits 4:0
-are CTETime. Length payload bytes follow. The CRC register (bit k is
+complete byte is sent as a BYTE event. Byte 1 of the header gives the
+Length. Bit 5 of byte 0 is CP only on the data channels, channel indices 0
+to 36 (Core Specification, Vol 6, Part B, section 2.4). On the advertising
+channels (RF channels 0, 12 and 39) the same bit is ChSel or RFU (section
+2.3), so there the lane takes CP as 0, and a packet has no CTEInfo byte and
+no tone. With CP set the next byte is CTEInfo, whose bits 4:0 are CTETime.
+Length payload bytes follow. The CRC register (bit k is
 position k of the Core Specification's register, polynomial 0x00065B) runs
 over every dewhitened PDU bit and then over the 24 received CRC bits, which
 arrive from position 23 down. The CRC is good when the register is zero
@@ -232,12 +236,27 @@ Break in the bin stream
 While frames run, the bins of a lane are at most 8 cycles apart. A reset of
 the ADC side stops the frames for at least 1 us, and the channelizer then
 starts again from an empty delay line. When no bin has arrived for 63
-cycles, the lane marks every slot unwritten and drops pending matches, so
-each slot restarts from an idle search. A slot that still has an open packet
-sends CLOSE with the CRC good bit at 0 on its next visit, which is how the
-interface document describes a packet cut by an ADC reset. Without this, a
-packet whose Length byte was read from a broken stream can hold its slot for
-up to 2 ms and miss the packets that follow on that channel.
+cycles, the lane marks every slot unwritten, so each slot restarts from an
+idle search, and closes every open packet at once with CLOSE and the CRC
+good bit at 0, which is how the interface document describes a packet cut by
+an ADC reset. Without this, a packet whose Length byte was read from a
+broken stream can hold its slot for up to 2 ms and miss the packets that
+follow on that channel.
+
+The CLOSEs cannot wait for the slots' next visits, because reception may
+stay off after the reset (RX_ENABLE at 0, or held low while BIST waits for
+the units to go idle). Then no frame starts, no slot is visited, and
+``lane_idle`` would stay low. So the lane sends one CLOSE in each even cycle,
+lowest slot first, with the channel of the slot's last visit, which it keeps
+in flops (14 of 6 bits). No sample is in flight 63 cycles after the last
+bin, so these events have the port to themselves, and an assertion checks
+it. The last CLOSE leaves at most 93 cycles after the last bin (64 cycles
+until the count of idle cycles reaches its limit, one to the next even
+cycle, and two for each of up to 14 open slots), and ``lane_idle`` rises one
+cycle later. The unit testbench measures 89 cycles with 13 open slots and 91
+with 14. If bins returned before every CLOSE had left, which an ADC reset of
+at least 1 us does not allow, a slot still open would send its CLOSE on its
+next visit instead.
 
 Events and stamps
 -----------------
@@ -263,7 +282,7 @@ the right stamp.
 The OPEN event leaves 12 or 13 cycles after the slot's bin of the deciding
 frame arrived, so counted from that frame's ``bin_first`` the delay is the
 slot's position in the frame plus 13 cycles. The testbench, which also
-leaves gaps of three cycles between bins, measured 12 to 42 cycles. In the
+leaves gaps of three cycles between bins, measured 12 to 45 cycles. In the
 transform's own cadence it measured 12 to 43 cycles.
 
 Latency
@@ -360,7 +379,7 @@ bits     field          use
 12:11    header         0 byte 0, 1 Length, 2 CTEInfo, 3 payload
 20:13    count          PDU: payload bytes left. CRC: CRC bits so far.
                         Tone: microseconds so far
-21       tone present   CP of the header
+21       tone present   CP of a data channel's header
 26:22    tone time      CTETime
 27       crc good       CRC result, kept through the tone
 31:28    spare          zero
@@ -424,11 +443,23 @@ table entries the worst logic paths have +1.45 and +1.23 ns.
 The table was taken with four table entries, before the BIST bus stages
 were added and the event fields lost their reset. A rerun of that RTL in
 the same way gives the same worst slack, cells and flops, but at two
-entries its worst logic path has +0.85 ns, not +1.45 ns. The present RTL
-gives +1.10 ns at four entries and +0.77 ns at two, the design's value,
-with 42 endpoints below +1.0 ns, so the lane misses its unit target by
-0.23 ns. Its worst path runs from stage 2's metadata into ``event_data``
-through a gate that drives 46 loads in the synthesised netlist.
+entries its worst logic path has +0.85 ns, not +1.45 ns.
+
+The present RTL, with the CP rule and the CLOSEs after a break, has 84
+flops (the slots' channels) and 414 mapped cells more at two entries, the
+design's value. Its worst logic path has +0.84 ns, with 17 endpoints below
++1.0 ns, so the lane misses its unit target by 0.16 ns. The path runs from
+stage 2's channel through the channel enable and the packet control into
+the stamp bits of ``event_data``, where one NAND3 of the smallest drive
+selects all 16 bits. At four entries the worst logic path has +1.08 ns.
+Synthesised and timed in the same way, the RTL before the break CLOSEs gives
++1.55 ns at two entries and +1.04 ns at four, where +0.77 and +1.10 ns were
+measured before, so these figures move by several tenths of a nanosecond
+with the netlist that ABC builds. In the chip's own flow, timed by unit on
+placement parasitics, the worst lane endpoint after the placement's setup
+repair has -0.015 ns (lane 1), as before the change. Before that repair
+the lanes start from -2.40, -2.64 and -0.76 ns, against -0.72, -1.25 and
+-2.35 ns before the change.
 
 Before, the lane's parity register drove about 300 multiplexer inputs, and
 its buffer tree took 3.0 ns before the first CORDIC adder started. The
@@ -461,28 +492,51 @@ quantises to 12 bits. Frames are 34, 36 or 38 cycles and the 14 bins of a
 frame are two or three cycles apart on either parity. Packets are up to
 1,200 us long. Some packets carry one, two or three errors in the access
 address, a corrupted CRC, an address that is disabled in the table or not in
-it, or use a disabled channel. ``rx_enable`` is low for 100 us in the middle
-of some packets. The checker compares every event with the generator: the
-stamp frame within two samples of the last address bit, the entry, every
-byte, the CRC result, the number of IQ pairs and each phase step between
-pairs (90 degrees per reference pair and 180 degrees per slot pair, plus the
-carrier offset, within 25 degrees). Events that no packet explains fail the
-run, and so do packets that were not received.
+it, or use a disabled channel. Every packet on RF channels 0, 12 and 39 has
+bit 5 of header byte 0 set (ChSel) and random other header bits, and no
+tone. ``rx_enable`` is low for 100 us in the middle of some packets. After
+2,600 us the bins stop twice, for 40 us with ``rx_enable`` high and for 200
+us with ``rx_enable`` low from the stop's second frame on, as a BIST request
+during an ADC reset holds it. Every slot but the one on the disabled channel
+has a packet open when the bins stop and another one after they resume. The
+checker compares every event with the generator: the stamp frame within two
+samples of the last address bit, the entry, every byte, the CRC result, the
+number of IQ pairs and each phase step between pairs (90 degrees per
+reference pair and 180 degrees per slot pair, plus the carrier offset,
+within 25 degrees). A packet cut by a stop must end with CLOSE and CRC good
+0 at most 93 cycles after the last bin, and ``lane_idle`` must be high from
+the cycle after that until the bins resume. Events that no packet explains
+fail the run, and so do packets that were not received.
 
 ========================================== ========= ========= =========
-result (2,600 us, 14 slots)                seed 1    seed 2    seed 3
+result (4,330 us, 14 slots)                seed 1    seed 2    seed 3
 ========================================== ========= ========= =========
-packets received / expected                36 / 36   41 / 41   39 / 39
-verdict                                    pass      pass      pass
-OPEN latency from ``bin_first``, cycles    12 to 42  12 to 42  12 to 42
+packets received / expected                104 / 105 106 / 106 99 / 99
+packets with a wrong byte                  1         0         0
+ChSel packets on advertising channels      23        24        21
+packets cut by the stops, all closed       26        26        26
+last CLOSE after the last bin, cycles      89        89        89
+verdict                                    fail      pass      pass
+OPEN latency from ``bin_first``, cycles    12 to 44  12 to 45  12 to 43
 ========================================== ========= ========= =========
 
-For seed 1 the run received 27 packets with no address error, three with one
-and six with two. It rejected 10 packets with three errors, 12 with a
-disabled entry, 10 with an unknown address and six on the disabled channel.
-It checked 1,311 bytes, 764 IQ pairs, seven bad CRCs and six aborts. A
+Seed 1 fails on two packets, and the lane's bit-exact model gives the same
+result on the same bins. The search does not find the address of a packet on
+RF channel 39 at 1,629 us, and one payload bit of a packet on RF channel 13
+at 3,960 us is decided wrong. Both lie in the search and the symbol timing,
+not in the packet control.
+
+For seed 2 the run received 96 packets with no address error, four with one
+and six with two. It rejected 10 packets with three errors, 10 with a
+disabled entry, 10 with an unknown address and 10 on the disabled channel.
+It checked 2,557 bytes, 802 IQ pairs, 11 bad CRCs and four aborts. A
 comparator that accepts three errors, or a CRC polynomial with one tap
-wrong, makes the run fail.
+wrong, makes the run fail. So does a lane that takes bit 5 as CP on the
+advertising channels (every ChSel packet then has one byte too many, CRC good
+0 and invented IQ pairs), one that leaves the CLOSE of a cut packet to the
+slot's next visit (5,777 to 5,817 cycles after the last bin in the first
+stop, 28,793 to 28,865 in the second, with ``lane_idle`` low), one whose
+break CLOSE carries CRC good 1, and one that sends it on the wrong channel.
 
 The testbench runs with ``python3 tests/unit/lane/run.py`` (options
 ``--seed`` and ``--work``, and ``--case``, ``--cases`` and ``--gap`` for the
@@ -502,8 +556,13 @@ every PDU byte, the CRC result, the number of IQ pairs and each phase step
 within 24/256 turn (modulo one turn), and the stamp's frame within two bin
 samples of the completing sample. ``--gap F`` stops the bins at frame ``F``
 for eight frames and restarts the model from an empty delay line, as an ADC
-reset does. Packets on air across the gap must then close, and every later
-packet must be received.
+reset does. Packets on air across the gap must then close with CRC good 0
+within 93 cycles of the last bin before the gap, ``lane_idle`` must be high
+from then until the bins resume, and every later packet must be received.
+The workload case sends a tone on RF channels 0, 12 and 39 as well, with bit
+5 of its header set. The chain mode expects those three packets as the lane
+must read them: their 2 + Length PDU bytes, the CRC over them checked
+against the 24 bits that follow (CRC good 0), and no IQ pairs.
 
 Both modes take ``STAMP_LATENCY`` from the package. In the chain mode each
 case ends with the offset of its stamps from the completing sample and
@@ -511,23 +570,25 @@ their spread in cycles (``--stamps`` lists every offset), which is the
 figure that the chip's testbench reports as the latency spread. On the
 workload it gives the same 36 cycles.
 
-The cases committed so far whiten with the RF channel number in place of the
-channel index, so every PDU byte differs in this mode. The results below are
-on the same cases regenerated with the channel index.
+The results below are on the committed cases. The three bad CRCs of the
+workload are its packets on RF channels 0, 12 and 39.
 
 =========== ========= ======= ========= ========= ============ ============
 case        packets   bytes   IQ pairs  bad CRCs  phase step   OPEN latency
                                                   RMS, largest cycles
 =========== ========= ======= ========= ========= ============ ============
-workload    40 / 40   216     3,280     0         3.7, 13.4    12 to 43
+workload    40 / 40   213     3,034     3         3.7, 13.4    12 to 43
 single      2 / 2     10      10        0         2.2, 3.8     17 to 22
-errors      6 / 6     25      10        1         3.4, 6.1     15 to 42
+errors      9 / 9     38      20        1         3.9, 9.1     15 to 42
 traffic     12 / 12   49      20        0         5.1, 12.4    14 to 42
 =========== ========= ======= ========= ========= ============ ============
 
 With the gap at frame 300 of the traffic case, the two packets that had
-opened before it were closed with a bad CRC, the four whose address ran into
-it were lost, and the six later packets were all received.
+opened before it were closed with a bad CRC 65 and 66 cycles after the last
+bin, the four whose address ran into it were lost, and the six later packets
+were all received. With the gap at frame 400 of the workload case all 40
+packets are open, and the three lanes closed their 13, 13 and 14 packets 89,
+90 and 91 cycles after their last bins.
 
 Phase steps are in 1/256 turn. The reference receiver's own steps on the
 workload are within 3.5/256 turn RMS and 11.4/256 turn at most. With a floor
@@ -536,4 +597,4 @@ without the break detection the gap run leaves two packets open and misses
 the next packet on each of their channels.
 
 Not covered yet: signals near sensitivity, offsets beyond 100 kHz, rate
-errors of the other sign, and timing after placement.
+errors of the other sign.

@@ -551,7 +551,10 @@ Writing 1 to CONTROL.BIST_REQUEST starts BIST through these steps:
 
 1. BIST_PENDING is set. RX_ENABLE is forced low inside the chip (the
    register keeps its value), so no frame starts and every lane closes its
-   open packets with ABORT. Their last pages carry the truncated flag.
+   open packets with ABORT as the last frame's bins pass. Their last pages
+   carry the truncated flag. Packets that an ADC reset has cut close with
+   CRC good at 0 instead, as section Resets gives, without waiting for
+   reception.
 2. BIST waits until the lanes and the packet buffer are idle, every queued
    page has left and no frame has started for 512 core cycles. While
    ``out_hold`` is high, queued pages stay and BIST waits.
@@ -564,6 +567,11 @@ Writing 1 to CONTROL.BIST_REQUEST starts BIST through these steps:
 
 BIST itself takes 5,136 core cycles, from the rise of the BIST enable to
 BIST_DONE. The wait of step 2 depends on the traffic and on ``out_hold``.
+Every packet is closed within a few hundred cycles of the request, whether
+or not an ADC reset is in progress, so only queued pages can make the wait
+longer. The port sends a page in 64 core cycles, so with ``out_hold`` low
+the wait ends within about 8,500 core cycles even with all 128 pages
+queued. It lasts as long as ``out_hold`` keeps pages queued.
 
 Straps
 ------
@@ -593,8 +601,10 @@ adc_rst_n    Empties both sides of the ADC FIFO (the capture registers keep
              their data, which is written only behind a new write pointer).
              The core sees no frame start while it is asserted and starts
              frames from an empty FIFO after it ends. Packets that were
-             being received end with CRC good at 0, and packets whose access
-             address overlaps the reset are lost.
+             being received end with CRC good at 0 within about 250 core
+             cycles of the fall of ``adc_rst_n``, whether reception stays
+             on or not, and packets whose access address overlaps the reset
+             are lost.
 ring_rst_n   Clears the ring shift register and both sides of the ring
              handshake. The core's registers keep their values. A command
              that had already reached the core may still be applied, but its

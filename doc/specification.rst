@@ -225,8 +225,8 @@ Two cases end a packet early. When ``rx_enable`` or the channel's
 ``channel_enable`` bit is low at the visit of a slot with an open packet, the
 lane sends ABORT. When no bin has arrived for 63 cycles, as after an ADC
 reset, the bin stream has broken. Every slot of the lane then restarts from
-an idle search, and a slot with an open packet sends CLOSE with CRC good at 0
-on its next visit.
+an idle search, and the lane closes every open packet at once with CLOSE and
+CRC good at 0, one every two cycles, without waiting for a visit.
 
 The packet buffer takes every event of every lane. Each lane has its own
 queue of 8 raw events. Each event becomes one masked word write into the
