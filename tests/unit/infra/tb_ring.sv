@@ -195,7 +195,8 @@ module tb_ring;
       writable[16 + 2 * entry] = 1'b1;
       write_mask[16 + 2 * entry] = 32'hFFFF_FFFF;
       writable[17 + 2 * entry] = 1'b1;
-      write_mask[17 + 2 * entry] = 32'h80FF_FFFF;
+      write_mask[17 + 2 * entry] = 32'h83FF_FFFF;
+      model[17 + 2 * entry] = 32'h0200_0000;
     end
   endfunction
 
@@ -243,6 +244,10 @@ module tb_ring;
     if (!response[39]) fail($sformatf("write of %02x busy", address));
     if (writable[address] && !(address >= 6 && model[1][0])) begin
       model[address] = data & write_mask[address];
+      // MAX_ERRORS of 3 is stored as 2
+      if (address >= 17 && address < 17 + 2 * AA_PER_LANE && address[0] && model[address][25:24] == 2'd3) begin
+        model[address][24] = 1'b0;
+      end
     end
     if (address == 7'h01) model[1] = {31'd0, data[0]};
     if ((response[31:0] & 32'hFFFF_F8FF) != (model[address] & 32'hFFFF_F8FF) && address != 7'h02) begin
