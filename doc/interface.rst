@@ -321,18 +321,14 @@ of I and Q) divided by 4, rounded to nearest with halves rounded up, and
 saturated to -128 and 127. A bin of 280, a lone channel at an ADC level of
 8 LSB RMS, gives a pair of about 70. Bins above 509 saturate.
 
-The lanes cannot tell a data-channel PDU from an advertising one, so they
-take bit 5 of the first header byte as CP on every channel and for every
-access address. Only a PDU with that bit set gets IQ pairs. The tone
-extension of connectionless direction finding, announced by CTEInfo in the
-extended header of AUX_SYNC_IND, is not captured, and such a PDU comes out
-whole without pairs. Note that bit 5 is ChSel in ADV_IND, ADV_DIRECT_IND and
-CONNECT_IND. Such a PDU with ChSel set is read as if it carried CTEInfo.
-The lane takes its first payload byte as CTEInfo, so its data bytes run one
-byte past the payload into the CRC, and CRC good is 0 unless the 8 bits
-after the packet dewhiten to zero. The lane then takes a tone of 8 us times
-bits 4:0 of that byte, up to 248 us, and receives nothing else on the
-channel meanwhile.
+The lanes take bit 5 of the first header byte as CP only on the data
+channels (RF channels other than 0, 12 and 39), where the header is a data
+channel PDU header (Core Specification, Vol 6, Part B, section 2.4). On the
+three advertising channels bit 5 is ChSel or RFU, so a PDU there has no
+CTEInfo byte and no IQ pairs, and comes out whole with its 2 + Length bytes.
+The tone extension of connectionless direction finding, announced by
+CTEInfo in the extended header of AUX_SYNC_IND, is not captured, and such a
+PDU comes out whole without pairs.
 
 Packets in succession
 ~~~~~~~~~~~~~~~~~~~~~
@@ -347,9 +343,7 @@ of ADC samples (the 192-tap prototype at 96 Msps), so a packet whose
 preamble begins 1 us or more after the end of the previous one, its tone
 included, finds the lane searching and reaches it clear of the previous
 packet. Both packets are then received. This gap is far below the Core
-Specification's 150 us between packets. An advertising PDU with ChSel set
-is the exception, because the lane stays in a tone after it (section Tone
-extension).
+Specification's 150 us between packets.
 
 The bench has received two packets 16 us apart on one channel, the first
 with a 16 us tone extension, in its runs of the whole traffic case (the
