@@ -14,7 +14,7 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 
 import channelizer  # noqa: E402
 from adc import unpack  # noqa: E402
-from case_files import FLAG_CRC_GOOD, FLAG_RECEIVED, read_expect, read_words  # noqa: E402
+from case_files import FLAG_CRC_GOOD, FLAG_RECEIVED, entry_limit, read_expect, read_words  # noqa: E402
 
 HOP = channelizer.HOP
 
@@ -118,11 +118,12 @@ def main():
 
     case = read_expect(os.path.join(folder, "expect.mem"))
 
-    # Entries, then one line per bin: cycle, first, slot, channel, I, Q, tag
+    # Entries with their error limit, then one line per bin: cycle, first, slot, channel, I, Q, tag
     with open(args.out, "w") as out:
         out.write(f"{len(case.entries)}\n")
-        for address, crc_initial, enable in case.entries:
-            out.write(f"{address:08x} {crc_initial:06x} {enable}\n")
+        for entry in case.entries:
+            address, crc_initial, enable = entry[:3]
+            out.write(f"{address:08x} {crc_initial:06x} {enable} {entry_limit(entry)}\n")
         sent = frames - (GAP_FRAMES if gap is not None else 0)
         out.write(f"{sent * len(plan)}\n")
         for frame in range(frames):

@@ -13,6 +13,7 @@ module lane_chain_tb;
   logic [AA_PER_LANE*32-1:0] aa_address = '0;
   logic [AA_PER_LANE*24-1:0] aa_crc_init = '0;
   logic [AA_PER_LANE-1:0]    aa_enable = '0;
+  logic [AA_PER_LANE*2-1:0]  aa_max_errors = '0;
   logic        bin_valid = 1'b0;
   logic        bin_first = 1'b0;
   logic [3:0]  bin_slot = '0;
@@ -43,6 +44,7 @@ module lane_chain_tb;
     .aa_address(aa_address),
     .aa_crc_init(aa_crc_init),
     .aa_enable(aa_enable),
+    .aa_max_errors(aa_max_errors),
     .bin_valid(bin_valid),
     .bin_first(bin_first),
     .bin_slot(bin_slot),
@@ -96,6 +98,7 @@ module lane_chain_tb;
   int    address;
   int    crc_init;
   int    enable;
+  int    limit;
   int    bin_cycle;
   int    first;
   int    slot;
@@ -118,10 +121,11 @@ module lane_chain_tb;
     // Access-address table
     items = $fscanf(stimulus, "%d", entries);
     for (int entry = 0; entry < entries; entry++) begin
-      items = $fscanf(stimulus, "%h %h %d", address, crc_init, enable);
+      items = $fscanf(stimulus, "%h %h %d %d", address, crc_init, enable, limit);
       aa_address[entry*32 +: 32] = 32'(address);
       aa_crc_init[entry*24 +: 24] = 24'(crc_init);
       aa_enable[entry] = enable[0];
+      aa_max_errors[entry*2 +: 2] = limit[1:0];
     end
     items = $fscanf(stimulus, "%d", count);
 

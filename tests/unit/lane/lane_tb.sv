@@ -13,6 +13,7 @@ module lane_tb;
   logic [AA_PER_LANE*32-1:0] aa_address;
   logic [AA_PER_LANE*24-1:0] aa_crc_init;
   logic [AA_PER_LANE-1:0]    aa_enable;
+  logic [AA_PER_LANE*2-1:0]  aa_max_errors = {AA_PER_LANE{2'd2}};
   logic        bin_valid = 1'b0;
   logic        bin_first = 1'b0;
   logic [3:0]  bin_slot = '0;
@@ -43,6 +44,7 @@ module lane_tb;
     .aa_address(aa_address),
     .aa_crc_init(aa_crc_init),
     .aa_enable(aa_enable),
+    .aa_max_errors(aa_max_errors),
     .bin_valid(bin_valid),
     .bin_first(bin_first),
     .bin_slot(bin_slot),
