@@ -94,20 +94,27 @@ phase change across the symbol (about 256 units for a run of equal bits and
 150 to 200 for alternating bits with Gaussian BT 0.5).
 
 The offset is estimated only during search and held from the match to the
-end of the packet. At a bit transition the totals of the two symbols have
-opposite data and cancel, leaving eight times the offset error whatever
-the bit amplitudes, so the estimate moves by half of that sum in
-sixteenths of a unit (a time constant of four transitions). The previous
-symbol's total is kept in the CRC field during search. Totals above 416
-units cannot come from a signal and are ignored. When the centre energy
-(below) is near its clip level the channel carries noise, and the estimate
-decays toward zero by a quarter per symbol, so that the next preamble
-starts near zero. The estimate is clamped at 40 units (156 kHz).
+end of the packet. Two consecutive symbol totals carry the data with
+opposite signs at a bit transition, so their sum (the pair) is eight times
+the offset error and their difference is twice the data, whatever the
+offset. The lane takes a change of 160 units or more between two totals,
+both within 416 units, as a transition. On the alternating bits of the
+preamble the pair cancels the data at any sample timing, so the estimate
+can be found before the timing is.
 
-We first tried a decision-directed estimate against a fixed 256 units. In
-noise it ran to its clamp, and on the preamble the reduced amplitude of
-alternating bits biased it away from the true offset. The transition pair
-avoids both.
+Before the search locks to a preamble (below), the estimate moves by the
+pair in sixteenths of a unit, which is half the error, at each transition
+that follows another, and holds at other decisions. Noise (a centre energy
+near its clip level) and a total beyond 416 units set it to zero, so a
+quiet or noisy channel leaves no stale value. While the search is locked
+the estimate moves by a quarter of the error at each transition, and when
+the lock ends without a match it returns to zero. The estimate is clamped
+at 40 units (156 kHz).
+
+From an estimate of zero a carrier 150 kHz off gives a residual of 38 units
+a sample, which leaves the alternating bits of the preamble about 100 units
+apart in their totals and the symbol energies nearly flat. The pairs still
+measure it, and after four of them the error is below 10 kHz.
 
 Symbol timing
 ~~~~~~~~~~~~~
@@ -119,19 +126,31 @@ crosses zero at symbol boundaries. At phase 0 the lane compares the
 neighbours with the centre. When phase 1 exceeds phase 0 by the margin, the
 centre has moved one sample later, so phase 0 repeats (a symbol of five
 samples) and the accumulators rotate with it. When phase 3 exceeds it, phase
-1 is skipped (a symbol of three samples). Each symbol therefore still gets
-exactly one decision.
+1 is skipped (a symbol of three samples). In search, phase 2 above phase 0
+by the margin also moves the timing, toward the larger neighbour, because
+with the centre opposite phase 0 both neighbours are equal. Each symbol
+therefore still gets exactly one decision.
 
-=========== ================= ============ ==================================
-state       time constant     margin       why
-=========== ================= ============ ==================================
-search      4 symbols         4            lock within the 8-bit preamble
-packet      8 symbols         8            no wandering on runs of one bit
-tone        frozen            none         the tone carries no timing
-=========== ================= ============ ==================================
+The search locks at the sixth transition in a row (Discriminator and
+offset) when the centre energy is below 80 and not below either neighbour.
+The lock lasts 44 symbols, which covers the rest of the preamble and the
+32 address bits, and ends early on noise. While it lasts the timing does
+not move, because runs of equal bits in the address give the energies no
+centre to hold to. The energies are still averaged, so the packet loop
+starts from them after the match.
+
+=================== ================= ============ ==============================
+state               time constant     margin       why
+=================== ================= ============ ==============================
+search, unlocked    4 symbols         1            find the centre in the preamble
+search, locked      4 symbols         held         one decision per address bit
+packet              8 symbols         8            no wandering on runs of one bit
+tone                frozen            none         the tone carries no timing
+=================== ================= ============ ==============================
 
 A sample rate error of 0.1 % moves the centre by one sample every 250
-symbols, which the loop follows with one slip.
+symbols, which the packet loop follows with one slip. Over a lock of 44
+symbols it moves by less than a fifth of a sample.
 
 Bits
 ~~~~
@@ -343,9 +362,14 @@ bits     field          use
 52:46    energy 3       one sample before the centre
 84:53    history        search: last 32 decisions, newest in bit 84
                         other states: packet fields, below
-91:85    whitening      PDU and CRC states
+91:85    whitening      PDU and CRC states. Search: zero, written at
+                        every decision, so a nonzero value marks the
+                        first visit after a packet
 115:92   crc            PDU and CRC states: CRC register. Search: bits
-                        102:92 keep the previous symbol total
+                        102:92 keep the previous symbol total, 105:103
+                        the transitions in a row (up to 7), 111:106 the
+                        symbols since the lock (0 when unlocked), and
+                        115:112 are zero
 126:116  symbol sum     running phase change of the current symbol, signed
 127      spare          written as zero
 ======== ============== ======================================================
@@ -472,9 +496,9 @@ run, and so do packets that were not received.
 ========================================== ========= ========= =========
 result (2,600 us, 14 slots)                seed 1    seed 2    seed 3
 ========================================== ========= ========= =========
-packets received / expected                36 / 36   41 / 41   39 / 39
-verdict                                    pass      pass      pass
-OPEN latency from ``bin_first``, cycles    12 to 42  12 to 42  12 to 42
+packets received / expected                41 / 41   37 / 37   42 / 43
+verdict                                    pass      pass      fail
+OPEN latency from ``bin_first``, cycles    12 to 43  12 to 42  12 to 42
 ========================================== ========= ========= =========
 
 For seed 1 the run received 27 packets with no address error, three with one
@@ -535,5 +559,34 @@ in place of the rounding of the IQ pairs the workload gave 4.7 and 16.9, and
 without the break detection the gap run leaves two packets open and misses
 the next packet on each of their channels.
 
-Not covered yet: signals near sensitivity, offsets beyond 100 kHz, rate
-errors of the other sign, and timing after placement.
+The search is judged on its own by ``tests/unit/lane/acquisition.py``, which
+runs the bit-exact lane model on the chip's own bins. Each run has rounds of
+130 us with a packet on 20 of the 40 channels and a table of two random
+valid access addresses. A packet counts as received when it opens in the
+stamp window with its entry and closes with a good CRC. Any other outcome,
+and any OPEN that no packet explains, fails the run.
+
+======= ======== ================================ ========== ============ =========== ==========
+run     packets  signal                           MAX_ERRORS offsets      lost        misframed
+======= ======== ================================ ========== ============ =========== ==========
+level   3,000    A 2.2, noise 2.0 LSB², Length 0-2 2          within 20    6 (0.20 %)  1 (0.03 %)
+                                                             kHz
+clean   1,200    A 2.2 to 2.7, no noise, 0-4      0          within 20    0           1 (0.08 %)
+                                                             kHz
+offset  800      A 3.0, no noise, 0-4             0          ±150 kHz,    20 (2.5 %)  1 (0.12 %)
+                                                             sign turns,
+                                                             half drift
+======= ======== ================================ ========== ============ =========== ==========
+
+In the offset run each channel's packets take turns at +150 and -150 kHz,
+and half of them drift toward the centre at 400 Hz/us from the first
+preamble bit. All three runs still fail. The packets that are lost are
+those whose preamble never gives six transitions in a row, because the
+timing sits between two sample phases, where the alternating totals fall
+to about 100 units. The estimate then keeps moving on the transitions of
+the address, whose pairs do not cancel the data, and the search locks late
+or not at all. Seed 3 of the unit testbench shows the same on channel 39
+(a packet that opens with a wrong Length and is still open at the end).
+
+Not covered yet: signals near sensitivity, rate errors of the other sign,
+and timing after placement.

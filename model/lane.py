@@ -14,8 +14,12 @@ from receiver import channel_bin
 SEARCH, PDU, CRC, TONE = range(4)
 
 SIGNAL_LIMIT = 416
+TRANSITION_MIN = 160
+LOCK_ALTERNATIONS = 6
+LOCK_SYMBOLS = 44
+LOCK_ENERGY = 80
 OFFSET_LIMIT = 640
-SEARCH_MARGIN = 4
+SEARCH_MARGIN = 1
 PACKET_MARGIN = 8
 CRC_POLYNOMIAL = 0x00065B
 
@@ -78,11 +82,19 @@ class Slot:
         phase = self.phase
         state = self.state
 
-        # Timing moves from the energies before this sample
+        # Search fields of the CRC field, clear on the first visit after a packet
+        fresh = state == SEARCH and self.whitening != 0
+        search_bits = 0 if state != SEARCH or fresh else self.crc >> 11
+        alternations = search_bits & 7
+        lock = (search_bits >> 3) & 0x3F
+
+        # Timing moves from the energies before this sample, none while locked
         margin = SEARCH_MARGIN if state == SEARCH else PACKET_MARGIN
-        centre_read = phase == 0 and state != TONE
-        later = centre_read and self.energy[1] > self.energy[0] + margin and self.energy[1] >= self.energy[3]
-        earlier = centre_read and self.energy[3] > self.energy[0] + margin and not later
+        centre_read = phase == 0 and state != TONE and lock == 0
+        energy = self.energy
+        opposite = state == SEARCH and energy[2] > energy[0] + margin
+        later = centre_read and (energy[1] > energy[0] + margin or opposite) and energy[1] >= energy[3]
+        earlier = centre_read and (energy[3] > energy[0] + margin or opposite) and not later
 
         magnitude = ones_magnitude(frequency, 10) & 0x1FF
         clipped = 127 if magnitude >= 128 else magnitude
@@ -96,15 +108,31 @@ class Slot:
         decided = 0 if total < 0 else 1
         data_bit = decided ^ (self.whitening & 1)
 
-        # Offset step of the search
+        # Offset step and preamble lock of the search
         step = 0
         if strobe and state == SEARCH:
             previous = wrap(self.crc, 11)
-            if self.energy[0] >> 5 == 3:
-                step = -(self.offset >> 2)
-            elif (decided != self.history >> 31 and ones_magnitude(total, 11) <= SIGNAL_LIMIT
-                  and ones_magnitude(previous, 11) <= SIGNAL_LIMIT):
-                step = wrap(total + previous, 12) >> 1
+            noise = self.energy[0] >> 5 == 3
+            pair = wrap(total + previous, 12)
+            difference = abs(total - previous)
+            signal = ones_magnitude(total, 11) <= SIGNAL_LIMIT and ones_magnitude(previous, 11) <= SIGNAL_LIMIT
+            transition = signal and difference >= TRANSITION_MIN
+            held = lock != 0 and lock < LOCK_SYMBOLS and not noise
+            if held:
+                lock += 1
+                if transition:
+                    step = pair >> 1
+            else:
+                if noise or not signal or lock != 0:
+                    step = -self.offset
+                elif transition and alternations != 0:
+                    step = pair
+                centred = self.energy[0] < LOCK_ENERGY and self.energy[0] >= self.energy[1] \
+                    and self.energy[0] >= self.energy[3]
+                lock = 1 if transition and alternations + 1 >= LOCK_ALTERNATIONS and centred and lock == 0 else 0
+            alternations = min(alternations + 1, 7) if transition else 0
+            self.whitening = 0
+            self.crc = (self.crc & 0x7FF) | (alternations << 11) | (lock << 14)
 
         # Timing, energy and the symbol sum
         self.angle = phase_angle

@@ -49,11 +49,21 @@ module demod_lane #(
   // Largest symbol phase change of a received signal, 1/1024 turn
   localparam logic [10:0] SIGNAL_LIMIT = 11'd416;
 
+  // Preamble lock of the search
+  // A change of the symbol total by 160 or more is a bit transition whatever
+  // the offset error. Six transitions in a row with a clear centre lock the
+  // timing for 44 symbols, which covers the rest of the preamble and the
+  // access address.
+  localparam logic signed [11:0] TRANSITION_MIN = 12'sd160;
+  localparam logic [2:0] LOCK_ALTERNATIONS = 3'd6;
+  localparam logic [5:0] LOCK_SYMBOLS = 6'd44;
+  localparam logic [6:0] LOCK_ENERGY = 7'd80;
+
   // Offset clamp, 40/1024 turn per sample (156 kHz), with 4 fraction bits
   localparam logic signed [11:0] OFFSET_LIMIT = 12'sd640;
 
   // Energy margins before the symbol timing moves by one sample
-  localparam logic [7:0] SEARCH_MARGIN = 8'd4;
+  localparam logic [7:0] SEARCH_MARGIN = 8'd1;
   localparam logic [7:0] PACKET_MARGIN = 8'd8;
 
   // Context, overlaid in the history field by state
@@ -369,19 +379,27 @@ module demod_lane #(
   // Timing moves
   // The energy comparisons are made here on the read context, a stage ahead
   // of the recurrence that applies them, because the rotation they select
-  // fans out to every energy bit.
+  // fans out to every energy bit. The timing holds while the search is locked
+  // to a preamble. In search a centre opposite phase 0 also moves it, toward
+  // the larger neighbour, since the neighbours alone are equal there.
   logic [7:0] read_margin;
+  logic       read_locked;
   logic       read_centre;
+  logic       read_opposite;
   logic       read_later;
   logic       read_earlier;
 
   assign read_margin = read_context.state == STATE_SEARCH ? SEARCH_MARGIN : PACKET_MARGIN;
-  assign read_centre = read_context.sample_phase == 2'd0 && read_context.state != STATE_TONE;
+  assign read_locked = read_context.state == STATE_SEARCH && read_context.whitening == 7'd0
+                       && read_context.crc[19:14] != 6'd0;
+  assign read_centre = read_context.sample_phase == 2'd0 && read_context.state != STATE_TONE && !read_locked;
+  assign read_opposite = read_context.state == STATE_SEARCH
+                         && 8'(read_context.energy[2]) > 8'(read_context.energy[0]) + read_margin;
   assign read_later = read_centre
-                      && 8'(read_context.energy[1]) > 8'(read_context.energy[0]) + read_margin
+                      && (8'(read_context.energy[1]) > 8'(read_context.energy[0]) + read_margin || read_opposite)
                       && read_context.energy[1] >= read_context.energy[3];
   assign read_earlier = read_centre
-                        && 8'(read_context.energy[3]) > 8'(read_context.energy[0]) + read_margin
+                        && (8'(read_context.energy[3]) > 8'(read_context.energy[0]) + read_margin || read_opposite)
                         && !read_later;
 
   logic               stage1_valid;
@@ -473,33 +491,67 @@ module demod_lane #(
     end
   end
 
-  // Offset estimate
-  // Across a bit transition the two symbol totals cancel the data and leave
-  // eight times the offset error, whatever the bit amplitudes. Half of that
-  // in sixteenths of a unit gives a time constant of four transitions. A
-  // centre energy near the clip level means noise, and the estimate then
-  // decays toward zero so that the next preamble starts near it.
+  // Offset estimate and preamble lock
+  // Until the lock the estimate is zero, and on a transition that follows
+  // another it moves by the pair of totals, which is eight times the offset
+  // error, so by half the error in sixteenths of a unit. On alternating bits
+  // the pair cancels the data at any timing. While locked it moves by a
+  // quarter of the error at each transition, and the match carries it into
+  // the packet. Noise (a centre energy near the clip level), totals beyond a
+  // signal's reach and the end of the lock return it to zero.
+  // Search keeps its counts in CRC bits 19:11 and writes the whitening field
+  // to zero, so a nonzero whitening marks the first visit after a packet.
+  logic               fresh;
+  logic [2:0]         alternations;
+  logic [5:0]         lock_count;
   logic               noise;
+  logic               signal;
   logic               transition;
+  logic               centred;
+  logic               held;
   logic [10:0]        total_magnitude;
   logic [10:0]        previous_magnitude;
   logic signed [11:0] pair_total;
+  logic signed [11:0] total_change;
+  logic [2:0]         next_alternations;
+  logic [5:0]         next_lock_count;
   logic signed [11:0] offset_step;
 
+  assign fresh = current.whitening != 7'd0;
+  assign alternations = fresh ? 3'd0 : current.crc[13:11];
+  assign lock_count = fresh ? 6'd0 : current.crc[19:14];
   assign noise = current.energy[0][6:5] == 2'b11;
-  assign transition = decided_bit != current.history[31];
   assign total_magnitude = stage1_total[10] ? ~stage1_total : stage1_total;
   assign previous_magnitude = current.crc[10] ? ~current.crc[10:0] : current.crc[10:0];
   assign pair_total = 12'(stage1_total) + 12'(signed'(current.crc[10:0]));
+  assign total_change = 12'(stage1_total) - 12'(signed'(current.crc[10:0]));
+  assign signal = total_magnitude <= SIGNAL_LIMIT && previous_magnitude <= SIGNAL_LIMIT;
+  assign transition = signal && (total_change >= TRANSITION_MIN || total_change <= -TRANSITION_MIN);
+  assign centred = current.energy[0] < LOCK_ENERGY && current.energy[0] >= current.energy[1]
+                   && current.energy[0] >= current.energy[3];
+  assign held = lock_count != 6'd0 && lock_count < LOCK_SYMBOLS && !noise;
+  assign next_alternations = !transition ? 3'd0 : alternations == 3'd7 ? 3'd7 : alternations + 3'd1;
 
   always_comb begin
     offset_step = '0;
-    if (strobe && current.state == STATE_SEARCH) begin
-      if (noise) begin
-        offset_step = -12'(signed'(current.offset) >>> 2);
-      end else if (transition && total_magnitude <= SIGNAL_LIMIT && previous_magnitude <= SIGNAL_LIMIT) begin
+    next_lock_count = '0;
+    if (held) begin
+      next_lock_count = lock_count + 6'd1;
+      if (transition) begin
         offset_step = pair_total >>> 1;
       end
+    end else begin
+      if (noise || !signal || lock_count != 6'd0) begin
+        offset_step = -12'(signed'(current.offset));
+      end else if (transition && alternations != 3'd0) begin
+        offset_step = pair_total;
+      end
+      if (transition && alternations >= LOCK_ALTERNATIONS - 3'd1 && centred && lock_count == 6'd0) begin
+        next_lock_count = 6'd1;
+      end
+    end
+    if (!(strobe && current.state == STATE_SEARCH)) begin
+      offset_step = '0;
     end
   end
 
@@ -564,7 +616,8 @@ module demod_lane #(
       case (current.state)
         STATE_SEARCH: begin
           stage2_next.history = {decided_bit, current.history[31:1]};
-          stage2_next.crc[10:0] = stage1_total;
+          stage2_next.whitening = '0;
+          stage2_next.crc = {4'd0, next_lock_count, next_alternations, stage1_total};
         end
         STATE_PDU: begin
           stage2_next.whitening = next_whitening;
