@@ -91,61 +91,84 @@ minus the offset estimate, in 1/1024 turn per sample. At modulation index
 0.5 the deviation of 250 kHz is 64 units (22.5 degrees) per sample. The
 lane adds the frequencies of the four samples of a symbol, which is the
 phase change across the symbol (about 256 units for a run of equal bits and
-150 to 200 for alternating bits with Gaussian BT 0.5).
+about 130 for alternating bits in the chip's bins, with Gaussian BT 0.5).
+A carrier 150 kHz off adds 38 units a sample, or 154 a symbol.
 
 The offset is estimated only during search and held from the match to the
-end of the packet. Two consecutive symbol totals carry the data with
-opposite signs at a bit transition, so their sum (the pair) is eight times
-the offset error and their difference is twice the data, whatever the
-offset. The lane takes a change of 160 units or more between two totals,
-both within 416 units, as a transition. On the alternating bits of the
-preamble the pair cancels the data at any sample timing, so the estimate
-can be found before the timing is.
+end of the packet. The sum of two consecutive symbol totals (the pair) is
+eight times the offset error where the two symbols carry opposite bits.
+On the alternating bits of the preamble this holds at any sample timing,
+because the phase returns to its start every two symbols, so the estimate
+can be found before the timing is. The difference of the two totals does
+not depend on the offset, and the lane takes a change of 160 units or more,
+with both totals within 416 units, as a bit transition.
 
-Before the search locks to a preamble (below), the estimate moves by the
-pair in sixteenths of a unit, which is half the error, at each transition
-that follows another, and holds at other decisions. Noise (a centre energy
-near its clip level) and a total beyond 416 units set it to zero, so a
-quiet or noisy channel leaves no stale value. While the search is locked
-the estimate moves by a quarter of the error at each transition, and when
-the lock ends without a match it returns to zero. The estimate is clamped
-at 40 units (156 kHz).
+Before the search locks to a preamble (Symbol timing), the estimate moves
+by the pair in sixteenths of a unit at every decision, which is half the
+error. It returns to zero on noise (a centre energy near its clip level),
+on a weak bin and on a total beyond 416 units. A quiet or noisy channel
+therefore leaves no stale value, and every preamble starts from zero. From
+there a carrier 150 kHz off is within 10 kHz after four symbols. While the
+search is locked, the estimate moves by a quarter of the error at each
+transition whose decided bits differ, and the match carries it into the
+packet. When the lock ends without a match, the estimate returns to zero.
+The estimate is clamped at 40 units (156 kHz).
 
-From an estimate of zero a carrier 150 kHz off gives a residual of 38 units
-a sample, which leaves the alternating bits of the preamble about 100 units
-apart in their totals and the symbol energies nearly flat. The pairs still
-measure it, and after four of them the error is below 10 kHz.
+A weak bin is one whose IQ pair (section PDU, CRC and tone) is within one
+LSB of zero in both halves, that is a bin within about 6 LSB of zero. The
+bins of a quiet channel lie within 3 LSB and carry the phase of leakage
+from other channels. At the model document's level a packet gives bins of
+about 50 LSB and the noise alone about 6 LSB RMS.
 
 Symbol timing
 ~~~~~~~~~~~~~
 
-The sample phase (0 to 3) marks the symbol centre at 0. Four energy
-accumulators keep the average of the clipped frequency magnitude at each
-phase. The centre is where the magnitude is largest, because the frequency
-crosses zero at symbol boundaries. At phase 0 the lane compares the
-neighbours with the centre. When phase 1 exceeds phase 0 by the margin, the
-centre has moved one sample later, so phase 0 repeats (a symbol of five
-samples) and the accumulators rotate with it. When phase 3 exceeds it, phase
-1 is skipped (a symbol of three samples). In search, phase 2 above phase 0
-by the margin also moves the timing, toward the larger neighbour, because
-with the centre opposite phase 0 both neighbours are equal. Each symbol
-therefore still gets exactly one decision.
+The sample phase (0 to 3) marks the symbol centre at 0, and the bit is
+decided on the total that ends at phase 2. Four energy accumulators keep
+the average of the clipped frequency magnitude at each phase, which is
+largest at the centre because the frequency crosses zero at symbol
+boundaries. The timing moves only at phase 0. A move later repeats phase 0
+(a symbol of five samples) and a move earlier skips phase 1 (a symbol of
+three samples), and the accumulators rotate with it. Each symbol therefore
+still gets exactly one decision.
 
-The search locks at the sixth transition in a row (Discriminator and
-offset) when the centre energy is below 80 and not below either neighbour.
-The lock lasts 44 symbols, which covers the rest of the preamble and the
-32 address bits, and ends early on noise. While it lasts the timing does
-not move, because runs of equal bits in the address give the energies no
-centre to hold to. The energies are still averaged, so the packet loop
-starts from them after the match.
+In a packet the timing moves later when phase 1 exceeds phase 0 by the
+margin, and earlier when phase 3 does. Search compares opposite phases
+instead. It moves later when phase 2 exceeds phase 0 by the margin and
+earlier when phase 3 exceeds phase 1, which keeps the largest energy at
+phase 0 or 1. That is where the total ending at phase 2 is largest (about
+130 units on alternating bits, against about 65 with the largest energy at
+phase 3 and 45 at phase 2), and a centre opposite phase 0 moves too. In
+search a weak bin adds nothing to its accumulator, so the energies of a
+quiet channel decay to zero and a preamble builds them up from there.
+
+The search locks at the third transition in a row when the pair is within
+96 units (an offset error within 12 units), the centre energy is below 80,
+neither move is pending, and phases 0 and 1 together exceed phases 2 and 3
+by 24. The lock lasts 44 symbols, which covers the rest of the preamble and
+the 32 address bits. The energies are still averaged while it lasts, so
+the packet loop starts from them after the match. Noise, a weak bin and a
+total beyond 416 units end the lock early. An address match opens a packet
+only while the search is locked, so noise whose decisions happen to come
+within two errors of an entry opens nothing.
+
+While locked the timing holds, because runs of equal bits in the address
+give the energies no centre to hold to, with one exception. At the phase 0
+of the eighth symbol of the lock, when the energies have settled, the
+timing moves later if phase 1 exceeds phase 0 by 4. This puts the largest
+energy at phase 0, where the packet loop keeps it. It also keeps the stamp
+in the host's window of the interface document (section Time stamps),
+which allows the newest sample of the deciding bin set to lie 72 to 144
+samples after the completing sample. In the acquisition runs (section
+Verification) it lies 78 to 130 samples after it.
 
 =================== ================= ============ ==============================
-state               time constant     margin       why
+state               time constant     margin       moves when
 =================== ================= ============ ==============================
-search, unlocked    4 symbols         1            find the centre in the preamble
-search, locked      4 symbols         held         one decision per address bit
-packet              8 symbols         8            no wandering on runs of one bit
-tone                frozen            none         the tone carries no timing
+search, unlocked    4 symbols         2            phase 2 above 0, 3 above 1
+search, locked      4 symbols         4            once, phase 1 above phase 0
+packet              8 symbols         8            phase 1 or 3 above phase 0
+tone                frozen            none         never
 =================== ================= ============ ==============================
 
 A sample rate error of 0.1 % moves the centre by one sample every 250
@@ -307,10 +330,9 @@ cycles) and the distance from the end of the last address bit to the bin
 sample on which the lane decides it. That distance lies anywhere within one
 bin sample (36 cycles), depending on where the symbol boundary falls between
 bin samples and on the timing loop. In the workload all 40 packets complete
-on the same sample. For 34 of them the tag follows it by 188 cycles and for
-six by 152, because their timing loop still sat one sample early when the
-address ended (its centre energy was below that of the next phase, within
-the margin). The chip's testbench measures the largest latency and the
+on the same sample. For 37 of them the tag follows it by 188 cycles and for
+three by 152, where the lane's timing puts the end of the address into the
+bin set before. The chip's testbench measures the largest latency and the
 spread:
 
 ============================================== ========== ========= =======
@@ -367,9 +389,9 @@ bits     field          use
                         first visit after a packet
 115:92   crc            PDU and CRC states: CRC register. Search: bits
                         102:92 keep the previous symbol total, 105:103
-                        the transitions in a row (up to 7), 111:106 the
-                        symbols since the lock (0 when unlocked), and
-                        115:112 are zero
+                        the transitions in a row before the lock (up to
+                        7), 111:106 the symbols since the lock (0 when
+                        unlocked), and 115:112 are zero
 126:116  symbol sum     running phase change of the current symbol, signed
 127      spare          written as zero
 ======== ============== ======================================================
@@ -496,15 +518,15 @@ run, and so do packets that were not received.
 ========================================== ========= ========= =========
 result (2,600 us, 14 slots)                seed 1    seed 2    seed 3
 ========================================== ========= ========= =========
-packets received / expected                41 / 41   37 / 37   42 / 43
-verdict                                    pass      pass      fail
-OPEN latency from ``bin_first``, cycles    12 to 43  12 to 42  12 to 42
+packets received / expected                41 / 41   37 / 37   43 / 43
+verdict                                    pass      pass      pass
+OPEN latency from ``bin_first``, cycles    12 to 43  12 to 42  12 to 43
 ========================================== ========= ========= =========
 
-For seed 1 the run received 27 packets with no address error, three with one
+For seed 1 the run received 31 packets with no address error, four with one
 and six with two. It rejected 10 packets with three errors, 12 with a
-disabled entry, 10 with an unknown address and six on the disabled channel.
-It checked 1,311 bytes, 764 IQ pairs, seven bad CRCs and six aborts. A
+disabled entry, 11 with an unknown address and six on the disabled channel.
+It checked 1,343 bytes, 971 IQ pairs, 11 bad CRCs and five aborts. A
 comparator that accepts three errors, or a CRC polynomial with one tap
 wrong, makes the run fail.
 
@@ -523,8 +545,9 @@ with an occasional pair of 34 and 38. The model's bins are cached in the
 work folder by the hash of the case and the model. Each of the
 three lanes is run in turn and checked against ``expect.mem``: the entry,
 every PDU byte, the CRC result, the number of IQ pairs and each phase step
-within 24/256 turn (modulo one turn), and the stamp's frame within two bin
-samples of the completing sample. ``--gap F`` stops the bins at frame ``F``
+within 24/256 turn (modulo one turn), the stamp's frame within two bin
+samples of the completing sample, and the deciding bin set equal to the one
+of the bit-exact lane model. ``--gap F`` stops the bins at frame ``F``
 for eight frames and restarts the model from an empty delay line, as an ADC
 reset does. Packets on air across the gap must then close, and every later
 packet must be received.
@@ -562,31 +585,33 @@ the next packet on each of their channels.
 The search is judged on its own by ``tests/unit/lane/acquisition.py``, which
 runs the bit-exact lane model on the chip's own bins. Each run has rounds of
 130 us with a packet on 20 of the 40 channels and a table of two random
-valid access addresses. A packet counts as received when it opens in the
-stamp window with its entry and closes with a good CRC. Any other outcome,
-and any OPEN that no packet explains, fails the run.
+valid access addresses, from fixed seeds. A packet counts as received when
+it opens with its entry, closes with a good CRC and is decided 72 to 144
+samples after its completing sample, which puts its stamp in the host's
+window of the interface document (section Time stamps). Any other outcome,
+and any OPEN that no packet explains, fails the run. In the offset run each
+channel's packets take turns at +150 and -150 kHz, so every packet after a
+channel's first finds the estimate that the previous one left at the other
+end, and half of them drift toward the centre at 400 Hz/us from the first
+preamble bit.
 
-======= ======== ================================ ========== ============ =========== ==========
-run     packets  signal                           MAX_ERRORS offsets      lost        misframed
-======= ======== ================================ ========== ============ =========== ==========
-level   3,000    A 2.2, noise 2.0 LSB², Length 0-2 2          within 20    6 (0.20 %)  1 (0.03 %)
-                                                             kHz
-clean   1,200    A 2.2 to 2.7, no noise, 0-4      0          within 20    0           1 (0.08 %)
-                                                             kHz
-offset  800      A 3.0, no noise, 0-4             0          ±150 kHz,    20 (2.5 %)  1 (0.12 %)
-                                                             sign turns,
-                                                             half drift
-======= ======== ================================ ========== ============ =========== ==========
+======= ======== ============================ ========== ============ ======== ======== ==========
+run     packets  signal                       MAX_ERRORS offsets      lost     wrong    deciding
+                                                                                        sample
+======= ======== ============================ ========== ============ ======== ======== ==========
+level   3,000    A 2.2, noise 2.0 LSB²,       2          within       0        0        83 to 130
+                 Length 0 to 2                           20 kHz
+clean   1,200    A 2.2 to 2.7, no noise,      0          within       0        0        85 to 121
+                 Length 0 to 4                           20 kHz
+offset  800      A 3.0, no noise,             0          ±150 kHz     0        0        82 to 122
+                 Length 0 to 4
+======= ======== ============================ ========== ============ ======== ======== ==========
 
-In the offset run each channel's packets take turns at +150 and -150 kHz,
-and half of them drift toward the centre at 400 Hz/us from the first
-preamble bit. All three runs still fail. The packets that are lost are
-those whose preamble never gives six transitions in a row, because the
-timing sits between two sample phases, where the alternating totals fall
-to about 100 units. The estimate then keeps moving on the transitions of
-the address, whose pairs do not cancel the data, and the search locks late
-or not at all. Seed 3 of the unit testbench shows the same on channel 39
-(a packet that opens with a wrong Length and is still open at the end).
+With ``--seed-shift 10`` the three runs pass as well, with the deciding
+sample 78 to 130 samples after the completing one. ``--write DIR`` writes
+the runs as bench cases, and the chain mode of the unit testbench received
+every one of their 5,000 packets, each decided in the model's bin set.
 
-Not covered yet: signals near sensitivity, rate errors of the other sign,
-and timing after placement.
+Not covered yet: signals near sensitivity, interference from other packets
+on the same channel, rate errors of the other sign, and timing after
+placement.

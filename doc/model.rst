@@ -180,9 +180,9 @@ Cases
 -----
 
 Every case but the restart case starts with about 2,000 samples of noise
-alone (the first preamble bit is at sample 2,048 or later), so the lanes'
-offset estimates settle before the first packet. Both access-address entries
-are enabled in every case:
+alone (the first preamble bit is at sample 2,048 or later), so every lane
+searches in noise before the first packet. Both access-address entries are
+enabled in every case:
 
 ===== ============ ==================
 entry address      CRC initial value

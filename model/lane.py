@@ -15,11 +15,15 @@ SEARCH, PDU, CRC, TONE = range(4)
 
 SIGNAL_LIMIT = 416
 TRANSITION_MIN = 160
-LOCK_ALTERNATIONS = 6
+LOCK_TRANSITIONS = 3
 LOCK_SYMBOLS = 44
 LOCK_ENERGY = 80
+LOCK_PAIR = 96
+LOCK_CONTRAST = 24
+ALIGN_SYMBOL = 8
+ALIGN_MARGIN = 4
 OFFSET_LIMIT = 640
-SEARCH_MARGIN = 1
+SEARCH_MARGIN = 2
 PACKET_MARGIN = 8
 CRC_POLYNOMIAL = 0x00065B
 
@@ -82,25 +86,35 @@ class Slot:
         phase = self.phase
         state = self.state
 
-        # Search fields of the CRC field, clear on the first visit after a packet
-        fresh = state == SEARCH and self.whitening != 0
-        search_bits = 0 if state != SEARCH or fresh else self.crc >> 11
-        alternations = search_bits & 7
+        # Search fields of the CRC field, taken as zero on the first visit after a packet
+        search = state == SEARCH
+        fresh = search and self.whitening != 0
+        search_bits = 0 if not search or fresh else self.crc >> 11
+        count = search_bits & 7
         lock = (search_bits >> 3) & 0x3F
 
-        # Timing moves from the energies before this sample, none while locked
-        margin = SEARCH_MARGIN if state == SEARCH else PACKET_MARGIN
-        centre_read = phase == 0 and state != TONE and lock == 0
+        # Timing moves from the energies before this sample. Search keeps the
+        # largest energy at phase 0 or 1 by comparing opposite phases, and once
+        # locked it moves only to bring the largest energy from phase 1 to 0.
         energy = self.energy
-        opposite = state == SEARCH and energy[2] > energy[0] + margin
-        later = centre_read and (energy[1] > energy[0] + margin or opposite) and energy[1] >= energy[3]
-        earlier = centre_read and (energy[3] > energy[0] + margin or opposite) and not later
+        centre_read = phase == 0 and state != TONE and lock == 0
+        if search and lock != 0:
+            later = phase == 0 and lock == ALIGN_SYMBOL and energy[1] > energy[0] + ALIGN_MARGIN
+            earlier = False
+        elif search:
+            later = centre_read and energy[2] > energy[0] + SEARCH_MARGIN
+            earlier = centre_read and not later and energy[3] > energy[1] + SEARCH_MARGIN
+        else:
+            later = centre_read and energy[1] > energy[0] + PACKET_MARGIN and energy[1] >= energy[3]
+            earlier = centre_read and energy[3] > energy[0] + PACKET_MARGIN and not later
 
+        # A bin within one LSB of zero in the IQ pair's scale carries no phase
+        weak = search and -6 <= i_value <= 5 and -6 <= q_value <= 5
         magnitude = ones_magnitude(frequency, 10) & 0x1FF
-        clipped = 127 if magnitude >= 128 else magnitude
+        clipped = 0 if weak else 127 if magnitude >= 128 else magnitude
         updated = list(self.energy)
         now = updated[phase]
-        shift = 2 if state == SEARCH else 3
+        shift = 2 if search else 3
         updated[phase] = (now - (now >> shift) + (clipped >> shift)) & 0x7F
 
         strobe = phase == 2
@@ -110,29 +124,32 @@ class Slot:
 
         # Offset step and preamble lock of the search
         step = 0
-        if strobe and state == SEARCH:
+        if strobe and search:
             previous = wrap(self.crc, 11)
             noise = self.energy[0] >> 5 == 3
             pair = wrap(total + previous, 12)
-            difference = abs(total - previous)
-            signal = ones_magnitude(total, 11) <= SIGNAL_LIMIT and ones_magnitude(previous, 11) <= SIGNAL_LIMIT
-            transition = signal and difference >= TRANSITION_MIN
-            held = lock != 0 and lock < LOCK_SYMBOLS and not noise
-            if held:
-                lock += 1
-                if transition:
-                    step = pair >> 1
-            else:
-                if noise or not signal or lock != 0:
+            signal = (not weak and ones_magnitude(total, 11) <= SIGNAL_LIMIT
+                      and ones_magnitude(previous, 11) <= SIGNAL_LIMIT)
+            transition = signal and abs(total - previous) >= TRANSITION_MIN
+            if lock != 0:
+                if lock < LOCK_SYMBOLS and signal and not noise:
+                    lock += 1
+                    step = pair >> 1 if transition and decided != self.history >> 31 else 0
+                else:
+                    lock = 0
                     step = -self.offset
-                elif transition and alternations != 0:
-                    step = pair
-                centred = self.energy[0] < LOCK_ENERGY and self.energy[0] >= self.energy[1] \
-                    and self.energy[0] >= self.energy[3]
-                lock = 1 if transition and alternations + 1 >= LOCK_ALTERNATIONS and centred and lock == 0 else 0
-            alternations = min(alternations + 1, 7) if transition else 0
+                count = 0
+            else:
+                step = -self.offset if noise or not signal else pair
+                count = min(count + 1, 7) if transition else 0
+                centred = (energy[0] < LOCK_ENERGY and energy[2] <= energy[0] + SEARCH_MARGIN
+                           and energy[3] <= energy[1] + SEARCH_MARGIN
+                           and energy[0] + energy[1] >= energy[2] + energy[3] + LOCK_CONTRAST)
+                if count >= LOCK_TRANSITIONS and centred and abs(pair) <= LOCK_PAIR:
+                    lock = 1
+                    count = 0
             self.whitening = 0
-            self.crc = (self.crc & 0x7FF) | (alternations << 11) | (lock << 14)
+            self.crc = (self.crc & 0x7FF) | (count << 11) | (lock << 14)
 
         # Timing, energy and the symbol sum
         self.angle = phase_angle
@@ -159,7 +176,7 @@ class Slot:
         self.history = history
         self.crc = (self.crc & ~0x7FF) | (total & 0x7FF)
         entry = self.matched_entry(history)
-        if entry is None:
+        if entry is None or (self.crc >> 14) & 0x3F == 0:
             return None
         self.state = PDU
         self.whitening = 0x40 | channel_index(self.channel)

@@ -51,19 +51,27 @@ module demod_lane #(
 
   // Preamble lock of the search
   // A change of the symbol total by 160 or more is a bit transition whatever
-  // the offset error. Six transitions in a row with a clear centre lock the
-  // timing for 44 symbols, which covers the rest of the preamble and the
-  // access address.
+  // the offset error. Three transitions in a row, with the offset error
+  // within 12 units and the energies centred, lock the timing for 44
+  // symbols, which covers the rest of the preamble and the access address.
   localparam logic signed [11:0] TRANSITION_MIN = 12'sd160;
-  localparam logic [2:0] LOCK_ALTERNATIONS = 3'd6;
+  localparam logic [2:0] LOCK_TRANSITIONS = 3'd3;
   localparam logic [5:0] LOCK_SYMBOLS = 6'd44;
   localparam logic [6:0] LOCK_ENERGY = 7'd80;
+  localparam logic [8:0] LOCK_CONTRAST = 9'd24;
+  localparam logic signed [11:0] LOCK_PAIR = 12'sd96;
+
+  // Eight symbols into the lock the timing moves one sample later if the
+  // largest energy is then at phase 1. This puts the last address bit's
+  // decision where the interface document places the stamp.
+  localparam logic [5:0] ALIGN_SYMBOL = 6'd8;
+  localparam logic [7:0] ALIGN_MARGIN = 8'd4;
 
   // Offset clamp, 40/1024 turn per sample (156 kHz), with 4 fraction bits
   localparam logic signed [11:0] OFFSET_LIMIT = 12'sd640;
 
   // Energy margins before the symbol timing moves by one sample
-  localparam logic [7:0] SEARCH_MARGIN = 8'd1;
+  localparam logic [7:0] SEARCH_MARGIN = 8'd2;
   localparam logic [7:0] PACKET_MARGIN = 8'd8;
 
   // Context, overlaid in the history field by state
@@ -379,28 +387,35 @@ module demod_lane #(
   // Timing moves
   // The energy comparisons are made here on the read context, a stage ahead
   // of the recurrence that applies them, because the rotation they select
-  // fans out to every energy bit. The timing holds while the search is locked
-  // to a preamble. In search a centre opposite phase 0 also moves it, toward
-  // the larger neighbour, since the neighbours alone are equal there.
-  logic [7:0] read_margin;
+  // fans out to every energy bit. Search compares opposite phases, which
+  // keeps the largest energy at phase 0 or 1, and holds the timing while it
+  // is locked to a preamble but for the one move of ALIGN_SYMBOL.
+  logic       read_search;
   logic       read_locked;
   logic       read_centre;
-  logic       read_opposite;
   logic       read_later;
   logic       read_earlier;
 
-  assign read_margin = read_context.state == STATE_SEARCH ? SEARCH_MARGIN : PACKET_MARGIN;
-  assign read_locked = read_context.state == STATE_SEARCH && read_context.whitening == 7'd0
-                       && read_context.crc[19:14] != 6'd0;
+  assign read_search = read_context.state == STATE_SEARCH;
+  assign read_locked = read_search && read_context.whitening == 7'd0 && read_context.crc[19:14] != 6'd0;
   assign read_centre = read_context.sample_phase == 2'd0 && read_context.state != STATE_TONE && !read_locked;
-  assign read_opposite = read_context.state == STATE_SEARCH
-                         && 8'(read_context.energy[2]) > 8'(read_context.energy[0]) + read_margin;
-  assign read_later = read_centre
-                      && (8'(read_context.energy[1]) > 8'(read_context.energy[0]) + read_margin || read_opposite)
-                      && read_context.energy[1] >= read_context.energy[3];
-  assign read_earlier = read_centre
-                        && (8'(read_context.energy[3]) > 8'(read_context.energy[0]) + read_margin || read_opposite)
-                        && !read_later;
+
+  always_comb begin
+    if (read_locked) begin
+      read_later = read_context.sample_phase == 2'd0 && read_context.crc[19:14] == ALIGN_SYMBOL
+                   && 8'(read_context.energy[1]) > 8'(read_context.energy[0]) + ALIGN_MARGIN;
+      read_earlier = 1'b0;
+    end else if (read_search) begin
+      read_later = read_centre && 8'(read_context.energy[2]) > 8'(read_context.energy[0]) + SEARCH_MARGIN;
+      read_earlier = read_centre && !read_later
+                     && 8'(read_context.energy[3]) > 8'(read_context.energy[1]) + SEARCH_MARGIN;
+    end else begin
+      read_later = read_centre && 8'(read_context.energy[1]) > 8'(read_context.energy[0]) + PACKET_MARGIN
+                   && read_context.energy[1] >= read_context.energy[3];
+      read_earlier = read_centre && !read_later
+                     && 8'(read_context.energy[3]) > 8'(read_context.energy[0]) + PACKET_MARGIN;
+    end
+  end
 
   logic               stage1_valid;
   context_t           stage1_context;
@@ -473,13 +488,21 @@ module demod_lane #(
   // Inside a packet the energy averages over eight symbols instead of four
   // and needs twice the margin to move the timing, so that long runs of one
   // bit value, which carry no timing, do not make the timing wander.
+  // In search a weak bin (both halves of its IQ pair within one LSB of zero)
+  // adds nothing, because its phase is that of leakage from other channels.
+  logic            weak_bin;
   logic [8:0]      magnitude;
   logic [6:0]      clipped;
   logic [6:0]      energy_now;
   logic [3:0][6:0] updated_energy;
 
+  function automatic logic near_zero(input logic [7:0] value);
+    return value == 8'h00 || value == 8'h01 || value == 8'hFF;
+  endfunction
+
+  assign weak_bin = current.state == STATE_SEARCH && near_zero(stage1_meta.iq_i) && near_zero(stage1_meta.iq_q);
   assign magnitude = stage1_frequency[9] ? ~stage1_frequency[8:0] : stage1_frequency[8:0];
-  assign clipped = magnitude[8:7] != 2'b00 ? 7'd127 : magnitude[6:0];
+  assign clipped = weak_bin ? 7'd0 : magnitude[8:7] != 2'b00 ? 7'd127 : magnitude[6:0];
   assign energy_now = current.energy[current.sample_phase];
 
   always_comb begin
@@ -492,61 +515,71 @@ module demod_lane #(
   end
 
   // Offset estimate and preamble lock
-  // Until the lock the estimate is zero, and on a transition that follows
-  // another it moves by the pair of totals, which is eight times the offset
-  // error, so by half the error in sixteenths of a unit. On alternating bits
-  // the pair cancels the data at any timing. While locked it moves by a
-  // quarter of the error at each transition, and the match carries it into
-  // the packet. Noise (a centre energy near the clip level), totals beyond a
-  // signal's reach and the end of the lock return it to zero.
+  // Two symbol totals in a row sum to eight times the offset error where
+  // they carry opposite bits, and on the alternating preamble at any timing.
+  // Before the lock the estimate moves by that pair, half the error in
+  // sixteenths of a unit, at every decision, and returns to zero on noise (a
+  // centre energy near its clip level), a weak bin or a total beyond a
+  // signal's reach. While locked it moves by a quarter of the error at each
+  // decided transition, and the match carries it into the packet.
   // Search keeps its counts in CRC bits 19:11 and writes the whitening field
   // to zero, so a nonzero whitening marks the first visit after a packet.
   logic               fresh;
-  logic [2:0]         alternations;
+  logic [2:0]         transitions;
   logic [5:0]         lock_count;
   logic               noise;
   logic               signal;
   logic               transition;
-  logic               centred;
-  logic               held;
+  logic               settled;
   logic [10:0]        total_magnitude;
   logic [10:0]        previous_magnitude;
   logic signed [11:0] pair_total;
   logic signed [11:0] total_change;
-  logic [2:0]         next_alternations;
+  logic [2:0]         next_transitions;
   logic [5:0]         next_lock_count;
   logic signed [11:0] offset_step;
 
   assign fresh = current.whitening != 7'd0;
-  assign alternations = fresh ? 3'd0 : current.crc[13:11];
+  assign transitions = fresh ? 3'd0 : current.crc[13:11];
   assign lock_count = fresh ? 6'd0 : current.crc[19:14];
   assign noise = current.energy[0][6:5] == 2'b11;
   assign total_magnitude = stage1_total[10] ? ~stage1_total : stage1_total;
   assign previous_magnitude = current.crc[10] ? ~current.crc[10:0] : current.crc[10:0];
   assign pair_total = 12'(stage1_total) + 12'(signed'(current.crc[10:0]));
   assign total_change = 12'(stage1_total) - 12'(signed'(current.crc[10:0]));
-  assign signal = total_magnitude <= SIGNAL_LIMIT && previous_magnitude <= SIGNAL_LIMIT;
+  assign signal = !weak_bin && total_magnitude <= SIGNAL_LIMIT && previous_magnitude <= SIGNAL_LIMIT;
   assign transition = signal && (total_change >= TRANSITION_MIN || total_change <= -TRANSITION_MIN);
-  assign centred = current.energy[0] < LOCK_ENERGY && current.energy[0] >= current.energy[1]
-                   && current.energy[0] >= current.energy[3];
-  assign held = lock_count != 6'd0 && lock_count < LOCK_SYMBOLS && !noise;
-  assign next_alternations = !transition ? 3'd0 : alternations == 3'd7 ? 3'd7 : alternations + 3'd1;
+  assign settled = current.energy[0] < LOCK_ENERGY
+                   && 8'(current.energy[2]) <= 8'(current.energy[0]) + SEARCH_MARGIN
+                   && 8'(current.energy[3]) <= 8'(current.energy[1]) + SEARCH_MARGIN
+                   && 9'(current.energy[0]) + 9'(current.energy[1])
+                      >= 9'(current.energy[2]) + 9'(current.energy[3]) + LOCK_CONTRAST
+                   && pair_total <= LOCK_PAIR && pair_total >= -LOCK_PAIR;
 
   always_comb begin
     offset_step = '0;
+    next_transitions = '0;
     next_lock_count = '0;
-    if (held) begin
-      next_lock_count = lock_count + 6'd1;
-      if (transition) begin
-        offset_step = pair_total >>> 1;
+    if (lock_count != 6'd0) begin
+      if (lock_count < LOCK_SYMBOLS && signal && !noise) begin
+        next_lock_count = lock_count + 6'd1;
+        if (transition && decided_bit != current.history[31]) begin
+          offset_step = pair_total >>> 1;
+        end
+      end else begin
+        offset_step = -12'(signed'(current.offset));
       end
     end else begin
-      if (noise || !signal || lock_count != 6'd0) begin
+      if (noise || !signal) begin
         offset_step = -12'(signed'(current.offset));
-      end else if (transition && alternations != 3'd0) begin
+      end else begin
         offset_step = pair_total;
       end
-      if (transition && alternations >= LOCK_ALTERNATIONS - 3'd1 && centred && lock_count == 6'd0) begin
+      if (transition) begin
+        next_transitions = transitions == 3'd7 ? 3'd7 : transitions + 3'd1;
+      end
+      if (transition && transitions >= LOCK_TRANSITIONS - 3'd1 && settled) begin
+        next_transitions = '0;
         next_lock_count = 6'd1;
       end
     end
@@ -581,6 +614,7 @@ module demod_lane #(
   logic     stage2_iq;
   logic     stage2_tone_end;
   logic     stage2_decided;
+  logic     stage2_locked;
 
   always_comb begin
     stage2_next = current;
@@ -617,7 +651,7 @@ module demod_lane #(
         STATE_SEARCH: begin
           stage2_next.history = {decided_bit, current.history[31:1]};
           stage2_next.whitening = '0;
-          stage2_next.crc = {4'd0, next_lock_count, next_alternations, stage1_total};
+          stage2_next.crc = {4'd0, next_lock_count, next_transitions, stage1_total};
         end
         STATE_PDU: begin
           stage2_next.whitening = next_whitening;
@@ -665,6 +699,7 @@ module demod_lane #(
       stage2_meta <= stage1_meta;
       stage2_offset_step <= offset_step;
       stage2_decided <= strobe && current.state == STATE_SEARCH;
+      stage2_locked <= next_lock_count != 6'd0;
       stage2_byte_done <= strobe && current.state == STATE_PDU && packet.bit_count == 3'd7;
       stage2_crc_done <= strobe && current.state == STATE_CRC && packet.count == 8'd23;
       stage2_crc_zero <= next_crc == 24'h000000;
@@ -685,7 +720,7 @@ module demod_lane #(
   assign received_byte = stage2_fields.shift;
   assign receiving = rx_enable && channel_enable[stage2_meta.channel];
   assign applied_entry = stage2_match_entry;
-  assign apply_match = stage2_decided && stage2_match && receiving;
+  assign apply_match = stage2_decided && stage2_match && stage2_locked && receiving;
 
   // The stamp is that of this visit's frame. The frame's first sample
   // moves its stamp into stamp_current only as it leaves stage 3.

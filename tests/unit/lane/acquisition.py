@@ -40,6 +40,11 @@ RUNS = {
     "offset": (800, (3.0, 3.0), 0.0, (0, 4), 0, "edge", 43),
 }
 
+# Samples from the completing sample to the newest sample of the deciding bin
+# set for a stamp 223 to 332 cycles after the completing sample, the host's
+# window in the interface document (section Time stamps)
+DECIDING_WINDOW = (72, 144)
+
 # Valid access addresses, Core Specification Vol 6, Part B, section 2.1.2,
 # the rules that shape the bit pattern
 ADVERTISING_ADDRESS = 0x8E89BED6
@@ -75,9 +80,10 @@ def table(generator, limit):
     return entries
 
 
-def plan(name):
+def plan(name, seed_shift=0):
     """Packets of a run and the length of its ADC stream."""
     count, amplitude, noise, lengths, limit, offsets, seed = RUNS[name]
+    seed += seed_shift
     generator = np.random.default_rng(seed)
     entries = table(generator, limit)
     channel_hz = generator.uniform(-MODEL_OFFSET_HZ, MODEL_OFFSET_HZ, 40)
@@ -199,7 +205,7 @@ def judge(packets, results):
             index = owners[0]
             packet = packets[index]
             crc_good = [good for end, good in closes if end > frame][:1]
-            on_time = abs(newest - packet.completing_sample() - lane.OPEN_DISTANCE) <= lane.OPEN_WINDOW
+            on_time = DECIDING_WINDOW[0] <= newest - packet.completing_sample() <= DECIDING_WINDOW[1]
             if outcome[index] != "lost":
                 outcome[index] = "misframed"
             elif on_time and entry == packet.entry and crc_good == [True]:
@@ -227,11 +233,12 @@ def main():
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--write", help="folder for the runs as bench cases")
     parser.add_argument("--show", type=int, default=10)
+    parser.add_argument("--seed-shift", type=int, default=0, help="added to every run's seed")
     args = parser.parse_args()
 
     verdict = 0
     for name in args.runs:
-        entries, packets, length, noise, seed = plan(name)
+        entries, packets, length, noise, seed = plan(name, args.seed_shift)
         words = pack(*quantise(band(packets, length, noise, seed)))
         bins = bins_of(words, args.work, args.jobs)
         channels = sorted(set(packet.channel for packet in packets))

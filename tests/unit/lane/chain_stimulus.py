@@ -14,7 +14,7 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 
 import channelizer  # noqa: E402
 from adc import unpack  # noqa: E402
-from case_files import FLAG_CRC_GOOD, FLAG_RECEIVED, entry_limit, read_expect, read_words  # noqa: E402
+from case_files import FLAG_CRC_GOOD, FLAG_RECEIVED, NOT_RECEIVED, entry_limit, read_expect, read_words  # noqa: E402
 
 HOP = channelizer.HOP
 
@@ -142,7 +142,9 @@ def main():
         packets.append({
             "channel": packet.channel, "entry": packet.entry,
             "crc_good": bool(packet.flags & FLAG_CRC_GOOD), "opens": bool(packet.flags & FLAG_RECEIVED),
-            "completing_sample": packet.completing_sample, "pdu": list(packet.pdu),
+            "completing_sample": packet.completing_sample,
+            "deciding_sample": None if packet.deciding_sample == NOT_RECEIVED else packet.deciding_sample,
+            "pdu": list(packet.pdu),
             "phase_steps": packet.phase_steps})
     expect = {"case": args.case, "lane": args.lane, "frame_starts": starts, "gap": gap,
               "entries": case.entries, "packets": packets, "channels": channels}

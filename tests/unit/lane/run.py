@@ -292,6 +292,12 @@ def check_chain(expect, log_lines):
                 continue
             figures["received"] += 1
             figures["stamp_frames"].append(stamp_position * 24 - packet["completing_sample"] - STAMP_SAMPLES)
+            # The bit-exact lane model decides the last address bit in the same bin set
+            if expect["gap"] is None and packet["deciding_sample"] is not None \
+                    and stamp_position * 24 + 23 != packet["deciding_sample"]:
+                failures.append(f"channel {channel}: packet completing at sample {packet['completing_sample']} "
+                                f"decided in the bin set ending at {stamp_position * 24 + 23:.0f}, the model's at "
+                                f"{packet['deciding_sample']}")
             figures["open_latency"].append(cycle - first_cycle[starts[frame]])
             name = f"channel {channel} packet completing at sample {packet['completing_sample']}"
             if entry != packet["entry"]:
