@@ -591,9 +591,8 @@ samples after its completing sample, which puts its stamp in the host's
 window of the interface document (section Time stamps). Any other outcome,
 and any OPEN that no packet explains, fails the run. In the offset run each
 channel's packets take turns at +150 and -150 kHz, so every packet after a
-channel's first finds the estimate that the previous one left at the other
-end, and half of them drift toward the centre at 400 Hz/us from the first
-preamble bit.
+channel's first follows one at the other end of the range, and half of them
+drift toward the centre at 400 Hz/us from the first preamble bit.
 
 ======= ======== ============================ ========== ============ ======== ======== ==========
 run     packets  signal                       MAX_ERRORS offsets      lost     wrong    deciding
