@@ -91,47 +91,89 @@ minus the offset estimate, in 1/1024 turn per sample. At modulation index
 0.5 the deviation of 250 kHz is 64 units (22.5 degrees) per sample. The
 lane adds the frequencies of the four samples of a symbol, which is the
 phase change across the symbol (about 256 units for a run of equal bits and
-150 to 200 for alternating bits with Gaussian BT 0.5).
+about 130 for alternating bits in the chip's bins, with Gaussian BT 0.5).
+A carrier 150 kHz off adds 38 units a sample, or 154 a symbol.
 
 The offset is estimated only during search and held from the match to the
-end of the packet. At a bit transition the totals of the two symbols have
-opposite data and cancel, leaving eight times the offset error whatever
-the bit amplitudes, so the estimate moves by half of that sum in
-sixteenths of a unit (a time constant of four transitions). The previous
-symbol's total is kept in the CRC field during search. Totals above 416
-units cannot come from a signal and are ignored. When the centre energy
-(below) is near its clip level the channel carries noise, and the estimate
-decays toward zero by a quarter per symbol, so that the next preamble
-starts near zero. The estimate is clamped at 40 units (156 kHz).
+end of the packet. The sum of two consecutive symbol totals (the pair) is
+eight times the offset error where the two symbols carry opposite bits.
+On the alternating bits of the preamble this holds at any sample timing,
+because the phase returns to its start every two symbols, so the estimate
+can be found before the timing is. The difference of the two totals does
+not depend on the offset, and the lane takes a change of 160 units or more,
+with both totals within 416 units, as a bit transition.
 
-We first tried a decision-directed estimate against a fixed 256 units. In
-noise it ran to its clamp, and on the preamble the reduced amplitude of
-alternating bits biased it away from the true offset. The transition pair
-avoids both.
+Before the search locks to a preamble (Symbol timing), the estimate moves
+by the pair in sixteenths of a unit at every decision, which is half the
+error. It returns to zero on noise (a centre energy near its clip level),
+on a weak bin and on a total beyond 416 units. A quiet or noisy channel
+therefore leaves no stale value, and every preamble starts from zero. From
+there a carrier 150 kHz off is within 10 kHz after four symbols. While the
+search is locked, the estimate moves by a quarter of the error at each
+transition whose decided bits differ, and the match carries it into the
+packet. When the lock ends without a match, the estimate returns to zero.
+The estimate is clamped at 40 units (156 kHz).
+
+A weak bin is one whose IQ pair (section PDU, CRC and tone) is within one
+LSB of zero in both halves, that is a bin within about 6 LSB of zero. The
+bins of a quiet channel lie within 3 LSB and carry the phase of leakage
+from other channels. At the model document's level a packet gives bins of
+about 50 LSB and the noise alone about 6 LSB RMS.
 
 Symbol timing
 ~~~~~~~~~~~~~
 
-The sample phase (0 to 3) marks the symbol centre at 0. Four energy
-accumulators keep the average of the clipped frequency magnitude at each
-phase. The centre is where the magnitude is largest, because the frequency
-crosses zero at symbol boundaries. At phase 0 the lane compares the
-neighbours with the centre. When phase 1 exceeds phase 0 by the margin, the
-centre has moved one sample later, so phase 0 repeats (a symbol of five
-samples) and the accumulators rotate with it. When phase 3 exceeds it, phase
-1 is skipped (a symbol of three samples). Each symbol therefore still gets
-exactly one decision.
+The sample phase (0 to 3) marks the symbol centre at 0, and the bit is
+decided on the total that ends at phase 2. Four energy accumulators keep
+the average of the clipped frequency magnitude at each phase, which is
+largest at the centre because the frequency crosses zero at symbol
+boundaries. The timing moves only at phase 0. A move later repeats phase 0
+(a symbol of five samples) and a move earlier skips phase 1 (a symbol of
+three samples), and the accumulators rotate with it. Each symbol therefore
+still gets exactly one decision.
 
-=========== ================= ============ ==================================
-state       time constant     margin       why
-=========== ================= ============ ==================================
-search      4 symbols         4            lock within the 8-bit preamble
-packet      8 symbols         8            no wandering on runs of one bit
-tone        frozen            none         the tone carries no timing
-=========== ================= ============ ==================================
+In a packet the timing moves later when phase 1 exceeds phase 0 by the
+margin, and earlier when phase 3 does. Search compares opposite phases
+instead. It moves later when phase 2 exceeds phase 0 by the margin and
+earlier when phase 3 exceeds phase 1, which keeps the largest energy at
+phase 0 or 1. That is where the total ending at phase 2 is largest (about
+130 units on alternating bits, against about 65 with the largest energy at
+phase 3 and 45 at phase 2), and a centre opposite phase 0 moves too. In
+search a weak bin adds nothing to its accumulator, so the energies of a
+quiet channel decay to zero and a preamble builds them up from there.
+
+The search locks at the third transition in a row when the pair is within
+96 units (an offset error within 12 units), the centre energy is below 80,
+neither move is pending, and phases 0 and 1 together exceed phases 2 and 3
+by 24. The lock lasts 44 symbols, which covers the rest of the preamble and
+the 32 address bits. The energies are still averaged while it lasts, so
+the packet loop starts from them after the match. Noise, a weak bin and a
+total beyond 416 units end the lock early. An address match opens a packet
+only while the search is locked, so noise whose decisions happen to come
+within two errors of an entry opens nothing.
+
+While locked the timing holds, because runs of equal bits in the address
+give the energies no centre to hold to, with one exception. At the phase 0
+of the eighth symbol of the lock, when the energies have settled, the
+timing moves later if phase 1 exceeds phase 0 by 4. This puts the largest
+energy at phase 0, where the packet loop keeps it. It also keeps the stamp
+in the host's window of the interface document (section Time stamps),
+which allows the newest sample of the deciding bin set to lie 72 to 144
+samples after the completing sample. In the acquisition runs (section
+Verification) it lies 78 to 130 samples after it.
+
+=================== ================= ============ ==============================
+state               time constant     margin       moves when
+=================== ================= ============ ==============================
+search, unlocked    4 symbols         2            phase 2 above 0, 3 above 1
+search, locked      4 symbols         4            once, phase 1 above phase 0
+packet              8 symbols         8            phase 1 or 3 above phase 0
+tone                frozen            none         never
+=================== ================= ============ ==============================
 
 A sample rate error of 0.1 % moves the centre by one sample every 250
-symbols, which the loop follows with one slip.
+symbols, which the packet loop follows with one slip. Over a lock of 44
+symbols it moves by less than a fifth of a sample.
 
 Bits
 ~~~~
@@ -307,10 +349,9 @@ cycles) and the distance from the end of the last address bit to the bin
 sample on which the lane decides it. That distance lies anywhere within one
 bin sample (36 cycles), depending on where the symbol boundary falls between
 bin samples and on the timing loop. In the workload all 40 packets complete
-on the same sample. For 34 of them the tag follows it by 188 cycles and for
-six by 152, because their timing loop still sat one sample early when the
-address ended (its centre energy was below that of the next phase, within
-the margin). The chip's testbench measures the largest latency and the
+on the same sample. For 37 of them the tag follows it by 188 cycles and for
+three by 152, where the lane's timing puts the end of the address into the
+bin set before. The chip's testbench measures the largest latency and the
 spread:
 
 ============================================== ========== ========= =======
@@ -362,9 +403,14 @@ bits     field          use
 52:46    energy 3       one sample before the centre
 84:53    history        search: last 32 decisions, newest in bit 84
                         other states: packet fields, below
-91:85    whitening      PDU and CRC states
+91:85    whitening      PDU and CRC states. Search: zero, written at
+                        every decision, so a nonzero value marks the
+                        first visit after a packet
 115:92   crc            PDU and CRC states: CRC register. Search: bits
-                        102:92 keep the previous symbol total
+                        102:92 keep the previous symbol total, 105:103
+                        the transitions in a row before the lock (up to
+                        7), 111:106 the symbols since the lock (0 when
+                        unlocked), and 115:112 are zero
 126:116  symbol sum     running phase change of the current symbol, signed
 127      spare          written as zero
 ======== ============== ======================================================
@@ -553,8 +599,9 @@ with an occasional pair of 34 and 38. The model's bins are cached in the
 work folder by the hash of the case and the model. Each of the
 three lanes is run in turn and checked against ``expect.mem``: the entry,
 every PDU byte, the CRC result, the number of IQ pairs and each phase step
-within 24/256 turn (modulo one turn), and the stamp's frame within two bin
-samples of the completing sample. ``--gap F`` stops the bins at frame ``F``
+within 24/256 turn (modulo one turn), the stamp's frame within two bin
+samples of the completing sample, and the deciding bin set equal to the one
+of the bit-exact lane model. ``--gap F`` stops the bins at frame ``F``
 for eight frames and restarts the model from an empty delay line, as an ADC
 reset does. Packets on air across the gap must then close with CRC good 0
 within 93 cycles of the last bin before the gap, ``lane_idle`` must be high
@@ -596,5 +643,35 @@ in place of the rounding of the IQ pairs the workload gave 4.7 and 16.9, and
 without the break detection the gap run leaves two packets open and misses
 the next packet on each of their channels.
 
-Not covered yet: signals near sensitivity, offsets beyond 100 kHz, rate
-errors of the other sign.
+The search is judged on its own by ``tests/unit/lane/acquisition.py``, which
+runs the bit-exact lane model on the chip's own bins. Each run has rounds of
+130 us with a packet on 20 of the 40 channels and a table of two random
+valid access addresses, from fixed seeds. A packet counts as received when
+it opens with its entry, closes with a good CRC and is decided 72 to 144
+samples after its completing sample, which puts its stamp in the host's
+window of the interface document (section Time stamps). Any other outcome,
+and any OPEN that no packet explains, fails the run. In the offset run each
+channel's packets take turns at +150 and -150 kHz, so every packet after a
+channel's first follows one at the other end of the range, and half of them
+drift toward the centre at 400 Hz/us from the first preamble bit.
+
+======= ======== ============================ ========== ============ ======== ======== ==========
+run     packets  signal                       MAX_ERRORS offsets      lost     wrong    deciding
+                                                                                        sample
+======= ======== ============================ ========== ============ ======== ======== ==========
+level   3,000    A 2.2, noise 2.0 LSB²,       2          within       0        0        83 to 130
+                 Length 0 to 2                           20 kHz
+clean   1,200    A 2.2 to 2.7, no noise,      0          within       0        0        85 to 121
+                 Length 0 to 4                           20 kHz
+offset  800      A 3.0, no noise,             0          ±150 kHz     0        0        82 to 122
+                 Length 0 to 4
+======= ======== ============================ ========== ============ ======== ======== ==========
+
+With ``--seed-shift 10`` the three runs pass as well, with the deciding
+sample 78 to 130 samples after the completing one. ``--write DIR`` writes
+the runs as bench cases, and the chain mode of the unit testbench received
+every one of their 5,000 packets, each decided in the model's bin set.
+
+Not covered yet: signals near sensitivity, interference from other packets
+on the same channel, rate errors of the other sign, and timing after
+placement.

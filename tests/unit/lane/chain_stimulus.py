@@ -15,7 +15,7 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 import channelizer  # noqa: E402
 from adc import unpack  # noqa: E402
 from ble import bytes_to_bits, crc24  # noqa: E402
-from case_files import FLAG_CRC_GOOD, FLAG_RECEIVED, entry_limit, read_expect, read_words  # noqa: E402
+from case_files import FLAG_CRC_GOOD, FLAG_RECEIVED, NOT_RECEIVED, entry_limit, read_expect, read_words  # noqa: E402
 
 HOP = channelizer.HOP
 
@@ -134,7 +134,7 @@ def main():
 
     case = read_expect(os.path.join(folder, "expect.mem"))
 
-    # Entries, then one line per bin: cycle, first, slot, channel, I, Q, tag
+    # Entries with their error limit, then one line per bin: cycle, first, slot, channel, I, Q, tag
     with open(args.out, "w") as out:
         out.write(f"{len(case.entries)}\n")
         for entry in case.entries:
@@ -166,7 +166,9 @@ def main():
         packets.append({
             "channel": packet.channel, "entry": packet.entry,
             "crc_good": crc_good, "opens": bool(packet.flags & FLAG_RECEIVED),
-            "completing_sample": packet.completing_sample, "pdu": pdu, "phase_steps": phase_steps})
+            "completing_sample": packet.completing_sample,
+            "deciding_sample": None if packet.deciding_sample == NOT_RECEIVED else packet.deciding_sample,
+            "pdu": pdu, "phase_steps": phase_steps})
     last_bin = starts[args.gap - 1] + max(offsets) if gap is not None else None
     expect = {"case": args.case, "lane": args.lane, "frame_starts": starts, "gap": gap,
               "gap_last_bin": last_bin, "gap_resume": starts[args.gap + GAP_FRAMES] + min(offsets) if gap else None,
