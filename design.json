@@ -95,9 +95,9 @@
       "+test=reset_adc",
       "+test=reset_ring",
       "+test=reset_all",
-      "+test=ppm_fast",
-      "+test=ppm_slow",
-      "+test=hold"
+      "+test=ppm",
+      "+test=hold",
+      "+test=latency"
     ],
     "timescale": "1ns/1ps"
   },

@@ -24,8 +24,8 @@ stamp timer's value at every ``adc_clk`` edge, which it models by counting
 ``core_clk`` rising edges from the last ``sync_in`` edge. The timer reads 0
 after the third rising edge that follows the ``sync_in`` edge at the pad. The
 latency of a packet is its stamp less the timer value at the edge that
-captures the completing sample, the newest sample of the deciding bin set
-(the edge after the one that launched it).
+captures the completing sample, the last ADC sample of its 32nd
+access-address bit (the edge after the one that launched it).
 Each ``sync_in`` pulse is held high for 1,500 core cycles (10 us). A timer
 that took the falling edge, or that stayed at 0 while the pin was high, would
 then give stamps 1,500 cycles early, and no packet would find its match.
@@ -107,15 +107,19 @@ bin sample early or late on some channels, and the model follows it. In the
 workload, six of the 40 channels decide one bin sample (36 cycles) before
 the others, and one traffic packet one bin sample after.
 
-A packet is judged when it belongs to the first play after such a reset and
-no reset, BIST or stop of reception came before its deciding bin set. Each
-judged latency must be 115 or 116 cycles (``STAMP_LATENCY`` and 3 or 4 cycles
-of crossing), and a run whose latencies spread over more than one cycle or
-exceed 300 fails. Every run with judged packets prints the figures
-``latency_cycles`` and ``latency_spread``. Every run also fails a packet
-whose stamp lies less than ``STAMP_LATENCY`` after the capture of the last
-sample of its address on air, and prints the range of that offset, which the
-interface document gives the host.
+Every packet that no reset, BIST or hold disturbed is judged for latency
+from its completing sample, in every run. Every run with judged packets
+prints the largest latency as ``latency_cycles`` and the largest less the
+smallest as ``latency_spread``, and one line for each lane. Only the latency
+run fails on the specification's limits of 300 cycles and a spread of one
+cycle, so that a miss of the latency alone fails that run alone.
+
+The stamp is also held to the deciding bin set. A packet of the first play
+after such a reset, with no reset, BIST or stop of reception before its
+deciding bin set, must carry a stamp 115 or 116 cycles after the capture of
+the newest sample of that bin set (``STAMP_LATENCY`` and 3 or 4 cycles of
+crossing), in every run. Every run also fails a packet whose stamp lies less
+than ``STAMP_LATENCY`` after its completing sample.
 
 A packet that ends early because reception was stopped or pages ran out must
 carry the truncated flag, and its bytes must be an exact prefix of the whole
@@ -190,13 +194,13 @@ reset_ring   A frame cut by ``ring_rst_n`` after a random number of bits, a     
 reset_all    All three resets for 1 us together at a random point, a ring read   R4, R5
              in the first cycle after, registers at reset values, then
              reprogramming and the replayed round.
-ppm_fast     ``adc_clk`` 0.1% fast with the traffic case: every packet whole,    R1
-             FIFO status clear, the latency judged on every packet while
+ppm          ``adc_clk`` 0.1% fast with the traffic case: every packet whole,    R1
+             FIFO status clear, the stamps judged on every packet while
              frames of 34 cycles come about every 58 frames. Then 10% fast
              for 20 us: FIFO_OVERFLOW is set, a W1C while overflows continue
-             leaves it set, and at the nominal rate it clears.
-ppm_slow     As ppm_fast with ``adc_clk`` 0.1% slow (frames of 38 cycles), then  R1
-             10% slow, which must set FIFO_UNDERFLOW.
+             leaves it set, and at the nominal rate it clears. After a
+             power-on reset the same with ``adc_clk`` 0.1% slow (frames of 38
+             cycles), then 10% slow, which must set FIFO_UNDERFLOW.
 hold         Workload case with ``out_hold`` high from 2 us before the first     R7
              tone extension to 5 us after the last one ends. Every packet must
              arrive with its first page, in sequence, with no page lost and no
@@ -212,6 +216,10 @@ hold         Workload case with ``out_hold`` high from 2 us before the first    
              still wait for one. Each play must truncate a packet, every
              packet must arrive with a correct prefix and every page in its
              channel's sequence.
+latency      The workload case, then after a power-on reset the traffic case,
+             both received whole. The latency from the completing sample must
+             be at most 300 cycles on every packet and spread over at most
+             one cycle. It fails on the present chip (section Results).
 ============ =================================================================== ========
 
 Around a reset the bench excuses the packets that overlap it, from the
@@ -230,9 +238,9 @@ figures on its summary line and in runs/signoff.csv. It also keeps the
 smallest and the largest value of each figure over every run that prints it
 (``bench_max_latency_cycles`` and so on), and its goals hold
 ``bench_max_latency_cycles`` and ``bench_max_latency_spread`` to the limits
-below. The summary line can therefore read 115 and 0 while the goals judge
-116 and 1. In sign-off run 10 the workload printed 115 and 0, and errors,
-ppm_fast, ppm_slow and reset_ring printed 116 and 1.
+below. The spread that the goals judge is the largest within one run. The
+spread over all runs together can be larger, and we give it in section
+Results.
 
 ======================== ====================================================== ===========
 figure                   meaning                                                goal
@@ -240,7 +248,8 @@ figure                   meaning                                                
 workload_packets         packets received whole and correct                     at least 40
 workload_cycles          core cycles from the capture of the first packet's     at most
                          first sample to the last byte out                      50,000
-latency_cycles           largest latency over a run's judged packets            at most 300
+latency_cycles           largest latency from the completing sample over a      at most 300
+                         run's judged packets
 latency_spread           largest less smallest latency over a run's judged      at most 1
                          packets, all channels and lanes in the workload
 ======================== ====================================================== ===========
@@ -258,34 +267,43 @@ Results
 -------
 
 The bench was first debugged against a behavioural stand-in of the chip that
-is not part of the repository. In sign-off run 12 (runs/signoff_12.rst),
-on the current RTL and bench, all twelve runs pass, and the workload returns
-its 40 packets whole in 41,885 cycles. The hold run's slow host makes the
-hold run 2.16 ms of chip time, and the twelve runs took 10.9 s together when
-run one after another with the sign-off tool's Verilator command.
+is not part of the repository. In bench-only runs of this bench
+(``signoff run signoff/blerx_chip.toml --only lock,design,bench``), eleven
+runs pass and the latency run fails. The workload returns its 40 packets
+whole in 41,885 cycles. Every packet on the frame grid carries its stamp 115
+or 116 cycles after the newest sample of its deciding bin set, but from the
+completing sample the latency misses both of the specification's limits:
 
-============ ======== ================ ============================
-run          judged   latency, cycles  stamp after the address end
-============ ======== ================ ============================
-workload     40       115              247 to 283
-single       2        115              271 to 283
-errors       9        115 to 116       248 to 284
-ppm_fast     12       115 to 116       247 to 320
-ppm_slow     12       115 to 116       248 to 319
-reset_ring   12       115 to 116       247 to 319
-reset_core   40       116              239 to 305
-============ ======== ================ ============================
+============ ======== ================= ======== =========================
+run          judged   latency, cycles   spread   deciding bin set, cycles
+============ ======== ================= ======== =========================
+workload     40       247 to 283        36       115 (40 packets)
+single       2        271 to 283        12       115 (2)
+errors       9        248 to 284        36       115 to 116 (9)
+bist         6        282 to 318        36
+reset_core   47       239 to 305        66       116 (40)
+reset_adc    12       270 to 306        36
+reset_ring   12       247 to 319        72       115 to 116 (12)
+reset_all    6        273 to 309        36
+ppm          24       247 to 320        73       115 to 116 (24)
+hold         39       231 to 303        72
+latency      52       247 to 320        73       115 to 116 (52)
+============ ======== ================= ======== =========================
 
-Sign-off's summary line gives the workload's 115 and 0. Over all runs the
-largest latency is 116 cycles and the largest spread 1, which are
-``bench_max_latency_cycles`` and ``bench_max_latency_spread`` in its report.
-A bench-only run on commit 771c9e3 (``signoff run signoff/blerx_chip.toml
---only lock,design,bench``), whose RTL, bench and cases are those of sign-off
-run 12, printed the same lines as the table. In reset_core only the restart
-case is judged. The other runs judge no packet, because their packets come
-after a reset or BIST, or are disturbed. The bench of release 1.0 (sign-off
-run 10) had no restart case, so its reset_core judged no packet, and its
-other rows equal the table's.
+So ``bench_max_latency_cycles`` is 320 and ``bench_max_latency_spread`` 73.
+Over all 249 judged packets together the latency lies between 231 and 320
+cycles, in lane 0 between 231 and 305, in lane 1 between 239 and 300 and in
+lane 2 between 247 and 320. On a single channel it spreads by 2 (channels 6
+and 39) to 53 cycles (channels 2, 16 and 23). The latency over 300 comes
+from channel 30 in lane 2, whose lane decided the last address bit one bin
+set late in the traffic case.
+
+The cause lies in the lane (demodulator section, Latency). The tag follows
+the completing sample by the FIFO crossing, the prototype's group delay and
+the distance from the end of the last address bit to the bin sample on which
+the lane decides it. That distance lies anywhere within one bin sample (36
+cycles), and a timing loop that sits one bin sample early or late moves it
+by 36 cycles more.
 
 A separate simulation with a monitor on the frame
 controller counted frames of 34 cycles about every 58 frames at 0.1% fast
@@ -544,9 +562,14 @@ bench (996 of 22,525 checks), and with its named error patterns left empty,
 which its coverage check reports (20 failures). An empty pattern list had
 passed unnoticed before that check was added.
 
-The base configuration still passes on the frozen design:
-``signoff run signoff/blerx_chip.toml --only lock,design,bench --out
-build/signoff/base_bench`` gives 12 of 12 runs passing.
+With the latency judged from the completing sample, the patched copy
+behaves as release 1.0 (``signoff run signoff/blerx_chip_aa_errors.toml
+--only lock,design,bench`` after ``make aa-copy``). Eleven runs pass, and the
+latency run fails with 247 to 319 cycles, a spread of 72. Over the 284 judged
+packets of every run the latency lies between 231 and 320 cycles (lane 0 231
+to 303, lane 1 238 to 300, lane 2 247 to 320), the largest spread within a
+run is 73 (ppm), and every packet on the frame grid carries its stamp 115 or
+116 cycles after its deciding bin set.
 
 Four-state reset simulation
 ---------------------------

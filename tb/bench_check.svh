@@ -6,16 +6,25 @@ localparam int LATENCY_HIGH = 900;
 localparam int LATENCY_GUESS = 250;
 localparam int PHASE_TOLERANCE = 24;
 
-// Latency limits of the specification. The chip's latency is STAMP_LATENCY
-// and 3 or 4 cycles of crossing. Holding every packet to that keeps the runs
-// alike, which the spread within one run cannot show.
+// Latency limits of the specification, from the capture of the completing
+// sample (the last ADC sample of the access address) to the stamp. Only the
+// latency run fails on them. Every run prints the figures.
 localparam int LATENCY_LIMIT = 300;
 localparam int LATENCY_SPREAD_LIMIT = 1;
-localparam int LATENCY_LOWEST = blerx_pkg::STAMP_LATENCY + 3;
+
+// The chip's stamp is the tag of the deciding bin set plus STAMP_LATENCY,
+// and the tag follows the newest sample of that bin set by 3 or 4 cycles of
+// crossing. Every run holds the packets on the frame grid to that.
+localparam int DECIDING_LOWEST = blerx_pkg::STAMP_LATENCY + 3;
+
+bit latency_judged = 1'b0;
 
 bit figures_enabled = 1'b0;
 bit packets_register_valid = 1'b0;
 logic [31:0] packets_register = 32'd0;
+
+// Packets received before the last power-on reset, which PACKETS does not count
+int received_base = 0;
 int truncated_received = 0;
 
 // Strongest disturbance over an item: 0 none, else a DISTURB_ kind
@@ -46,6 +55,11 @@ function automatic int instance_disturbance(input int item, output bit must_trun
     end
   end
   return kind;
+endfunction
+
+// Lane g takes the bins b with b mod 3 = g, and RF channel k is bin (k - 19) mod 48
+function automatic int channel_lane(input int channel);
+  return ((channel + 29) % 48) % 3;
 endfunction
 
 function automatic int wrap_turn(input int value);
@@ -186,9 +200,14 @@ task automatic evaluate_packets();
   int clean;
   int latency_min;
   int latency_max;
-  int air_min;
-  int air_max;
+  int deciding_min;
+  int deciding_max;
+  int on_grid;
   int judged;
+  int lane;
+  int lane_min [3];
+  int lane_max [3];
+  int lane_count [3];
   int first_edge;
   int last_core_edge;
   int expected_count;
@@ -199,8 +218,14 @@ task automatic evaluate_packets();
   judged = 0;
   latency_min = 1 << 30;
   latency_max = -(1 << 30);
-  air_min = 1 << 30;
-  air_max = -(1 << 30);
+  deciding_min = 1 << 30;
+  deciding_max = -(1 << 30);
+  on_grid = 0;
+  for (int index = 0; index < 3; index++) begin
+    lane_min[index] = 1 << 30;
+    lane_max[index] = -(1 << 30);
+    lane_count[index] = 0;
+  end
   clean = 0;
   first_edge = -1;
   last_core_edge = 0;
@@ -255,32 +280,44 @@ task automatic evaluate_packets();
         fail($sformatf("%s packet %0d (channel %0d): stamp %0d cycles after the address end, below %0d",
                        packet_case[packet], packet, packet_channel[packet], latency, blerx_pkg::STAMP_LATENCY));
       end
-      if (latency < air_min) begin
-        air_min = latency;
-      end
-      if (latency > air_max) begin
-        air_max = latency;
-      end
 
-      // Latency from the newest sample of the deciding bin set, where the
-      // play sits on the frame grid
+      // Latency from the completing sample
+      if (verbose) begin
+        $display("latency %0d: %s packet %0d, channel %0d, lane %0d", latency, packet_case[packet], packet,
+                 packet_channel[packet], channel_lane(packet_channel[packet]));
+      end
+      if (latency < latency_min) begin
+        latency_min = latency;
+      end
+      if (latency > latency_max) begin
+        latency_max = latency;
+      end
+      lane = channel_lane(packet_channel[packet]);
+      if (latency < lane_min[lane]) begin
+        lane_min[lane] = latency;
+      end
+      if (latency > lane_max[lane]) begin
+        lane_max[lane] = latency;
+      end
+      lane_count[lane]++;
+      judged++;
+
+      // Stamp from the newest sample of the deciding bin set, where the play
+      // sits on the frame grid
       if (instance_aligned[best] && instance_deciding[best] < grid_end_edge[instance_grid[best]]) begin
         latency = stamp - edge_timer[instance_deciding[best]];
-        if (verbose) begin
-          $display("latency %0d: %s packet %0d, channel %0d, deciding sample %0d", latency, packet_case[packet],
-                   packet, packet_channel[packet], packet_deciding[packet]);
+        if (latency < DECIDING_LOWEST || latency > DECIDING_LOWEST + 1) begin
+          fail($sformatf("%s packet %0d (channel %0d): stamp %0d cycles after the deciding bin set, expected %0d or %0d",
+                         packet_case[packet], packet, packet_channel[packet], latency, DECIDING_LOWEST,
+                         DECIDING_LOWEST + 1));
         end
-        if (latency < LATENCY_LOWEST || latency > LATENCY_LOWEST + LATENCY_SPREAD_LIMIT) begin
-          fail($sformatf("%s packet %0d (channel %0d): latency %0d, expected %0d or %0d", packet_case[packet],
-                         packet, packet_channel[packet], latency, LATENCY_LOWEST, LATENCY_LOWEST + 1));
+        if (latency < deciding_min) begin
+          deciding_min = latency;
         end
-        if (latency < latency_min) begin
-          latency_min = latency;
+        if (latency > deciding_max) begin
+          deciding_max = latency;
         end
-        if (latency > latency_max) begin
-          latency_max = latency;
-        end
-        judged++;
+        on_grid++;
       end
       if (errors == errors_before) begin
         clean++;
@@ -327,24 +364,38 @@ task automatic evaluate_packets();
 
   $display("packets: %0d received, %0d required, %0d undisturbed, %0d correct, %0d truncated, %0d pages",
            received, expected_count, undisturbed, clean, truncated_received, pages_received);
-  if (undisturbed > 0) begin
-    $display("stamp after the address end: %0d to %0d core cycles", air_min, air_max);
+  if (on_grid > 0) begin
+    $display("stamp after the deciding bin set: %0d to %0d core cycles over %0d packets", deciding_min,
+             deciding_max, on_grid);
   end
   if (judged > 0) begin
     $display("latency: %0d to %0d core cycles over %0d packets", latency_min, latency_max, judged);
+    for (int index = 0; index < 3; index++) begin
+      if (lane_count[index] > 0) begin
+        $display("latency in lane %0d: %0d to %0d core cycles over %0d packets", index, lane_min[index],
+                 lane_max[index], lane_count[index]);
+      end
+    end
     $display("FIGURE latency_cycles %0d", latency_max);
     $display("FIGURE latency_spread %0d", latency_max - latency_min);
-    if (latency_max > LATENCY_LIMIT) begin
-      fail($sformatf("latency %0d cycles, over the limit of %0d", latency_max, LATENCY_LIMIT));
-    end
-    if (latency_max - latency_min > LATENCY_SPREAD_LIMIT) begin
-      fail($sformatf("latency spread %0d cycles, over the limit of %0d", latency_max - latency_min,
-                     LATENCY_SPREAD_LIMIT));
+  end
+  if (latency_judged) begin
+    if (judged == 0) begin
+      fail("no packet to judge the latency on");
+    end else begin
+      if (latency_max > LATENCY_LIMIT) begin
+        fail($sformatf("latency %0d cycles, over the limit of %0d", latency_max, LATENCY_LIMIT));
+      end
+      if (latency_max - latency_min > LATENCY_SPREAD_LIMIT) begin
+        fail($sformatf("latency spread %0d cycles, over the limit of %0d", latency_max - latency_min,
+                       LATENCY_SPREAD_LIMIT));
+      end
     end
   end
 
-  if (packets_register_valid && packets_register[15:0] != received[15:0]) begin
-    fail($sformatf("PACKETS reads %0d, %0d packets received", packets_register[15:0], received));
+  if (packets_register_valid && packets_register[15:0] != 16'(received - received_base)) begin
+    fail($sformatf("PACKETS reads %0d, %0d packets received", packets_register[15:0],
+                   received - received_base));
   end
 
   if (figures_enabled) begin
@@ -352,8 +403,8 @@ task automatic evaluate_packets();
     if (undisturbed > 0) begin
       $display("FIGURE workload_cycles %0d", last_core_edge - edge_core[first_edge]);
     end
-    if (judged != undisturbed) begin
-      fail($sformatf("%0d workload packets off the frame grid", undisturbed - judged));
+    if (on_grid != undisturbed) begin
+      fail($sformatf("%0d workload packets off the frame grid", undisturbed - on_grid));
     end
   end
 endtask

@@ -128,6 +128,7 @@ module blerx_tb;
   `include "bench_pace.svh"
   `include "bench_runs.svh"
   `include "bench_restart.svh"
+  `include "bench_sequence.svh"
 
   // ADC clock and data. Sample n of a play is driven 2 ns after edge n of
   // the play and captured by the chip on edge n + 1. Even edges rise. A play
@@ -195,6 +196,8 @@ module blerx_tb;
       "reset_all":  run_reset_all();
       "ppm_fast":   run_ppm(1);
       "ppm_slow":   run_ppm(0);
+      "ppm":        run_ppm_both();
+      "latency":    run_latency();
       "hold":       run_hold();
       default:      fail({"unknown run ", test_name});
     endcase
