@@ -14,7 +14,7 @@ all: place
 # Bench, mutants and the pre-route checks that CI runs
 test: check-cases bench units place early check-floorplan
 
-bench:
+bench: built-cases
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench
 
 units:

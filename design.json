@@ -87,17 +87,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=single",
-      "+test=errors",
-      "+test=ring",
-      "+test=bist",
-      "+test=reset_core",
-      "+test=reset_adc",
-      "+test=reset_ring",
-      "+test=reset_all",
-      "+test=ppm",
+      "+test=single+errors",
+      "+test=ring+bist",
+      "+test=reset_core+reset_adc+reset_ring+reset_all",
+      "+test=ppm_fast+ppm_slow",
       "+test=hold",
-      "+test=latency"
+      "+test=latency",
+      "+test=advertising",
+      "+test=cut_bist+cut_off",
+      "+test=noise",
+      "+test=clean",
+      "+test=offset"
     ],
     "timescale": "1ns/1ps"
   },

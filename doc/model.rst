@@ -106,7 +106,13 @@ out of reach of a match within two, or within its entry's limit from release
 1.1 on (section Limits of release 1.1). The best alignment is refined to a
 fraction of a bin sample from the correlation's peak. The frequency offset
 is taken as the mean of the 8 preamble bits and removed before the PDU is
-sliced, dewhitened and checked.
+sliced, dewhitened and checked. Where it is over 40 kHz it is removed
+before the address is sliced as well, so that carriers up to the Core
+Specification's 150 kHz off are found. Below 40 kHz the estimate of eight
+bits is about as large as the offset itself, and removing it moved an
+inverted address bit of the error case across. Only data channel headers
+have a CP bit, so on RF channels 0, 12 and 39 the receiver takes bit 5 of
+the header as ChSel and reads no CTEInfo.
 
 For every case ``make check-cases`` requires that each packet meant to be
 received matches exactly once with no more address errors than were sent,
@@ -119,11 +125,16 @@ address errors never matches within two. Results on the committed cases:
 case      samples received  rejected  PDU bit      completing      smallest
                                       errors       sample error    eye
 ========= ======= ========= ========= ============ =============== ===========
-workload  35,040  40        0         0 of 1,728   -2.2 to +2.5    0.35
+workload  35,040  40        0         0 of 1,704   -2.2 to +2.5    0.35
 single    29,952  2         0         0 of 80      -0.3 to +2.0    0.47
 errors    40,000  9         9         0 of 304     -1.2 to +3.8    0.39
 traffic   30,000  12        0         0 of 392     -3.4 to +1.9    0.40
 restart   10,368  40        0         0 of 960     -2.2 to +3.2    0.36
+advert.   125,160 12        0         0 of 2,280   -1.5 to +1.5    0.38
+cut       165,192 16        0         0 of 6,864   -2.1 to +3.2    0.35
+noise     868,048 3,000     0         0 of 71,400  -3.6 to +4.4    0.31
+clean     453,328 720       0         0 of 22,952  -1.4 to +1.6    0.48
+offset    103,888 160       0         0 of 5,120   -1.2 to +1.3    0.47
 ========= ======= ========= ========= ============ =============== ===========
 
 The table is from the float bank. The eye is the smallest decision value
@@ -191,39 +202,61 @@ entry address      CRC initial value
 1     0x71764129   0x3A5C9B
 ===== ============ ==================
 
-========= ===================================================================
-case      content
-========= ===================================================================
-workload  All 40 channels start at sample 2,048 with 1 to 4 payload bytes and
-          a 160 us tone extension (82 IQ pairs). The last packet ends at
-          sample 28,928, 280 us or 40,320 core cycles after the first sample.
-single    A 3-byte packet without a tone extension on channel 8 at sample
-          2,048, then a 2-byte packet with a 16 us extension (10 pairs) on
-          channel 27 at sample 16,000, after the first has ended.
-errors    Eighteen 2-byte packets 16 us apart on eighteen channels, six on
-          each lane. The inverted address bits are chosen by hand so that
-          each lane meets every case of its byte and nibble counts: one
-          error in the upper nibble of three bytes, three errors in one
-          nibble or in one byte, two in one nibble, and the last bit (bit
-          31, which the lane decides in the visit that compares) with one or
-          two others. Bit 0 is never inverted. The nine packets with 3
-          errors must not be received. One packet without address errors
-          has one CRC bit inverted, so its CRC good flag is 0, and two carry
-          a 16 us extension.
-traffic   Two packets on each of channels 2, 9, 16, 23, 30 and 37, which
-          cover each residue of the bin index modulo 3 twice. A new packet
-          starts on each channel about every 120 us, and the channels are
-          staggered by 8 us so packets overlap all the time. Packets carry
-          1 to 3 bytes, and two carry a 16 us extension. No
-          packet lasts over 112 us.
-restart   A 1-byte packet on every channel, starting from sample 220 on, each
-          at its own phase of the symbol (53 samples further on for each
-          channel, modulo 96). Its sample 0 lies 3 bin sets after the ADC
-          reset instead of 20, so the packets ramp up within the first 9 bin
-          sets after the reset, while the delay line still holds samples
-          from before it. The last 960 samples are noise alone, which the
-          testbench plays to fill the delay line first.
-========= ===================================================================
+============ ===================================================================
+case         content
+============ ===================================================================
+workload     All 40 channels start at sample 2,048 with 1 to 4 payload bytes,
+             and the 37 data channels carry a 160 us tone extension (82 IQ
+             pairs). The packets on RF channels 0, 12 and 39 have none, because
+             there bit 5 of the header is ChSel and not CP. The last packet ends
+             at sample 28,928, 280 us or 40,320 core cycles after the first
+             sample.
+single       A 3-byte packet without a tone extension on channel 8 at sample
+             2,048, then a 2-byte packet with a 16 us extension (10 pairs) on
+             channel 27 at sample 16,000, after the first has ended.
+errors       Eighteen 2-byte packets 16 us apart on eighteen channels, six on
+             each lane. The inverted address bits are chosen by hand so that
+             each lane meets every case of its byte and nibble counts: one
+             error in the upper nibble of three bytes, three errors in one
+             nibble or in one byte, two in one nibble, and the last bit (bit
+             31, which the lane decides in the visit that compares) with one or
+             two others. Bit 0 is never inverted. The nine packets with 3
+             errors must not be received. One packet without address errors
+             has one CRC bit inverted, so its CRC good flag is 0, and two carry
+             a 16 us extension.
+traffic      Two packets on each of channels 2, 9, 16, 23, 30 and 37, which
+             cover each residue of the bin index modulo 3 twice. A new packet
+             starts on each channel about every 120 us, and the channels are
+             staggered by 8 us so packets overlap all the time. Packets carry
+             1 to 3 bytes, and two carry a 16 us extension. No
+             packet lasts over 112 us.
+restart      A 1-byte packet on every channel, starting from sample 220 on, each
+             at its own phase of the symbol (53 samples further on for each
+             channel, modulo 96). Its sample 0 lies 3 bin sets after the ADC
+             reset instead of 20, so the packets ramp up within the first 9 bin
+             sets after the reset, while the delay line still holds samples
+             from before it. The last 960 samples are noise alone, which the
+             testbench plays to fill the delay line first.
+advertising  ADV_IND (header byte 0 0x60, ChSel 1 and TxAdd 1) with Length 6
+             to 37 and random payload, four on each of RF channels 0, 12 and 39,
+             40 us apart on a channel, with entry 0's address and CRC initial
+             value.
+cut          Four packets of Length 200 on channels 7, 17, 24 and 31 (lanes 0,
+             1, 2 and 0), starting 3 us apart from sample 2,048, then from
+             sample 36,000 on one short packet on each of twelve other channels.
+             The long packets stay on air to the end of the case.
+noise        3,000 packets of 0 to 2 payload bytes in 75 rounds of 120 us, one
+             on every channel in each round, each with its own carrier offset
+             within 20 kHz, phase and start within the first 4 us of the round.
+             Written at build time.
+clean        As noise, with no noise, 0 to 4 payload bytes, A from 2.2 to 2.7
+             LSB for each packet, and 36 rounds of 130 us on even and odd
+             channels in turn (720 packets). Both entries are written with
+             MAX_ERRORS 0. Written at build time.
+offset       As clean, with A = 3.0 LSB and the carrier exactly 150 kHz above
+             or below the channel centre, in 8 rounds (160 packets), and both
+             entries at MAX_ERRORS 2.
+============ ===================================================================
 
 The workload sets the throughput figure. Each packet returns 4 stamp bytes,
 4 to 7 PDU bytes, a pad byte when needed and 164 IQ bytes, which is 8 pages,

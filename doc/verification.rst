@@ -107,8 +107,11 @@ bin sample early or late on some channels, and the model follows it. In the
 workload, six of the 40 channels decide one bin sample (36 cycles) before
 the others, and one traffic packet one bin sample after.
 
-Every packet that no reset, BIST or hold disturbed is judged for latency
-from its completing sample, in every run. Every run with judged packets
+Every packet that no reset, BIST or hold disturbed and that is received
+right is judged for latency from its completing sample, in every run. Every
+such packet must also lie in the host's window of the interface document
+(section Time stamps), 223 to 332 cycles after its completing sample. Every
+run with judged packets
 prints the largest latency as ``latency_cycles`` and the largest less the
 smallest as ``latency_spread``, and one line for each lane. Only the latency
 run fails on the specification's limits of 300 cycles and a spread of one
@@ -118,28 +121,39 @@ The stamp is also held to the deciding bin set. A packet of the first play
 after such a reset, with no reset, BIST or stop of reception before its
 deciding bin set, must carry a stamp 115 or 116 cycles after the capture of
 the newest sample of that bin set (``STAMP_LATENCY`` and 3 or 4 cycles of
-crossing), in every run. Every run also fails a packet whose stamp lies less
-than ``STAMP_LATENCY`` after its completing sample.
+crossing), in every run. Where the model's lane does not open a packet of a
+receiver case (section Runs), the packet has no deciding bin set and only its
+window is held.
 
 A packet that ends early because reception was stopped or pages ran out must
 carry the truncated flag, and its bytes must be an exact prefix of the whole
 packet. With no IQ pairs the pad byte may be left out, because the interface
 document does not say whether it follows a packet without a tone extension.
+A packet that an ADC reset cut while it was open must still close, with CRC
+good 0 and its bytes an exact prefix of the whole packet, with or without the
+truncated flag.
+
+At the end of each run the bench prints the packets that had to arrive and
+did not, those received wrong, those that match no packet of the case, and
+the stamps outside the host's window.
 
 Runs
 ----
 
-Each run simulates 0.4 to 1.1 ms of chip time. The traffic case
-has two rounds of six packets, and several runs play its first round (17,000
-samples) a second time after a 20 us quiet gap to show that reception
-recovers.
+Sign-off allows a bench twelve runs, so a run may join several of the parts
+below with ``+`` (``+test=ring+bist``). Each part after the first starts
+from a power-on reset, and the packets of every part are evaluated at the end
+of the run. The traffic case has two rounds of six packets, and several
+parts play its first round (17,000 samples) a second time after a 20 us
+quiet gap to show that reception recovers.
 
 ============ =================================================================== ========
 run          what it drives and checks                                           findings
 ============ =================================================================== ========
 workload     The AA table is programmed and reception enabled, then the           R2, R8
-             workload case is played: 40 packets, one on every channel, with a
-             160 us tone extension. All 40 must arrive whole with 82 IQ pairs,
+             workload case is played: 40 packets, one on every channel, 37 of
+             them with a 160 us tone extension. All 40 must arrive whole, with
+             82 IQ pairs on the data channels and none on RF 0, 12 and 39,
              STATUS bits 4:0 clear (no queue overflow), PACKETS 40. Prints the
              figures below. Its activity is the peak power load.
 single       One short packet on an idle chip and a second one with a 16 us      R2
@@ -194,13 +208,13 @@ reset_ring   A frame cut by ``ring_rst_n`` after a random number of bits, a     
 reset_all    All three resets for 1 us together at a random point, a ring read   R4, R5
              in the first cycle after, registers at reset values, then
              reprogramming and the replayed round.
-ppm          ``adc_clk`` 0.1% fast with the traffic case: every packet whole,    R1
+ppm_fast     ``adc_clk`` 0.1% fast with the traffic case: every packet whole,    R1
              FIFO status clear, the stamps judged on every packet while
              frames of 34 cycles come about every 58 frames. Then 10% fast
              for 20 us: FIFO_OVERFLOW is set, a W1C while overflows continue
-             leaves it set, and at the nominal rate it clears. After a
-             power-on reset the same with ``adc_clk`` 0.1% slow (frames of 38
-             cycles), then 10% slow, which must set FIFO_UNDERFLOW.
+             leaves it set, and at the nominal rate it clears.
+ppm_slow     As ppm_fast with ``adc_clk`` 0.1% slow (frames of 38 cycles), then  R1
+             10% slow, which must set FIFO_UNDERFLOW.
 hold         Workload case with ``out_hold`` high from 2 us before the first     R7
              tone extension to 5 us after the last one ends. Every packet must
              arrive with its first page, in sequence, with no page lost and no
@@ -219,13 +233,72 @@ hold         Workload case with ``out_hold`` high from 2 us before the first    
 latency      The workload case, then after a power-on reset the traffic case,
              both received whole. The latency from the completing sample must
              be at most 300 cycles on every packet and spread over at most
-             one cycle. It fails on the present chip (section Results).
+             one cycle.
+advertising  ADV_IND with ChSel 1 and TxAdd 1 (header byte 0 0x60), Length 6
+             to 37, four on each advertising channel (RF 0, 12 and 39) at the
+             model document's level. Each must come out whole with CRC good
+             1 and no IQ pairs, since these headers have no CP bit.
+cut_bist     The cut case: four packets of Length 200 on four channels (two
+             on lane 0). 100 us after the first address ended ``adc_rst_n``
+             falls for 11 us, and during it CONTROL is written 0x3 (BIST with
+             RX_ENABLE 1). The four packets must close with CRC good 0, BIST
+             must set BIST_DONE within 6,000 core cycles and 200 us of the
+             request, and twelve short packets on other channels played after
+             BIST must arrive whole.
+cut_off      As cut_bist, but CONTROL is written 0x0 during the ADC reset and
+             0x2 (BIST with RX_ENABLE 0) 20 us after it. The short packets
+             played after BIST must not appear, and must arrive whole once
+             RX_ENABLE is written 1.
+noise        The noise case: 3,000 packets of Length 0 to 2 on all 40
+             channels in rounds of 120 us, each at A = 2.2 LSB with the model
+             document's noise, its own carrier offset within 20 kHz, phase
+             and start. Every packet whole with CRC good 1, so that a loss
+             rate of 0.1% shows (95% of the time).
+clean        The clean case: 720 packets of Length 0 to 4 with no noise, A
+             from 2.2 to 2.7 LSB, twenty channels at a time, both entries at
+             MAX_ERRORS 0 and the addresses sent exactly. Every packet whole.
+offset       The offset case: 160 clean packets of Length 0 to 4 at A = 3.0
+             LSB with the carrier exactly 150 kHz above or below the channel
+             centre, twenty channels at a time. Every packet whole.
 ============ =================================================================== ========
 
 Around a reset the bench excuses the packets that overlap it, from the
 assertion to 2,600 samples (27 us) after the chip is receiving again, which
 is what the receivers need for their offset estimate. These packets may be
-lost, or end with a bad CRC. All others must arrive.
+lost, or end with a bad CRC. All others must arrive, and so must the packets
+that cut_bist and cut_off cut.
+
+The twelve runs join the parts as below. The times are from one bench-only
+run, each run alone after another on the shared build machine, so they vary
+by about a fifth from one run to the next. Together the runs take about 51
+to 57 s, more than the 40 s that sign-off asks for, and sign-off notes that
+this slows its gate-level and mutant runs. We kept the noise and clean cases
+at the size at which a loss rate of 0.1% and 0.3% shows, and wrote them at
+build time (``make built-cases``, about two minutes), because their files
+would add 5 MB to the repository.
+
+================================================ ========== ========
+run                                              chip time  run time
+================================================ ========== ========
+``workload``                                     0.46 ms    1.0 s
+``single+errors``                                2.13 ms    4.3 s
+``ring+bist``                                    1.62 ms    2.9 s
+``reset_core+reset_adc+reset_ring+reset_all``    3.57 ms    6.8 s
+``ppm_fast+ppm_slow``                            0.99 ms    1.7 s
+``hold``                                         2.18 ms    3.0 s
+``latency``                                      0.87 ms    1.7 s
+``advertising``                                  1.39 ms    3.0 s
+``cut_bist+cut_off``                             1.59 ms    2.6 s
+``noise``                                        9.13 ms    18.6 s
+``clean``                                        4.79 ms    9.3 s
+``offset``                                       1.17 ms    2.1 s
+================================================ ========== ========
+
+The receiver cases (advertising, noise, clean and offset) were written by
+the model for the present lane, whose bit-exact model does not open every
+packet in them. Such a packet carries no deciding bin set in
+``expect.mem``, and the cases must be written again with the model of a
+mended lane.
 
 Figures
 -------
@@ -267,36 +340,36 @@ Results
 -------
 
 The bench was first debugged against a behavioural stand-in of the chip that
-is not part of the repository. In bench-only runs of this bench
-(``signoff run signoff/blerx_chip.toml --only lock,design,bench``), eleven
-runs pass and the latency run fails. The workload returns its 40 packets
-whole in 41,885 cycles. Every packet on the frame grid carries its stamp 115
-or 116 cycles after the newest sample of its deciding bin set, but from the
-completing sample the latency misses both of the specification's limits:
+is not part of the repository. In a bench-only run of this bench
+(``signoff run signoff/blerx_chip.toml --only lock,design,bench``), the six
+runs of parts that were there before the receiver cases pass, and the
+latency run and the five runs of the receiver cases fail. The workload
+returns its 40 packets whole in 41,502 cycles. Every packet on the frame
+grid carries its stamp 115 or 116 cycles after the newest sample of its
+deciding bin set, but from the completing sample the latency misses both of
+the specification's limits:
 
-============ ======== ================= ======== =========================
-run          judged   latency, cycles   spread   deciding bin set, cycles
-============ ======== ================= ======== =========================
-workload     40       247 to 283        36       115 (40 packets)
-single       2        271 to 283        12       115 (2)
-errors       9        248 to 284        36       115 to 116 (9)
-bist         6        282 to 318        36
-reset_core   47       239 to 305        66       116 (40)
-reset_adc    12       270 to 306        36
-reset_ring   12       247 to 319        72       115 to 116 (12)
-reset_all    6        273 to 309        36
-ppm          24       247 to 320        73       115 to 116 (24)
-hold         39       231 to 303        72
-latency      52       247 to 320        73       115 to 116 (52)
-============ ======== ================= ======== =========================
+================================================ ======== ================= ========
+run                                              judged   latency, cycles   spread
+================================================ ======== ================= ========
+``workload``                                     40       248 to 284        36
+``single+errors``                                47       247 to 284        37
+``ring+bist``                                    6        282 to 318        36
+``reset_core+reset_adc+reset_ring+reset_all``    76       238 to 319        81
+``ppm_fast+ppm_slow``                            24       247 to 320        73
+``hold``                                         39       231 to 303        72
+``latency``                                      52       247 to 320        73
+``noise``                                        2,992    220 to 319        99
+``clean``                                        717      256 to 302        46
+``offset``                                       92       257 to 297        40
+================================================ ======== ================= ========
 
-So ``bench_max_latency_cycles`` is 320 and ``bench_max_latency_spread`` 73.
-Over all 249 judged packets together the latency lies between 231 and 320
-cycles, in lane 0 between 231 and 305, in lane 1 between 239 and 300 and in
-lane 2 between 247 and 320. On a single channel it spreads by 2 (channels 6
-and 39) to 53 cycles (channels 2, 16 and 23). The latency over 300 comes
-from channel 30 in lane 2, whose lane decided the last address bit one bin
-set late in the traffic case.
+Sign-off takes figures only from runs that pass, so
+``bench_max_latency_cycles`` is 320 and ``bench_max_latency_spread`` 81.
+The latency over 300 comes from channel 30 in lane 2, whose lane decided the
+last address bit one bin set late in the traffic case. In the noise case one
+packet received right carries its stamp 220 cycles after its completing
+sample, one bin set early and outside the host's window.
 
 The cause lies in the lane (demodulator section, Latency). The tag follows
 the completing sample by the FIFO crossing, the prototype's group delay and
@@ -304,6 +377,33 @@ the distance from the end of the last address bit to the bin sample on which
 the lane decides it. That distance lies anywhere within one bin sample (36
 cycles), and a timing loop that sits one bin sample early or late moves it
 by 36 cycles more.
+
+The receiver runs fail on the present RTL as follows. In each of them the
+bit-exact lane model, run while the cases were written, misses the same
+packets as the chip.
+
+====================== ======== ======= ======= ============================================
+run                    required lost    wrong   how it fails
+====================== ======== ======= ======= ============================================
+``advertising``        12       5       7       Every ADV_IND that opens reads payload byte 0
+                                                as CTEInfo: CRC good 0, 35 to 286 data bytes
+                                                for 12 to 34, and on six of them 14 to 126
+                                                IQ pairs for none. The other 5 come while the
+                                                misframed packet before them on their channel
+                                                is still open.
+``cut_bist+cut_off``   32       32      0       In both inputs STATUS still reads 0x200
+                                                (BIST_PENDING) 244 us after the request, the
+                                                four cut packets never close, and the twelve
+                                                packets played after it are lost.
+``noise``              3,000    5       4       Three packets with wrong header or payload
+                                                bits and CRC good 0, one with a wrong Length
+                                                (50 data bytes for 8, stamp 396 cycles after
+                                                its completing sample), whose channel then
+                                                lost three of the five, and one packet
+                                                stamped 220 cycles after it.
+``clean``              720      3       0       Three packets never come out.
+``offset``             160      68      0       68 packets never come out.
+====================== ======== ======= ======= ============================================
 
 A separate simulation with a monitor on the frame
 controller counted frames of 34 cycles about every 58 frames at 0.1% fast
@@ -561,15 +661,6 @@ on a wrong expected rule, with a written 3 taken as a limit of 3 in the
 bench (996 of 22,525 checks), and with its named error patterns left empty,
 which its coverage check reports (20 failures). An empty pattern list had
 passed unnoticed before that check was added.
-
-With the latency judged from the completing sample, the patched copy
-behaves as release 1.0 (``signoff run signoff/blerx_chip_aa_errors.toml
---only lock,design,bench`` after ``make aa-copy``). Eleven runs pass, and the
-latency run fails with 247 to 319 cycles, a spread of 72. Over the 284 judged
-packets of every run the latency lies between 231 and 320 cycles (lane 0 231
-to 303, lane 1 238 to 300, lane 2 247 to 320), the largest spread within a
-run is 73 (ppm), and every packet on the frame grid carries its stamp 115 or
-116 cycles after its deciding bin set.
 
 Four-state reset simulation
 ---------------------------

@@ -17,7 +17,10 @@ def channel_offset(channel):
 
 
 def band(packets, length, noise_power=NOISE_POWER, amplitude=CHANNEL_AMPLITUDE, seed=0):
-    """Complex band before quantisation: every packet at its carrier, plus white noise."""
+    """Complex band before quantisation: every packet at its carrier, plus white noise.
+
+    A packet's own amplitude, where it has one, replaces the common one.
+    """
     generator = np.random.default_rng(seed)
     samples = np.zeros(length, dtype=complex)
     for packet in packets:
@@ -26,7 +29,8 @@ def band(packets, length, noise_power=NOISE_POWER, amplitude=CHANNEL_AMPLITUDE, 
         keep = (index >= 0) & (index < length)
         frequency = channel_offset(packet.channel) + packet.frequency_offset
         carrier = np.exp(1j * (2 * np.pi * frequency * index[keep] / SAMPLE_RATE + packet.phase))
-        samples[index[keep]] += amplitude * wave[keep] * carrier
+        level = amplitude if packet.amplitude is None else packet.amplitude
+        samples[index[keep]] += level * wave[keep] * carrier
     deviation = np.sqrt(noise_power / 2)
     samples += deviation * (generator.standard_normal(length) + 1j * generator.standard_normal(length))
     return samples

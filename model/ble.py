@@ -98,7 +98,7 @@ class Packet:
 
     def __init__(self, channel, entry, access_address, crc_initial, payload, start,
                  cte_time=0, cte_type=0, aa_errors=(), crc_error=False,
-                 nesn=0, sn=0, md=0, llid=2, frequency_offset=0.0, phase=0.0):
+                 nesn=0, sn=0, md=0, llid=2, frequency_offset=0.0, phase=0.0, amplitude=None):
         self.channel = channel
         self.entry = entry
         self.access_address = access_address
@@ -115,6 +115,7 @@ class Packet:
         self.llid = llid
         self.frequency_offset = frequency_offset
         self.phase = phase
+        self.amplitude = amplitude
 
     def pdu(self):
         cp = 1 if self.cte_time else 0
@@ -167,6 +168,21 @@ class Packet:
             step = int(np.round(256 * turns)) % 256
             steps.append(step - 256 if step >= 128 else step)
         return steps
+
+
+class AdvertisingPacket(Packet):
+    """Advertising physical channel PDU, whose header has no CP bit.
+
+    Header byte 0 holds PDU Type in bits 3:0, ChSel in bit 5, TxAdd in bit 6
+    and RxAdd in bit 7 (Core Specification, Vol 6, Part B, section 2.3).
+    """
+
+    def __init__(self, channel, entry, access_address, crc_initial, payload, start, header=0x60, **options):
+        super().__init__(channel, entry, access_address, crc_initial, payload, start, **options)
+        self.header = header
+
+    def pdu(self):
+        return bytes([self.header, len(self.payload)]) + self.payload
 
 
 def gaussian_kernel():

@@ -221,31 +221,41 @@ OPEN_DISTANCE = 112
 OPEN_WINDOW = 48
 
 
-def deciding_samples(words, packets, entries, lead_frames):
+def deciding_samples(words, packets, entries, lead_frames, strict=True):
     """Newest sample of the deciding bin set of every packet, or None.
 
     The stream is taken to start lead_frames frames after an ADC reset, with
     zeros before it, so that frame k of the case is frame lead_frames + k of
     the lanes. Samples are counted from the case's sample 0. A packet that
     must be received and has no OPEN, and an OPEN that belongs to no packet,
-    raise an error.
+    raise an error. With strict False they are counted instead, and the
+    result is returned with the number of packets missed and of stray OPENs.
     """
     real, imag = unpack(words)
     lead = np.zeros(lead_frames * channelizer.HOP)
     bins = channelizer.channelize(np.concatenate([lead, real]) + 1j * np.concatenate([lead, imag]))
     result = [None] * len(packets)
+    stray = 0
     for channel in sorted(set(packet.channel for packet in packets)):
         for frame, entry in opens(bins[:, channel_bin(channel)], channel, entries):
             newest = (frame - lead_frames) * channelizer.HOP + channelizer.HOP - 1
             owners = [index for index, packet in enumerate(packets) if packet.channel == channel
                       and abs(newest - packet.completing_sample() - OPEN_DISTANCE) <= OPEN_WINDOW]
-            if len(owners) != 1 or result[owners[0]] is not None:
-                raise ValueError(f"channel {channel}: OPEN in frame {frame} belongs to no single packet")
-            if packets[owners[0]].entry != entry:
+            if len(owners) == 1 and result[owners[0]] is None and packets[owners[0]].entry == entry:
+                result[owners[0]] = newest
+                continue
+            if strict and len(owners) == 1 and result[owners[0]] is None:
                 raise ValueError(f"channel {channel}: OPEN in frame {frame} with entry {entry}")
-            result[owners[0]] = newest
+            if strict:
+                raise ValueError(f"channel {channel}: OPEN in frame {frame} belongs to no single packet")
+            stray += 1
+    missed = 0
     for packet, newest in zip(packets, result):
         if (newest is not None) != (len(packet.aa_errors) <= entry_limit(entries[packet.entry])):
-            raise ValueError(f"channel {packet.channel}: packet completing at sample "
-                             f"{packet.completing_sample()} {'opened' if newest is not None else 'not opened'}")
-    return result
+            if strict:
+                raise ValueError(f"channel {packet.channel}: packet completing at sample "
+                                 f"{packet.completing_sample()} {'opened' if newest is not None else 'not opened'}")
+            missed += 1
+    if strict:
+        return result
+    return result, missed, stray

@@ -8,8 +8,8 @@ import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from adc import band, pack, quantise
-from ble import SYMBOL_SAMPLES, Packet
+from adc import NOISE_POWER, band, pack, quantise
+from ble import SYMBOL_SAMPLES, AdvertisingPacket, Packet, channel_index
 from case_files import LEAD_FRAMES, expect_words, write_adc, write_expect
 from lane import deciding_samples
 
@@ -41,13 +41,20 @@ def packet(generator, offsets, channel, entry, start, payload_bytes, cte_time=0,
                   phase=float(generator.uniform(0, 2 * np.pi)), **options)
 
 
+def advertising_channel(channel):
+    return channel_index(channel) >= 37
+
+
+# Data channel packets on the advertising channels (RF 0, 12 and 39) have no
+# tone extension, because there bit 5 of the header is ChSel and not CP
 def workload(generator):
     offsets = channel_offsets(generator)
     packets = []
     for channel in range(40):
         entry = int(generator.integers(0, 2))
         payload_bytes = int(generator.integers(1, 5))
-        packets.append(packet(generator, offsets, channel, entry, LEAD_IN, payload_bytes, cte_time=20))
+        cte_time = 0 if advertising_channel(channel) else 20
+        packets.append(packet(generator, offsets, channel, entry, LEAD_IN, payload_bytes, cte_time=cte_time))
     return packets, 35040
 
 
@@ -191,6 +198,125 @@ def limits(generator, number):
     return packets, LIMIT_LENGTH
 
 
+# ADV_IND with ChSel 1 and TxAdd 1 (header byte 0 = 0x60) on the three
+# advertising channels, Length 6 to 37, each channel's packets 40 us apart
+ADVERTISING_HEADER = 0x60
+ADVERTISING_PACKETS = 4
+ADVERTISING_GAP = 40 * SYMBOL_SAMPLES
+
+
+def advertising(generator):
+    offsets = channel_offsets(generator)
+    address, crc_initial, _ = ENTRIES[0]
+    packets = []
+    for order, channel in enumerate(channel for channel in range(40) if advertising_channel(channel)):
+        start = LEAD_IN + 3 * order * SYMBOL_SAMPLES
+        for _ in range(ADVERTISING_PACKETS):
+            length = int(generator.integers(6, 38))
+            payload = generator.integers(0, 256, length).tolist()
+            candidate = AdvertisingPacket(channel, 0, address, crc_initial, payload, start,
+                                          header=ADVERTISING_HEADER, frequency_offset=float(offsets[channel]),
+                                          phase=float(generator.uniform(0, 2 * np.pi)))
+            packets.append(candidate)
+            start = candidate.end() + ADVERTISING_GAP
+    return packets, max(item.end() for item in packets) + 1000
+
+
+# ADC reset with packets open: four packets of Length 200 on four channels
+# (two on lane 0), cut by the testbench, then short packets on twelve channels
+# from CUT_REPLAY on, which it plays after BIST. The long packets go on
+# through the replay, on channels of their own.
+CUT_LENGTH = 200
+CUT_REPLAY = 36000
+
+
+def cut(generator):
+    offsets = channel_offsets(generator)
+    lanes = lane_channels()
+    long_channels = [lanes[0][2], lanes[1][5], lanes[2][8], lanes[0][10]]
+    packets = []
+    for order, channel in enumerate(long_channels):
+        start = LEAD_IN + 3 * order * SYMBOL_SAMPLES
+        packets.append(packet(generator, offsets, channel, order % 2, start, CUT_LENGTH))
+    others = [channel for channel in range(40) if channel not in long_channels]
+    for order, channel in enumerate(generator.permutation(others)[:12].tolist()):
+        start = CUT_REPLAY + LEAD_IN + order * SYMBOL_SAMPLES
+        packets.append(packet(generator, offsets, channel, int(generator.integers(0, 2)), start,
+                              int(generator.integers(1, 4))))
+    return packets, max(item.end() for item in packets) + 1000
+
+
+# Rounds of short packets on many channels at once, each packet at its own
+# carrier offset, phase and start within the round. The start moves over
+# 4 us, which covers every phase of the bin sets.
+ROUND_JITTER = 4 * SYMBOL_SAMPLES
+
+
+def rounds(generator, count, round_samples, channels_for_round, lengths, max_offset_hz,
+           amplitudes=None):
+    packets = []
+    for number in range(count):
+        begin = LEAD_IN + number * round_samples
+        for channel in channels_for_round(number):
+            entry = int(generator.integers(0, 2))
+            payload_bytes = int(generator.integers(lengths[0], lengths[1] + 1))
+            offset = max_offset_hz(generator)
+            level = None if amplitudes is None else float(generator.uniform(*amplitudes))
+            start = begin + int(generator.integers(0, ROUND_JITTER))
+            payload = generator.integers(0, 256, payload_bytes).tolist()
+            bits = generator.integers(0, 2, 3).tolist()
+            address, crc_initial, _ = ENTRIES[entry]
+            packets.append(Packet(channel, entry, address, crc_initial, payload, start,
+                                  nesn=bits[0], sn=bits[1], md=bits[2], frequency_offset=offset,
+                                  phase=float(generator.uniform(0, 2 * np.pi)), amplitude=level))
+    return packets, LEAD_IN + count * round_samples + 2000
+
+
+def every_channel(number):
+    return range(40)
+
+
+def half_of_the_channels(number):
+    return range(number % 2, 40, 2)
+
+
+def within_20_khz(generator):
+    return float(generator.uniform(-MAX_OFFSET_HZ, MAX_OFFSET_HZ))
+
+
+# The model document's level on every channel at once: 3,000 packets of
+# Length 0 to 2 in 75 rounds of 120 us, so that a loss rate of 0.1% shows
+NOISE_ROUNDS = 75
+NOISE_ROUND = 120 * SYMBOL_SAMPLES
+
+
+def noise(generator):
+    return rounds(generator, NOISE_ROUNDS, NOISE_ROUND, every_channel, (0, 2), within_20_khz)
+
+
+# No noise, A = 2.2 to 2.7 LSB, twenty channels at a time, Length 0 to 4, and
+# both entries at MAX_ERRORS 0: 720 packets
+CLEAN_ROUNDS = 36
+CLEAN_ROUND = 130 * SYMBOL_SAMPLES
+
+
+def clean(generator):
+    return rounds(generator, CLEAN_ROUNDS, CLEAN_ROUND, half_of_the_channels, (0, 4), within_20_khz,
+                  amplitudes=(2.2, 2.7))
+
+
+# No noise, A = 3.0 LSB, carriers exactly 150 kHz above or below the channel
+# centre, the largest offset of the Core Specification, twenty channels at a
+# time: 160 packets
+OFFSET_ROUNDS = 8
+OFFSET_HZ = 150e3
+
+
+def offset(generator):
+    return rounds(generator, OFFSET_ROUNDS, CLEAN_ROUND, half_of_the_channels, (0, 4),
+                  lambda generator: OFFSET_HZ * (1 if generator.integers(0, 2) else -1), amplitudes=(3.0, 3.0))
+
+
 def limit_entries(written):
     return [ENTRIES[entry] + (written[entry],) for entry in range(2)]
 
@@ -206,12 +332,30 @@ CASES = {
 }
 for number, (name, (_, seed)) in enumerate(LIMIT_TABLES.items()):
     CASES[name] = ((lambda generator, number=number: limits(generator, number)), seed)
+CASES.update({
+    "advertising": (advertising, 16),
+    "cut": (cut, 17),
+    "noise": (noise, 18),
+    "clean": (clean, 19),
+    "offset": (offset, 20),
+})
+
+# Cases with no noise, and cases written at build time rather than committed
+NOISE_FREE = {"clean", "offset"}
+BUILT = ["noise", "clean"]
+
+# Cases of which the bit-exact lane need not open every packet. A packet that
+# it does not open carries no deciding bin set, and the lane's misses are
+# printed.
+RECEIVER_CASES = {"advertising", "noise", "clean", "offset"}
 
 
 def case_entries(name):
     """Access-address table of a case, with the written limits where it has them."""
     if name in LIMIT_TABLES:
         return LIMIT_ENTRIES[list(LIMIT_TABLES).index(name)]
+    if name == "clean":
+        return limit_entries((0, 0))
     return ENTRIES
 
 # Frames from the ADC reset to sample 0, where a case differs from LEAD_FRAMES
@@ -225,7 +369,8 @@ def build(name):
     generator = np.random.default_rng(seed)
     packets, length = maker(generator)
     packets.sort(key=lambda item: (item.completing_sample(), item.channel))
-    samples = band(packets, length, seed=seed + 100)
+    noise_power = 0.0 if name in NOISE_FREE else NOISE_POWER
+    samples = band(packets, length, noise_power=noise_power, seed=seed + 100)
     real, imag = quantise(samples)
     return packets, length, pack(real, imag), samples
 
@@ -233,9 +378,16 @@ def build(name):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default="tests/cases")
-    parser.add_argument("cases", nargs="*", default=list(CASES))
+    parser.add_argument("--built", action="store_true", help="only the cases written at build time")
+    parser.add_argument("--committed", action="store_true", help="only the committed cases")
+    parser.add_argument("cases", nargs="*")
     arguments = parser.parse_args()
-    for name in arguments.cases:
+    names = arguments.cases or list(CASES)
+    if arguments.built:
+        names = [name for name in names if name in BUILT]
+    if arguments.committed:
+        names = [name for name in names if name not in BUILT]
+    for name in names:
         packets, length, words, _ = build(name)
         folder = os.path.join(arguments.out, name)
         os.makedirs(folder, exist_ok=True)
@@ -243,7 +395,12 @@ def main():
         entries = case_entries(name)
         write_adc(os.path.join(folder, "adc.mem"), words, command)
         lead = LEAD.get(name, LEAD_FRAMES)
-        deciding = deciding_samples(words, packets, entries, lead)
+        if name in RECEIVER_CASES:
+            deciding, missed, stray = deciding_samples(words, packets, entries, lead, strict=False)
+            print(f"{name}: the bit-exact lane opens {len(packets) - missed} of {len(packets)} packets, "
+                  f"and {stray} times where no packet completes")
+        else:
+            deciding = deciding_samples(words, packets, entries, lead)
         write_expect(os.path.join(folder, "expect.mem"), expect_words(length, entries, packets, deciding, lead),
                      command)
         print(f"{name}: {length} samples, {len(packets)} packets")

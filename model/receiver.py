@@ -59,19 +59,33 @@ def completing_sample(index):
     return metric_time(index) + SYMBOL_SAMPLES / 2 - 0.5
 
 
+# Carrier offset over which the search removes it, in radians per bit (40 kHz)
+CARRIER_LIMIT = 2 * np.pi * 40e3 * 1e-6
+
+
 class Detection:
     pass
 
 
 def search(metric, access_address, limit):
-    """Every alignment whose 32 sliced bits are within limit errors of the address."""
+    """Every alignment whose 32 sliced bits are within limit errors of the address.
+
+    Where the mean of the eight preamble bits before an alignment shows a
+    carrier offset over 40 kHz, the bits are sliced with that offset removed,
+    so that offsets up to the Core Specification's 150 kHz are found. Below
+    it the offset is left in, because the estimate of eight bits is then
+    about as large as the offset and can move a bit of the address across.
+    """
     span = BIN_SAMPLES_PER_BIT * (ACCESS_BITS - 1)
     first = span + BIN_SAMPLES_PER_BIT * PREAMBLE_BITS
     if len(metric) <= first:
         return []
     ends = np.arange(first, len(metric))
     offsets = BIN_SAMPLES_PER_BIT * (ACCESS_BITS - 1 - np.arange(ACCESS_BITS))
-    soft = metric[ends[:, None] - offsets[None, :]]
+    preamble = BIN_SAMPLES_PER_BIT * (ACCESS_BITS + np.arange(PREAMBLE_BITS))
+    carrier = metric[ends[:, None] - preamble[None, :]].mean(axis=1)
+    carrier = np.where(np.abs(carrier) > CARRIER_LIMIT, carrier, 0.0)
+    soft = metric[ends[:, None] - offsets[None, :]] - carrier[:, None]
     expected = np.array(lsb_bits(access_address, ACCESS_BITS))
     errors = ((soft > 0).astype(int) != expected[None, :]).sum(axis=1)
     score = (soft * (2 * expected - 1)[None, :]).sum(axis=1)
@@ -121,7 +135,8 @@ def decode(stream, metric, detection, channel, crc_initial):
         return None
     header = [bit ^ mask for bit, mask in zip(header, white)]
     length = bits_to_bytes(header)[1]
-    cp = (header[5] == 1)
+    # Only the data channel PDU header has a CP bit (channel indices 0 to 36)
+    cp = header[5] == 1 and channel_index(channel) < 37
     count = 2 + (1 if cp else 0) + length
     body, body_values = bits_at(0, 8 * count + 24)
     if body is None:

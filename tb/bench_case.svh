@@ -1,11 +1,11 @@
 // Case files, plays of a case and the packets they should give
 
-localparam int SAMPLE_MAX = 1 << 16;
-localparam int WORD_MAX = 1 << 15;
-localparam int PACKET_MAX = 256;
-localparam int BYTE_MAX = 1 << 14;
+localparam int SAMPLE_MAX = 1 << 20;
+localparam int WORD_MAX = 1 << 17;
+localparam int PACKET_MAX = 4096;
+localparam int BYTE_MAX = 1 << 16;
 localparam int STEP_MAX = 1 << 15;
-localparam int EDGE_MAX = 1 << 18;
+localparam int EDGE_MAX = 1 << 21;
 localparam int SAMPLES_PER_US = 96;
 localparam int ACCESS_SYMBOLS = 40;
 localparam logic [31:0] CASE_FORMAT = 32'hB1E00002;
@@ -55,7 +55,7 @@ int play_first = 0;
 int play_count = 0;
 
 // Packets expected from the plays
-localparam int INSTANCE_MAX = 1024;
+localparam int INSTANCE_MAX = 8192;
 int instances = 0;
 int instance_packet [INSTANCE_MAX];
 int instance_capture [INSTANCE_MAX];
@@ -67,6 +67,7 @@ int instance_end [INSTANCE_MAX];
 int instance_tone [INSTANCE_MAX];
 bit instance_cut [INSTANCE_MAX];
 bit instance_off [INSTANCE_MAX];
+bit instance_must_cut [INSTANCE_MAX];
 int instance_match [INSTANCE_MAX];
 
 // Disturbances in ADC edges: resets, reception stopped, page exhaustion
@@ -120,10 +121,16 @@ function automatic int packet_tail_us(input int packet);
   return (packet_bytes[packet] + 3) * 8 + packet_tone_us(packet);
 endfunction
 
+// In a run of several parts the packets of the earlier parts keep their
+// place, so that their plays can still be evaluated
+bit cases_kept = 1'b0;
+
 task automatic load_case(input string name);
-  case_packets = 0;
-  case_byte_fill = 0;
-  case_step_fill = 0;
+  if (!cases_kept) begin
+    case_packets = 0;
+    case_byte_fill = 0;
+    case_step_fill = 0;
+  end
   add_case(name);
 endtask
 
@@ -236,6 +243,7 @@ task automatic play_case(input int first, input int count);
                                  + (packet_bytes[packet] + 3) * 8 * SAMPLES_PER_US;
       instance_cut[instances] = begin_sample < first || end_sample >= first + count;
       instance_off[instances] = 1'b0;
+      instance_must_cut[instances] = 1'b0;
       instance_match[instances] = -1;
       instances++;
     end

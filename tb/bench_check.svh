@@ -19,6 +19,11 @@ localparam int DECIDING_LOWEST = blerx_pkg::STAMP_LATENCY + 3;
 
 bit latency_judged = 1'b0;
 
+// The host's window for the stamp after the completing sample (interface
+// document, section Time stamps), held in every run
+localparam int HOST_WINDOW_LOW = 223;
+localparam int HOST_WINDOW_HIGH = 332;
+
 bit figures_enabled = 1'b0;
 bit packets_register_valid = 1'b0;
 logic [31:0] packets_register = 32'd0;
@@ -84,9 +89,10 @@ function automatic real pair_phase(input logic [7:0] i_value, input logic [7:0] 
   return $atan2(q_real, i_real) * 128.0 / 3.14159265358979;
 endfunction
 
-// Compare a received packet with its case packet. A truncated packet must be
-// an exact prefix of the whole one.
-task automatic check_packet(input int packet_index, input int item, input bit may_truncate);
+// Compare a received packet with its case packet. A truncated packet, and a
+// packet that an ADC reset cut, must be an exact prefix of the whole one.
+task automatic check_packet(input int packet_index, input int item, input bit may_truncate,
+                            input bit cut);
   int packet;
   int start;
   int length;
@@ -144,6 +150,17 @@ task automatic check_packet(input int packet_index, input int item, input bit ma
       end
     end
     previous_phase = phase;
+  end
+
+  // Cut by an ADC reset: CRC good 0, with or without the truncated flag
+  if (cut) begin
+    if (length > whole) begin
+      fail($sformatf("%s: cut packet of %0d bytes, longer than %0d", label, length, whole));
+    end
+    if (received_crc[packet_index] !== 1'b0) begin
+      fail($sformatf("%s: cut by the ADC reset but CRC good reads 1", label));
+    end
+    return;
   end
 
   if (may_truncate && received_truncated[packet_index]) begin
@@ -208,6 +225,11 @@ task automatic evaluate_packets();
   int lane_min [3];
   int lane_max [3];
   int lane_count [3];
+  int required_lost;
+  int wrong;
+  int unexpected;
+  int outside_window;
+  bit content_right;
   int first_edge;
   int last_core_edge;
   int expected_count;
@@ -221,6 +243,10 @@ task automatic evaluate_packets();
   deciding_min = 1 << 30;
   deciding_max = -(1 << 30);
   on_grid = 0;
+  required_lost = 0;
+  wrong = 0;
+  unexpected = 0;
+  outside_window = 0;
   for (int index = 0; index < 3; index++) begin
     lane_min[index] = 1 << 30;
     lane_max[index] = -(1 << 30);
@@ -263,6 +289,7 @@ task automatic evaluate_packets();
     if (best < 0) begin
       fail($sformatf("unexpected packet on channel %0d, stamp %0d, %0d bytes",
                      received_channel[index], stamp, received_length[index]));
+      unexpected++;
       continue;
     end
 
@@ -270,41 +297,51 @@ task automatic evaluate_packets();
     packet = instance_packet[best];
     latency = stamp - edge_timer[instance_capture[best]];
     kind = instance_disturbance(best, must_truncate);
-    if (kind == 0) begin
+    if (instance_must_cut[best]) begin
       errors_before = errors;
-      check_packet(index, best, 1'b0);
+      check_packet(index, best, 1'b0, 1'b1);
+      if (errors != errors_before) begin
+        wrong++;
+      end
+    end else if (kind == 0) begin
+      errors_before = errors;
+      check_packet(index, best, 1'b0, 1'b0);
+      content_right = errors == errors_before;
 
-      // The deciding bin set ends after the address, so its tag is no
-      // earlier than the capture of the address's last sample
-      if (latency < blerx_pkg::STAMP_LATENCY) begin
-        fail($sformatf("%s packet %0d (channel %0d): stamp %0d cycles after the address end, below %0d",
-                       packet_case[packet], packet, packet_channel[packet], latency, blerx_pkg::STAMP_LATENCY));
+      if (latency < HOST_WINDOW_LOW || latency > HOST_WINDOW_HIGH) begin
+        fail($sformatf("%s packet %0d (channel %0d): stamp %0d cycles after the completing sample, outside %0d to %0d",
+                       packet_case[packet], packet, packet_channel[packet], latency, HOST_WINDOW_LOW,
+                       HOST_WINDOW_HIGH));
+        outside_window++;
       end
 
-      // Latency from the completing sample
-      if (verbose) begin
+      // Latency from the completing sample, on packets received right
+      if (verbose && content_right) begin
         $display("latency %0d: %s packet %0d, channel %0d, lane %0d", latency, packet_case[packet], packet,
                  packet_channel[packet], channel_lane(packet_channel[packet]));
       end
-      if (latency < latency_min) begin
-        latency_min = latency;
+      if (content_right) begin
+        if (latency < latency_min) begin
+          latency_min = latency;
+        end
+        if (latency > latency_max) begin
+          latency_max = latency;
+        end
+        lane = channel_lane(packet_channel[packet]);
+        if (latency < lane_min[lane]) begin
+          lane_min[lane] = latency;
+        end
+        if (latency > lane_max[lane]) begin
+          lane_max[lane] = latency;
+        end
+        lane_count[lane]++;
+        judged++;
       end
-      if (latency > latency_max) begin
-        latency_max = latency;
-      end
-      lane = channel_lane(packet_channel[packet]);
-      if (latency < lane_min[lane]) begin
-        lane_min[lane] = latency;
-      end
-      if (latency > lane_max[lane]) begin
-        lane_max[lane] = latency;
-      end
-      lane_count[lane]++;
-      judged++;
 
       // Stamp from the newest sample of the deciding bin set, where the play
-      // sits on the frame grid
-      if (instance_aligned[best] && instance_deciding[best] < grid_end_edge[instance_grid[best]]) begin
+      // sits on the frame grid and the model's lane decided the address
+      if (instance_aligned[best] && packet_deciding[packet] >= 0
+          && instance_deciding[best] < grid_end_edge[instance_grid[best]]) begin
         latency = stamp - edge_timer[instance_deciding[best]];
         if (latency < DECIDING_LOWEST || latency > DECIDING_LOWEST + 1) begin
           fail($sformatf("%s packet %0d (channel %0d): stamp %0d cycles after the deciding bin set, expected %0d or %0d",
@@ -321,6 +358,8 @@ task automatic evaluate_packets();
       end
       if (errors == errors_before) begin
         clean++;
+      end else begin
+        wrong++;
       end
       undisturbed++;
       if (first_edge < 0 || instance_capture[best] - ACCESS_SYMBOLS * SAMPLES_PER_US + 1 < first_edge) begin
@@ -330,7 +369,7 @@ task automatic evaluate_packets();
         last_core_edge = received_core_edge[index];
       end
     end else if (kind == DISTURB_STOP || kind == DISTURB_PAGES) begin
-      check_packet(index, best, 1'b1);
+      check_packet(index, best, 1'b1, 1'b0);
       if (must_truncate && !received_truncated[index]) begin
         fail($sformatf("%s packet %0d: open when reception stopped but not truncated", packet_case[packet],
                        packet));
@@ -343,10 +382,12 @@ task automatic evaluate_packets();
   for (int item = 0; item < instances; item++) begin
     packet = instance_packet[item];
     kind = instance_disturbance(item, must_truncate);
-    if (packet_flags[packet][1] && !instance_off[item]
-        && (kind == 0 || kind == DISTURB_PAGES || (kind == DISTURB_STOP && must_truncate))) begin
+    if ((packet_flags[packet][1] && !instance_off[item]
+         && (kind == 0 || kind == DISTURB_PAGES || (kind == DISTURB_STOP && must_truncate)))
+        || instance_must_cut[item]) begin
       expected_count++;
       if (instance_match[item] < 0) begin
+        required_lost++;
         fail($sformatf("%s packet %0d (channel %0d, completing sample %0d) not received",
                        packet_case[packet], packet, packet_channel[packet], packet_complete[packet]));
       end
@@ -364,6 +405,8 @@ task automatic evaluate_packets();
 
   $display("packets: %0d received, %0d required, %0d undisturbed, %0d correct, %0d truncated, %0d pages",
            received, expected_count, undisturbed, clean, truncated_received, pages_received);
+  $display("misses: %0d required packets lost, %0d wrong, %0d unexpected, %0d stamps outside the host's window",
+           required_lost, wrong, unexpected, outside_window);
   if (on_grid > 0) begin
     $display("stamp after the deciding bin set: %0d to %0d core cycles over %0d packets", deciding_min,
              deciding_max, on_grid);

@@ -179,8 +179,32 @@ task automatic check_response();
   end
 endtask
 
-// Command frame; the response shifted out belongs to the previous command
+// Command frame; the response shifted out belongs to the previous command.
+// One process shifts every frame, because Verilator inlines a task at each
+// of its calls, and the bench's hundreds of ring accesses would otherwise
+// make the main process too large to compile in reasonable time.
+bit ring_busy = 1'b0;
+bit command_write;
+logic [6:0] command_address;
+logic [31:0] command_data;
+
 task automatic ring_command(input bit write, input logic [6:0] address, input logic [31:0] data);
+  command_write = write;
+  command_address = address;
+  command_data = data;
+  ring_busy = 1'b1;
+  wait (!ring_busy);
+endtask
+
+initial begin : ring_host
+  forever begin
+    wait (ring_busy);
+    shift_command(command_write, command_address, command_data);
+    ring_busy = 1'b0;
+  end
+end
+
+task automatic shift_command(input bit write, input logic [6:0] address, input logic [31:0] data);
   logic [79:0] transmit;
   logic [79:0] receive;
   logic [39:0] command;

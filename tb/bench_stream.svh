@@ -1,6 +1,6 @@
 // Output stream receiver, page reassembly and the output timing assertions
 
-localparam int RECEIVED_MAX = 1024;
+localparam int RECEIVED_MAX = 4096;
 localparam int POOL_MAX = 1 << 19;
 localparam int CHANNEL_BYTES = 8192;
 

@@ -128,6 +128,7 @@ module blerx_tb;
   `include "bench_pace.svh"
   `include "bench_runs.svh"
   `include "bench_restart.svh"
+  `include "bench_faults.svh"
   `include "bench_sequence.svh"
 
   // ADC clock and data. Sample n of a play is driven 2 ns after edge n of
@@ -176,6 +177,9 @@ module blerx_tb;
 
   // Run selection
   initial begin : main
+    string parts [8];
+    int part_count;
+
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("cases=%s", cases_root));
     void'($value$plusargs("seed=%d", seed));
@@ -184,23 +188,17 @@ module blerx_tb;
     void'($urandom(seed));
     $display("run %s, seed %0d, core_clk %0.3f ns", test_name, seed, core_period_ns);
 
-    case (test_name)
-      "workload":   run_workload();
-      "single":     run_single();
-      "errors":     run_errors();
-      "ring":       run_ring();
-      "bist":       run_bist();
-      "reset_core": run_reset_core();
-      "reset_adc":  run_reset_adc();
-      "reset_ring": run_reset_ring();
-      "reset_all":  run_reset_all();
-      "ppm_fast":   run_ppm(1);
-      "ppm_slow":   run_ppm(0);
-      "ppm":        run_ppm_both();
-      "latency":    run_latency();
-      "hold":       run_hold();
-      default:      fail({"unknown run ", test_name});
-    endcase
+    part_count = split_parts(test_name, parts);
+    watchdog_us = 0.0;
+    for (int index = 0; index < part_count; index++) begin
+      watchdog_us += part_budget_us(parts[index]);
+    end
+    for (int index = 0; index < part_count; index++) begin
+      if (index > 0) begin
+        next_part();
+      end
+      run_part(parts[index]);
+    end
 
     finish_run();
   end
