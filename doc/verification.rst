@@ -330,7 +330,9 @@ latency_spread           largest less smallest latency over a run's judged      
 Running the bench
 -----------------
 
-Sign-off builds and runs it with
+The noise and clean cases are written by ``make built-cases`` (``make
+bench`` and ``make check-cases`` do it first), and without them their runs
+fail. Sign-off then builds and runs the bench with
 ``signoff run signoff/blerx_chip.toml --only design,bench``. A single run can
 be repeated with the command that sign-off leaves beside the run's log. The
 plusarg ``+cases=DIR`` points the bench at another folder of cases, and
