@@ -407,6 +407,11 @@ run                    required lost    wrong   how it fails
 ``offset``             160      68      0       68 packets never come out.
 ====================== ======== ======= ======= ============================================
 
+Sign-off measures coverage and judges mutants only when every run passes,
+so neither is measured while these runs and the latency run fail. The
+gate-level check, which needs every run to pass on the netlists, cannot
+pass either.
+
 A separate simulation with a monitor on the frame
 controller counted frames of 34 cycles about every 58 frames at 0.1% fast
 and of 38 cycles as often at 0.1% slow, and 4 frames of 38 cycles in the
