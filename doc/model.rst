@@ -258,13 +258,14 @@ offset       As clean, with A = 3.0 LSB and the carrier exactly 150 kHz above
              entries at MAX_ERRORS 2.
 ============ ===================================================================
 
-The workload sets the throughput figure. Each packet returns 4 stamp bytes,
-4 to 7 PDU bytes, a pad byte when needed and 164 IQ bytes, which is 8 pages,
-so the 40 packets need 320 pages or 20,480 core cycles at 72 MB/s. Pages
-leave while the packets are received, since the tone extensions fill the
-buffer at about 44 MB/s. The last 40 pages close as the extensions end and
-need 2,560 cycles, so the last byte leaves about 40,320 + 240 + 2,560 =
-43,120 cycles after the first sample, inside the 50,000 of the requirement.
+The workload sets the throughput figure. Each packet on a data channel
+returns 4 stamp bytes, 4 to 7 PDU bytes, a pad byte when needed and 164 IQ
+bytes, which is 8 pages, and each of the three on the advertising channels
+one page, so the 40 packets need 299 pages or 19,136 core cycles at 72 MB/s.
+Pages leave while the packets are received, since the tone extensions fill
+the buffer at about 41 MB/s. The last 37 pages close as the extensions end
+and need 2,368 cycles, so the last byte leaves about 40,320 + 240 + 2,368 =
+42,928 cycles after the first sample, inside the 50,000 of the requirement.
 
 Case files
 ----------
