@@ -1,22 +1,29 @@
 # Test pins and BIST
 
-# test_mode and scan_en are static pins. Sign-off holds them per mode, and the flow leaves both free so that
-# shift paths through the scan muxes and the test clock muxes get hold repair.
+# Test pins per mode
+# test_mode is static and held in every sign-off mode. scan_en is held low in the functional modes, but the tester
+# changes it twice in every pattern, after the last shift edge and after the capture edge, so shift and capture leave
+# it free and time that change with the tester's budget (scan.sdc). The flow leaves both pins free so that shift
+# paths through the scan muxes and the test clock muxes get hold repair.
 if {$::blerx_mode in {func bist}} {
     set_case_analysis 0 [get_ports test_mode]
     set_case_analysis 0 [get_ports scan_en]
-} elseif {$::blerx_mode eq "shift"} {
+} elseif {$::blerx_test} {
     set_case_analysis 1 [get_ports test_mode]
-    set_case_analysis 1 [get_ports scan_en]
-} elseif {$::blerx_mode eq "capture"} {
-    set_case_analysis 1 [get_ports test_mode]
-    set_case_analysis 0 [get_ports scan_en]
+}
+
+# Domain reset pads in the test modes
+# adc_rst_n and ring_rst_n still clear the two flops of their reset synchroniser, and those flops are in the chains,
+# although only core_rst_n passes the bypass muxes. The tester holds both pads high in shift and capture.
+if {$::blerx_test} {
+    set_case_analysis 1 [get_ports {adc_rst_n ring_rst_n}]
 }
 
 # Scan enable in the flow
 # The flow leaves scan_en free, and it reaches every scan flop and the test enable of every clock gate, so it gets
 # the tester's launch against core_clk. A -max of 0 at 6.944 ns is tighter than the 24 ns that the tester's 16 ns
-# leaves at 25 MHz, and the -min of 0 is the tester's own, so closing it here covers the shift rate too.
+# leaves at 25 MHz, and hold does not depend on the period, so the -min of 0 that sign-off times in shift and
+# capture is closed here too.
 if {$::blerx_mode eq "flow"} {
     set_input_delay -clock core_clk -max 0.0 [get_ports scan_en]
     set_input_delay -clock core_clk -min 0.0 [get_ports scan_en]

@@ -64,10 +64,9 @@ mode     case analysis              clocks            I/O
 ======== ========================== ================= =====================
 func     test_mode 0, scan_en 0     all four          pad budgets below
 bist     as func, BIST enable 1     all four          as func
-shift    test_mode 1, scan_en 1     core_clk 40 ns,   16 ns in and out
-                                    out_clk 80 ns
-capture  test_mode 1, scan_en 0     core_clk 40 ns,   16 ns in and out
-                                    out_clk 80 ns
+shift    test_mode 1, adc_rst_n 1,  core_clk 40 ns,   16 ns in and out,
+         ring_rst_n 1               out_clk 80 ns     ``scan_en`` too
+capture  as shift                   as shift          as shift
 flow     none                       as func           as func
 ======== ========================== ================= =====================
 
@@ -83,17 +82,34 @@ In shift and capture the ``adc_clk`` and ``ring_clk`` domains take
 ``blerx_reset_stage``. Only ``core_clk`` and the forwarded ``out_clk``
 exist there, so no crossing exception is needed.
 
+The tester changes ``scan_en`` twice in every pattern, from 1 to 0 after the
+last shift edge and back to 1 after the capture edge, 16 ns after the rising
+edge like its other inputs. Neither test mode holds it, so both time that
+change from the port to the ``SCE`` pin of every scan flop and every
+``sg13g2_slgcp_1`` clock gate, with the tester's ``-max`` of 16 ns for setup
+at the next edge and a ``-min`` of 0 for hold at the edge before it. With
+``scan_en`` free both modes also time the scan and the functional input of
+every flop, so shift and capture hold the same pins and time the same
+paths. The two names stay, since the specification's limits give each its
+clocks and port budgets.
+
+The pads ``adc_rst_n`` and ``ring_rst_n`` are held at 1 in both test modes.
+The bypass muxes keep them from the domains, but each still clears the two
+flops of its reset synchroniser, which are in the chains, so the tester must
+hold them high. Held, they time nothing there. Their crossing bounds match
+paths in func and bist alone, and the synchronisers' clear pins get no
+recovery or removal check from the pads in the test modes.
+
 Capture is not in the specification's clock table, so the project gives it
 its own entries in ``signoff/modes.toml`` (``core_clk`` at most 40 ns,
 ``out_clk`` at most 80 ns, 16 ns tester I/O). Without them sign-off would
 hold ``core_clk`` in capture to the design's target of 6.944 ns and find no
-budget for the tester's port delays. Capture is the only mode that
-times the paths between the ADC, ring and core registers for hold. For
+budget for the tester's port delays. The test modes are the only ones that
+time the paths between the ADC, ring and core registers for hold. For
 example, a Gray pointer flop of the FIFO feeding the first stage of its core
 synchroniser, with the core branch of the tree 1 ns later than the ADC
 branch, captures the new pointer value on the capture edge. In func that path
-is a crossing with its hold cut, and in shift scan_en keeps it off the
-functional input, so neither mode sees it.
+is a crossing with its hold cut, so only the test modes see it.
 
 The flow leaves ``test_mode`` and ``scan_en`` free. The ADC and ring
 registers then see both their own clock and ``core_clk`` through the muxes,
@@ -108,8 +124,9 @@ and the files handle each in flow mode alone:
 - ``scan_en`` reaches every scan flop and the test enable (``SCE``) of every
   ``sg13g2_slgcp_1`` clock gate. It gets an input delay of 0 against
   ``core_clk``, both ``-min`` and ``-max``. At 6.944 ns that is tighter than the
-  24 ns which the tester's 16 ns leaves at 25 MHz, and the hold side is the
-  tester's own, so a tree closed here also serves the shift rate.
+  24 ns which the tester's 16 ns leaves at 25 MHz, and hold does not depend on
+  the period, so the flow's setup and hold repair of the ``scan_en`` tree
+  closes what shift and capture time at sign-off.
 - The ring and ADC registers take ``core_clk`` as well, so a port delay on
   ``ring_clk`` or ``adc_clk`` meets ``core_clk`` at them. The clock-to-clock
   crossing bounds then caught those port paths. For example, the last stage
@@ -144,8 +161,8 @@ adc_data (both edges)           adc_clk   0         4.2            func, bist
 out_data, out_valid, out_sop    out_clk   0         6.5            func, bist
 ring_sdi, ring_cs_n             ring_clk  0         45             func, bist
 ring_sdo                        ring_clk  0         45             func, bist
-adc_data, ring_sdi, ring_cs_n   core_clk  0         16             shift,
-                                                                   capture
+adc_data, ring_sdi, ring_cs_n,  core_clk  0         16             shift,
+scan_en                                                            capture
 out_data, out_valid, out_sop,   core_clk  0         16             shift,
 ring_sdo                                                           capture
 =============================== ========= ========= ============== ===========

@@ -154,9 +154,8 @@ Second review
        flops share ``core_clk`` through clock muxes, and the functional
        false paths on hold hide a Gray pointer that races its synchroniser.
      - medium
-     - A ``capture`` mode (``test_mode`` 1, ``scan_en`` 0, ``core_clk`` at
-       40 ns) without the functional crossing exceptions, closed at slow and
-       fast.
+     - A ``capture`` mode (``test_mode`` 1, ``core_clk`` at 40 ns) without
+       the functional crossing exceptions, closed at slow and fast.
      - sign-off setup and hold in ``capture``
    * - S3
      - BIST waits for every unit to be idle, which never happens while the

@@ -42,19 +42,16 @@ proc require_file { name } {
 # Constraints of one mode alone
 # OpenSTA keeps one mode here, so the timer is cleared and the mode's SDC read
 # afresh. That drops the parasitics too, and the caller reads them again.
-# "flow" is the flow's SDC with two exceptions of the hook after the tree
-# (flow/post_cts.tcl): stream outputs out, since with both corners loaded
-# out_clk's latency mixes them, and no hold from scan_en. The tester's hold
-# is repaired in the test modes' own rounds instead.
+# "flow" is the flow's SDC with the stream outputs out, as in the hook after
+# the tree (flow/post_cts.tcl), since with both corners loaded out_clk's
+# latency mixes them.
 proc read_mode { mode } {
   sta::clear_sta
   set ::clock_tree_built 1
   if { $mode eq "flow" } {
     source $::env(FLOW_SDC)
     set stream [get_ports {out_data[*] out_valid out_sop}]
-    set scan_en [get_ports scan_en]
     set_false_path -to $stream
-    set_false_path -hold -from $scan_en
   } else {
     set ::blerx_mode $mode
     source [file join $::env(BLERX_CONSTRAINTS) blerx_chip.sdc]

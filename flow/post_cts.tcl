@@ -125,14 +125,6 @@ source $::env(BLERX_CONSTRAINTS)/flow.sdc
 # time by the clock report and at sign-off instead.
 set_false_path -to [get_ports {out_data[*] out_valid out_sop}]
 
-# No hold repair from scan_en
-# The flow gives scan_en a zero input delay so that its buffer tree meets
-# setup, which left about 6,000 scan enable pins up to 2.5 ns short of hold
-# behind a 3.4 ns tree. Sign-off holds scan_en constant in every mode, and the
-# tester changes it only between shift and capture, so its hold is never
-# timed there.
-set_false_path -hold -from [get_ports scan_en]
-
 # Tester inputs in shift and capture
 # The flow's constraints cut the ADC and ring pins from core_clk, which they
 # meet only in test mode. The test clock muxes take core_clk from a branch
@@ -694,6 +686,9 @@ foreach ports [list $adc_pins $ring_pins] {
 }
 
 # Setup and hold repair
+# Hold from scan_en is repaired too. Its zero input delay leaves about 6,000
+# scan enable pins up to 2.5 ns short of hold behind the register tree, and
+# sign-off times that hold in shift and capture, where the tester changes it.
 proc ::cts_count_cells { } {
   set cells 0
   set delay_cells 0

@@ -77,8 +77,8 @@ from = ["core_rst_n"]
 modes = ["shift", "capture"]
 reason = "the tester drives every domain's reset from core_rst_n through the bypass muxes"
 
-# Static test pins
+# Test pins
 [[crossing]]
 scheme = "static"
 from = ["test_mode", "scan_en"]
-reason = "static test pins, held by case analysis in every sign-off mode"
+reason = "test_mode is held by case analysis in every sign-off mode and scan_en in func and bist; the tester changes scan_en only between shift and capture, where it is timed against core_clk with the tester's 16 ns"
