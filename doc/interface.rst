@@ -51,7 +51,7 @@ irq          out   async  level interrupt
 sync_in      in    async  zeroes the time stamp counter on its rising edge
 strap[6:0]   in    async  board configuration, read through the ring
 test_mode    in    static scan test mode
-scan_en      in    static scan shift enable
+scan_en      in    core   scan shift enable, changed only by the tester
 ============ ===== ====== =================================================
 
 Pad timing
@@ -73,11 +73,13 @@ tester pins (shift, capture)   16 ns in and out, against core_clk
 Tester pins
 ~~~~~~~~~~~
 
-``test_mode`` and ``scan_en`` are held static by the tester. With
-``test_mode`` high, ``core_clk`` clocks the whole chip at 40 ns and
-``out_clk`` toggles at 80 ns. The ``adc_clk``, ``ring_clk``, ``adc_rst_n``
-and ``ring_rst_n`` pads are then unused, and ``core_rst_n`` resets every
-domain.
+The tester holds ``test_mode`` high for the whole test. ``core_clk`` then
+clocks the whole chip at 40 ns, ``out_clk`` toggles at 80 ns, the
+``adc_clk`` and ``ring_clk`` pads are unused, and ``core_rst_n`` resets every
+domain through the bypass muxes. ``adc_rst_n`` and ``ring_rst_n`` must be
+held at 1 in shift and capture. Each still clears the two flops of its reset
+synchroniser at once, and those flops are in the chains, so either pin low
+cuts a chain.
 
 ========= ========= ======== ==================================================
 mode      test_mode scan_en  use of the pins
@@ -91,6 +93,11 @@ In both modes the tester drives ``adc_data``, ``ring_sdi`` and ``ring_cs_n``
 and samples ``out_data``, ``out_valid``, ``out_sop`` and ``ring_sdo`` 16 ns
 from the rising ``core_clk`` edge. While ``test_mode`` is high,
 ``out_data`` carries the scan outputs.
+
+``scan_en`` changes twice in every pattern. It falls after the last shift
+edge, so that the next edge captures, and rises after the capture edge.
+Like the other tester inputs it changes 16 ns after a rising ``core_clk``
+edge and no earlier, so each change is settled for the edge that follows.
 
 Pinout
 ------
@@ -107,6 +114,8 @@ sign-off constraints:
   long after its edge (inputs) or required that long before it (outputs).
   DDR marks a bus timed against both edges.
 - ``held 0`` or ``held 1``: a static pin that the mode fixes.
+- a level, a clock and a delay (``scan_en``): the level of the mode, with
+  the change into the next mode timed like a tester input.
 - ``async``: asynchronous, entering through a synchroniser or leaving as a
   level.
 - ``scan in n`` and ``scan out n``: head and tail of scan chain ``n``, timed
@@ -123,74 +132,74 @@ Coordinates are the centres of the pad cells. Every bond pad
 (``bondpad_70x70``) is centred on its pad cell's position along the edge and
 105 um inside the die edge.
 
-===== ===== ======= ======= =================== ============ ====== ======== ================== ================== ============== ==============
-side  order x (um)  y (um)  pad cell            signal       dir    supply   func               bist               shift          capture
-===== ===== ======= ======= =================== ============ ====== ======== ================== ================== ============== ==============
-west  1     230.00  2361.00 sg13g2_IOPadIOVdd   IOVDD        power  pad ring supply             supply             supply         supply
-west  2     230.00  2239.00 sg13g2_IOPadIn      adc_data[11] in     IOVDD    adc_clk 4.2 ns DDR adc_clk 4.2 ns DDR core_clk 16 ns core_clk 16 ns
-west  3     230.00  2117.00 sg13g2_IOPadIn      adc_data[10] in     IOVDD    adc_clk 4.2 ns DDR adc_clk 4.2 ns DDR core_clk 16 ns core_clk 16 ns
-west  4     230.00  1995.00 sg13g2_IOPadIn      adc_data[9]  in     IOVDD    adc_clk 4.2 ns DDR adc_clk 4.2 ns DDR core_clk 16 ns core_clk 16 ns
-west  5     230.00  1873.00 sg13g2_IOPadIn      adc_data[8]  in     IOVDD    adc_clk 4.2 ns DDR adc_clk 4.2 ns DDR core_clk 16 ns core_clk 16 ns
-west  6     230.00  1751.00 sg13g2_IOPadIn      adc_data[7]  in     IOVDD    adc_clk 4.2 ns DDR adc_clk 4.2 ns DDR scan in 7      core_clk 16 ns
-west  7     230.00  1629.00 sg13g2_IOPadIn      adc_data[6]  in     IOVDD    adc_clk 4.2 ns DDR adc_clk 4.2 ns DDR scan in 6      core_clk 16 ns
-west  8     230.00  1507.00 sg13g2_IOPadVdd     VDD          power  core     supply             supply             supply         supply
-west  9     230.00  1385.00 sg13g2_IOPadIn      adc_clk      in     IOVDD    clock 20.833 ns    clock 20.833 ns    unused         unused
-west  10    230.00  1263.00 sg13g2_IOPadVss     VSS          ground core     supply             supply             supply         supply
-west  11    230.00  1141.00 sg13g2_IOPadIn      adc_data[5]  in     IOVDD    adc_clk 4.2 ns DDR adc_clk 4.2 ns DDR scan in 5      core_clk 16 ns
-west  12    230.00  1019.00 sg13g2_IOPadIn      adc_data[4]  in     IOVDD    adc_clk 4.2 ns DDR adc_clk 4.2 ns DDR scan in 4      core_clk 16 ns
-west  13    230.00  897.00  sg13g2_IOPadIn      adc_data[3]  in     IOVDD    adc_clk 4.2 ns DDR adc_clk 4.2 ns DDR scan in 3      core_clk 16 ns
-west  14    230.00  775.00  sg13g2_IOPadIn      adc_data[2]  in     IOVDD    adc_clk 4.2 ns DDR adc_clk 4.2 ns DDR scan in 2      core_clk 16 ns
-west  15    230.00  653.00  sg13g2_IOPadIn      adc_data[1]  in     IOVDD    adc_clk 4.2 ns DDR adc_clk 4.2 ns DDR scan in 1      core_clk 16 ns
-west  16    230.00  531.00  sg13g2_IOPadIn      adc_data[0]  in     IOVDD    adc_clk 4.2 ns DDR adc_clk 4.2 ns DDR scan in 0      core_clk 16 ns
-west  17    230.00  409.00  sg13g2_IOPadIOVss   IOVSS        ground pad ring supply             supply             supply         supply
-east  1     2470.00 2361.00 sg13g2_IOPadIOVdd   IOVDD        power  pad ring supply             supply             supply         supply
-east  2     2470.00 2239.00 sg13g2_IOPadOut16mA out_data[7]  out    IOVDD    out_clk 6.5 ns     out_clk 6.5 ns     scan out 7     core_clk 16 ns
-east  3     2470.00 2117.00 sg13g2_IOPadOut16mA out_data[6]  out    IOVDD    out_clk 6.5 ns     out_clk 6.5 ns     scan out 6     core_clk 16 ns
-east  4     2470.00 1995.00 sg13g2_IOPadOut16mA out_data[5]  out    IOVDD    out_clk 6.5 ns     out_clk 6.5 ns     scan out 5     core_clk 16 ns
-east  5     2470.00 1873.00 sg13g2_IOPadOut16mA out_data[4]  out    IOVDD    out_clk 6.5 ns     out_clk 6.5 ns     scan out 4     core_clk 16 ns
-east  6     2470.00 1751.00 sg13g2_IOPadVdd     VDD          power  core     supply             supply             supply         supply
-east  7     2470.00 1629.00 sg13g2_IOPadOut16mA out_clk      out    IOVDD    core_clk / 2       core_clk / 2       core_clk / 2   core_clk / 2
-east  8     2470.00 1507.00 sg13g2_IOPadVss     VSS          ground core     supply             supply             supply         supply
-east  9     2470.00 1385.00 sg13g2_IOPadOut16mA out_data[3]  out    IOVDD    out_clk 6.5 ns     out_clk 6.5 ns     scan out 3     core_clk 16 ns
-east  10    2470.00 1263.00 sg13g2_IOPadOut16mA out_data[2]  out    IOVDD    out_clk 6.5 ns     out_clk 6.5 ns     scan out 2     core_clk 16 ns
-east  11    2470.00 1141.00 sg13g2_IOPadOut16mA out_data[1]  out    IOVDD    out_clk 6.5 ns     out_clk 6.5 ns     scan out 1     core_clk 16 ns
-east  12    2470.00 1019.00 sg13g2_IOPadOut16mA out_data[0]  out    IOVDD    out_clk 6.5 ns     out_clk 6.5 ns     scan out 0     core_clk 16 ns
-east  13    2470.00 897.00  sg13g2_IOPadOut16mA out_valid    out    IOVDD    out_clk 6.5 ns     out_clk 6.5 ns     core_clk 16 ns core_clk 16 ns
-east  14    2470.00 775.00  sg13g2_IOPadOut16mA out_sop      out    IOVDD    out_clk 6.5 ns     out_clk 6.5 ns     core_clk 16 ns core_clk 16 ns
-east  15    2470.00 653.00  sg13g2_IOPadIn      out_hold     in     IOVDD    async              async              async          async
-east  16    2470.00 531.00  sg13g2_IOPadOut16mA irq          out    IOVDD    async              async              async          async
-east  17    2470.00 409.00  sg13g2_IOPadIOVss   IOVSS        ground pad ring supply             supply             supply         supply
-north 1     419.00  2540.00 sg13g2_IOPadIOVdd   IOVDD        power  pad ring supply             supply             supply         supply
-north 2     552.00  2540.00 sg13g2_IOPadIn      strap[0]     in     IOVDD    async              async              async          async
-north 3     685.00  2540.00 sg13g2_IOPadIn      strap[1]     in     IOVDD    async              async              async          async
-north 4     818.00  2540.00 sg13g2_IOPadVdd     VDD          power  core     supply             supply             supply         supply
-north 5     951.00  2540.00 sg13g2_IOPadVss     VSS          ground core     supply             supply             supply         supply
-north 6     1084.00 2540.00 sg13g2_IOPadIn      test_mode    in     IOVDD    held 0             held 0             held 1         held 1
-north 7     1217.00 2540.00 sg13g2_IOPadIn      scan_en      in     IOVDD    held 0             held 0             held 1         held 0
-north 8     1350.00 2540.00 sg13g2_IOPadIn      core_clk     in     IOVDD    clock 6.944 ns     clock 6.944 ns     clock 40 ns    clock 40 ns
-north 9     1483.00 2540.00 sg13g2_IOPadIn      core_rst_n   in     IOVDD    async              async              async          async
-north 10    1616.00 2540.00 sg13g2_IOPadIn      sync_in      in     IOVDD    async              async              async          async
-north 11    1749.00 2540.00 sg13g2_IOPadVdd     VDD          power  core     supply             supply             supply         supply
-north 12    1882.00 2540.00 sg13g2_IOPadVss     VSS          ground core     supply             supply             supply         supply
-north 13    2015.00 2540.00 sg13g2_IOPadIn      strap[2]     in     IOVDD    async              async              async          async
-north 14    2148.00 2540.00 sg13g2_IOPadIn      strap[3]     in     IOVDD    async              async              async          async
-north 15    2281.00 2540.00 sg13g2_IOPadIOVss   IOVSS        ground pad ring supply             supply             supply         supply
-south 1     419.00  230.00  sg13g2_IOPadIOVdd   IOVDD        power  pad ring supply             supply             supply         supply
-south 2     552.00  230.00  sg13g2_IOPadIn      adc_rst_n    in     IOVDD    async              async              unused         unused
-south 3     685.00  230.00  sg13g2_IOPadIn      strap[4]     in     IOVDD    async              async              async          async
-south 4     818.00  230.00  sg13g2_IOPadVdd     VDD          power  core     supply             supply             supply         supply
-south 5     951.00  230.00  sg13g2_IOPadVss     VSS          ground core     supply             supply             supply         supply
-south 6     1084.00 230.00  sg13g2_IOPadIn      strap[5]     in     IOVDD    async              async              async          async
-south 7     1217.00 230.00  sg13g2_IOPadIn      strap[6]     in     IOVDD    async              async              async          async
-south 8     1350.00 230.00  sg13g2_IOPadIn      ring_clk     in     IOVDD    clock 100 ns       clock 100 ns       unused         unused
-south 9     1483.00 230.00  sg13g2_IOPadIn      ring_cs_n    in     IOVDD    ring_clk 45 ns     ring_clk 45 ns     core_clk 16 ns core_clk 16 ns
-south 10    1616.00 230.00  sg13g2_IOPadIn      ring_sdi     in     IOVDD    ring_clk 45 ns     ring_clk 45 ns     core_clk 16 ns core_clk 16 ns
-south 11    1749.00 230.00  sg13g2_IOPadVdd     VDD          power  core     supply             supply             supply         supply
-south 12    1882.00 230.00  sg13g2_IOPadVss     VSS          ground core     supply             supply             supply         supply
-south 13    2015.00 230.00  sg13g2_IOPadOut16mA ring_sdo     out    IOVDD    ring_clk 45 ns     ring_clk 45 ns     core_clk 16 ns core_clk 16 ns
-south 14    2148.00 230.00  sg13g2_IOPadIn      ring_rst_n   in     IOVDD    async              async              unused         unused
-south 15    2281.00 230.00  sg13g2_IOPadIOVss   IOVSS        ground pad ring supply             supply             supply         supply
-===== ===== ======= ======= =================== ============ ====== ======== ================== ================== ============== ==============
+===== ===== ======= ======= =================== ============ ====== ======== ================== ================== ================= =================
+side  order x (um)  y (um)  pad cell            signal       dir    supply   func               bist               shift             capture
+===== ===== ======= ======= =================== ============ ====== ======== ================== ================== ================= =================
+west  1     230.00  2361.00 sg13g2_IOPadIOVdd   IOVDD        power  pad ring supply             supply             supply            supply
+west  2     230.00  2239.00 sg13g2_IOPadIn      adc_data[11] in     IOVDD    adc_clk 4.2 ns DDR adc_clk 4.2 ns DDR core_clk 16 ns    core_clk 16 ns
+west  3     230.00  2117.00 sg13g2_IOPadIn      adc_data[10] in     IOVDD    adc_clk 4.2 ns DDR adc_clk 4.2 ns DDR core_clk 16 ns    core_clk 16 ns
+west  4     230.00  1995.00 sg13g2_IOPadIn      adc_data[9]  in     IOVDD    adc_clk 4.2 ns DDR adc_clk 4.2 ns DDR core_clk 16 ns    core_clk 16 ns
+west  5     230.00  1873.00 sg13g2_IOPadIn      adc_data[8]  in     IOVDD    adc_clk 4.2 ns DDR adc_clk 4.2 ns DDR core_clk 16 ns    core_clk 16 ns
+west  6     230.00  1751.00 sg13g2_IOPadIn      adc_data[7]  in     IOVDD    adc_clk 4.2 ns DDR adc_clk 4.2 ns DDR scan in 7         core_clk 16 ns
+west  7     230.00  1629.00 sg13g2_IOPadIn      adc_data[6]  in     IOVDD    adc_clk 4.2 ns DDR adc_clk 4.2 ns DDR scan in 6         core_clk 16 ns
+west  8     230.00  1507.00 sg13g2_IOPadVdd     VDD          power  core     supply             supply             supply            supply
+west  9     230.00  1385.00 sg13g2_IOPadIn      adc_clk      in     IOVDD    clock 20.833 ns    clock 20.833 ns    unused            unused
+west  10    230.00  1263.00 sg13g2_IOPadVss     VSS          ground core     supply             supply             supply            supply
+west  11    230.00  1141.00 sg13g2_IOPadIn      adc_data[5]  in     IOVDD    adc_clk 4.2 ns DDR adc_clk 4.2 ns DDR scan in 5         core_clk 16 ns
+west  12    230.00  1019.00 sg13g2_IOPadIn      adc_data[4]  in     IOVDD    adc_clk 4.2 ns DDR adc_clk 4.2 ns DDR scan in 4         core_clk 16 ns
+west  13    230.00  897.00  sg13g2_IOPadIn      adc_data[3]  in     IOVDD    adc_clk 4.2 ns DDR adc_clk 4.2 ns DDR scan in 3         core_clk 16 ns
+west  14    230.00  775.00  sg13g2_IOPadIn      adc_data[2]  in     IOVDD    adc_clk 4.2 ns DDR adc_clk 4.2 ns DDR scan in 2         core_clk 16 ns
+west  15    230.00  653.00  sg13g2_IOPadIn      adc_data[1]  in     IOVDD    adc_clk 4.2 ns DDR adc_clk 4.2 ns DDR scan in 1         core_clk 16 ns
+west  16    230.00  531.00  sg13g2_IOPadIn      adc_data[0]  in     IOVDD    adc_clk 4.2 ns DDR adc_clk 4.2 ns DDR scan in 0         core_clk 16 ns
+west  17    230.00  409.00  sg13g2_IOPadIOVss   IOVSS        ground pad ring supply             supply             supply            supply
+east  1     2470.00 2361.00 sg13g2_IOPadIOVdd   IOVDD        power  pad ring supply             supply             supply            supply
+east  2     2470.00 2239.00 sg13g2_IOPadOut16mA out_data[7]  out    IOVDD    out_clk 6.5 ns     out_clk 6.5 ns     scan out 7        core_clk 16 ns
+east  3     2470.00 2117.00 sg13g2_IOPadOut16mA out_data[6]  out    IOVDD    out_clk 6.5 ns     out_clk 6.5 ns     scan out 6        core_clk 16 ns
+east  4     2470.00 1995.00 sg13g2_IOPadOut16mA out_data[5]  out    IOVDD    out_clk 6.5 ns     out_clk 6.5 ns     scan out 5        core_clk 16 ns
+east  5     2470.00 1873.00 sg13g2_IOPadOut16mA out_data[4]  out    IOVDD    out_clk 6.5 ns     out_clk 6.5 ns     scan out 4        core_clk 16 ns
+east  6     2470.00 1751.00 sg13g2_IOPadVdd     VDD          power  core     supply             supply             supply            supply
+east  7     2470.00 1629.00 sg13g2_IOPadOut16mA out_clk      out    IOVDD    core_clk / 2       core_clk / 2       core_clk / 2      core_clk / 2
+east  8     2470.00 1507.00 sg13g2_IOPadVss     VSS          ground core     supply             supply             supply            supply
+east  9     2470.00 1385.00 sg13g2_IOPadOut16mA out_data[3]  out    IOVDD    out_clk 6.5 ns     out_clk 6.5 ns     scan out 3        core_clk 16 ns
+east  10    2470.00 1263.00 sg13g2_IOPadOut16mA out_data[2]  out    IOVDD    out_clk 6.5 ns     out_clk 6.5 ns     scan out 2        core_clk 16 ns
+east  11    2470.00 1141.00 sg13g2_IOPadOut16mA out_data[1]  out    IOVDD    out_clk 6.5 ns     out_clk 6.5 ns     scan out 1        core_clk 16 ns
+east  12    2470.00 1019.00 sg13g2_IOPadOut16mA out_data[0]  out    IOVDD    out_clk 6.5 ns     out_clk 6.5 ns     scan out 0        core_clk 16 ns
+east  13    2470.00 897.00  sg13g2_IOPadOut16mA out_valid    out    IOVDD    out_clk 6.5 ns     out_clk 6.5 ns     core_clk 16 ns    core_clk 16 ns
+east  14    2470.00 775.00  sg13g2_IOPadOut16mA out_sop      out    IOVDD    out_clk 6.5 ns     out_clk 6.5 ns     core_clk 16 ns    core_clk 16 ns
+east  15    2470.00 653.00  sg13g2_IOPadIn      out_hold     in     IOVDD    async              async              async             async
+east  16    2470.00 531.00  sg13g2_IOPadOut16mA irq          out    IOVDD    async              async              async             async
+east  17    2470.00 409.00  sg13g2_IOPadIOVss   IOVSS        ground pad ring supply             supply             supply            supply
+north 1     419.00  2540.00 sg13g2_IOPadIOVdd   IOVDD        power  pad ring supply             supply             supply            supply
+north 2     552.00  2540.00 sg13g2_IOPadIn      strap[0]     in     IOVDD    async              async              async             async
+north 3     685.00  2540.00 sg13g2_IOPadIn      strap[1]     in     IOVDD    async              async              async             async
+north 4     818.00  2540.00 sg13g2_IOPadVdd     VDD          power  core     supply             supply             supply            supply
+north 5     951.00  2540.00 sg13g2_IOPadVss     VSS          ground core     supply             supply             supply            supply
+north 6     1084.00 2540.00 sg13g2_IOPadIn      test_mode    in     IOVDD    held 0             held 0             held 1            held 1
+north 7     1217.00 2540.00 sg13g2_IOPadIn      scan_en      in     IOVDD    held 0             held 0             1, core_clk 16 ns 0, core_clk 16 ns
+north 8     1350.00 2540.00 sg13g2_IOPadIn      core_clk     in     IOVDD    clock 6.944 ns     clock 6.944 ns     clock 40 ns       clock 40 ns
+north 9     1483.00 2540.00 sg13g2_IOPadIn      core_rst_n   in     IOVDD    async              async              async             async
+north 10    1616.00 2540.00 sg13g2_IOPadIn      sync_in      in     IOVDD    async              async              async             async
+north 11    1749.00 2540.00 sg13g2_IOPadVdd     VDD          power  core     supply             supply             supply            supply
+north 12    1882.00 2540.00 sg13g2_IOPadVss     VSS          ground core     supply             supply             supply            supply
+north 13    2015.00 2540.00 sg13g2_IOPadIn      strap[2]     in     IOVDD    async              async              async             async
+north 14    2148.00 2540.00 sg13g2_IOPadIn      strap[3]     in     IOVDD    async              async              async             async
+north 15    2281.00 2540.00 sg13g2_IOPadIOVss   IOVSS        ground pad ring supply             supply             supply            supply
+south 1     419.00  230.00  sg13g2_IOPadIOVdd   IOVDD        power  pad ring supply             supply             supply            supply
+south 2     552.00  230.00  sg13g2_IOPadIn      adc_rst_n    in     IOVDD    async              async              held 1            held 1
+south 3     685.00  230.00  sg13g2_IOPadIn      strap[4]     in     IOVDD    async              async              async             async
+south 4     818.00  230.00  sg13g2_IOPadVdd     VDD          power  core     supply             supply             supply            supply
+south 5     951.00  230.00  sg13g2_IOPadVss     VSS          ground core     supply             supply             supply            supply
+south 6     1084.00 230.00  sg13g2_IOPadIn      strap[5]     in     IOVDD    async              async              async             async
+south 7     1217.00 230.00  sg13g2_IOPadIn      strap[6]     in     IOVDD    async              async              async             async
+south 8     1350.00 230.00  sg13g2_IOPadIn      ring_clk     in     IOVDD    clock 100 ns       clock 100 ns       unused            unused
+south 9     1483.00 230.00  sg13g2_IOPadIn      ring_cs_n    in     IOVDD    ring_clk 45 ns     ring_clk 45 ns     core_clk 16 ns    core_clk 16 ns
+south 10    1616.00 230.00  sg13g2_IOPadIn      ring_sdi     in     IOVDD    ring_clk 45 ns     ring_clk 45 ns     core_clk 16 ns    core_clk 16 ns
+south 11    1749.00 230.00  sg13g2_IOPadVdd     VDD          power  core     supply             supply             supply            supply
+south 12    1882.00 230.00  sg13g2_IOPadVss     VSS          ground core     supply             supply             supply            supply
+south 13    2015.00 230.00  sg13g2_IOPadOut16mA ring_sdo     out    IOVDD    ring_clk 45 ns     ring_clk 45 ns     core_clk 16 ns    core_clk 16 ns
+south 14    2148.00 230.00  sg13g2_IOPadIn      ring_rst_n   in     IOVDD    async              async              held 1            held 1
+south 15    2281.00 230.00  sg13g2_IOPadIOVss   IOVSS        ground pad ring supply             supply             supply            supply
+===== ===== ======= ======= =================== ============ ====== ======== ================== ================== ================= =================
 
 .. End of the generated pinout table
 

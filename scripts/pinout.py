@@ -13,13 +13,12 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent
 
 PAD_COUNT = 64
 MODES = ["func", "bist", "shift", "capture"]
-TEST_MODES = {"shift", "capture"}
 SIDES = ["west", "east", "north", "south"]
 POSITION_TOLERANCE = 0.01
 
-# blerx_reset_sync takes core_rst_n in place of these pads while test_mode is
-# high, yet the SDC keeps their asynchronous bound in every mode.
-TEST_BYPASSED = {"adc_rst_n", "ring_rst_n"}
+# The constraints leave scan_en free in shift and capture to time its change
+# between them, so its level in each comes from here.
+TEST_LEVELS = {"scan_en": {"shift": "1", "capture": "0"}}
 
 SUPPLY_CELLS = {
     "sg13g2_IOPadVdd": ("vdd", "core"),
@@ -220,8 +219,12 @@ class ConstraintReader:
 
 
 def mode_use(port, mode, roles, chains):
-    if port in TEST_BYPASSED and mode in TEST_MODES:
-        return "unused"
+    use = constraint_use(port, mode, roles, chains)
+    level = TEST_LEVELS.get(port, {}).get(mode)
+    return f"{level}, {use}" if level is not None else use
+
+
+def constraint_use(port, mode, roles, chains):
     if "clock" in roles:
         return roles["clock"]
     if "case" in roles:
