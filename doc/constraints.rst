@@ -318,3 +318,12 @@ It also lists the 913 registers behind the test clock muxes as having two
 clocks, although the constant select stops ``core_clk`` there and every
 report shows only their own clock. Sign-off counts these paths as bounded
 and passes them.
+
+The change of ``scan_en`` was timed in OpenSTA with estimated parasitics
+on the release 1.1 layout at global routing, which was built with
+``scan_en``'s hold cut in the flow (scan enable run 1). Setup was +3.32 ns at the slow corner, set by the falling-edge flops, which
+capture 4 ns after the change. Hold missed by 1.56 ns at the slow corner and
+0.68 ns at the fast one, on a ``scan_en`` tree that reaches some ``SCE``
+pins 1.8 ns before their gated clock. The flow's hold repair now covers it,
+which on that layout's clock tree database took two delay cells behind the
+pad. No layout built with the repair has been timed at sign-off yet.

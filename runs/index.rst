@@ -438,3 +438,12 @@ wrote. A '-' marks a figure that the run did not reach or did not measure.
      - 0
      - -
      - -
+   * - scan_enable_1
+     - scan_en timed in shift and capture on the release 1.1 rebuild's global route (estimate), hold missed
+     - +3.320 (shift, slow, from scan_en)
+     - -
+     - -1.562 (slow, from scan_en)
+     - -
+     - -
+     - -
+     - -

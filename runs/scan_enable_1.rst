@@ -1,0 +1,106 @@
+Scan enable run 1: the change of scan_en in shift and capture
+=============================================================
+
+The tester changes ``scan_en`` twice in every pattern, after the last shift
+edge and after the capture edge, but every sign-off mode held it by case
+analysis and the flow cut its hold after the clock tree, so that change was
+timed nowhere. With commit 9a04fa4 shift and capture leave ``scan_en`` free
+with the tester's budget (16 ns ``-max`` and 0 ``-min`` against
+``core_clk``), and the flow keeps its hold check. We timed the change on the
+release 1.1 layout rebuilt from commit 938c1fd, whose ``scan_en`` tree is
+that of this branch's RTL and flow before the change.
+
+Early sign-off
+--------------
+
+``signoff run signoff/blerx_chip.toml -j 4 --early`` on the rebuild's placed
+database (``3_5_place_dp.odb``), once with the constraints of commit 3f8e572
+and once with the new ones:
+
+=================== =========== ===========
+figure              before      after
+=================== =========== ===========
+sdc                 pass        pass
+constrained         pass        pass
+exceptions          pass        pass
+timed endpoints     136,140     167,380
+exceptions          31          29
+excepted endpoints  6,780       6,756
+=================== =========== ===========
+
+The timed endpoints rose by 31,240. We take them to be the inputs of every
+scan flop that each test mode now times besides its own, with the ``SCE``
+pins, but did not break the figure down. The test modes had four case
+analysis lines (``test_mode`` and ``scan_en`` in each) and now have two
+(``test_mode`` and the reset pads), hence two exceptions fewer. ``--only crossings`` on the rebuild's
+clock tree database passed 22 of 22 items.
+
+Hold and setup from scan_en
+---------------------------
+
+The routed database of the rebuild was not written in time for a sign-off
+run (its detailed route was in its second antenna round at 15:20). We timed
+the globally routed database (``5_1_grt.odb``) in OpenSTA instead, one
+corner a session, with this branch's constraints in shift and in capture,
+propagated clocks and the flow's fitted placement RC. These are estimates:
+
+======== ====== =============== ============= ========================
+mode     corner setup (ns)      hold (ns)     hold endpoints below 0
+======== ====== =============== ============= ========================
+shift    slow   +3.320          -1.562        2,701
+shift    fast   +3.697          -0.678        6,161
+capture  slow   +3.320          -1.562        2,701
+capture  fast   +3.697          -0.678        6,161
+======== ====== =============== ============= ========================
+
+The two modes give the same figures, since they now hold the same pins.
+Setup is tightest at the falling-edge flops, here the ``out_clk`` toggle
+(``u_core/out_clk$_DFF_NN0_``), which capture at 20 ns: the change at 16 ns
+reaches its ``SCE`` at 18.44 ns against 21.76 ns required at the slow
+corner. Every rising-edge flop has about 20 ns more.
+
+Hold fails. The worst path at both corners runs from ``scan_en`` to
+``u_core/u_transform/zero_word[0][10]$_DFF_P_/SCE``:
+
+.. code-block:: text
+
+   0.00    0.00 ^ input external delay
+   0.14    0.35 ^ pad_scan_en/p2c (sg13g2_IOPadIn)
+   ...     1.52 ^ u_core/u_transform/zero_word[0][10]$_DFF_P_/SCE (sg13g2_sdfrbpq_1)
+   0.62    2.79 ^ u_core/u_transform/_8234_/GCLK (sg13g2_slgcp_1)
+   0.00    3.33 ^ u_core/u_transform/zero_word[0][10]$_DFF_P_/CLK (sg13g2_sdfrbpq_1)
+  -0.30    3.08   library hold time
+          -1.56   slack (VIOLATED)
+
+The ``scan_en`` tree reaches the flop in five buffers (1.52 ns) while its
+clock passes the trunk, the register tree and a clock gate (3.33 ns). The
+tester's own change at 16 ns would clear this by far, but the
+specification's limits time the tester's inputs from a ``-min`` of 0, and
+the flow had cut exactly this hold (``set_false_path -hold -from scan_en``
+in ``flow/post_cts.tcl``), so nothing repaired it.
+
+Fix for the next layout run
+---------------------------
+
+Commit 9a04fa4 drops that false path, in the tree stage and in the ECO's flow
+mode, so the flow's hold repair takes the ``scan_en`` tree with its ``-min``
+of 0, and the test modes' own rounds after global routing and in the ECO now
+see the same hold. To see what the repair does, we ran ``repair_timing
+-hold -setup_margin 0 -hold_margin 0.1`` on the rebuild's clock tree database
+(``4_cts.odb``) at the slow corner with placement parasitics and the flow's
+constraints:
+
+================================= ============== ==============
+figure                            before         after
+================================= ============== ==============
+worst hold from ``scan_en``       -1.561 ns      +0.196 ns
+endpoints under 0.1 ns of hold    3,208          0
+hold buffers inserted             -              4
+================================= ============== ==============
+
+Two of the four, both ``sg13g2_dlygate4sd3_1``, stand between the pad and
+the root of the ``scan_en`` tree, so one short chain serves all the pins.
+The tightest ``scan_en`` path of the flow afterwards is the bound of
+6.944 ns into the ADC domain's flops, at +0.10 ns of setup, which limits how
+much delay the repair may add there. The fast corner and the routed layout
+were not tried, and no sign-off run has timed a layout built with the fix.
