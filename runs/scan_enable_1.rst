@@ -87,20 +87,21 @@ mode, so the flow's hold repair takes the ``scan_en`` tree with its ``-min``
 of 0, and the test modes' own rounds after global routing and in the ECO now
 see the same hold. To see what the repair does, we ran ``repair_timing
 -hold -setup_margin 0 -hold_margin 0.1`` on the rebuild's clock tree database
-(``4_cts.odb``) at the slow corner with placement parasitics and the flow's
-constraints:
+(``4_cts.odb``) with placement parasitics and the flow's constraints, one
+corner a session:
 
-================================= ============== ==============
-figure                            before         after
-================================= ============== ==============
-worst hold from ``scan_en``       -1.561 ns      +0.196 ns
-endpoints under 0.1 ns of hold    3,208          0
-hold buffers inserted             -              4
-================================= ============== ==============
+================================= ============ ============ ============ ============
+figure                            slow before  slow after   fast before  fast after
+================================= ============ ============ ============ ============
+worst hold from ``scan_en`` (ns)  -1.561       +0.196       -0.678       +0.31
+endpoints under 0.1 ns of hold    3,208        0            7,683        0
+hold buffers inserted             -            4            -            4
+================================= ============ ============ ============ ============
 
-Two of the four, both ``sg13g2_dlygate4sd3_1``, stand between the pad and
-the root of the ``scan_en`` tree, so one short chain serves all the pins.
-The tightest ``scan_en`` path of the flow afterwards is the bound of
-6.944 ns into the ADC domain's flops, at +0.10 ns of setup, which limits how
-much delay the repair may add there. The fast corner and the routed layout
-were not tried, and no sign-off run has timed a layout built with the fix.
+At each corner the first cells (two ``sg13g2_dlygate4sd3_1`` at slow, three
+at fast) stand between the pad and the root of the ``scan_en`` tree, so one
+short chain serves all the pins. The tightest ``scan_en`` path of the flow
+after the slow repair is the bound of 6.944 ns into the ADC domain's flops,
+at +0.10 ns of setup, which limits how much delay the repair may add there.
+The flow repairs both corners in one session, which was not tried here, and
+no sign-off run has timed a layout built with the fix.
