@@ -326,4 +326,4 @@ capture 4 ns after the change. Hold missed by 1.56 ns at the slow corner and
 0.68 ns at the fast one, on a ``scan_en`` tree that reaches some ``SCE``
 pins 1.8 ns before their gated clock. The flow's hold repair now covers it,
 which on that layout's clock tree database took two delay cells behind the
-pad. No layout built with the repair has been timed at sign-off yet.
+pad at the slow corner and three at the fast one. No layout built with the repair has been timed at sign-off yet.
