@@ -319,11 +319,12 @@ clocks, although the constant select stops ``core_clk`` there and every
 report shows only their own clock. Sign-off counts these paths as bounded
 and passes them.
 
-The change of ``scan_en`` was timed in OpenSTA with estimated parasitics
-on the release 1.1 layout at global routing, which was built with
-``scan_en``'s hold cut in the flow (scan enable run 1). Setup was +3.32 ns at the slow corner, set by the falling-edge flops, which
-capture 4 ns after the change. Hold missed by 1.56 ns at the slow corner and
-0.68 ns at the fast one, on a ``scan_en`` tree that reaches some ``SCE``
-pins 1.8 ns before their gated clock. The flow's hold repair now covers it,
-which on that layout's clock tree database took two delay cells behind the
-pad at the slow corner and three at the fast one. No layout built with the repair has been timed at sign-off yet.
+The change of ``scan_en`` was timed at sign-off on the routed release 1.1
+layout, which was built with ``scan_en``'s hold cut in the flow (scan enable
+run 1). Setup from ``scan_en`` was +3.34 ns at the slow corner, set by the
+falling-edge flops, which capture 4 ns after the change. Hold missed by
+1.80 ns at the slow corner and 0.88 ns at the fast one, on a ``scan_en``
+tree that reaches some ``SCE`` pins well before their gated clock. The
+flow's hold repair now covers it, which on that layout's clock tree
+database took two delay cells behind the pad at the slow corner and three
+at the fast one. No layout built with the repair has been timed yet.

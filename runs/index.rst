@@ -439,10 +439,10 @@ wrote. A '-' marks a figure that the run did not reach or did not measure.
      - -
      - -
    * - scan_enable_1
-     - scan_en timed in shift and capture on the release 1.1 rebuild's global route (estimate), hold missed
-     - +3.320 (shift, slow, from scan_en)
+     - scan_en timed at sign-off in shift and capture on the routed release 1.1 rebuild, hold missed
+     - +3.342 (shift, slow, from scan_en)
      - -
-     - -1.562 (slow, from scan_en)
+     - -1.799 (slow, from scan_en)
      - -
      - -
      - -

@@ -38,29 +38,44 @@ clock tree database passed 22 of 22 items.
 Hold and setup from scan_en
 ---------------------------
 
-The routed database of the rebuild was not written in time for a sign-off
-run (its detailed route was in its second antenna round at 15:20). We timed
-the globally routed database (``5_1_grt.odb``) in OpenSTA instead, one
-corner a session, with this branch's constraints in shift and in capture,
-propagated clocks and the flow's fitted placement RC. These are estimates:
+``signoff run signoff/blerx_chip.toml -j 4 --only
+sdc,constrained,exceptions,slack,clocks`` on the rebuild's routed database
+(``5_2_route.odb``, copied to the configuration's database path) with this
+branch's constraints gave SIGNOFF FAIL on slack alone. sdc, constrained,
+exceptions and clocks passed, port skew included.
 
-======== ====== =============== ============= ========================
-mode     corner setup (ns)      hold (ns)     hold endpoints below 0
-======== ====== =============== ============= ========================
-shift    slow   +3.320          -1.562        2,701
-shift    fast   +3.697          -0.678        6,161
-capture  slow   +3.320          -1.562        2,701
-capture  fast   +3.697          -0.678        6,161
-======== ====== =============== ============= ========================
+.. code-block:: text
+
+   fail hold/shift/slow_1p08V_125C: -1.7988 ns (at least 0), scan_en to u_core/u_transform/zero_word[1][9]$_DFF_P_/SCE; 3597 of 48217 endpoints miss
+   fail hold/shift/fast_1p32V_m40C: -0.87517 ns (at least 0), scan_en to u_core/u_transform/zero_word[1][9]$_DFF_P_/SCE; 8338 of 48217 endpoints miss
+   fail setup/func/slow_1p08V_125C: -0.18475 ns (at least 0), u_core/u_buffer/u_page_queue/read_high[4]$_DFF_PN0_/Q to u_core/u_buffer/u_page_queue/head_page[1]$_DFF_P_/D; 5 of 32646 endpoints miss
+
+Capture gave the same lines as shift, and typical -1.222 ns. The functional
+setup miss is the rebuild's own and has nothing to do with ``scan_en``. The
+setup from ``scan_en`` was read in OpenSTA on the same database with the
+run's own SPEF, which gave the same hold figures:
+
+======== ====== ================ ============== =====================
+mode     corner scan_en setup    scan_en hold   hold endpoints missed
+======== ====== ================ ============== =====================
+shift    slow   +3.342           -1.799         3,597
+shift    fast   +3.712           -0.875         8,338
+capture  slow   +3.342           -1.799         3,597
+capture  fast   +3.712           -0.875         8,338
+======== ====== ================ ============== =====================
+
+On the global route, with the flow's fitted RC, the same paths gave +3.320
+and -1.562 ns at slow, +3.697 and -0.678 ns at fast.
 
 The two modes give the same figures, since they now hold the same pins.
 Setup is tightest at the falling-edge flops, here the ``out_clk`` toggle
 (``u_core/out_clk$_DFF_NN0_``), which capture at 20 ns: the change at 16 ns
 reaches its ``SCE`` at 18.44 ns against 21.76 ns required at the slow
-corner. Every rising-edge flop has about 20 ns more.
+corner on the global route. Every rising-edge flop has about 20 ns more.
 
-Hold fails. The worst path at both corners runs from ``scan_en`` to
-``u_core/u_transform/zero_word[0][10]$_DFF_P_/SCE``:
+Hold fails. On the global route the worst path at both corners ran from
+``scan_en`` to ``u_core/u_transform/zero_word[0][10]$_DFF_P_/SCE``, the
+neighbour of the routed layout's worst:
 
 .. code-block:: text
 
