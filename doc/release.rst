@@ -1,6 +1,44 @@
 Release
 =======
 
+Release 1.2
+-----------
+
+Release 1.2 has release 1.1's function with four receiver faults mended
+and the change of ``scan_en`` timed in the test modes. It is laid out anew
+from the RTL, not as an ECO. Release 1.1's change (the per-entry error
+limit) is part of ``rtl/``, ``model/``, ``tb/`` and ``tests/cases``, and
+``make final`` and ``make signoff`` build the chip from them with the
+configuration ``signoff/blerx_chip.toml``. The ECO scripts and patches of
+release 1.1 stay in ``eco/aa_errors``, outside the build and CI. They run at
+commit 66d194d, whose ``make signoff`` builds release 1.0's chip and the
+ECO on it.
+
+=============================== ==============================================
+change                          effect at the pins
+=============================== ==============================================
+CP on the data channels only    an advertising PDU with ChSel set comes out
+                                whole with CRC good 1 and no IQ pairs
+closing after a stream break    packets cut by an ADC reset close at once
+                                with CRC good 0, so BIST and reception go
+                                on with reception off as well
+search locked to the preamble   the offset and the symbol timing are found
+                                within the preamble for offsets up to
+                                150 kHz, and held through the address
+``scan_en`` timed in shift and  its change is timed against ``core_clk``
+capture                         with the tester's budget, and the flow
+                                repairs its hold
+reset pads in the test modes    ``adc_rst_n`` and ``ring_rst_n`` are held 1
+                                in shift and capture
+=============================== ==============================================
+
+The workload case no longer sends a tone extension on RF channels 0, 12 and
+39, since a PDU there has no CP bit. Its 40 packets then carry 37 tone
+extensions.
+
+Release 1.2 is not signed off. The README gives what has run and what is
+open.
+
 Release 1.1
 -----------
 
