@@ -19,12 +19,13 @@ LOCK_TRANSITIONS = 3
 LOCK_SYMBOLS = 44
 LOCK_ENERGY = 80
 LOCK_PAIR = 96
+SETTLE_PAIR = 192
 LOCK_CONTRAST = 24
 ALIGN_SYMBOL = 8
 ALIGN_MARGIN = 4
 OFFSET_LIMIT = 640
 SEARCH_MARGIN = 2
-PACKET_MARGIN = 8
+PACKET_MARGIN = 24
 CRC_POLYNOMIAL = 0x00065B
 
 # Arctangent of 2^-n in 1/4096 turn
@@ -105,8 +106,12 @@ class Slot:
             later = centre_read and energy[2] > energy[0] + SEARCH_MARGIN
             earlier = centre_read and not later and energy[3] > energy[1] + SEARCH_MARGIN
         else:
-            later = centre_read and energy[1] > energy[0] + PACKET_MARGIN and energy[1] >= energy[3]
-            earlier = centre_read and energy[3] > energy[0] + PACKET_MARGIN and not later
+            # A packet decides on phases 3 to 2, whose centre lies between
+            # phases 0 and 1, so it weighs the two later phases against the
+            # two earlier ones
+            late = energy[1] + energy[2] - energy[0] - energy[3]
+            later = centre_read and late > PACKET_MARGIN
+            earlier = centre_read and late < -PACKET_MARGIN
 
         # A bin within one LSB of zero in the IQ pair's scale carries no phase
         weak = search and -6 <= i_value <= 5 and -6 <= q_value <= 5
@@ -141,7 +146,13 @@ class Slot:
                 count = 0
             else:
                 step = -self.offset if noise or not signal else pair
-                count = min(count + 1, 7) if transition else 0
+                # A transition whose pair is beyond twice the lock's limit
+                # starts the count again, so that a lock needs the estimate
+                # settled over two decisions
+                if transition:
+                    count = min(count + 1, 7) if abs(pair) <= SETTLE_PAIR else 1
+                else:
+                    count = 0
                 centred = (energy[0] < LOCK_ENERGY and energy[2] <= energy[0] + SEARCH_MARGIN
                            and energy[3] <= energy[1] + SEARCH_MARGIN
                            and energy[0] + energy[1] >= energy[2] + energy[3] + LOCK_CONTRAST)

@@ -54,12 +54,17 @@ module demod_lane #(
   // the offset error. Three transitions in a row, with the offset error
   // within 12 units and the energies centred, lock the timing for 44
   // symbols, which covers the rest of the preamble and the access address.
+  // A transition whose pair exceeds SETTLE_PAIR counts as the first, so a
+  // lock also needs the pair before it within SETTLE_PAIR. Noise just ahead
+  // of a packet could otherwise pull the estimate to the clamp and lock it
+  // there on the packet's first symbol.
   localparam logic signed [11:0] TRANSITION_MIN = 12'sd160;
   localparam logic [2:0] LOCK_TRANSITIONS = 3'd3;
   localparam logic [5:0] LOCK_SYMBOLS = 6'd44;
   localparam logic [6:0] LOCK_ENERGY = 7'd80;
   localparam logic [8:0] LOCK_CONTRAST = 9'd24;
   localparam logic signed [11:0] LOCK_PAIR = 12'sd96;
+  localparam logic signed [11:0] SETTLE_PAIR = 12'sd192;
 
   // Eight symbols into the lock the timing moves one sample later if the
   // largest energy is then at phase 1. This puts the last address bit's
@@ -72,7 +77,7 @@ module demod_lane #(
 
   // Energy margins before the symbol timing moves by one sample
   localparam logic [7:0] SEARCH_MARGIN = 8'd2;
-  localparam logic [7:0] PACKET_MARGIN = 8'd8;
+  localparam logic [9:0] PACKET_MARGIN = 10'd24;
 
   // Context, overlaid in the history field by state
   typedef struct packed {
@@ -413,6 +418,14 @@ module demod_lane #(
   logic       read_later;
   logic       read_earlier;
 
+  // A packet decides on phases 3 to 2, whose centre lies between phases 0
+  // and 1, so its loop weighs the two later phases against the two earlier
+  logic [9:0] late_energy;
+  logic [9:0] early_energy;
+
+  assign late_energy = 10'(read_context.energy[1]) + 10'(read_context.energy[2]);
+  assign early_energy = 10'(read_context.energy[0]) + 10'(read_context.energy[3]);
+
   assign read_search = read_context.state == STATE_SEARCH;
   assign read_locked = read_search && read_context.whitening == 7'd0 && read_context.crc[19:14] != 6'd0;
   assign read_centre = read_context.sample_phase == 2'd0 && read_context.state != STATE_TONE && !read_locked;
@@ -427,10 +440,8 @@ module demod_lane #(
       read_earlier = read_centre && !read_later
                      && 8'(read_context.energy[3]) > 8'(read_context.energy[1]) + SEARCH_MARGIN;
     end else begin
-      read_later = read_centre && 8'(read_context.energy[1]) > 8'(read_context.energy[0]) + PACKET_MARGIN
-                   && read_context.energy[1] >= read_context.energy[3];
-      read_earlier = read_centre && !read_later
-                     && 8'(read_context.energy[3]) > 8'(read_context.energy[0]) + PACKET_MARGIN;
+      read_later = read_centre && late_energy > early_energy + PACKET_MARGIN;
+      read_earlier = read_centre && early_energy > late_energy + PACKET_MARGIN;
     end
   end
 
@@ -502,9 +513,9 @@ module demod_lane #(
   );
 
   // Symbol energy at each sample phase
-  // Inside a packet the energy averages over eight symbols instead of four
-  // and needs twice the margin to move the timing, so that long runs of one
-  // bit value, which carry no timing, do not make the timing wander.
+  // Inside a packet the energy averages over eight symbols instead of four,
+  // so that long runs of one bit value, which carry no timing, do not make
+  // the timing wander.
   // In search a weak bin (both halves of its IQ pair within one LSB of zero)
   // adds nothing, because its phase is that of leakage from other channels.
   logic            weak_bin;
@@ -548,6 +559,7 @@ module demod_lane #(
   logic               signal;
   logic               transition;
   logic               settled;
+  logic               pair_near;
   logic [10:0]        total_magnitude;
   logic [10:0]        previous_magnitude;
   logic signed [11:0] pair_total;
@@ -566,6 +578,7 @@ module demod_lane #(
   assign total_change = 12'(stage1_total) - 12'(signed'(current.crc[10:0]));
   assign signal = !weak_bin && total_magnitude <= SIGNAL_LIMIT && previous_magnitude <= SIGNAL_LIMIT;
   assign transition = signal && (total_change >= TRANSITION_MIN || total_change <= -TRANSITION_MIN);
+  assign pair_near = pair_total <= SETTLE_PAIR && pair_total >= -SETTLE_PAIR;
   assign settled = current.energy[0] < LOCK_ENERGY
                    && 8'(current.energy[2]) <= 8'(current.energy[0]) + SEARCH_MARGIN
                    && 8'(current.energy[3]) <= 8'(current.energy[1]) + SEARCH_MARGIN
@@ -592,7 +605,9 @@ module demod_lane #(
       end else begin
         offset_step = pair_total;
       end
-      if (transition) begin
+      if (transition && !pair_near) begin
+        next_transitions = 3'd1;
+      end else if (transition) begin
         next_transitions = transitions == 3'd7 ? 3'd7 : transitions + 3'd1;
       end
       if (transition && transitions >= LOCK_TRANSITIONS - 3'd1 && settled) begin
