@@ -132,48 +132,64 @@ boundaries. The timing moves only at phase 0. A move later repeats phase 0
 three samples), and the accumulators rotate with it. Each symbol therefore
 still gets exactly one decision.
 
-In a packet the timing moves later when phase 1 exceeds phase 0 by the
-margin, and earlier when phase 3 does. Search compares opposite phases
-instead. It moves later when phase 2 exceeds phase 0 by the margin and
-earlier when phase 3 exceeds phase 1, which keeps the largest energy at
-phase 0 or 1. That is where the total ending at phase 2 is largest (about
-130 units on alternating bits, against about 65 with the largest energy at
-phase 3 and 45 at phase 2), and a centre opposite phase 0 moves too. In
-search a weak bin adds nothing to its accumulator, so the energies of a
-quiet channel decay to zero and a preamble builds them up from there.
+In a packet the bit is decided on the total over phases 3, 0, 1 and 2,
+whose centre lies between phases 0 and 1. The timing therefore moves later
+when phases 1 and 2 together exceed phases 0 and 3 by the margin, and
+earlier when phases 0 and 3 exceed phases 1 and 2 by it. At the right
+timing the two sums are equal. Search compares opposite phases instead. It
+moves later when phase 2 exceeds phase 0 by the margin and earlier when
+phase 3 exceeds phase 1, which keeps the largest energy at phase 0 or 1.
+That is where the total ending at phase 2 is largest (about 130 units on
+alternating bits, against about 65 with the largest energy at phase 3 and
+45 at phase 2), and a centre opposite phase 0 moves too. In search a weak
+bin adds nothing to its accumulator, so the energies of a quiet channel
+decay to zero and a preamble builds them up from there.
 
 The search locks at the third transition in a row when the pair is within
 96 units (an offset error within 12 units), the centre energy is below 80,
 neither move is pending, and phases 0 and 1 together exceed phases 2 and 3
-by 24. The lock lasts 44 symbols, which covers the rest of the preamble and
-the 32 address bits. The energies are still averaged while it lasts, so
-the packet loop starts from them after the match. Noise, a weak bin and a
-total beyond 416 units end the lock early. An address match opens a packet
-only while the search is locked, so noise whose decisions happen to come
-within two errors of an entry opens nothing.
+by 24. A transition whose pair exceeds 192 units counts as the first of a
+row, so the pair before the lock must be within 192 units as well. The
+estimate halves its error at each decision, so on a true preamble the pair
+before the lock is at most about twice the last one (at 150 kHz the pairs
+run about 307, 230, 96 and 14). Noise just ahead of a packet, on the other
+hand, can move the estimate to its clamp in two decisions and then meet the
+lock's other conditions on the packet's first symbol. Such a lock leaves
+every total of the preamble on one side, no transition corrects the
+estimate, and the lock hides the packet's address. The lock lasts 44
+symbols, which covers the rest of the preamble and the 32 address bits. The
+energies are still averaged while it lasts, so the packet loop starts from
+them after the match. Noise, a weak bin and a total beyond 416 units end
+the lock early. An address match opens a packet only while the search is
+locked, so noise whose decisions happen to come within two errors of an
+entry opens nothing.
 
 While locked the timing holds, because runs of equal bits in the address
 give the energies no centre to hold to, with one exception. At the phase 0
 of the eighth symbol of the lock, when the energies have settled, the
 timing moves later if phase 1 exceeds phase 0 by 4. This puts the largest
-energy at phase 0, where the packet loop keeps it. It also keeps the stamp
-in the host's window of the interface document (section Time stamps),
-which allows the newest sample of the deciding bin set to lie 72 to 144
-samples after the completing sample. In the acquisition runs (section
-Verification) it lies 78 to 130 samples after it.
+energy at phase 0, within half a sample of the centre that the packet loop
+keeps. It also keeps the stamp in the host's window of the interface
+document (section Time stamps), which allows the newest sample of the
+deciding bin set to lie 72 to 144 samples after the completing sample. In
+the acquisition runs (section Verification) it lies 78 to 130 samples after
+it.
 
 =================== ================= ============ ==============================
 state               time constant     margin       moves when
 =================== ================= ============ ==============================
 search, unlocked    4 symbols         2            phase 2 above 0, 3 above 1
 search, locked      4 symbols         4            once, phase 1 above phase 0
-packet              8 symbols         8            phase 1 or 3 above phase 0
+packet              8 symbols         24           phases 1 and 2 against 0 and 3
 tone                frozen            none         never
 =================== ================= ============ ==============================
 
 A sample rate error of 0.1 % moves the centre by one sample every 250
 symbols, which the packet loop follows with one slip. Over a lock of 44
-symbols it moves by less than a fifth of a sample.
+symbols it moves by less than a fifth of a sample. On the unit testbench
+(seed 1, section Verification) the windows of the 18,864 packet decisions
+lie 0.09 samples early on average, 0.32 samples RMS and at most 0.86
+samples from the generator's symbol centres.
 
 Bits
 ~~~~
@@ -493,11 +509,14 @@ entries its worst logic path has +0.85 ns, not +1.45 ns.
 
 The present RTL, with the CP rule and the CLOSEs after a break, has 84
 flops (the slots' channels) and 414 mapped cells more at two entries, the
-design's value. Its worst logic path has +0.84 ns, with 17 endpoints below
-+1.0 ns, so the lane misses its unit target by 0.16 ns. The path runs from
-stage 2's channel through the channel enable and the packet control into
-the stamp bits of ``event_data``, where one NAND3 of the smallest drive
-selects all 16 bits. At four entries the worst logic path has +1.08 ns.
+design's value. With the packet loop's comparison of phase sums and the
+lock's settled pair, the lane at two entries has 8,153 mapped cells and
+1,267 flops, a worst setup slack of +1.13 ns (the macro's read) and a worst
+logic path of +1.75 ns, in the second CORDIC unit, with no endpoint below
++1.0 ns. The path from stage 2's channel through the channel enable and the
+packet control into the stamp bits of ``event_data``, where one gate
+selects all 16 bits, took from +0.44 to +1.25 ns in netlists that differ
+only elsewhere. At four entries the worst logic path has +1.08 ns.
 Synthesised and timed in the same way, the RTL before the break CLOSEs gives
 +1.55 ns at two entries and +1.04 ns at four, where +0.77 and +1.10 ns were
 measured before, so these figures move by several tenths of a nanosecond
@@ -557,20 +576,14 @@ fail the run, and so do packets that were not received.
 ========================================== ========= ========= =========
 result (4,330 us, 14 slots)                seed 1    seed 2    seed 3
 ========================================== ========= ========= =========
-packets received / expected                104 / 105 106 / 106 99 / 99
-packets with a wrong byte                  1         0         0
-ChSel packets on advertising channels      23        24        21
+packets received / expected                105 / 105 106 / 106 99 / 99
+packets with a wrong byte                  0         0         0
+ChSel packets on advertising channels      24        24        21
 packets cut by the stops, all closed       26        26        26
 last CLOSE after the last bin, cycles      89        89        89
-verdict                                    fail      pass      pass
+verdict                                    pass      pass      pass
 OPEN latency from ``bin_first``, cycles    12 to 44  12 to 45  12 to 43
 ========================================== ========= ========= =========
-
-Seed 1 fails on two packets, and the lane's bit-exact model gives the same
-result on the same bins. The search does not find the address of a packet on
-RF channel 39 at 1,629 us, and one payload bit of a packet on RF channel 13
-at 3,960 us is decided wrong. Both lie in the search and the symbol timing,
-not in the packet control.
 
 For seed 2 the run received 96 packets with no address error, four with one
 and six with two. It rejected 10 packets with three errors, 10 with a
@@ -624,10 +637,10 @@ workload are its packets on RF channels 0, 12 and 39.
 case        packets   bytes   IQ pairs  bad CRCs  phase step   OPEN latency
                                                   RMS, largest cycles
 =========== ========= ======= ========= ========= ============ ============
-workload    40 / 40   213     3,034     3         3.7, 13.4    12 to 43
+workload    40 / 40   213     3,034     3         3.7, 12.4    12 to 43
 single      2 / 2     10      10        0         2.2, 3.8     17 to 22
-errors      9 / 9     38      20        1         3.9, 9.1     15 to 42
-traffic     12 / 12   49      20        0         5.1, 12.4    14 to 42
+errors      9 / 9     38      20        1         4.4, 8.8     15 to 42
+traffic     12 / 12   49      20        0         3.0, 6.1     14 to 42
 =========== ========= ======= ========= ========= ============ ============
 
 With the gap at frame 300 of the traffic case, the two packets that had
