@@ -148,11 +148,11 @@ decay to zero and a preamble builds them up from there.
 The search locks at the third transition in a row when the pair is within
 96 units (an offset error within 12 units), the centre energy is below 80,
 neither move is pending, and phases 0 and 1 together exceed phases 2 and 3
-by 24. A transition whose pair exceeds 192 units counts as the first of a
-row, so the pair before the lock must be within 192 units as well. The
+by 24. A transition whose pair exceeds 256 units counts as the first of a
+row, so the pair before the lock must be within 256 units as well. The
 estimate halves its error at each decision, so on a true preamble the pair
-before the lock is at most about twice the last one (at 150 kHz the pairs
-run about 307, 230, 96 and 14). Noise just ahead of a packet, on the other
+before the lock is at most about 2.4 times the last one (at 150 kHz the
+pairs run about 307, 230, 96 and 14). Noise just ahead of a packet, on the other
 hand, can move the estimate to its clamp in two decisions and then meet the
 lock's other conditions on the packet's first symbol. Such a lock leaves
 every total of the preamble on one side, no transition corrects the
@@ -510,13 +510,14 @@ entries its worst logic path has +0.85 ns, not +1.45 ns.
 The present RTL, with the CP rule and the CLOSEs after a break, has 84
 flops (the slots' channels) and 414 mapped cells more at two entries, the
 design's value. With the packet loop's comparison of phase sums and the
-lock's settled pair, the lane at two entries has 8,153 mapped cells and
+lock's settled pair, the lane at two entries has 8,097 mapped cells and
 1,267 flops, a worst setup slack of +1.13 ns (the macro's read) and a worst
-logic path of +1.75 ns, in the second CORDIC unit, with no endpoint below
-+1.0 ns. The path from stage 2's channel through the channel enable and the
-packet control into the stamp bits of ``event_data``, where one gate
-selects all 16 bits, took from +0.44 to +1.25 ns in netlists that differ
-only elsewhere. At four entries the worst logic path has +1.08 ns.
+logic path of +1.25 ns, with no endpoint below +1.0 ns. That path runs from
+stage 2's channel through the channel enable and the packet control into
+the slots' open flags. It and its neighbour into the stamp bits of
+``event_data``, where one gate selects all 16 bits, took between +0.44
+and more than +1.7 ns in netlists of this lane that differ only elsewhere.
+At four entries the worst logic path has +1.08 ns.
 Synthesised and timed in the same way, the RTL before the break CLOSEs gives
 +1.55 ns at two entries and +1.04 ns at four, where +0.77 and +1.10 ns were
 measured before, so these figures move by several tenths of a nanosecond

@@ -19,7 +19,7 @@ LOCK_TRANSITIONS = 3
 LOCK_SYMBOLS = 44
 LOCK_ENERGY = 80
 LOCK_PAIR = 96
-SETTLE_PAIR = 192
+SETTLE_PAIR = 256
 LOCK_CONTRAST = 24
 ALIGN_SYMBOL = 8
 ALIGN_MARGIN = 4
@@ -146,9 +146,9 @@ class Slot:
                 count = 0
             else:
                 step = -self.offset if noise or not signal else pair
-                # A transition whose pair is beyond twice the lock's limit
-                # starts the count again, so that a lock needs the estimate
-                # settled over two decisions
+                # A transition whose pair is beyond SETTLE_PAIR starts the
+                # count again, so that a lock needs the estimate settled over
+                # two decisions
                 if transition:
                     count = min(count + 1, 7) if abs(pair) <= SETTLE_PAIR else 1
                 else:

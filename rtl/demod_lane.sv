@@ -64,7 +64,7 @@ module demod_lane #(
   localparam logic [6:0] LOCK_ENERGY = 7'd80;
   localparam logic [8:0] LOCK_CONTRAST = 9'd24;
   localparam logic signed [11:0] LOCK_PAIR = 12'sd96;
-  localparam logic signed [11:0] SETTLE_PAIR = 12'sd192;
+  localparam logic signed [11:0] SETTLE_PAIR = 12'sd256;
 
   // Eight symbols into the lock the timing moves one sample later if the
   // largest energy is then at phase 1. This puts the last address bit's
