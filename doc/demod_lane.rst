@@ -330,7 +330,7 @@ ABORT        zero
 ============ ============================================================
 
 The stamp is the tag of the frame in which the last address bit was decided
-plus ``STAMP_LATENCY`` (112 cycles). The match is applied in that same visit.
+plus ``STAMP_LATENCY`` (108 cycles). The match is applied in that same visit.
 The lane adds ``STAMP_LATENCY`` to the tag that arrives with ``bin_first``
 and keeps the sum as the incoming stamp, which moves to the current stamp
 when the frame's first sample leaves stage 3. That first sample takes the
@@ -355,9 +355,10 @@ transform registers its ping-pong read word, the lane takes 13, and
 deciding visit, the chip's testbench fails that assertion at a
 ``STAMP_LATENCY`` of 105 and passes every run at 106, because its reset
 phase leaves the lanes on the parity whose latest OPEN is 106 cycles after
-the tag. We use 112, which leaves 5 cycles for later pipeline stages in the
-lane or the transform. A
-stage added beyond those must be added to ``STAMP_LATENCY`` as well.
+the tag. We use 108, one cycle more than the latest OPEN on either parity,
+because every cycle of it counts against the specification's latency of 300
+cycles from the completing sample. A stage added to the lane or the
+transform must be added to ``STAMP_LATENCY`` as well.
 
 From the pads, the tag follows the packet's completing sample by the FIFO
 crossing (about 9 cycles), the prototype's group delay (95.5 samples, 143
@@ -374,7 +375,8 @@ spread:
 attempt                                        latency    spread    kept
 ============================================== ========== ========= =======
 match on the next visit, latency 160           348        36        no
-match in the deciding visit, latency 112       300        36        yes
+match in the deciding visit, latency 112       300        36        no
+the same, latency 108, every bench run         299        62        yes
 boundary from the energies, linear             not built  33 to 42  no
 boundary from the energies, ratio              not built  35 to 54  no
 boundary rounded to a bin sample               not built  36        no
@@ -395,7 +397,11 @@ on an access address with runs of equal bits. Rounding the estimate to a
 whole bin sample moves the six late channels but also four others the other
 way. Meeting a spread of one cycle needs a boundary estimate about 30 times
 finer than these energies give, so the spread stays at one frame. The
-latency meets the specification's limit of 300 cycles with no cycle to spare.
+first two rows are the workload's figures. Over every run of the present
+bench the latency is 237 to 299 cycles, within the specification's 300, and
+the noise run spreads by 62 cycles, since there the timing found on the
+preamble can move the decision by one bin sample (verification document,
+section Results).
 
 ``lane_idle`` is high when no slot has an open packet.
 

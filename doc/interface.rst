@@ -221,7 +221,7 @@ the timer again on the sixth edge.
 The ADC stream is cut into bin sets of 24 samples. The tag of a bin set is
 the timer value at the core cycle in which its last sample was seen in the
 core domain. The stamp of a packet is the tag of the bin set in which the
-last bit of its access address was decided, plus 112 cycles
+last bit of its access address was decided, plus 108 cycles
 (``STAMP_LATENCY``).
 
 Bin sets restart after an ADC reset. When ``adc_rst_n`` rises with
@@ -232,16 +232,16 @@ the release, and every later one 24 samples on.
 For the host, the stamp follows the capture of the last sample of the access
 address on air by the latency (specification, section Time stamps and
 latency). That latency depends on where the end of the address falls
-between bin samples (36 cycles) and on the lane's timing loop, which can sit
-one bin sample early or late of the symbol centre (36 cycles more either
-way). The stamps therefore lie within a window of 109 cycles (three bin
-samples and the cycle of crossing), but where the lane decides a bit against
+between bin samples (36 cycles) and on the symbol timing that the lane finds
+on the preamble, which in noise can move the decision by one bin sample
+either way. The stamps therefore lie within a window of 109 cycles (three
+bin samples and the cycle of crossing). Where the lane decides a bit against
 its end on air is not known to better than a few samples, so the window is
-placed by measurement. The bench measured 231 to 320 cycles on every
-undisturbed packet of its runs (verification document, section Results).
-Every window of 109 cycles that holds both ends lies within 211 to 340
-cycles, so the host must allow for 211 to 340 cycles. This misses the
-specification's limit of 300 cycles and its spread of one cycle.
+placed by measurement. The bench measured 237 to 299 cycles on every
+undisturbed packet of its runs (verification document, section Results),
+and the host must allow for 223 to 332 cycles, which holds them with 14
+cycles to spare below and 33 above. The spread misses the specification's
+one cycle.
 
 Output stream
 -------------

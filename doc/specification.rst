@@ -105,7 +105,7 @@ Time stamps and latency
 A lane decides the last bit of an access address in one bin set and applies
 the match in the same visit, beside the recurrence. The stamp of the packet
 is the tag of the deciding bin set plus ``blerx_pkg::STAMP_LATENCY``, which
-is 112 cycles. The latest OPEN leaves about 107 cycles after its tag, and the
+is 108 cycles. The latest OPEN leaves about 107 cycles after its tag, and the
 core asserts that every OPEN leaves before the timer reaches its stamp. The stamp therefore does not depend on the slot, the lane or the
 cycle in which OPEN leaves the lane, only on the tag.
 
@@ -116,20 +116,21 @@ timer value at the ``adc_clk`` edge that captures the completing sample. It
 must be at most 300 core cycles, and the same within one cycle on every
 channel and lane.
 
-The chip misses both limits. The tag of the deciding bin set follows the
-completing sample by the FIFO crossing (3 or 4 cycles), the prototype's
-group delay (95.5 samples, 143 cycles) and the distance from the end of the
-address to the bin sample on which the lane decides the last bit. That
-distance lies anywhere within one bin sample (36 cycles), depending on where
-the symbol boundary falls between bin samples, and the lane's timing loop
-can sit one bin sample early or late of the symbol centre, which moves it by
-36 cycles more. The bench measured 231 to 320 cycles over every judged
-packet of its runs, with a spread of up to 73 cycles within one run
-(verification document, section Results). The demodulator lane document,
-section Latency, gives the attempts at a finer stamp.
+The chip meets the 300 cycles and misses the spread of one cycle. The tag
+of the deciding bin set follows the completing sample by the FIFO crossing
+(3 or 4 cycles), the prototype's group delay (95.5 samples, 143 cycles) and
+the distance from the end of the address to the bin sample on which the
+lane decides the last bit. That distance lies anywhere within one bin sample
+(36 cycles), depending on where the symbol boundary falls between bin
+samples, and in noise the symbol timing that the lane finds on the preamble
+can move the decision to the next bin sample or the one before. The bench
+measured 237 to 299 cycles over every judged packet of its runs, with a
+spread of up to 62 cycles within one run (verification document, section
+Results). The demodulator lane document, section Latency, gives the
+attempts at a finer stamp.
 
 Inside the chip the stamp follows the newest ADC sample of the deciding bin
-set by 115 or 116 cycles on every channel and lane, which is
+set by 111 or 112 cycles on every channel and lane, which is
 ``STAMP_LATENCY`` and 3 or 4 cycles of crossing. That newest sample is the
 second of a pair and is captured on a falling edge. The pair is written on
 the next rising edge, 1.5 core cycles later, its write pointer crosses two
@@ -139,7 +140,7 @@ length do not enter, because the tag is taken when the entry arrives and
 not when the frame starts.
 
 The testbench takes the deciding bin set from the reference model's lane,
-not from the stamp, checks the 115 or 116 cycles on every packet whose
+not from the stamp, checks the 111 or 112 cycles on every packet whose
 deciding bin set it knows, and measures the latency from the completing
 sample on every channel and lane and with the ADC clock 0.1% fast and slow,
 as the verification document describes.

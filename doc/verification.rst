@@ -119,7 +119,7 @@ cycle, so that a miss of the latency alone fails that run alone.
 
 The stamp is also held to the deciding bin set. A packet of the first play
 after such a reset, with no reset, BIST or stop of reception before its
-deciding bin set, must carry a stamp 115 or 116 cycles after the capture of
+deciding bin set, must carry a stamp 111 or 112 cycles after the capture of
 the newest sample of that bin set (``STAMP_LATENCY`` and 3 or 4 cycles of
 crossing), in every run. Where the model's lane does not open a packet of a
 receiver case (section Runs), the packet has no deciding bin set and only its
@@ -344,74 +344,69 @@ Results
 
 The bench was first debugged against a behavioural stand-in of the chip that
 is not part of the repository. In a bench-only run of this bench
-(``signoff run signoff/blerx_chip.toml --only lock,design,bench``), the six
-runs of parts that were there before the receiver cases pass, and the
-latency run and the five runs of the receiver cases fail. The workload
-returns its 40 packets whole in 41,502 cycles. Every packet on the frame
-grid carries its stamp 115 or 116 cycles after the newest sample of its
-deciding bin set, but from the completing sample the latency misses both of
-the specification's limits:
+(``signoff run signoff/blerx_chip.toml --only lock,design,bench``) of
+release 1.2, every run passes but the latency run. The
+workload returns its 40 packets whole in 41,466 cycles, and the receiver
+runs lose no packet and receive none wrong. Every packet on the frame grid
+carries its stamp 111 or 112 cycles after the newest sample of its deciding
+bin set. From the completing sample the latency meets the specification's
+300 cycles and misses its spread of one cycle:
 
 ================================================ ======== ================= ========
 run                                              judged   latency, cycles   spread
 ================================================ ======== ================= ========
-``workload``                                     40       248 to 284        36
-``single+errors``                                47       247 to 284        37
-``ring+bist``                                    6        282 to 318        36
-``reset_core+reset_adc+reset_ring+reset_all``    76       238 to 319        81
-``ppm_fast+ppm_slow``                            24       247 to 320        73
-``hold``                                         39       231 to 303        72
-``latency``                                      52       247 to 320        73
-``noise``                                        2,992    220 to 319        99
-``clean``                                        717      256 to 302        46
-``offset``                                       92       257 to 297        40
+``workload``                                     40       244 to 280        36
+``single+errors``                                47       243 to 280        37
+``ring+bist``                                    6        278               0
+``reset_core+reset_adc+reset_ring+reset_all``    76       242 to 291        49
+``ppm_fast+ppm_slow``                            24       279 to 280        1
+``hold``                                         39       260 to 296        36
+``latency``                                      52       244 to 280        36
+``advertising``                                  12       244 to 280        36
+``cut_bist+cut_off``                             24       260 to 296        36
+``noise``                                        3,000    237 to 299        62
+``clean``                                        720      242 to 295        53
+``offset``                                       160      245 to 292        47
 ================================================ ======== ================= ========
 
-Sign-off takes figures only from runs that pass, so
-``bench_max_latency_cycles`` is 320 and ``bench_max_latency_spread`` 81.
-The latency over 300 comes from channel 30 in lane 2, whose lane decided the
-last address bit one bin set late in the traffic case. In the noise case one
-packet received right carries its stamp 220 cycles after its completing
-sample, one bin set early and outside the host's window.
+So ``bench_max_latency_cycles`` is 299 and ``bench_max_latency_spread`` 62.
+The cause of the spread lies in the lane (demodulator section, Latency). The
+tag follows the completing sample by the FIFO crossing, the prototype's
+group delay and the distance from the end of the last address bit to the
+bin sample on which the lane decides it. That distance lies anywhere within
+one bin sample (36 cycles), and in noise the symbol timing found on the
+preamble can move the decision by one bin sample.
 
-The cause lies in the lane (demodulator section, Latency). The tag follows
-the completing sample by the FIFO crossing, the prototype's group delay and
-the distance from the end of the last address bit to the bin sample on which
-the lane decides it. That distance lies anywhere within one bin sample (36
-cycles), and a timing loop that sits one bin sample early or late moves it
-by 36 cycles more.
-
-The receiver runs fail on the present RTL as follows. In each of them the
-bit-exact lane model, run while the cases were written, misses the same
+Before the lane's mends of release 1.2 the receiver runs failed as follows,
+and in each of them the bit-exact lane model of that RTL missed the same
 packets as the chip.
 
 ====================== ======== ======= ======= ============================================
-run                    required lost    wrong   how it fails
+run                    required lost    wrong   how it failed
 ====================== ======== ======= ======= ============================================
-``advertising``        12       5       7       Every ADV_IND that opens reads payload byte 0
+``advertising``        12       5       7       Every ADV_IND that opened read payload byte 0
                                                 as CTEInfo: CRC good 0, 35 to 286 data bytes
                                                 for 12 to 34, and on six of them 14 to 126
-                                                IQ pairs for none. The other 5 come while the
+                                                IQ pairs for none. The other 5 came while the
                                                 misframed packet before them on their channel
-                                                is still open.
-``cut_bist+cut_off``   32       32      0       In both inputs STATUS still reads 0x200
+                                                was still open.
+``cut_bist+cut_off``   32       32      0       In both inputs STATUS still read 0x200
                                                 (BIST_PENDING) 244 us after the request, the
-                                                four cut packets never close, and the twelve
-                                                packets played after it are lost.
+                                                four cut packets never closed, and the twelve
+                                                packets played after it were lost.
 ``noise``              3,000    5       4       Three packets with wrong header or payload
                                                 bits and CRC good 0, one with a wrong Length
                                                 (50 data bytes for 8, stamp 396 cycles after
                                                 its completing sample), whose channel then
                                                 lost three of the five, and one packet
                                                 stamped 220 cycles after it.
-``clean``              720      3       0       Three packets never come out.
-``offset``             160      68      0       68 packets never come out.
+``clean``              720      3       0       Three packets never came out.
+``offset``             160      68      0       68 packets never came out.
 ====================== ======== ======= ======= ============================================
 
 Sign-off measures coverage and judges mutants only when every run passes,
-so neither is measured while these runs and the latency run fail. The
-gate-level check, which needs every run to pass on the netlists, cannot
-pass either.
+so neither is measured while the latency run fails. The gate-level check,
+which needs every run to pass on the netlists, cannot pass either.
 
 A separate simulation with a monitor on the frame
 controller counted frames of 34 cycles about every 58 frames at 0.1% fast

@@ -15,7 +15,7 @@ package blerx_pkg;
   localparam int SLOTS = 14;
 
   // Stamp of a match: tag of the completing bin set plus this many cycles
-  localparam int STAMP_LATENCY = 112;
+  localparam int STAMP_LATENCY = 108;
 
   // BIST bus from mbist to every collar
   typedef struct packed {
