@@ -447,3 +447,12 @@ wrote. A '-' marks a figure that the run did not reach or did not measure.
      - -
      - -
      - -
+   * - route_9
+     - release 1.2 laid out anew, global route with no overflow
+     - +0.153 (flow, slow)
+     - 0
+     - -0.034 (fast)
+     - 0
+     - -
+     - -
+     - 70,575 synthesised
