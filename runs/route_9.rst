@@ -49,8 +49,9 @@ overflow                      0               0
 The fast hold misses after the last fanout repair, which moved cells after
 the hold rounds. The ECO on the routed extraction, the last stage of
 ``make final``, repairs hold in every mode, so detailed routing was started.
-It had not finished when this record was written, and nothing of this run
-has been signed off.
+It was stopped 5 minutes in, once the lane's packet timing loop and
+``STAMP_LATENCY`` had changed, and routing run 10 began from commit 5f204c7,
+which holds the release's RTL. Nothing of this run has been signed off.
 
 .. image:: route_9_placed.png
    :width: 400

@@ -20,9 +20,10 @@ waiting, and the lane's search lost or misframed packets at the model
 document's level, on clean input at MAX_ERRORS 0, and from transmitters
 150 kHz off. The change of `scan_en` between shift and capture is now timed
 at sign-off, and the flow repairs its hold. It is laid out anew from the
-RTL: routing run 9 ([record](runs/route_9.rst)) has reached the global
-route and has not been signed off. Its column gives the bench of commit
-26a5578 and routing run 9's figures so far.
+RTL: routing run 9 ([record](runs/route_9.rst)) reached the global route
+with the RTL before the last lane change, and routing run 10 of this RTL has
+not finished. Nothing of release 1.2 has been signed off. Its column gives
+the bench of commit 26a5578 and routing run 9's figures.
 
 Release 1.1 (per-entry access-address error limit, AA_CONFIG bits 25:24) is
 an ECO on release 1.0's chip, and its scripts and patches stay in
