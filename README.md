@@ -54,8 +54,8 @@ come from sign-off run 12 on the later bench (commit d59c1e7).
 | latency spread over channels and lanes | at most 1 cycle | MISSED: 62 within the noise run (signoff/pending) | MISSED: 73 within one run (signoff/pending) | MISSED: 73 within one run | bench of commit a682bb2 for both releases |
 | bench runs | all pass | 16 of 17 items; the latency run is listed (signoff/pending), every receiver run passes | pass, 17 of 17 items | 17 of 17 items | sign-off 10 |
 | receiver runs (advertising, cut packets, noise, clean, offset) | every packet whole | pass: 3,000, 720 and 160 packets with none lost or wrong | fail (before the mends: 5, 3 and 68 lost, BIST never done) | fail, as release 1.1 | bench of commit 26a5578 on release 1.1's RTL |
-| mutants caught | 26 of 30, 14 of 20 | not judged while the latency run fails (signoff/pending) | 29 of 30, 18 of 20 (survivors 4, 103, 106) | 29 of 30, 18 of 20 (survivors 4, 103, 106) | sign-off 12 (28 and 17 in sign-off 10) |
-| coverage | 90% of lines and branches | not measured while the latency run fails (signoff/pending) | lines 99.3%, branches 98.9% | pass | sign-off 10 |
+| mutants caught | 26 of 30, 14 of 20 | not judged while the latency run fails (signoff/pending); 28 of 30 and 18 of 20 (survivors 4, 11, 103) with the latency run left out of a scratch copy | 29 of 30, 18 of 20 (survivors 4, 103, 106) | 29 of 30, 18 of 20 (survivors 4, 103, 106) | sign-off 12 (28 and 17 in sign-off 10) |
+| coverage | 90% of lines and branches | not measured while the latency run fails (signoff/pending); lines 99.42%, branches 99.07% with the latency run left out of a scratch copy | lines 99.3%, branches 98.9% | pass | sign-off 10 |
 | planned size | 32,000 cells (ceiling 64,000) | 70,575 synthesised | 68,061 synthesised | 68,040 synthesised | sign-off 10, [synthesis 2](runs/synth_2.rst) |
 | outline (goal) | die at most 7,479,000 um2 | 2700 x 2770 um | 2700 x 2770 um | 2700 x 2770 um | sign-off 10 |
 | frozen against release 1.0 (goals of the ECO) | ports, placement, pins, pin order, outline and clock tree kept | n/a (laid out anew) | pass: 236 cells added, 156 removed, 0 resized, 0 moved, 1,209 nets rerouted | n/a | |
