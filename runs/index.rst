@@ -456,3 +456,12 @@ wrote. A '-' marks a figure that the run did not reach or did not measure.
      - -
      - -
      - 70,575 synthesised
+   * - rebuild_1
+     - release 1.0 rebuilt from a clean clone on a new machine, every stage equal to routing run 8
+     - as route_8
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - -

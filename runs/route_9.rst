@@ -3,7 +3,7 @@ Routing run 9: release 1.2 laid out anew, to the global route
 
 ``make final`` ran in a fresh clone of commit cefed5b with an empty build
 folder from 15:44, with the flow at 8 threads, beside the clean rebuild of
-release 1.0 and its ECO (runs/aa_errors_5.rst), so the step times are longer
+release 1.0 and its ECO (runs/rebuild_1.rst), so the step times are longer
 than alone. Commit cefed5b holds release 1.1's error limit in ``rtl/``, the
 CP rule of the data channels, the closing of cut packets, the search locked
 to the preamble and the flow's hold repair of ``scan_en``. It does not hold

@@ -94,9 +94,9 @@ run, against 1) is missed, and while the bench's latency run fails, sign-off
 judges neither coverage nor mutants nor the gate-level bench
 (`signoff/pending` lists them). Hold from `scan_en` stands in
 `signoff/pending` until a layout built with the flow's repair of it is
-signed off. For release 1.1, the fanout fix (commit ffffb2e) was routed in
-a clean rebuild of commit 938c1fd (runs/aa_errors_5.rst), whose sign-off run
-has not been made. The release notes list what the checks leave out.
+signed off. For release 1.1, the fanout fix (commit ffffb2e) has not been
+routed. A clean rebuild of commit 938c1fd reproduced release 1.0's chip
+stage by stage (runs/rebuild_1.rst) and was building the ECO at landing. The release notes list what the checks leave out.
 
 ## Building and checking
 
