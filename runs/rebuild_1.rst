@@ -24,7 +24,21 @@ run 7's, whose detailed route routing run 8 had matched:
    6_1_fill                     1      346  9c871c64d79b28edaf00  (run 8 equal)
 
 So ``make final`` rebuilds release 1.0's routed chip exactly from committed
-files, and the figures of runs/route_8.rst hold for it. The ECO on the
-routed extraction (the last stage of ``make final``) and the ECO aa_errors
-with the fanout fix of commit ffffb2e followed. What of them finished before
-the landing is given below.
+files. The ECO on the routed extraction, the last stage of ``make final``,
+then ran from about 15:50 to 17:15. Its judge found 10 classes better and
+none worse, and its check after routing gave the figures of routing run 8's
+ECO (runs/route_8.rst):
+
+========================= ========== ==========
+figure of the ECO's check slow       fast
+========================= ========== ==========
+setup, func and bist      +0.048 ns  +2.493 ns
+setup, shift and capture  +0.508 ns  +2.915 ns
+recovery, func and bist   +0.549 ns  +2.097 ns
+hold, every mode          +0.132 ns  +0.090 ns
+antenna violations        0          0
+========================= ========== ==========
+
+The slew and load counts (13) are the output pads' own pins into the board,
+as in routing run 8. The ECO aa_errors with the fanout fix of commit
+ffffb2e (``make aa-final``) started after it.
