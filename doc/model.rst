@@ -129,7 +129,7 @@ workload  35,040  40        0         0 of 1,704   -2.2 to +2.5    0.35
 single    29,952  2         0         0 of 80      -0.3 to +2.0    0.47
 errors    40,000  9         9         0 of 304     -1.2 to +3.8    0.39
 traffic   30,000  12        0         0 of 392     -3.4 to +1.9    0.40
-restart   10,368  40        0         0 of 960     -2.2 to +3.2    0.36
+restart   10,368  40        0         0 of 960     -2.0 to +2.7    0.39
 advert.   125,160 12        0         0 of 2,280   -1.5 to +1.5    0.38
 cut       165,192 16        0         0 of 6,864   -2.1 to +3.2    0.35
 noise     868,048 3,000     0         0 of 71,400  -3.6 to +4.4    0.31
@@ -230,13 +230,14 @@ traffic      Two packets on each of channels 2, 9, 16, 23, 30 and 37, which
              staggered by 8 us so packets overlap all the time. Packets carry
              1 to 3 bytes, and two carry a 16 us extension. No
              packet lasts over 112 us.
-restart      A 1-byte packet on every channel, starting from sample 220 on, each
-             at its own phase of the symbol (53 samples further on for each
-             channel, modulo 96). Its sample 0 lies 3 bin sets after the ADC
-             reset instead of 20, so the packets ramp up within the first 9 bin
-             sets after the reset, while the delay line still holds samples
-             from before it. The last 960 samples are noise alone, which the
-             testbench plays to fill the delay line first.
+restart      A 1-byte packet on every channel, its preamble starting within
+             the first 96 samples, each at its own phase of the symbol (53
+             samples further on for each channel, modulo 96). Its sample 0
+             lies 3 bin sets after the ADC reset instead of 20, so every
+             preamble begins in bin sets 3 to 6 after the reset, while the
+             filter still zeroes the samples from before it. The rise of each
+             packet before sample 0 is cut off. The last 960 samples are noise
+             alone, which the testbench plays to fill the delay line first.
 advertising  ADV_IND (header byte 0 0x60, ChSel 1 and TxAdd 1) with Length 6
              to 37 and random payload, four on each of RF channels 0, 12 and 39,
              40 us apart on a channel, with entry 0's address and CRC initial

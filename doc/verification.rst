@@ -191,7 +191,7 @@ reset_core   ``core_rst_n`` for 1 us at a random point of the traffic, a ring   
              round is received. Last, ``core_rst_n`` again while noise of the
              restart case fills the delay line, with ``adc_rst_n`` held low
              until the chip is programmed again, and the restart case on the
-             frame grid. Its 40 packets ramp up in the first 9 bin sets,
+             frame grid. Its 40 preambles begin in bin sets 3 to 6,
              while the filter must still zero the samples from before the
              reset (channelizer document, section Delay line), and all 40
              must arrive whole and are judged.
@@ -434,13 +434,23 @@ before that page left, and at least two are needed after each BIST, because
 successive packets alternate between PB0 and PB1. With the stuck enable,
 PB0 keeps its old contents and the run fails.
 
-The age of the DL0 side inverted in read stage 1 of the filter survived
-that draw, because every case left the delay line at zero before its grid.
-The end of reset_core now reaches it. With the inversion in a scratch copy
-of the RTL, channel 14 of the restart case decides one bin set early
-(latency 80) and the run fails at seed 1 and at seeds 3 to 7, and passes at
-seeds 2 and 8, because the stale samples that the inversion lets through
-depend on the reset point.
+The age of the DL0 side inverted in read stage 1 of the filter (bit 0 of
+``stage1_age`` for DL0) survived that draw, because every case left the
+delay line at zero before its grid. The inversion swaps the ages 0 and 1,
+and 2 and 3, of DL0's words while fewer than eight frames have been written
+since a reset or BIST, so in the first bin sets the filter zeroes DL0's
+newest half words and lets stale ones through. From the eighth frame on
+every half word is live and nothing differs. The end of reset_core reached
+it at first, but the restart case's preambles began at sample 220, in the
+12th bin set after the ADC reset, after the fill had ended. Only the start
+of their rise and noise passed the first seven bin sets, and the lane of
+release 1.2 decides the same on them, so the mutant survived again. The
+restart case's preambles now begin at samples 0 to 95, in bin sets 3 to 6.
+With the inversion in a scratch copy of the RTL, the reset_core run then
+fails at each of seeds 1 to 5, because three to six packets of the restart
+case carry their stamp 75 or 147 cycles after their deciding bin set (one
+bin sample early or late). Channels 10, 18 and 38 fail at every seed. The
+same scratch copy passes with the earlier restart case at seed 1.
 
 A packet buffer whose decision stage takes a new page sequence number in
 every cycle, and not only when the next event enters, survived every run

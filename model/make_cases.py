@@ -125,10 +125,12 @@ def traffic(generator):
     return packets, length
 
 
-# Restart: one packet on every channel, each starting within the first frames
-# after the ADC reset at its own phase of the symbol, and noise after the last
+# Restart: one packet on every channel, its preamble beginning within the
+# first 96 samples at its own phase of the symbol, and noise after the last.
+# Sample 0 is in bin set 3 after the ADC reset, so every preamble meets the
+# filter while it still zeroes the half words written before the reset.
 RESTART_LEAD_FRAMES = 3
-RESTART_FIRST_START = 220
+RESTART_FIRST_START = 0
 RESTART_PHASE_STEP = 53
 RESTART_LENGTH = 10368
 
