@@ -349,8 +349,9 @@ release 1.2, every run passes but the latency run. The
 workload returns its 40 packets whole in 41,466 cycles, and the receiver
 runs lose no packet and receive none wrong. Every packet on the frame grid
 carries its stamp 111 or 112 cycles after the newest sample of its deciding
-bin set. From the completing sample the latency meets the specification's
-300 cycles and misses its spread of one cycle:
+bin set. From the completing sample the latency misses the specification's
+300 cycles in the restart case alone and its spread of one cycle in every
+run:
 
 ================================================ ======== ================= ========
 run                                              judged   latency, cycles   spread
@@ -358,7 +359,7 @@ run                                              judged   latency, cycles   spre
 ``workload``                                     40       244 to 280        36
 ``single+errors``                                47       243 to 280        37
 ``ring+bist``                                    6        278               0
-``reset_core+reset_adc+reset_ring+reset_all``    76       242 to 291        49
+``reset_core+reset_adc+reset_ring+reset_all``    76       246 to 302        56
 ``ppm_fast+ppm_slow``                            24       279 to 280        1
 ``hold``                                         39       260 to 296        36
 ``latency``                                      52       244 to 280        36
@@ -369,7 +370,11 @@ run                                              judged   latency, cycles   spre
 ``offset``                                       160      245 to 292        47
 ================================================ ======== ================= ========
 
-So ``bench_max_latency_cycles`` is 299 and ``bench_max_latency_spread`` 62.
+So ``bench_max_latency_cycles`` is 302 and ``bench_max_latency_spread`` 62.
+The 302 cycles belong to channel 13 of the restart case, and channel 18
+gives 300. Those preambles begin while the filter still zeroes the samples
+from before the reset, and their rise is cut off at the case's sample 0.
+Every other packet of every run lies within 237 to 299 cycles.
 The cause of the spread lies in the lane (demodulator section, Latency). The
 tag follows the completing sample by the FIFO crossing, the prototype's
 group delay and the distance from the end of the last address bit to the
