@@ -455,7 +455,12 @@ With the inversion in a scratch copy of the RTL, the reset_core run then
 fails at each of seeds 1 to 5, because three to six packets of the restart
 case carry their stamp 75 or 147 cycles after their deciding bin set (one
 bin sample early or late). Channels 10, 18 and 38 fail at every seed. The
-same scratch copy passes with the earlier restart case at seed 1.
+same scratch copy passes with the earlier restart case at seed 1. On a
+scratch copy of the repository whose bench leaves the latency run out,
+``signoff run signoff/blerx_chip.toml --only
+lock,design,bench,coverage,mutants`` catches this mutant in the reset_core
+run, and the draw catches 29 of 30 over all modules and 18 of 20 in control
+logic. Its survivors are mutants 4, 103 and 106 of the table below.
 
 A packet buffer whose decision stage takes a new page sequence number in
 every cycle, and not only when the next event enters, survived every run
