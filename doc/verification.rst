@@ -191,7 +191,7 @@ reset_core   ``core_rst_n`` for 1 us at a random point of the traffic, a ring   
              round is received. Last, ``core_rst_n`` again while noise of the
              restart case fills the delay line, with ``adc_rst_n`` held low
              until the chip is programmed again, and the restart case on the
-             frame grid. Its 40 packets ramp up in the first 9 bin sets,
+             frame grid. Its 40 preambles begin in bin sets 3 to 6,
              while the filter must still zero the samples from before the
              reset (channelizer document, section Delay line), and all 40
              must arrive whole and are judged.
@@ -349,8 +349,9 @@ release 1.2, every run passes but the latency run. The
 workload returns its 40 packets whole in 41,466 cycles, and the receiver
 runs lose no packet and receive none wrong. Every packet on the frame grid
 carries its stamp 111 or 112 cycles after the newest sample of its deciding
-bin set. From the completing sample the latency meets the specification's
-300 cycles and misses its spread of one cycle:
+bin set. From the completing sample the latency misses the specification's
+300 cycles in the restart case alone and its spread of one cycle in every
+run:
 
 ================================================ ======== ================= ========
 run                                              judged   latency, cycles   spread
@@ -358,7 +359,7 @@ run                                              judged   latency, cycles   spre
 ``workload``                                     40       244 to 280        36
 ``single+errors``                                47       243 to 280        37
 ``ring+bist``                                    6        278               0
-``reset_core+reset_adc+reset_ring+reset_all``    76       242 to 291        49
+``reset_core+reset_adc+reset_ring+reset_all``    76       246 to 302        56
 ``ppm_fast+ppm_slow``                            24       279 to 280        1
 ``hold``                                         39       260 to 296        36
 ``latency``                                      52       244 to 280        36
@@ -369,7 +370,11 @@ run                                              judged   latency, cycles   spre
 ``offset``                                       160      245 to 292        47
 ================================================ ======== ================= ========
 
-So ``bench_max_latency_cycles`` is 299 and ``bench_max_latency_spread`` 62.
+So ``bench_max_latency_cycles`` is 302 and ``bench_max_latency_spread`` 62.
+The 302 cycles belong to channel 13 of the restart case, and channel 18
+gives 300. Those preambles begin while the filter still zeroes the samples
+from before the reset, and their rise is cut off at the case's sample 0.
+Every other packet of every run lies within 237 to 299 cycles.
 The cause of the spread lies in the lane (demodulator section, Latency). The
 tag follows the completing sample by the FIFO crossing, the prototype's
 group delay and the distance from the end of the last address bit to the
@@ -434,13 +439,28 @@ before that page left, and at least two are needed after each BIST, because
 successive packets alternate between PB0 and PB1. With the stuck enable,
 PB0 keeps its old contents and the run fails.
 
-The age of the DL0 side inverted in read stage 1 of the filter survived
-that draw, because every case left the delay line at zero before its grid.
-The end of reset_core now reaches it. With the inversion in a scratch copy
-of the RTL, channel 14 of the restart case decides one bin set early
-(latency 80) and the run fails at seed 1 and at seeds 3 to 7, and passes at
-seeds 2 and 8, because the stale samples that the inversion lets through
-depend on the reset point.
+The age of the DL0 side inverted in read stage 1 of the filter (bit 0 of
+``stage1_age`` for DL0) survived that draw, because every case left the
+delay line at zero before its grid. The inversion swaps the ages 0 and 1,
+and 2 and 3, of DL0's words while fewer than eight frames have been written
+since a reset or BIST, so in the first bin sets the filter zeroes DL0's
+newest half words and lets stale ones through. From the eighth frame on
+every half word is live and nothing differs. The end of reset_core reached
+it at first, but the restart case's preambles began at sample 220, in the
+12th bin set after the ADC reset, after the fill had ended. Only the start
+of their rise and noise passed the first seven bin sets, and the lane of
+release 1.2 decides the same on them, so the mutant survived again. The
+restart case's preambles now begin at samples 0 to 95, in bin sets 3 to 6.
+With the inversion in a scratch copy of the RTL, the reset_core run then
+fails at each of seeds 1 to 5, because three to six packets of the restart
+case carry their stamp 75 or 147 cycles after their deciding bin set (one
+bin sample early or late). Channels 10, 18 and 38 fail at every seed. The
+same scratch copy passes with the earlier restart case at seed 1. On a
+scratch copy of the repository whose bench leaves the latency run out,
+``signoff run signoff/blerx_chip.toml --only
+lock,design,bench,coverage,mutants`` catches this mutant in the reset_core
+run, and the draw catches 29 of 30 over all modules and 18 of 20 in control
+logic. Its survivors are mutants 4, 103 and 106 of the table below.
 
 A packet buffer whose decision stage takes a new page sequence number in
 every cycle, and not only when the next event enters, survived every run
