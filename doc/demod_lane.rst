@@ -376,7 +376,7 @@ attempt                                        latency    spread    kept
 ============================================== ========== ========= =======
 match on the next visit, latency 160           348        36        no
 match in the deciding visit, latency 112       300        36        no
-the same, latency 108, every bench run         299        62        yes
+the same, latency 108, every bench run         302        62        yes
 boundary from the energies, linear             not built  33 to 42  no
 boundary from the energies, ratio              not built  35 to 54  no
 boundary rounded to a bin sample               not built  36        no
@@ -398,7 +398,8 @@ whole bin sample moves the six late channels but also four others the other
 way. Meeting a spread of one cycle needs a boundary estimate about 30 times
 finer than these energies give, so the spread stays at one frame. The
 first two rows are the workload's figures. Over every run of the present
-bench the latency is 237 to 299 cycles, within the specification's 300, and
+bench the latency is 237 to 302 cycles, within the specification's 300
+but for two packets whose preamble began right after an ADC reset, and
 the noise run spreads by 62 cycles, since there the timing found on the
 preamble can move the decision by one bin sample (verification document,
 section Results).

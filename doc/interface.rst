@@ -237,11 +237,12 @@ on the preamble, which in noise can move the decision by one bin sample
 either way. The stamps therefore lie within a window of 109 cycles (three
 bin samples and the cycle of crossing). Where the lane decides a bit against
 its end on air is not known to better than a few samples, so the window is
-placed by measurement. The bench measured 237 to 299 cycles on every
+placed by measurement. The bench measured 237 to 302 cycles on every
 undisturbed packet of its runs (verification document, section Results),
 and the host must allow for 223 to 332 cycles, which holds them with 14
-cycles to spare below and 33 above. The spread misses the specification's
-one cycle.
+cycles to spare below and 30 above. The latency misses the specification's
+spread of one cycle, and its 300 cycles on packets that begin right after an
+ADC reset.
 
 Output stream
 -------------

@@ -116,7 +116,9 @@ timer value at the ``adc_clk`` edge that captures the completing sample. It
 must be at most 300 core cycles, and the same within one cycle on every
 channel and lane.
 
-The chip meets the 300 cycles and misses the spread of one cycle. The tag
+The chip misses the spread of one cycle, and the 300 cycles only for
+packets whose preamble begins in the first bin sets after an ADC reset. The
+tag
 of the deciding bin set follows the completing sample by the FIFO crossing
 (3 or 4 cycles), the prototype's group delay (95.5 samples, 143 cycles) and
 the distance from the end of the address to the bin sample on which the
@@ -124,7 +126,9 @@ lane decides the last bit. That distance lies anywhere within one bin sample
 (36 cycles), depending on where the symbol boundary falls between bin
 samples, and in noise the symbol timing that the lane finds on the preamble
 can move the decision to the next bin sample or the one before. The bench
-measured 237 to 299 cycles over every judged packet of its runs, with a
+measured 237 to 302 cycles over every judged packet of its runs (302 and
+300 on two packets that began right after an ADC reset, and at most 299 on
+every other), with a
 spread of up to 62 cycles within one run (verification document, section
 Results). The demodulator lane document, section Latency, gives the
 attempts at a finer stamp.

@@ -50,11 +50,11 @@ come from sign-off run 12 on the later bench (commit d59c1e7).
 |---|---|---|---|---|---|
 | workload packets received | at least 40 | 40 | 40 | 40 | bench `test=workload`, sign-off 10 |
 | workload cycles | at most 50,000 | 41,466 | 41,886 | 41,885 | bench `test=workload`, sign-off 10 |
-| latency, last ADC sample of the access address to stamp | at most 300 cycles | 299 (237 to 299 over every judged packet) | MISSED: 320 (231 to 320 over every judged packet; signoff/pending) | MISSED: 320 (231 to 320) | bench of commit a682bb2 for both releases |
+| latency, last ADC sample of the access address to stamp | at most 300 cycles | MISSED: 302 on a packet right after an ADC reset (237 to 302 over every judged packet, at most 299 elsewhere; signoff/pending) | MISSED: 320 (231 to 320 over every judged packet; signoff/pending) | MISSED: 320 (231 to 320) | bench of commit a682bb2 for both releases |
 | latency spread over channels and lanes | at most 1 cycle | MISSED: 62 within the noise run (signoff/pending) | MISSED: 73 within one run (signoff/pending) | MISSED: 73 within one run | bench of commit a682bb2 for both releases |
 | bench runs | all pass | 16 of 17 items; the latency run is listed (signoff/pending), every receiver run passes | pass, 17 of 17 items | 17 of 17 items | sign-off 10 |
 | receiver runs (advertising, cut packets, noise, clean, offset) | every packet whole | pass: 3,000, 720 and 160 packets with none lost or wrong | fail (before the mends: 5, 3 and 68 lost, BIST never done) | fail, as release 1.1 | bench of commit 26a5578 on release 1.1's RTL |
-| mutants caught | 26 of 30, 14 of 20 | not judged while the latency run fails (signoff/pending); 28 of 30 and 18 of 20 (survivors 4, 11, 103) with the latency run left out of a scratch copy | 29 of 30, 18 of 20 (survivors 4, 103, 106) | 29 of 30, 18 of 20 (survivors 4, 103, 106) | sign-off 12 (28 and 17 in sign-off 10) |
+| mutants caught | 26 of 30, 14 of 20 | not judged while the latency run fails (signoff/pending); 29 of 30 and 18 of 20 (survivors 4, 103, 106) with the latency run left out of a scratch copy | 29 of 30, 18 of 20 (survivors 4, 103, 106) | 29 of 30, 18 of 20 (survivors 4, 103, 106) | sign-off 12 (28 and 17 in sign-off 10) |
 | coverage | 90% of lines and branches | not measured while the latency run fails (signoff/pending); lines 99.42%, branches 99.07% with the latency run left out of a scratch copy | lines 99.3%, branches 98.9% | pass | sign-off 10 |
 | planned size | 32,000 cells (ceiling 64,000) | 70,575 synthesised | 68,061 synthesised | 68,040 synthesised | sign-off 10, [synthesis 2](runs/synth_2.rst) |
 | outline (goal) | die at most 7,479,000 um2 | 2700 x 2770 um | 2700 x 2770 um | 2700 x 2770 um | sign-off 10 |
@@ -90,7 +90,8 @@ tree of routing run 9.
 
 What is open: release 1.2's route, ECO, GDS and sign-off, then `signoff run
 signoff/blerx_chip.toml --release`. The latency spread (62 cycles within a
-run, against 1) is missed, and while the bench's latency run fails, sign-off
+run, against 1) is missed, and so are the 300 cycles on two packets that
+begin right after an ADC reset (302 and 300; at most 299 elsewhere), and while the bench's latency run fails, sign-off
 judges neither coverage nor mutants nor the gate-level bench
 (`signoff/pending` lists them). Hold from `scan_en` stands in
 `signoff/pending` until a layout built with the flow's repair of it is
