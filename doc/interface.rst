@@ -347,8 +347,8 @@ A lane looks for the next packet on a channel as soon as the previous one
 ends. Without a tone extension it returns to search in the visit that
 decides the last CRC bit, and with one at the first symbol centre after the
 tone, about 0.5 us after its end. It then needs the next packet's preamble,
-on which it settles its timing and frequency offset starting from those of
-the previous packet, and all 32 bits of the address. A bin sample spans 2 us
+on which it finds its timing and frequency offset again (demodulator lane
+document, section Symbol timing), and all 32 bits of the address. A bin sample spans 2 us
 of ADC samples (the 192-tap prototype at 96 Msps), so a packet whose
 preamble begins 1 us or more after the end of the previous one, its tone
 included, finds the lane searching and reaches it clear of the previous
