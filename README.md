@@ -23,7 +23,9 @@ at sign-off, and the flow repairs its hold. It is laid out anew from the
 RTL: routing run 9 ([record](runs/route_9.rst)) reached the global route
 with the RTL before the last lane change, and routing run 10 of this RTL has
 not finished. Nothing of release 1.2 has been signed off. Its column gives
-the bench of commit 26a5578 and routing run 9's figures.
+the bench of commit f1e8316, coverage and mutants from a scratch copy of
+commit 859fd41 (the same RTL and bench) whose bench left the latency run
+out, and routing run 9's figures.
 
 Release 1.1 (per-entry access-address error limit, AA_CONFIG bits 25:24) is
 an ECO on release 1.0's chip, and its scripts and patches stay in
@@ -53,7 +55,7 @@ come from sign-off run 12 on the later bench (commit d59c1e7).
 | latency, last ADC sample of the access address to stamp | at most 300 cycles | MISSED: 302 on a packet right after an ADC reset (237 to 302 over every judged packet, at most 299 elsewhere; signoff/pending) | MISSED: 320 (231 to 320 over every judged packet; signoff/pending) | MISSED: 320 (231 to 320) | bench of commit a682bb2 for both releases |
 | latency spread over channels and lanes | at most 1 cycle | MISSED: 62 within the noise run (signoff/pending) | MISSED: 73 within one run (signoff/pending) | MISSED: 73 within one run | bench of commit a682bb2 for both releases |
 | bench runs | all pass | 16 of 17 items; the latency run is listed (signoff/pending), every receiver run passes | pass, 17 of 17 items | 17 of 17 items | sign-off 10 |
-| receiver runs (advertising, cut packets, noise, clean, offset) | every packet whole | pass: 3,000, 720 and 160 packets with none lost or wrong | fail (before the mends: 5, 3 and 68 lost, BIST never done) | fail, as release 1.1 | bench of commit 26a5578 on release 1.1's RTL |
+| receiver runs (advertising, cut packets, noise, clean, offset) | every packet whole | pass: 3,000, 720 and 160 packets with none lost or wrong | fail: 5, 3 and 68 lost, 11 wrong, BIST never done (the same runs on release 1.1's RTL, commit 3f8e572) | not run; the same lane as release 1.1 | release 1.2: bench of commit f1e8316 |
 | mutants caught | 26 of 30, 14 of 20 | not judged while the latency run fails (signoff/pending); 29 of 30 and 18 of 20 (survivors 4, 103, 106) with the latency run left out of a scratch copy | 29 of 30, 18 of 20 (survivors 4, 103, 106) | 29 of 30, 18 of 20 (survivors 4, 103, 106) | sign-off 12 (28 and 17 in sign-off 10) |
 | coverage | 90% of lines and branches | not measured while the latency run fails (signoff/pending); lines 99.42%, branches 99.07% with the latency run left out of a scratch copy | lines 99.3%, branches 98.9% | pass | sign-off 10 |
 | planned size | 32,000 cells (ceiling 64,000) | 70,575 synthesised | 68,061 synthesised | 68,040 synthesised | sign-off 10, [synthesis 2](runs/synth_2.rst) |
