@@ -34,6 +34,20 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 }
 utl::info FLW 90 "Removed $removed second pins from pad ports."
 
+# Clock nets without non-default rules
+# The global router aborted with GRT-0183 (heap underflow in its 3D maze
+# route) on the clock root net clknet_0_u_core/_2450_, which carried the
+# tree's double-spacing rule, in its reroute after antenna repair (routing
+# run 10). The root nets then route at the default spacing.
+set ndr_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  if { [$net getNonDefaultRule] != "NULL" } {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+utl::info FLW 91 "Non-default rules taken off $ndr_nets nets."
+
 # Layer capacity for global routing
 #
 # Metal2 carries the cell and macro pins and is kept well under its
