@@ -62,8 +62,10 @@ failed: fanout, since the four new flops took a reset buffer to 11 loads and
 two clock buffers to 9 against the specification's 8. Setup (+0.048 ns),
 hold (+0.055 ns at fast), DRC with all 863 rules, LVS, the frozen check and
 its goals, equivalence with the patched synthesis and the RTL comparison
-all passed. The fix is committed (ffffb2e) and waits for its route and
-sign-off run, and ``signoff/pending`` lists the miss. The release bars
+all passed. The fix (commit ffffb2e) was routed as ECO aa_errors 5 on a
+clean rebuild of release 1.0 (runs/aa_errors_5.rst), and sign-off's
+electrical check alone passed on it. No whole sign-off run was made of that
+chip, since release 1.2 replaces it. The release bars
 (``signoff run signoff/blerx_chip_aa_errors.toml --release``) have not been
 run, since something is pending.
 

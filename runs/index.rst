@@ -465,3 +465,21 @@ wrote. A '-' marks a figure that the run did not reach or did not measure.
      - -
      - -
      - -
+   * - aa_errors_5
+     - ECO aa_errors with the fanout fix, on rebuild 1; electrical passes at sign-off
+     - +0.048 (func, slow)
+     - 0
+     - +0.055 (fast)
+     - -
+     - 0
+     - -
+     - -
+   * - route_10
+     - release 1.2's RTL; global route stopped by GRT-0183, rerun without clock non-default rules
+     - -0.422 (flow, slow, before the stop)
+     - -14.80
+     - +0.043 (fast)
+     - -
+     - -
+     - -
+     - -

@@ -1,0 +1,62 @@
+Routing run 10: release 1.2's RTL, global route stopped by GRT-0183
+===================================================================
+
+``make final`` ran in a fresh clone of commit 5f204c7, which holds release
+1.2's RTL, with an empty build folder from 16:42 and the flow at 8 threads,
+beside the clean rebuild of release 1.0 (runs/rebuild_1.rst) and CI runs.
+
+.. code-block:: text
+
+   stage                  seconds  peak MB  sha1 of the database
+   1_synth                      2      263  16d49e11604018e7a7e4
+   3_3_place_gp               399     1274  10f792c728d495b63191
+   4_1_cts                    581     1060  cd70d00616c1f843d576
+
+After the clock tree (``4_cts_units.rpt``) the worst setup slack was -0.038
+ns at slow, from ``scan_en`` to a scan enable pin of the ring, and the tree's
+repair added 1,432 cells (1,427 delay cells). The flow's repair on the
+global route then ended at setup -0.422 ns (TNS -14.80 ns) at slow and hold
++0.043 ns at fast. Its shift round took the setup of the flow mode from
++0.138 to -0.603 ns, and the setup repair behind it recovered only part.
+Routing run 9 had ended at +0.153 ns with the same rounds.
+
+The antenna repair's third reroute then stopped the router, 43 minutes into
+the stage:
+
+.. code-block:: text
+
+   [INFO GRT-0015] Inserted 2 diodes.
+   [ERROR GRT-0183] Net clknet_0_u_core\/_2450_: heap underflow during 3D maze routing.
+   Error: global_route.tcl, 121 GRT-0183
+
+This is a fault of the global router in its reroute after antenna repair,
+reported to OpenROAD on another SG13G2 design (OpenROAD issue 10273). The
+net is a root net of the clock tree, which carries the tree's double-spacing
+rule. ``flow/pre_global_route.tcl`` now takes the non-default rules off the
+clock nets (878 nets) before the global route, and the stage was started
+again on the same clock-tree database at 17:59.
+
+The rerun's antenna repair ended with no violation and no router fault, in
+four rounds. Its timing repair ended worse than the first attempt:
+
+============================================ =============== ===============
+flow mode, slow, after                       first attempt   rerun
+============================================ =============== ===============
+setup repair behind hold                     +0.138 ns       +0.149 ns
+shift round                                  -0.603 ns       -0.983 ns
+setup repair behind shift                    -0.422 ns       -0.954 ns
+fanout repair, the stage's end               -0.422 ns       -0.917 ns
+                                             (TNS -14.80)    (TNS -128.77)
+hold at fast, the stage's end                +0.043 ns       +0.056 ns
+============================================ =============== ===============
+
+In both, the shift round (one setup and two hold rounds in shift mode) takes
+the flow mode's setup below zero, and the setup repair after it does not
+win it back. Since the flow now repairs hold from ``scan_en`` (scan enable
+run 1), the shift round's hold repair may add delay behind ``scan_en``,
+whose flow constraint (an input delay of 0 against the 6.944 ns clock) scan
+enable run 1 found only +0.10 ns from its bound into the ADC domain. That is
+the likely cause, and it was not confirmed from the paths. Detailed routing
+was stopped at its start, since the global route missed setup by 0.92 ns,
+and nothing of this run has been signed off. The flow constraint of
+``scan_en`` and the order of the shift round are the next work.

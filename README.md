@@ -21,8 +21,9 @@ document's level, on clean input at MAX_ERRORS 0, and from transmitters
 150 kHz off. The change of `scan_en` between shift and capture is now timed
 at sign-off, and the flow repairs its hold. It is laid out anew from the
 RTL: routing run 9 ([record](runs/route_9.rst)) reached the global route
-with the RTL before the last lane change, and routing run 10 of this RTL has
-not finished. Nothing of release 1.2 has been signed off. Its column gives
+with the RTL before the last lane change, and routing run 10 of this RTL
+([record](runs/route_10.rst)) missed setup by 0.92 ns at the global route
+and was stopped there. Nothing of release 1.2 has been signed off. Its column gives
 the bench of commit f1e8316, coverage and mutants from a scratch copy of
 commit 859fd41 (the same RTL and bench) whose bench left the latency run
 out, and routing run 9's figures.
@@ -68,7 +69,7 @@ come from sign-off run 12 on the later bench (commit d59c1e7).
 | recovery | slack at least 0 | not run yet | +0.548 ns at slow (the ECO's check; sign-off's slack passes) | +0.549 ns at slow | sign-off 10 |
 | hold at every corner | slack at least 0 | +0.100 ns at fast after the clock tree, routing run 9 | +0.055 ns at fast (lane 0's new entry logic) | +0.090 ns at fast | sign-off 10 |
 | port skew, clock-pin slew at typical | 1.2 ns, 150 ps | not run yet | pass | met | sign-off 10 |
-| slew, load, fanout | Liberty's, fanout 8 | not run yet | FAIL: fanout 11 on a reset buffer and 9 on two clock buffers (signoff/pending); slew and load met | met (fanout 8 at most) | sign-off 10 |
+| slew, load, fanout | Liberty's, fanout 8 | not run yet | FAIL in sign-off 13: fanout 11 on a reset buffer and 9 on two clock buffers; met with the fix in ECO aa_errors 5 (sign-off's electrical check alone) | met (fanout 8 at most) | sign-off 10 |
 | SRAM clock lead | about 1.0 ns at slow | not run yet | 0.62 to 1.18 ns (mean 1.00), the clock report of `make aa-final` | 0.62 to 1.18 ns (mean 1.00) | the final clock report of `make final`, route 8 |
 | routing, antenna, grid, macros | clean | not run yet | pass, pass, pass, pass | pass | sign-off 10 |
 | LVS | clean | not run yet | pass | pass | sign-off 10 |
@@ -90,16 +91,20 @@ mended RTL and model with their unit benches, the bench with its receiver
 runs, the test constraints of `scan_en` and the reset pads, and the clock
 tree of routing run 9.
 
-What is open: release 1.2's route, ECO, GDS and sign-off, then `signoff run
+What is open: release 1.2's setup at the global route (routing run 10,
+likely the flow constraint of `scan_en` once its hold is repaired), then its
+route, ECO, GDS and sign-off, then `signoff run
 signoff/blerx_chip.toml --release`. The latency spread (62 cycles within a
 run, against 1) is missed, and so are the 300 cycles on two packets that
 begin right after an ADC reset (302 and 300; at most 299 elsewhere), and while the bench's latency run fails, sign-off
 judges neither coverage nor mutants nor the gate-level bench
 (`signoff/pending` lists them). Hold from `scan_en` stands in
 `signoff/pending` until a layout built with the flow's repair of it is
-signed off. For release 1.1, the fanout fix (commit ffffb2e) has not been
-routed. A clean rebuild of commit 938c1fd reproduced release 1.0's chip
-stage by stage (runs/rebuild_1.rst) and was building the ECO at landing. The release notes list what the checks leave out.
+signed off. For release 1.1, a clean rebuild of commit 938c1fd reproduced
+release 1.0's chip stage by stage (runs/rebuild_1.rst), and the ECO with
+the fanout fix ([ECO aa_errors 5](runs/aa_errors_5.rst)) passed sign-off's
+electrical check alone. No whole sign-off run was made of it, since release
+1.2 replaces it. The release notes list what the checks leave out.
 
 ## Building and checking
 
