@@ -52,11 +52,15 @@ hold at fast, the stage's end                +0.043 ns       +0.056 ns
 
 In both, the shift round (one setup and two hold rounds in shift mode) takes
 the flow mode's setup below zero, and the setup repair after it does not
-win it back. Since the flow now repairs hold from ``scan_en`` (scan enable
-run 1), the shift round's hold repair may add delay behind ``scan_en``,
-whose flow constraint (an input delay of 0 against the 6.944 ns clock) scan
-enable run 1 found only +0.10 ns from its bound into the ADC domain. That is
-the likely cause, and it was not confirmed from the paths. Detailed routing
+win it back. In the rerun that repair saw a worst slack of +0.103 ns and
+then +0.164 ns (``u_core/u_adc.u_write/entries`` endpoints) and ended with
+"No setup violations found", while the flow's report after it read
+-0.954 ns. The worst path is therefore of a kind that ``repair_timing``
+leaves alone, such as a clock gate's enable check. ``scan_en`` reaches the
+test enable of every clock gate, and since the flow now repairs hold from
+``scan_en`` (scan enable run 1), the shift round's hold repair can add delay
+behind it against the flow constraint of an input delay of 0 at 6.944 ns.
+That is the likely cause, and it was not confirmed from the paths. Detailed routing
 was stopped at its start, since the global route missed setup by 0.92 ns,
 and nothing of this run has been signed off. The flow constraint of
 ``scan_en`` and the order of the shift round are the next work.
