@@ -21,12 +21,19 @@ if {$::blerx_test} {
 
 # Scan enable in the flow
 # The flow leaves scan_en free, and it reaches every scan flop and the test enable of every clock gate, so it gets
-# the tester's launch against core_clk. A -max of 0 at 6.944 ns is tighter than the 24 ns that the tester's 16 ns
-# leaves at 25 MHz, and hold does not depend on the period, so the -min of 0 that sign-off times in shift and
-# capture is closed here too.
+# the tester's launch against core_clk. In shift and capture the tester changes it 16 ns after a rising edge of the
+# 40 ns test clock, which leaves the falling-edge flops (out_clk's toggle and the ADC's falling-edge samples) 4 ns
+# before their edge. The flow's falling edge comes 3.472 ns after the rising one, so the launch is put 0.528 ns
+# ahead of the edge to give those flops the same 4 ns. The rising-edge flops then get 7.472 ns where the tester
+# leaves 24. Hold does not depend on the period, so the -min of 0 that sign-off times in shift and capture is
+# closed here too.
+# scan_en changes only in the test modes, where the ADC and ring domains take core_clk through their clock muxes,
+# and it is held low while adc_clk and ring_clk run. Its paths to those two clocks are therefore cut in the flow,
+# and its paths to their flops are timed against core_clk, which reaches them through the muxes with test_mode free.
 if {$::blerx_mode eq "flow"} {
-    set_input_delay -clock core_clk -max 0.0 [get_ports scan_en]
+    set_input_delay -clock core_clk -max -0.528 [get_ports scan_en]
     set_input_delay -clock core_clk -min 0.0 [get_ports scan_en]
+    set_false_path -from [get_ports scan_en] -to [get_clocks {adc_clk ring_clk}]
 }
 
 # BIST enable

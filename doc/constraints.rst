@@ -122,11 +122,20 @@ Leaving the test pins free has three consequences that only the flow sees,
 and the files handle each in flow mode alone:
 
 - ``scan_en`` reaches every scan flop and the test enable (``SCE``) of every
-  ``sg13g2_slgcp_1`` clock gate. It gets an input delay of 0 against
-  ``core_clk``, both ``-min`` and ``-max``. At 6.944 ns that is tighter than the
-  24 ns which the tester's 16 ns leaves at 25 MHz, and hold does not depend on
-  the period, so the flow's setup and hold repair of the ``scan_en`` tree
-  closes what shift and capture time at sign-off.
+  ``sg13g2_slgcp_1`` clock gate. In shift and capture the tester changes it
+  16 ns after a rising edge of the 40 ns clock, which leaves the falling-edge
+  flops (the ``out_clk`` toggle and the ADC's falling-edge samples) 4 ns. The
+  flow gives it a ``-max`` of -0.528 ns against ``core_clk``, so that those
+  flops get the same 4 ns before the flow's falling edge at 3.472 ns, and the
+  rising-edge flops get 7.472 ns where the tester leaves 24. The ``-min`` is 0
+  as at sign-off, since hold does not depend on the period, so the flow's
+  setup and hold repair of the ``scan_en`` tree closes what shift and capture
+  time at sign-off. Its paths to ``adc_clk`` and ``ring_clk`` are cut, since
+  ``scan_en`` changes only in the test modes, where those domains run on
+  ``core_clk``. Routing run 10 kept the 6.944 ns crossing bound on them,
+  which the ``scan_en`` hold delays broke by 0.92 ns in the ADC FIFO, and
+  a falling-edge budget of 3.472 ns, which the shift mode's hold repair
+  broke by 0.39 ns.
 - The ring and ADC registers take ``core_clk`` as well, so a port delay on
   ``ring_clk`` or ``adc_clk`` meets ``core_clk`` at them. The clock-to-clock
   crossing bounds then caught those port paths. For example, the last stage
