@@ -38,7 +38,7 @@ signoff: final
 
 RESET_ROOT ?= .
 BIST_WORK ?= $(BUILD)/bist_gate
-signoff-checks:
+signoff-checks: built-cases
 	status=0; \
 	date '+%T sign-off run'; \
 	signoff run $(SIGNOFF_CONFIG) --record --out $(SIGNOFF_OUT) || status=1; \
