@@ -64,3 +64,65 @@ That is the likely cause, and it was not confirmed from the paths. Detailed rout
 was stopped at its start, since the global route missed setup by 0.92 ns,
 and nothing of this run has been signed off. The flow constraint of
 ``scan_en`` and the order of the shift round are the next work.
+
+The cause, read from the paths
+------------------------------
+
+The worst paths of the rerun's ``5_1_grt.odb``, timed in the flow's
+constraints on its global route, were not clock gates. They ran from
+``scan_en`` to the ``SCE`` pins of the ADC FIFO's entries, which are clocked
+by ``adc_clk`` in the flow mode and so fell under the 6.944 ns crossing bound
+from ``core_clk`` to ``adc_clk``, with clock latency ignored. Three delay
+cells of the ``scan_en`` hold repair stood on their branch:
+
+.. code-block:: text
+
+   Startpoint: scan_en (input port clocked by core_clk)
+   Endpoint: u_core/u_adc.u_write/entries[270]$_DFF_P_ (clocked by adc_clk)
+   Path Group: path delay
+     1.095  pad_scan_en/p2c
+     2.455  u_core/hold34513/X (sg13g2_dlygate4sd3_1)
+     3.282  u_core/hold38475/X (sg13g2_dlygate4sd3_1)
+     4.607  u_core/hold37339/X (sg13g2_dlygate4sd3_1)
+     7.435  u_core/u_adc.u_write/entries[270]$_DFF_P_/SCE
+     6.518  data required time (max_delay 6.944, library setup 0.426)
+    -0.918  slack (VIOLATED)
+
+These endpoints are timed for the flow's setup only under the bound, which
+``repair_timing`` did not take up. The next worst, -0.394 ns, ran from
+``scan_en`` to the ``out_clk`` toggle, a falling-edge flop, which the flow
+gave 3.472 ns where the tester leaves 4 ns in shift and capture. The shift
+round's hold repair, timed against that 4 ns, took the flow's half period.
+
+The flow constraints now give ``scan_en`` a ``-max`` of -0.528 ns, so that
+the falling-edge flops get the tester's 4 ns, and cut its paths to
+``adc_clk`` and ``ring_clk``, since it changes only in the test modes (timing constraints document,
+Modes). Timed so, the same ``5_1_grt.odb`` reads
+setup +0.080 ns, TNS 0.
+
+Global route with the new constraints
+-------------------------------------
+
+As a trial, the global-route stage was run once more on this run's clock
+tree database, with the ``scan_en`` lines of ``4_cts.sdc`` edited to the new
+constraints and the flow at 4 threads (33 min). Its repair, in the hook's
+order:
+
+============================================ =========================
+flow mode, after                             slow setup, fast hold
+============================================ =========================
+the stage's start                            -1.276 ns, -0.257 ns
+repair_design                                -0.732 ns, -0.257 ns
+flow repair                                  +0.063 ns, -0.005 ns
+setup repair behind hold                     +0.136 ns, -0.005 ns
+shift round                                  +0.136 ns, -0.005 ns
+capture round                                +0.136 ns, -0.005 ns
+fanout repair, the stage's end               +0.136 ns, +0.023 ns
+============================================ =========================
+
+Shift and capture read +0.322 ns of setup at slow and -0.005 ns of hold at
+fast before their rounds. The repair added 1,428 cells (1,134 delay cells),
+antenna repair placed 285 diodes and ended with no violation, and the global
+route had no overflow (Metal2 37%, Metal3 38%). The trial was not routed
+further, since routing run 11 builds the chip from a clean clone with the
+new constraints.
