@@ -768,3 +768,6 @@ utl::info FLW 84 "Repair after the tree added [expr { $cells_after - $cells_befo
 
 set unit_timing_report 4_cts_units.rpt
 source $::env(PROJECT_ROOT)/flow/unit_timing.tcl
+
+source $::env(PROJECT_ROOT)/flow/row_orientation.tcl
+check_row_orientation [ord::get_db_block] "after the clock tree"

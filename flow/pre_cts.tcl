@@ -3,6 +3,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set clock_buffer [[ord::get_db] findMaster sg13g2_buf_16]
+source $::env(PROJECT_ROOT)/flow/row_orientation.tcl
 
 # Repeater spacing of the trunk and of every branch built after the tree,
 # in microns (derived in the floorplan document, section Clock tree)
@@ -137,8 +138,10 @@ foreach inst [$block getInsts] {
     utl::error FLW 174 "No capture flops found for [$inst getName]."
   }
   # FIRM, because the tree builder would otherwise move the mux to the
-  # middle of all the sinks of its domain
+  # middle of all the sinks of its domain. The legaliser leaves a FIRM cell
+  # alone, so it takes the orientation of its new row here.
   $inst setLocation [cts_median $xs] [cts_median $ys]
+  $inst setOrient [row_orientation_at $block [cts_median $xs] [cts_median $ys]]
   $inst setPlacementStatus FIRM
   $test_input disconnect
   lappend ::cts_test_muxes [list $inst [[$test_input getMTerm] getName]]

@@ -51,3 +51,6 @@ foreach row [$block getRows] {
 global_connect
 check_placement -verbose
 utl::info FLW 96 "Placed $decap_count decap cells."
+
+source $::env(PROJECT_ROOT)/flow/row_orientation.tcl
+check_row_orientation [ord::get_db_block] "before detailed routing"
