@@ -139,9 +139,10 @@ foreach inst [$block getInsts] {
   }
   # FIRM, because the tree builder would otherwise move the mux to the
   # middle of all the sinks of its domain. The legaliser leaves a FIRM cell
-  # alone, so it takes the orientation of its new row here.
-  $inst setLocation [cts_median $xs] [cts_median $ys]
+  # alone, so it takes the orientation of its new row here. The orientation
+  # comes first, since setOrient mirrors the cell about its origin.
   $inst setOrient [row_orientation_at $block [cts_median $xs] [cts_median $ys]]
+  $inst setLocation [cts_median $xs] [cts_median $ys]
   $inst setPlacementStatus FIRM
   $test_input disconnect
   lappend ::cts_test_muxes [list $inst [[$test_input getMTerm] getName]]
