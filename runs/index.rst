@@ -483,3 +483,12 @@ wrote. A '-' marks a figure that the run did not reach or did not measure.
      - -
      - -
      - -
+   * - route_11
+     - release 1.2 routed with the flow constraints of scan_en mended; extraction before the ECO
+     - -0.405 (func, slow)
+     - -0.68
+     - -0.066 (fast, shift)
+     - 0
+     - 0
+     - -
+     - -

@@ -1,0 +1,93 @@
+Routing run 11: release 1.2 routed
+==================================
+
+``make signoff`` ran in a fresh clone of commit c40f5e2 with an empty build
+folder from 19:44, with the flow at 8 threads, beside a trial of routing run
+10's global route and CI runs. Commit c40f5e2 holds release 1.2's RTL (the
+RTL of routing run 10) and the new flow constraints of ``scan_en``, whose
+cause routing run 10's record gives. The clone was brought to the later
+commits a7eeef9 and 82934e8 while it ran (``make signoff`` writes the built
+cases, and the gate-level rows in ``signoff/pending``), which change no stage
+of the flow.
+
+.. code-block:: text
+
+   stage                  seconds  peak MB  sha1 of the database
+   1_synth                      2      264  16d49e11604018e7a7e4
+   3_3_place_gp               291     1274  10f792c728d495b63191
+   3_5_place_dp                98      777  07d3acb2a64546514b8b
+
+Synthesis and global placement gave the same databases as routing run 10.
+
+First attempt: the test clock muxes on flipped rows
+---------------------------------------------------
+
+The first attempt routed the chip, with no violation after detailed routing
+and none after three rounds of antenna repair, and then stopped in the stock
+final report at 21:38:
+
+.. code-block:: text
+
+   [WARNING PSM-0039] Unconnected instance u_core/u_adc_clock_mux.u_mux/VDD at location (392.400um, 1594.692um).
+   [WARNING PSM-0039] Unconnected instance u_core/u_ring_clock_mux.u_mux/VDD at location (1335.120um, 1231.812um).
+   [ERROR PSM-0069] Check connectivity failed on VDD.
+
+The clock tree hook moves each test clock mux to the median of its capture
+flops and holds it FIRM, so that the tree builder leaves it there. The
+legaliser leaves a FIRM cell alone too, and both muxes kept the orientation
+R0 of their placed rows on rows of orientation MX, with their VDD pins on
+the VSS rail. Release 1.0's muxes had landed on R0 rows. The hook now gives
+each mux the orientation of its new row, and ``flow/row_orientation.tcl``
+fails the stage after the tree and before detailed routing on any core
+cell that disagrees with its row (FLW-0201). The check passed on the placed
+database and failed on the first attempt's clock tree database with the two
+muxes. The first fix set the orientation after the location, and since
+``setOrient`` mirrors a cell about its origin, the muxes came out MX on the
+R0 row below. The check stopped that build after the tree, and the fix
+(commit 98ac4cb) sets the orientation first.
+
+The clock tree and everything after it were built again from the placed
+database from 22:08, at commit 98ac4cb.
+
+Clock tree and global route
+---------------------------
+
+.. code-block:: text
+
+   stage                  seconds  peak MB  sha1 of the database
+   4_1_cts                    284     1068  3aa4273bfad16c0295b3
+   5_1_grt                   1366     2613  e131c8978045696297ca
+   5_2_route                 3686     6736  4926389bf25ad89135a4
+   5_3_fillcell                 4      521  2aea3f48587dc5f49e43
+
+After the tree (``4_cts_units.rpt``) setup was -0.009 ns at slow (TNS
+-0.036 ns over six endpoints in the lanes, the packet buffer and the ADC
+frame) and hold +0.097 ns at fast. The register latency of ``core_clk`` was
+2.910 ns over 14,583 flops, and the tree's repair added 1,424 cells (1,420
+delay cells). Every core cell agreed with its row.
+
+The global route had no overflow (Metal2 37.2%, Metal3 38.4%, Metal4 13.5%
+and Metal5 15.3% of their resources). The repair on its parasitics ran:
+
+============================================ ============ ===========
+flow mode, after                             slow setup   fast hold
+============================================ ============ ===========
+the stage's start                            -0.984 ns    -0.121 ns
+flow repair                                  -0.072 ns    +0.096 ns
+setup repair behind hold                     +0.104 ns    -0.270 ns
+shift round                                  +0.027 ns    -0.041 ns
+capture round                                +0.027 ns    -0.041 ns
+fanout repair, the stage's end               +0.027 ns    +0.039 ns
+============================================ ============ ===========
+
+The setup repair behind the hold round took fast hold to -0.270 ns (TNS
+-23.6 ns), and the shift round's hold repair won it back. Shift and capture
+ended at setup +0.027 ns at slow and hold -0.041 ns at fast (TNS -0.08 ns),
+which the ECO on the routed extraction repairs in every mode. The repair
+added 1,243 cells (955 delay cells), and four rounds of antenna repair
+placed 289 diodes and left no violation.
+
+Detailed routing took 61 minutes. It ended with no violation, and the
+antenna check after it found 24 nets, then 1, then none, in three rounds
+(46 diodes). The chip has 5.70 m of signal wire. The stock final report's
+supply check passed on both nets.

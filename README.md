@@ -19,14 +19,18 @@ if it carried CTEInfo, packets cut by an ADC reset stayed open and kept BIST
 waiting, and the lane's search lost or misframed packets at the model
 document's level, on clean input at MAX_ERRORS 0, and from transmitters
 150 kHz off. The change of `scan_en` between shift and capture is now timed
-at sign-off, and the flow repairs its hold. It is laid out anew from the
-RTL: routing run 9 ([record](runs/route_9.rst)) reached the global route
-with the RTL before the last lane change, and routing run 10 of this RTL
-([record](runs/route_10.rst)) missed setup by 0.92 ns at the global route
-and was stopped there. Nothing of release 1.2 has been signed off. Its column gives
-the bench of commit f1e8316, coverage and mutants from a scratch copy of
-commit 859fd41 (the same RTL and bench) whose bench left the latency run
-out, and routing run 9's figures.
+at sign-off, and the flow repairs its hold. Routing run 10
+([record](runs/route_10.rst)) missed setup by 0.92 ns at the global route,
+because the flow's constraints bounded `scan_en` into the ADC FIFO by the
+crossing bound behind its hold delay cells. With the flow constraints of
+`scan_en` mended, routing run 11 ([record](runs/route_11.rst)) of commit
+98ac4cb routed the chip with no violation and no antenna left. Its
+extraction read setup -0.405 ns at slow in func and bist (the page queue),
+and hold -0.031 ns at slow and -0.066 ns at fast in shift and capture, before
+the ECO of `make final`. Its column gives the bench of commit f1e8316,
+coverage and mutants from a scratch copy of commit 859fd41 (the same RTL and
+bench) whose bench left the latency run out, and routing run 11's figures
+before the ECO. No sign-off run of release 1.2 is recorded in this commit.
 
 Release 1.1 (per-entry access-address error limit, AA_CONFIG bits 25:24) is
 an ECO on release 1.0's chip, and its scripts and patches stay in
@@ -65,9 +69,9 @@ come from sign-off run 12 on the later bench (commit d59c1e7).
 | RTL against netlist, equivalence | pass | not run yet | pass (patched synthesis) | pass | sign-off 10 |
 | gate-level bench | pass | not run yet | pass, 24 of 24 items | 24 of 24 | sign-off 10 |
 | structure, crossings, constraints, clocks | pass | not run yet | pass, pass, pass, pass | pass | sign-off 10 |
-| setup at slow with OCV | slack at least 0 | -0.013 ns after the clock tree, routing run 9 (not routed yet) | +0.048 ns (page queue, func and bist) | +0.048 ns (page queue, func and bist) | sign-off 10 |
+| setup at slow with OCV | slack at least 0 | -0.405 ns in func and bist (page queue), routing run 11's extraction before the ECO | +0.048 ns (page queue, func and bist) | +0.048 ns (page queue, func and bist) | sign-off 10 |
 | recovery | slack at least 0 | not run yet | +0.548 ns at slow (the ECO's check; sign-off's slack passes) | +0.549 ns at slow | sign-off 10 |
-| hold at every corner | slack at least 0 | +0.100 ns at fast after the clock tree, routing run 9 | +0.055 ns at fast (lane 0's new entry logic) | +0.090 ns at fast | sign-off 10 |
+| hold at every corner | slack at least 0 | -0.066 ns at fast and -0.031 ns at slow in shift and capture, +0.045 ns at fast in func, routing run 11's extraction before the ECO | +0.055 ns at fast (lane 0's new entry logic) | +0.090 ns at fast | sign-off 10 |
 | port skew, clock-pin slew at typical | 1.2 ns, 150 ps | not run yet | pass | met | sign-off 10 |
 | slew, load, fanout | Liberty's, fanout 8 | not run yet | FAIL in sign-off 13: fanout 11 on a reset buffer and 9 on two clock buffers; met with the fix in ECO aa_errors 5 (sign-off's electrical check alone) | met (fanout 8 at most) | sign-off 10 |
 | SRAM clock lead | about 1.0 ns at slow | not run yet | 0.62 to 1.18 ns (mean 1.00), the clock report of `make aa-final` | 0.62 to 1.18 ns (mean 1.00) | the final clock report of `make final`, route 8 |
@@ -88,15 +92,14 @@ table shows, except the latency target, which it misses from the completing
 sample. For release 1.1, its specification, interface, model, RTL and
 bench, and every item of sign-off run 13 but fanout. For release 1.2, the
 mended RTL and model with their unit benches, the bench with its receiver
-runs, the test constraints of `scan_en` and the reset pads, and the clock
-tree of routing run 9.
+runs, the test and flow constraints of `scan_en` and the reset pads, and
+routing run 11's routed chip.
 
-What is open: release 1.2's setup at the global route (routing run 10,
-likely the flow constraint of `scan_en` once its hold is repaired), then its
-route, ECO, GDS and sign-off, then `signoff run
-signoff/blerx_chip.toml --release`. The latency spread (62 cycles within a
-run, against 1) is missed, and so are the 300 cycles on two packets that
-begin right after an ADC reset (302 and 300; at most 299 elsewhere), and while the bench's latency run fails, sign-off
+What is open: release 1.2's ECO on routing run 11's extraction, its GDS
+and its sign-off, then `signoff run signoff/blerx_chip.toml --release`. The
+latency spread (62 cycles within a run, against 1) is missed, and so are the
+300 cycles on two packets that begin right after an ADC reset (302 and 300;
+at most 299 elsewhere), and while the bench's latency run fails, sign-off
 judges neither coverage nor mutants nor the gate-level bench
 (`signoff/pending` lists them). Hold from `scan_en` stands in
 `signoff/pending` until a layout built with the flow's repair of it is
