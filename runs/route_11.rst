@@ -91,3 +91,26 @@ Detailed routing took 61 minutes. It ended with no violation, and the
 antenna check after it found 24 nets, then 1, then none, in three rounds
 (46 diodes). The chip has 5.70 m of signal wire. The stock final report's
 supply check passed on both nets.
+
+ECO on the routed extraction
+----------------------------
+
+The ECO stage of ``make final`` (``flow/eco.tcl``) started at 23:46 on the
+routed chip's extraction, scaled to each corner. Its check before the repair
+and on the repair's estimate, mode by mode:
+
+=============================== ============== ==============
+figure                          routed chip    ECO estimate
+=============================== ============== ==============
+setup, func and bist, slow      -0.405 ns (3)  -0.111 ns (1)
+setup, shift and capture, slow  +0.304 ns      +0.231 ns
+hold, every mode, slow          -0.031 ns (2)  +0.117 ns
+hold, func and bist, fast       +0.045 ns      +0.100 ns
+hold, shift and capture, fast   -0.066 ns (4)  +0.100 ns
+slew and load misses            13 and 14      13 and 13
+=============================== ============== ==============
+
+A count in brackets is the number of failing endpoints. The worst setup
+path ends in the page queue's ``head_page`` registers, as in release 1.0.
+The judge found 12 classes better and none worse, so the
+changed nets were routed.
