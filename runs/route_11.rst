@@ -112,5 +112,24 @@ slew and load misses            13 and 14      13 and 13
 
 A count in brackets is the number of failing endpoints. The worst setup
 path ends in the page queue's ``head_page`` registers, as in release 1.0.
-The judge found 12 classes better and none worse, so the
-changed nets were routed.
+The judge found 12 classes better and none worse, so the changed nets were
+routed, from 00:05 to 01:11, with three rounds of antenna repair. The check
+on the ECO's own extraction then read:
+
+=============================== ============== ==============
+figure                          routed chip    after the ECO
+=============================== ============== ==============
+setup, func and bist, slow      -0.405 ns (3)  -0.394 ns (2)
+hold, every mode, slow          -0.031 ns (2)  +0.108 ns
+hold, every mode, fast          -0.066 ns (4)  +0.073 ns
+antenna                         0              1
+=============================== ============== ==============
+
+The routed repair gained only 11 ps of the page queue's setup, against
+294 ps on the estimate, and it left one antenna violation: ``u_core/bist_bus[8]``
+at the input of the hold delay cell ``u_core/u_transform/hold36246``, a
+Metal2 ratio of 338 against 200, which the third round's diode did not
+mend. The judge refused the ECO for the antenna (2 classes worse, 12
+better), so ``make final`` went on with the routed chip unchanged, and the
+chip of routing run 11 misses setup in func and bist by 0.405 ns at slow and
+hold in shift and capture by 0.066 ns at fast on the flow's extraction.
