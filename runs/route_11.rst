@@ -133,3 +133,27 @@ mend. The judge refused the ECO for the antenna (2 classes worse, 12
 better), so ``make final`` went on with the routed chip unchanged, and the
 chip of routing run 11 misses setup in func and bist by 0.405 ns at slow and
 hold in shift and capture by 0.066 ns at fast on the flow's extraction.
+
+The worst setup path of the routed chip, timed in func at slow on the
+flow's extraction (capacitance scaled by 1.12), runs through the page
+queue's read of the head page. Two weak gates drive long nets there, with
+slews of 1.4 ns, and the capture clock arrives 0.31 ns before the launch
+clock:
+
+.. code-block:: text
+
+   Startpoint: u_core/u_buffer/u_page_queue/read_high[4]$_DFF_PN0_
+   Endpoint: u_core/u_buffer/u_page_queue/head_page[4]$_DFF_P_
+   Fanout      Cap     Slew    Delay     Time   Description
+                            2.793    2.793   clock network delay (propagated)
+        3    0.033    0.186    0.454    3.247 v .../read_high[4]$_DFF_PN0_/Q (sg13g2_sdfrbpq_1)
+        8    0.068    0.355    0.424    3.671 v .../fanout28285/X (sg13g2_buf_1)
+        1    0.005    0.105    0.149    3.819 ^ .../_1490_/Y (sg13g2_nand2_1)
+        7    0.122    0.621    0.539    4.358 v .../_1491_/Y (sg13g2_inv_1)
+        1    0.109    1.426    1.409    5.767 ^ .../_1862_/Y (sg13g2_a22oi_1)
+        1    0.036    0.791    1.071    6.837 v .../_1863_/Y (sg13g2_nand4_1)
+        1    0.048    0.753    0.858    7.696 ^ .../_1864_/Y (sg13g2_nor4_2)
+        1    0.076    1.402    1.459    9.155 v .../_1938_/Y (sg13g2_nand4_1)
+                            2.484    9.428   clock network delay (propagated)
+                           -0.651    8.763   library setup time
+                                    -0.405   slack (VIOLATED)
