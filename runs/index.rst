@@ -492,3 +492,12 @@ wrote. A '-' marks a figure that the run did not reach or did not measure.
      - 0
      - -
      - -
+   * - signoff_14
+     - sign-off of release 1.2's routed chip (routing run 11, the ECO refused), FAIL on slack and one load
+     - -0.405 (func, slow)
+     - -0.684
+     - -0.066 (fast, shift)
+     - -
+     - -
+     - -
+     - -

@@ -157,3 +157,8 @@ clock:
                             2.484    9.428   clock network delay (propagated)
                            -0.651    8.763   library setup time
                                     -0.405   slack (VIOLATED)
+
+.. image:: route_11.png
+   :width: 400
+
+The picture is the final chip's DEF, drawn by ``make routed-image``.
