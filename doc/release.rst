@@ -36,8 +36,12 @@ The workload case no longer sends a tone extension on RF channels 0, 12 and
 39, since a PDU there has no CP bit. Its 40 packets then carry 37 tone
 extensions.
 
-Release 1.2 is not signed off. The README gives what has run and what is
-open.
+Release 1.2 is not signed off. Its chip was routed in routing run 11
+(runs/route_11.rst) at commit 98ac4cb, and sign-off run 14
+(runs/signoff_14.rst) fails it on setup in the page queue, on hold of a
+few scan paths and on one inverter's load, which the refused ECO of
+``make final`` had mended but the setup. The README gives what has run and
+what is open.
 
 Release 1.1
 -----------
