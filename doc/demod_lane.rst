@@ -101,13 +101,20 @@ On the alternating bits of the preamble this holds at any sample timing,
 because the phase returns to its start every two symbols, so the estimate
 can be found before the timing is. The difference of the two totals does
 not depend on the offset, and the lane takes a change of 160 units or more,
-with both totals within 416 units, as a bit transition.
+with both totals within 640 units, as a bit transition. A symbol of five
+samples (Symbol timing) at modulation index 0.55 on a carrier 150 kHz off
+turns by about 545 units before the estimate has found the offset.
 
 Before the search locks to a preamble (Symbol timing), the estimate moves
 by the pair in sixteenths of a unit at every decision, which is half the
 error. It returns to zero on noise (a centre energy near its clip level),
-on a weak bin and on a total beyond 416 units. A quiet or noisy channel
-therefore leaves no stale value, and every preamble starts from zero. From
+on a total beyond 640 units, and on a symbol that holds a weak bin or
+follows one. A quiet or noisy channel therefore leaves no stale value, and
+every preamble starts from zero. In the channeliser model's bins of noise
+alone at the model document's level, 85% of the bins are weak and one
+symbol in 200 has none, so the noise of a quiet channel seldom gives two
+such symbols in a row, and its pairs no longer walk the estimate to the
+clamp before a packet arrives. From
 there a carrier 150 kHz off is within 10 kHz after four symbols. While the
 search is locked, the estimate moves by a quarter of the error at each
 transition whose decided bits differ, and the match carries it into the
@@ -145,29 +152,43 @@ alternating bits, against about 65 with the largest energy at phase 3 and
 bin adds nothing to its accumulator, so the energies of a quiet channel
 decay to zero and a preamble builds them up from there.
 
+Search moves only where its comparison holds twice: at phase 0, where the
+move is made, and at the visit before it, where the compared energies
+differ in age the other way. The later move needs phase 2 above phase 0 at
+phase 2 as well, where the energy of phase 0 is the newer one, and the
+earlier move needs phase 3 above phase 1 at phase 3. Each visit casts its
+vote into the context, and phase 0 clears both. While the energies rise
+from a quiet channel or fall from noise, the newer energy leads at one of
+the two visits and not at the other, so the timing waits until they have
+settled. A later move repeats phase 0 with the votes cleared, so the search
+moves at most one sample a symbol.
+
 The search locks at the third transition in a row when the pair is within
-96 units (an offset error within 12 units), the centre energy is below 80,
-neither move is pending, and phases 0 and 1 together exceed phases 2 and 3
-by 24. A transition whose pair exceeds 256 units counts as the first of a
-row, so the pair before the lock must be within 256 units as well. The
-estimate halves its error at each decision, so on a true preamble the pair
-before the lock is at most about 2.4 times the last one (at 150 kHz the
-pairs run about 307, 230, 96 and 14). Noise just ahead of a packet, on the other
-hand, can move the estimate to its clamp in two decisions and then meet the
-lock's other conditions on the packet's first symbol. Such a lock leaves
-every total of the preamble on one side, no transition corrects the
-estimate, and the lock hides the packet's address. The lock lasts 44
-symbols, which covers the rest of the preamble and the 32 address bits. The
-energies are still averaged while it lasts, so the packet loop starts from
-them after the match. Noise, a weak bin and a total beyond 416 units end
-the lock early. An address match opens a packet only while the search is
-locked, so noise whose decisions happen to come within two errors of an
-entry opens nothing.
+96 units (an offset error within 12 units), both of its totals are within
+256 units, the centre energy is below 80, neither energy comparison leads,
+and phases 0 and 1 together exceed phases 2 and 3 by 24. A transition whose
+pair exceeds 256 units counts as the first of a row, so the pair before the
+lock must be within 256 units as well. The estimate halves its error at
+each decision, so on a true preamble the pair before the lock is at most
+about 2.4 times the last one (at 150 kHz the pairs run about 307, 230, 96
+and 14), and its totals lie near 130 units (165 in a symbol of five
+samples). A wrong estimate, on the other hand, puts every total of the
+preamble on one side. No transition then corrects it, and a lock on it
+would hide the packet's address, so the limit on the two totals keeps a
+pair that happens to be small, from noise and the packet's first symbol,
+from locking. The lock lasts 44 symbols, which covers the rest of the
+preamble and the 32 address bits. The energies are still averaged while it
+lasts, so the packet loop starts from them after the match. Noise, a total
+beyond 640 units and a symbol that holds or follows a weak bin end the lock
+early. An address match opens a packet only while the search is locked, so
+noise whose decisions happen to come within two errors of an entry opens
+nothing.
 
 While locked the timing holds, because runs of equal bits in the address
 give the energies no centre to hold to, with one exception. At the phase 0
 of the eighth symbol of the lock, when the energies have settled, the
-timing moves later if phase 1 exceeds phase 0 by 4. This puts the largest
+timing moves later if phase 1 exceeded phase 0 by 4 at the decision before,
+which casts this vote in place of the search's. This puts the largest
 energy at phase 0, within half a sample of the centre that the packet loop
 keeps. It also keeps the stamp in the host's window of the interface
 document (section Time stamps), which allows the newest sample of the
@@ -178,7 +199,8 @@ it.
 =================== ================= ============ ==============================
 state               time constant     margin       moves when
 =================== ================= ============ ==============================
-search, unlocked    4 symbols         2            phase 2 above 0, 3 above 1
+search, unlocked    4 symbols         2            phase 2 above 0, 3 above 1,
+                                                   at phase 0 and the vote
 search, locked      4 symbols         4            once, phase 1 above phase 0
 packet              8 symbols         24           phases 1 and 2 against 0 and 3
 tone                frozen            none         never

@@ -13,13 +13,14 @@ from receiver import channel_bin
 
 SEARCH, PDU, CRC, TONE = range(4)
 
-SIGNAL_LIMIT = 416
+SIGNAL_LIMIT = 640
 TRANSITION_MIN = 160
 LOCK_TRANSITIONS = 3
 LOCK_SYMBOLS = 44
 LOCK_ENERGY = 80
 LOCK_PAIR = 96
 SETTLE_PAIR = 256
+LOCK_TOTAL = 256
 LOCK_CONTRAST = 24
 ALIGN_SYMBOL = 8
 ALIGN_MARGIN = 4
@@ -93,18 +94,24 @@ class Slot:
         search_bits = 0 if not search or fresh else self.crc >> 11
         count = search_bits & 7
         lock = (search_bits >> 3) & 0x3F
+        votes = (search_bits >> 9) & 3
+        quiet_bins = (search_bits >> 11) & 1
+        quiet_before = (search_bits >> 12) & 1
 
         # Timing moves from the energies before this sample. Search keeps the
         # largest energy at phase 0 or 1 by comparing opposite phases, and once
         # locked it moves only to bring the largest energy from phase 1 to 0.
+        # Search moves at phase 0 only on the votes of phases 2 and 3.
         energy = self.energy
         centre_read = phase == 0 and state != TONE and lock == 0
+        later_lead = energy[2] > energy[0] + SEARCH_MARGIN
+        earlier_lead = energy[3] > energy[1] + SEARCH_MARGIN
         if search and lock != 0:
-            later = phase == 0 and lock == ALIGN_SYMBOL and energy[1] > energy[0] + ALIGN_MARGIN
+            later = phase == 0 and votes & 1 != 0
             earlier = False
         elif search:
-            later = centre_read and energy[2] > energy[0] + SEARCH_MARGIN
-            earlier = centre_read and not later and energy[3] > energy[1] + SEARCH_MARGIN
+            later = centre_read and later_lead and votes & 1 != 0
+            earlier = centre_read and not later and earlier_lead and votes & 2 != 0
         else:
             # A packet decides on phases 3 to 2, whose centre lies between
             # phases 0 and 1, so it weighs the two later phases against the
@@ -133,7 +140,9 @@ class Slot:
             previous = wrap(self.crc, 11)
             noise = self.energy[0] >> 5 == 3
             pair = wrap(total + previous, 12)
-            signal = (not weak and ones_magnitude(total, 11) <= SIGNAL_LIMIT
+            # A symbol with a weak bin, or after one, is not a signal
+            quiet = weak or quiet_bins or quiet_before
+            signal = (not quiet and ones_magnitude(total, 11) <= SIGNAL_LIMIT
                       and ones_magnitude(previous, 11) <= SIGNAL_LIMIT)
             transition = signal and abs(total - previous) >= TRANSITION_MIN
             if lock != 0:
@@ -155,12 +164,37 @@ class Slot:
                     count = 0
                 centred = (energy[0] < LOCK_ENERGY and energy[2] <= energy[0] + SEARCH_MARGIN
                            and energy[3] <= energy[1] + SEARCH_MARGIN
-                           and energy[0] + energy[1] >= energy[2] + energy[3] + LOCK_CONTRAST)
+                           and energy[0] + energy[1] >= energy[2] + energy[3] + LOCK_CONTRAST
+                           and ones_magnitude(total, 11) <= LOCK_TOTAL
+                           and ones_magnitude(previous, 11) <= LOCK_TOTAL)
                 if count >= LOCK_TRANSITIONS and centred and abs(pair) <= LOCK_PAIR:
                     lock = 1
                     count = 0
             self.whitening = 0
             self.crc = (self.crc & 0x7FF) | (count << 11) | (lock << 14)
+
+        # Votes for the next phase 0, cleared there. The later vote is cast at
+        # phase 2 and the earlier one at phase 3, where the compared energies
+        # differ in age the other way from phase 0. The symbol's weak bins
+        # are gathered from phase 3 on, and the strobe keeps the result for
+        # the next symbol.
+        if search:
+            if phase == 2 and lock != 0:
+                votes = int(lock == ALIGN_SYMBOL and energy[1] > energy[0] + ALIGN_MARGIN)
+            elif phase == 2:
+                votes = int(later_lead)
+            elif phase == 3 and lock == 0:
+                votes |= int(earlier_lead) << 1
+            elif phase == 0:
+                votes = 0
+            if phase == 2:
+                quiet_before = int(weak or quiet_bins)
+            elif phase == 3:
+                quiet_bins = int(weak)
+            else:
+                quiet_bins |= int(weak)
+            if phase == 2 or not fresh:
+                self.crc = (self.crc & 0xFFFFF) | (votes << 20) | (quiet_bins << 22) | (quiet_before << 23)
 
         # Timing, energy and the symbol sum
         self.angle = phase_angle

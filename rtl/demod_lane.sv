@@ -46,8 +46,9 @@ module demod_lane #(
   localparam logic [1:0] STATE_CRC = 2'd2;
   localparam logic [1:0] STATE_TONE = 2'd3;
 
-  // Largest symbol phase change of a received signal, 1/1024 turn
-  localparam logic [10:0] SIGNAL_LIMIT = 11'd416;
+  // Largest symbol phase change of a received signal, 1/1024 turn. A symbol
+  // of five samples at modulation index 0.55 and 150 kHz reaches about 545.
+  localparam logic [10:0] SIGNAL_LIMIT = 11'd640;
 
   // Preamble lock of the search
   // A change of the symbol total by 160 or more is a bit transition whatever
@@ -65,6 +66,7 @@ module demod_lane #(
   localparam logic [8:0] LOCK_CONTRAST = 9'd24;
   localparam logic signed [11:0] LOCK_PAIR = 12'sd96;
   localparam logic signed [11:0] SETTLE_PAIR = 12'sd256;
+  localparam logic [10:0] LOCK_TOTAL = 11'd256;
 
   // Eight symbols into the lock the timing moves one sample later if the
   // largest energy is then at phase 1. This puts the last address bit's
@@ -412,9 +414,17 @@ module demod_lane #(
   // fans out to every energy bit. Search compares opposite phases, which
   // keeps the largest energy at phase 0 or 1, and holds the timing while it
   // is locked to a preamble but for the one move of ALIGN_SYMBOL.
+  // Search moves at phase 0 only where the same comparison voted for it at
+  // phase 2 (later) or 3 (earlier). The compared energies differ in age the
+  // other way there, so energies that are still rising or falling move
+  // nothing, and the votes, cleared at phase 0, allow one move a symbol.
   logic       read_search;
   logic       read_locked;
   logic       read_centre;
+  logic [1:0] read_votes;
+  logic       later_lead;
+  logic       earlier_lead;
+  logic       align_lead;
   logic       read_later;
   logic       read_earlier;
 
@@ -429,16 +439,18 @@ module demod_lane #(
   assign read_search = read_context.state == STATE_SEARCH;
   assign read_locked = read_search && read_context.whitening == 7'd0 && read_context.crc[19:14] != 6'd0;
   assign read_centre = read_context.sample_phase == 2'd0 && read_context.state != STATE_TONE && !read_locked;
+  assign read_votes = read_context.whitening == 7'd0 ? read_context.crc[21:20] : 2'b00;
+  assign later_lead = 8'(read_context.energy[2]) > 8'(read_context.energy[0]) + SEARCH_MARGIN;
+  assign earlier_lead = 8'(read_context.energy[3]) > 8'(read_context.energy[1]) + SEARCH_MARGIN;
+  assign align_lead = 8'(read_context.energy[1]) > 8'(read_context.energy[0]) + ALIGN_MARGIN;
 
   always_comb begin
     if (read_locked) begin
-      read_later = read_context.sample_phase == 2'd0 && read_context.crc[19:14] == ALIGN_SYMBOL
-                   && 8'(read_context.energy[1]) > 8'(read_context.energy[0]) + ALIGN_MARGIN;
+      read_later = read_context.sample_phase == 2'd0 && read_votes[0];
       read_earlier = 1'b0;
     end else if (read_search) begin
-      read_later = read_centre && 8'(read_context.energy[2]) > 8'(read_context.energy[0]) + SEARCH_MARGIN;
-      read_earlier = read_centre && !read_later
-                     && 8'(read_context.energy[3]) > 8'(read_context.energy[1]) + SEARCH_MARGIN;
+      read_later = read_centre && later_lead && read_votes[0];
+      read_earlier = read_centre && !read_later && earlier_lead && read_votes[1];
     end else begin
       read_later = read_centre && late_energy > early_energy + PACKET_MARGIN;
       read_earlier = read_centre && early_energy > late_energy + PACKET_MARGIN;
@@ -449,6 +461,9 @@ module demod_lane #(
   context_t           stage1_context;
   logic               stage1_later;
   logic               stage1_earlier;
+  logic               stage1_later_lead;
+  logic               stage1_earlier_lead;
+  logic               stage1_align_lead;
   logic signed [9:0]  stage1_frequency;
   logic signed [10:0] stage1_total;
   logic [9:0]         stage1_angle;
@@ -469,6 +484,9 @@ module demod_lane #(
       stage1_context <= read_context;
       stage1_later <= read_later;
       stage1_earlier <= read_earlier;
+      stage1_later_lead <= later_lead;
+      stage1_earlier_lead <= earlier_lead;
+      stage1_align_lead <= align_lead;
       stage1_frequency <= frequency;
       stage1_total <= symbol_total;
       stage1_angle <= phase_angle;
@@ -547,12 +565,20 @@ module demod_lane #(
   // they carry opposite bits, and on the alternating preamble at any timing.
   // Before the lock the estimate moves by that pair, half the error in
   // sixteenths of a unit, at every decision, and returns to zero on noise (a
-  // centre energy near its clip level), a weak bin or a total beyond a
-  // signal's reach. While locked it moves by a quarter of the error at each
+  // centre energy near its clip level), on a symbol with a weak bin or after
+  // one, and on a total beyond a signal's reach. While locked it moves by a quarter of the error at each
   // decided transition, and the match carries it into the packet.
-  // Search keeps its counts in CRC bits 19:11 and writes the whitening field
-  // to zero, so a nonzero whitening marks the first visit after a packet.
+  // Search keeps its counts in CRC bits 19:11, its timing votes in bits
+  // 21:20 and its weak-bin flags in bits 23:22, and writes the whitening
+  // field to zero, so a nonzero whitening marks the first visit after a
+  // packet.
   logic               fresh;
+  logic [1:0]         votes;
+  logic [1:0]         next_votes;
+  logic               quiet_bins;
+  logic               quiet_before;
+  logic               next_quiet_bins;
+  logic               next_quiet_before;
   logic [2:0]         transitions;
   logic [5:0]         lock_count;
   logic               noise;
@@ -569,6 +595,9 @@ module demod_lane #(
   logic signed [11:0] offset_step;
 
   assign fresh = current.whitening != 7'd0;
+  assign votes = fresh ? 2'd0 : current.crc[21:20];
+  assign quiet_bins = !fresh && current.crc[22];
+  assign quiet_before = !fresh && current.crc[23];
   assign transitions = fresh ? 3'd0 : current.crc[13:11];
   assign lock_count = fresh ? 6'd0 : current.crc[19:14];
   assign noise = current.energy[0][6:5] == 2'b11;
@@ -576,7 +605,8 @@ module demod_lane #(
   assign previous_magnitude = current.crc[10] ? ~current.crc[10:0] : current.crc[10:0];
   assign pair_total = 12'(stage1_total) + 12'(signed'(current.crc[10:0]));
   assign total_change = 12'(stage1_total) - 12'(signed'(current.crc[10:0]));
-  assign signal = !weak_bin && total_magnitude <= SIGNAL_LIMIT && previous_magnitude <= SIGNAL_LIMIT;
+  assign signal = !weak_bin && !quiet_bins && !quiet_before
+                  && total_magnitude <= SIGNAL_LIMIT && previous_magnitude <= SIGNAL_LIMIT;
   assign transition = signal && (total_change >= TRANSITION_MIN || total_change <= -TRANSITION_MIN);
   assign pair_near = pair_total <= SETTLE_PAIR && pair_total >= -SETTLE_PAIR;
   assign settled = current.energy[0] < LOCK_ENERGY
@@ -584,7 +614,8 @@ module demod_lane #(
                    && 8'(current.energy[3]) <= 8'(current.energy[1]) + SEARCH_MARGIN
                    && 9'(current.energy[0]) + 9'(current.energy[1])
                       >= 9'(current.energy[2]) + 9'(current.energy[3]) + LOCK_CONTRAST
-                   && pair_total <= LOCK_PAIR && pair_total >= -LOCK_PAIR;
+                   && pair_total <= LOCK_PAIR && pair_total >= -LOCK_PAIR
+                   && total_magnitude <= LOCK_TOTAL && previous_magnitude <= LOCK_TOTAL;
 
   always_comb begin
     offset_step = '0;
@@ -617,6 +648,33 @@ module demod_lane #(
     end
     if (!(strobe && current.state == STATE_SEARCH)) begin
       offset_step = '0;
+    end
+  end
+
+  // A symbol with a weak bin, or the symbol after one, is not a signal. The
+  // weak bins are gathered from phase 3, where the symbol total starts.
+  always_comb begin
+    next_quiet_bins = quiet_bins;
+    next_quiet_before = quiet_before;
+    if (strobe) begin
+      next_quiet_before = weak_bin || quiet_bins;
+    end else if (current.sample_phase == 2'd3) begin
+      next_quiet_bins = weak_bin;
+    end else begin
+      next_quiet_bins = quiet_bins || weak_bin;
+    end
+  end
+
+  always_comb begin
+    next_votes = votes;
+    if (strobe && next_lock_count != 6'd0) begin
+      next_votes = {1'b0, next_lock_count == ALIGN_SYMBOL && stage1_align_lead};
+    end else if (strobe) begin
+      next_votes = {1'b0, stage1_later_lead};
+    end else if (current.sample_phase == 2'd3 && lock_count == 6'd0) begin
+      next_votes = {stage1_earlier_lead, votes[0]};
+    end else if (centre) begin
+      next_votes = 2'b00;
     end
   end
 
@@ -683,7 +741,8 @@ module demod_lane #(
         STATE_SEARCH: begin
           stage2_next.history = {decided_bit, current.history[31:1]};
           stage2_next.whitening = '0;
-          stage2_next.crc = {4'd0, next_lock_count, next_transitions, stage1_total};
+          stage2_next.crc = {next_quiet_before, next_quiet_bins, next_votes, next_lock_count, next_transitions,
+                             stage1_total};
         end
         STATE_PDU: begin
           stage2_next.whitening = next_whitening;
@@ -699,6 +758,8 @@ module demod_lane #(
         default: begin
         end
       endcase
+    end else if (current.state == STATE_SEARCH && !fresh) begin
+      stage2_next.crc[23:20] = {next_quiet_before, next_quiet_bins, next_votes};
     end
 
     if (centre && current.state == STATE_TONE) begin
