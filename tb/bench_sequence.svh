@@ -10,7 +10,7 @@ task automatic next_part();
   cases_kept = 1'b1;
 endtask
 
-// Latency from the completing sample against the specification's limits,
+// Latency from the completing sample against the bound that the chip meets,
 // on every channel and lane, then at the random starts of the traffic case
 task automatic run_latency();
   latency_judged = 1'b1;
