@@ -233,16 +233,16 @@ For the host, the stamp follows the capture of the last sample of the access
 address on air by the latency (specification, section Time stamps and
 latency). That latency depends on where the end of the address falls
 between bin samples (36 cycles) and on the symbol timing that the lane finds
-on the preamble, which in noise can move the decision by one bin sample
-either way. The stamps therefore lie within a window of 109 cycles (three
-bin samples and the cycle of crossing). Where the lane decides a bit against
-its end on air is not known to better than a few samples, so the window is
-placed by measurement. The bench measured 237 to 302 cycles on every
-undisturbed packet of its runs (verification document, section Results),
-and the host must allow for 223 to 332 cycles, which holds them with 14
-cycles to spare below and 30 above. The latency misses the specification's
-spread of one cycle, and its 300 cycles on packets that begin right after an
-ADC reset.
+on the preamble, which can move the decision by one bin sample either way.
+The stamps of all packets therefore lie within a window of 109 cycles
+(three bin samples and the cycle of crossing). Where the lane decides a bit
+against its end on air is not known to better than a few samples, so the
+window is placed by measurement, and the host must allow for 223 to 332
+cycles on every packet. The bench of commit d4c45e1 measured 234 to 302
+cycles on every undisturbed packet of its runs (verification document,
+section Results), 11 cycles inside the window at its low end and 30 at its
+high end. The latency can pass the specification's 300 cycles on any
+packet, and it misses the spread of one cycle.
 
 Output stream
 -------------

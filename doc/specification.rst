@@ -116,22 +116,24 @@ timer value at the ``adc_clk`` edge that captures the completing sample. It
 must be at most 300 core cycles, and the same within one cycle on every
 channel and lane.
 
-The chip misses the spread of one cycle, and the 300 cycles only for
-packets whose preamble begins in the first bin sets after an ADC reset. The
-tag
-of the deciding bin set follows the completing sample by the FIFO crossing
-(3 or 4 cycles), the prototype's group delay (95.5 samples, 143 cycles) and
-the distance from the end of the address to the bin sample on which the
-lane decides the last bit. That distance lies anywhere within one bin sample
-(36 cycles), depending on where the symbol boundary falls between bin
-samples, and in noise the symbol timing that the lane finds on the preamble
-can move the decision to the next bin sample or the one before. The bench
-measured 237 to 302 cycles over every judged packet of its runs (302 and
-300 on two packets that began right after an ADC reset, and at most 299 on
-every other), with a
-spread of up to 62 cycles within one run (verification document, section
-Results). The demodulator lane document, section Latency, gives the
-attempts at a finer stamp.
+The chip misses both. The tag of the deciding bin set follows the completing
+sample by the FIFO crossing (3 or 4 cycles), the prototype's group delay
+(95.5 samples, 143 cycles) and the distance from the end of the address to
+the bin sample on which the lane decides the last bit. That distance lies
+anywhere within one bin sample (36 cycles), depending on where the symbol
+boundary falls between bin samples, and the symbol timing that the lane
+finds on the preamble can move the decision to the next bin sample or the
+one before. The latency of a packet can therefore lie anywhere in a window
+of 109 cycles (three bin samples and the cycle of crossing). The window
+holds for every packet, and its place is set by measurement at 223 to 332
+cycles (interface document, section Time stamps), so any packet may pass 300
+cycles and the spread can reach 109 cycles. The bench of commit d4c45e1
+measured 234 to 302 cycles over every judged packet of its runs, with a
+spread of up to 68 cycles within one run (verification document, section
+Results). Its latency run holds every judged packet to the window and the
+spread to 109 cycles, while sign-off's goals judge the specification's 300
+cycles and one cycle and fail. The demodulator lane document, section
+Latency, gives the attempts at a finer stamp.
 
 Inside the chip the stamp follows the newest ADC sample of the deciding bin
 set by 111 or 112 cycles on every channel and lane, which is
