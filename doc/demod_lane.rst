@@ -398,7 +398,7 @@ attempt                                        latency    spread    kept
 ============================================== ========== ========= =======
 match on the next visit, latency 160           348        36        no
 match in the deciding visit, latency 112       300        36        no
-the same, latency 108, every bench run         302        62        yes
+the same, latency 108, every bench run         302        68        yes
 boundary from the energies, linear             not built  33 to 42  no
 boundary from the energies, ratio              not built  35 to 54  no
 boundary rounded to a bin sample               not built  36        no
@@ -419,12 +419,13 @@ on an access address with runs of equal bits. Rounding the estimate to a
 whole bin sample moves the six late channels but also four others the other
 way. Meeting a spread of one cycle needs a boundary estimate about 30 times
 finer than these energies give, so the spread stays at one frame. The
-first two rows are the workload's figures. Over every run of the present
-bench the latency is 237 to 302 cycles, within the specification's 300
-but for two packets whose preamble began right after an ADC reset, and
-the noise run spreads by 62 cycles, since there the timing found on the
-preamble can move the decision by one bin sample (verification document,
-section Results).
+first two rows are the workload's figures. Over every run of the bench of
+commit d4c45e1 the latency is 234 to 302 cycles, and the noise run spreads
+by 68 cycles, since there the timing found on the preamble can move the
+decision by one bin sample. Any packet can lie anywhere in the window of
+109 cycles that the interface document gives (section Time stamps), so
+the specification's 300 cycles can be passed on any packet (verification
+document, section Results).
 
 ``lane_idle`` is high when no slot has an open packet.
 
@@ -455,7 +456,10 @@ bits     field          use
                         102:92 keep the previous symbol total, 105:103
                         the transitions in a row before the lock (up to
                         7), 111:106 the symbols since the lock (0 when
-                        unlocked), and 115:112 are zero
+                        unlocked), 112 the vote for a later move, 113
+                        for an earlier one, 114 a weak bin in the
+                        current symbol and 115 a weak bin in the symbol
+                        before
 126:116  symbol sum     running phase change of the current symbol, signed
 127      spare          written as zero
 ======== ============== ======================================================
