@@ -3,7 +3,8 @@ import numpy as np
 
 SAMPLE_RATE = 96e6
 SYMBOL_SAMPLES = 96
-DEVIATION = 250e3
+SYMBOL_RATE = 1e6
+MODULATION_INDEX = 0.5
 BT = 0.5
 
 # Bits up to the end of the access address
@@ -98,7 +99,8 @@ class Packet:
 
     def __init__(self, channel, entry, access_address, crc_initial, payload, start,
                  cte_time=0, cte_type=0, aa_errors=(), crc_error=False,
-                 nesn=0, sn=0, md=0, llid=2, frequency_offset=0.0, phase=0.0, amplitude=None):
+                 nesn=0, sn=0, md=0, llid=2, frequency_offset=0.0, phase=0.0, amplitude=None,
+                 modulation_index=MODULATION_INDEX):
         self.channel = channel
         self.entry = entry
         self.access_address = access_address
@@ -116,6 +118,7 @@ class Packet:
         self.frequency_offset = frequency_offset
         self.phase = phase
         self.amplitude = amplitude
+        self.modulation_index = modulation_index
 
     def pdu(self):
         cp = 1 if self.cte_time else 0
@@ -144,6 +147,10 @@ class Packet:
         tone = [1] * (self.cte_time * 8)
         return preamble + access + coded + tone
 
+    def deviation(self):
+        """Frequency deviation in Hz. The Core Specification allows an index of 0.45 to 0.55."""
+        return self.modulation_index * SYMBOL_RATE / 2
+
     def completing_sample(self):
         return self.start + (PREAMBLE_BITS + ACCESS_BITS) * SYMBOL_SAMPLES - 1
 
@@ -161,7 +168,7 @@ class Packet:
     def phase_steps(self):
         """Expected phase step of each IQ pair from the one before, in 1/256 turn."""
         times = cte_pair_times(self.cte_time) * 1e-6
-        frequency = DEVIATION + self.frequency_offset
+        frequency = self.deviation() + self.frequency_offset
         steps = [0] if len(times) else []
         for index in range(1, len(times)):
             turns = frequency * (times[index] - times[index - 1])
@@ -208,7 +215,7 @@ def modulate(packet):
     kernel = gaussian_kernel()
     padded = np.concatenate([np.full(len(kernel) // 2, symbols[0]), levels,
                              np.full(len(kernel) // 2, symbols[-1])])
-    frequency = np.convolve(padded, kernel, mode="valid") * DEVIATION
+    frequency = np.convolve(padded, kernel, mode="valid") * packet.deviation()
     phase = 2 * np.pi * np.cumsum(frequency) / SAMPLE_RATE
     ramp_samples = RAMP_BITS * SYMBOL_SAMPLES
     envelope = np.ones(len(levels))
