@@ -3,6 +3,7 @@
 
 import argparse
 import hashlib
+import inspect
 import os
 import sys
 from multiprocessing import Pool
@@ -20,25 +21,63 @@ from case_files import expect_words, write_adc, write_expect  # noqa: E402
 from receiver import channel_bin  # noqa: E402
 
 HOP = channelizer.HOP
-
-# Rounds of 130 us, each with a packet on 20 of the 40 channels
-ROUND_SAMPLES = 130 * SYMBOL_SAMPLES
-CHANNELS_PER_ROUND = 20
 RAMP_SAMPLES = 2 * SYMBOL_SAMPLES
 
-# Offsets of the model document (one per channel) and of the Core
-# Specification's limit, where packets take turns at either sign and half of
-# them drift toward the centre at the specification's 400 Hz/us
+# Offsets of the model document, and of the Core Specification's limit with
+# its drift of 400 Hz/us
 MODEL_OFFSET_HZ = 20e3
 EDGE_OFFSET_HZ = 150e3
 DRIFT_HZ_PER_US = 400.0
 
+
+class Run:
+    """One acquisition run: its signal, its table and its draws."""
+
+    def __init__(self, seed, draws, packets, channels, amplitude, noise, lengths, limit,
+                 offsets="model", index=0.5, round_us=130, aligned=True, follow_us=None):
+        self.seed = seed
+        self.draws = draws
+        self.packets = packets
+        self.channels = channels
+        self.amplitude = amplitude
+        self.noise = noise
+        self.lengths = lengths
+        self.limit = limit
+        self.offsets = offsets
+        self.index = index
+        self.round_samples = round_us * SYMBOL_SAMPLES
+        self.aligned = aligned
+        self.follow = None if follow_us is None else (follow_us[0] * SYMBOL_SAMPLES, follow_us[1] * SYMBOL_SAMPLES)
+
+
+# Packets are per draw. In every run but drift the packets of a round begin
+# within 4 us of each other, as in the chip testbench's receiver cases, and
+# twenty channels at a time are every other channel, the even ones in one
+# round and the odd ones in the next. The offset runs put each channel's
+# packets at +150 and -150 kHz in turn. The drift run does the same with
+# starts anywhere in the round, on any twenty channels, and lets every second
+# packet of a channel drift toward the centre from its first preamble bit.
+# The follow run sends a second packet on each channel of a round 4 to 30 us
+# after the end of the first.
 RUNS = {
-    # name: packets, amplitude range, noise power over the band, Length range, MAX_ERRORS, offsets, seed
-    "level": (3000, (2.2, 2.2), 2.0, (0, 2), 2, "model", 41),
-    "clean": (1200, (2.2, 2.7), 0.0, (0, 4), 0, "model", 42),
-    "offset": (800, (3.0, 3.0), 0.0, (0, 4), 0, "edge", 43),
+    "clean": Run(42, 8, 760, 20, (2.2, 2.7), 0.0, (0, 4), 0),
+    "level": Run(41, 8, 756, 12, (2.2, 2.2), 2.0, (0, 2), 2),
+    "offset_045": Run(44, 6, 200, 20, (3.0, 3.0), 0.0, (0, 4), 0, "edge", 0.45),
+    "offset_050": Run(43, 6, 200, 20, (3.0, 3.0), 0.0, (0, 4), 0, "edge", 0.5),
+    "offset_055": Run(45, 6, 200, 20, (3.0, 3.0), 0.0, (0, 4), 0, "edge", 0.55),
+    "drift": Run(46, 4, 200, 20, (3.0, 3.0), 0.0, (0, 4), 0, "drift", 0.5, aligned=False),
+    "follow": Run(47, 4, 400, 20, (2.2, 2.7), 0.0, (0, 4), 0, round_us=270, follow_us=(4, 30)),
 }
+
+# Starts of a round's packets in the aligned runs
+ROUND_JITTER = 4 * SYMBOL_SAMPLES
+
+# Seeds of the draws of one run lie this far apart
+DRAW_SEEDS = 1000
+
+# A packet whose preamble starts within this time of the end of the previous
+# packet on its channel counts as following it
+FOLLOW_SAMPLES = 30 * SYMBOL_SAMPLES
 
 # Samples from the completing sample to the newest sample of the deciding bin
 # set for a stamp 223 to 332 cycles after the completing sample, the host's
@@ -48,6 +87,8 @@ DECIDING_WINDOW = (72, 144)
 # Valid access addresses, Core Specification Vol 6, Part B, section 2.1.2,
 # the rules that shape the bit pattern
 ADVERTISING_ADDRESS = 0x8E89BED6
+
+OUTCOMES = ("received", "lost", "misframed", "late")
 
 
 def longest_run(value):
@@ -80,46 +121,77 @@ def table(generator, limit):
     return entries
 
 
-def plan(name, seed_shift=0):
-    """Packets of a run and the length of its ADC stream."""
-    count, amplitude, noise, lengths, limit, offsets, seed = RUNS[name]
-    seed += seed_shift
+def air_samples(length):
+    return (8 + 32 + 16 + 8 * length + 24) * SYMBOL_SAMPLES
+
+
+def plan(run, seed):
+    """Table and packets of one draw, and the length of its ADC stream."""
     generator = np.random.default_rng(seed)
-    entries = table(generator, limit)
-    channel_hz = generator.uniform(-MODEL_OFFSET_HZ, MODEL_OFFSET_HZ, 40)
+    entries = table(generator, run.limit)
     sign = generator.choice([-1.0, 1.0], 40)
     turn = np.zeros(40, dtype=int)
+    per_channel = 1 if run.follow is None else 2
+    rounds = -(-run.packets // (run.channels * per_channel))
     packets = []
-    rounds = -(-count // CHANNELS_PER_ROUND)
     for number in range(rounds):
-        chosen = generator.permutation(40)[:CHANNELS_PER_ROUND]
-        for channel in sorted(int(value) for value in chosen):
-            if len(packets) == count:
-                break
-            entry = int(generator.integers(0, 2))
-            payload = generator.integers(0, 256, int(generator.integers(lengths[0], lengths[1] + 1))).tolist()
-            bits = generator.integers(0, 2, 3).tolist()
-            air = (8 + 32 + 16 + 8 * len(payload) + 24) * SYMBOL_SAMPLES
-            first = number * ROUND_SAMPLES + RAMP_SAMPLES
-            last = (number + 1) * ROUND_SAMPLES - air - 2 * RAMP_SAMPLES
-            start = int(generator.integers(first, last + 1))
-            drift = 0.0
-            if offsets == "model":
-                offset = float(channel_hz[channel])
+        if run.aligned and run.channels == 20:
+            chosen = range(number % 2, 40, 2)
+        else:
+            chosen = sorted(int(value) for value in generator.permutation(40)[:run.channels])
+        for channel in chosen:
+            lengths = [int(generator.integers(run.lengths[0], run.lengths[1] + 1)) for _ in range(per_channel)]
+            gap = 0 if run.follow is None else int(generator.integers(run.follow[0], run.follow[1] + 1))
+            first = number * run.round_samples + RAMP_SAMPLES
+            if run.aligned:
+                start = first + int(generator.integers(0, ROUND_JITTER))
             else:
-                sign[channel] = -sign[channel]
-                offset = sign[channel] * EDGE_OFFSET_HZ
-                if turn[channel] % 2:
-                    drift = -sign[channel] * DRIFT_HZ_PER_US
-                turn[channel] += 1
-            address, crc_initial = entries[entry][:2]
-            packet = Packet(channel, entry, address, crc_initial, payload, start, nesn=bits[0], sn=bits[1],
-                            md=bits[2], frequency_offset=offset, phase=float(generator.uniform(0, 2 * np.pi)))
-            packet.amplitude = float(generator.uniform(*amplitude))
-            packet.drift = drift
-            packets.append(packet)
+                span = sum(air_samples(length) for length in lengths) + gap
+                last = (number + 1) * run.round_samples - span - 2 * RAMP_SAMPLES
+                start = int(generator.integers(first, last + 1))
+            for length in lengths:
+                if len(packets) == run.packets:
+                    break
+                packets.append(packet(generator, run, entries, channel, length, start, sign, turn))
+                start = packets[-1].end() + gap
     packets.sort(key=lambda item: (item.completing_sample(), item.channel))
-    return entries, packets, rounds * ROUND_SAMPLES, noise, seed
+    return entries, packets, rounds * run.round_samples
+
+
+def packet(generator, run, entries, channel, length, start, sign, turn):
+    entry = int(generator.integers(0, 2))
+    payload = generator.integers(0, 256, length).tolist()
+    bits = generator.integers(0, 2, 3).tolist()
+    drift = 0.0
+    if run.offsets == "model":
+        offset = float(generator.uniform(-MODEL_OFFSET_HZ, MODEL_OFFSET_HZ))
+    else:
+        sign[channel] = -sign[channel]
+        offset = sign[channel] * EDGE_OFFSET_HZ
+        if run.offsets == "drift" and turn[channel] % 2:
+            drift = -sign[channel] * DRIFT_HZ_PER_US
+        turn[channel] += 1
+    address, crc_initial = entries[entry][:2]
+    result = Packet(channel, entry, address, crc_initial, payload, start, nesn=bits[0], sn=bits[1], md=bits[2],
+                    frequency_offset=offset, phase=float(generator.uniform(0, 2 * np.pi)),
+                    modulation_index=run.index)
+    result.amplitude = float(generator.uniform(*run.amplitude))
+    result.drift = drift
+    return result
+
+
+def idle_states(packets, noise):
+    """What each packet's channel carries before its preamble: quiet, noise or the end of a packet."""
+    last_end = {}
+    states = []
+    for packet in sorted(packets, key=lambda item: item.start):
+        previous = last_end.get(packet.channel)
+        if previous is not None and packet.start - previous <= FOLLOW_SAMPLES:
+            states.append((packet, "after a packet"))
+        else:
+            states.append((packet, "noise" if noise else "quiet"))
+        last_end[packet.channel] = packet.end()
+    return {id(packet): state for packet, state in states}
 
 
 def band(packets, length, noise_power, seed):
@@ -142,19 +214,21 @@ def channelize_part(arguments):
     words, first_frame, frames = arguments
     real, imag = unpack(words)
     history = channelizer.TAPS // HOP - 1
+    # The transform's phase correction follows the frame's parity, so every
+    # part starts on an even frame
     begin = max(first_frame - history, 0)
-    if (first_frame - begin) % 2:
-        begin -= 1
+    begin -= begin % 2
     samples = real[begin * HOP:(first_frame + frames) * HOP] + 1j * imag[begin * HOP:(first_frame + frames) * HOP]
     return channelizer.channelize(samples)[first_frame - begin:]
 
 
-def bins_of(words, cache, jobs):
+def bins_of(words, cache, pool, jobs):
     """The channelizer's bit-exact bins of a stream, cached by the stream and the model."""
     digest = hashlib.sha256(np.asarray(words, dtype=np.int32).tobytes())
     for source in ("channelizer.py", "pfb_coefficients.py"):
         with open(os.path.join(ROOT, "model", source), "rb") as handle:
             digest.update(handle.read())
+    digest.update(inspect.getsource(channelize_part).encode())
     path = os.path.join(cache, f"bins.{digest.hexdigest()[:16]}.npy")
     if os.path.exists(path):
         return np.load(path)
@@ -162,8 +236,7 @@ def bins_of(words, cache, jobs):
     parts = 4 * jobs
     edges = [frames * part // parts for part in range(parts + 1)]
     tasks = [(words, edges[part], edges[part + 1] - edges[part]) for part in range(parts)]
-    with Pool(jobs) as pool:
-        bins = np.concatenate(pool.map(channelize_part, tasks))
+    bins = np.concatenate(pool.map(channelize_part, tasks))
     os.makedirs(cache, exist_ok=True)
     np.save(path + ".tmp.npy", bins)
     os.replace(path + ".tmp.npy", path)
@@ -187,7 +260,11 @@ def receive(arguments):
 
 
 def judge(packets, results):
-    """Outcome of every packet, the OPENs that no packet explains and the stamp offsets."""
+    """Outcome of every packet, the OPENs that no packet explains and the stamp offsets.
+
+    A packet is misframed when it opens with another entry, closes with a bad
+    CRC or opens twice, and late when its stamp misses the host's window.
+    """
     outcome = ["lost"] * len(packets)
     offsets = [None] * len(packets)
     unexplained = []
@@ -205,19 +282,20 @@ def judge(packets, results):
             index = owners[0]
             packet = packets[index]
             crc_good = [good for end, good in closes if end > frame][:1]
-            on_time = DECIDING_WINDOW[0] <= newest - packet.completing_sample() <= DECIDING_WINDOW[1]
-            if outcome[index] != "lost":
+            distance = newest - packet.completing_sample()
+            if outcome[index] != "lost" or entry != packet.entry or crc_good != [True]:
                 outcome[index] = "misframed"
-            elif on_time and entry == packet.entry and crc_good == [True]:
-                outcome[index] = "received"
-                offsets[index] = newest - packet.completing_sample()
+                offsets[index] = None
+            elif not DECIDING_WINDOW[0] <= distance <= DECIDING_WINDOW[1]:
+                outcome[index] = "late"
             else:
-                outcome[index] = "misframed"
+                outcome[index] = "received"
+                offsets[index] = distance
     return outcome, offsets, unexplained
 
 
 def write_case(folder, entries, packets, length, words, offsets):
-    """The run as a bench case, for the lane unit testbench's chain mode."""
+    """The draw as a bench case, for the lane unit testbench's chain mode."""
     os.makedirs(folder, exist_ok=True)
     command = "tests/unit/lane/acquisition.py --write"
     write_adc(os.path.join(folder, "adc.mem"), words, command)
@@ -226,47 +304,100 @@ def write_case(folder, entries, packets, length, words, offsets):
     write_expect(os.path.join(folder, "expect.mem"), expect_words(length, entries, packets, deciding, 0), command)
 
 
+def percent(part, whole):
+    return f"{100.0 * part / whole:.2f}%" if whole else "none"
+
+
+def summary(counts, total, unexplained):
+    return (f"packets {total} received {counts['received']} lost {counts['lost']} "
+            f"misframed {counts['misframed']} late {counts['late']} unexplained {unexplained} "
+            f"loss {percent(counts['lost'], total)} "
+            f"not received {percent(total - counts['received'], total)}")
+
+
+def draw(name, number, seed, args, pool):
+    """Runs one draw and prints its result and misses. Returns its tallies."""
+    run = RUNS[name]
+    entries, packets, length = plan(run, seed)
+    words = pack(*quantise(band(packets, length, run.noise, seed)))
+    bins = bins_of(words, args.work, pool, args.jobs)
+    channels = sorted(set(packet.channel for packet in packets))
+    tasks = [(bins[:, channel_bin(channel)], channel, entries) for channel in channels]
+    results = pool.map(receive, tasks)
+    outcome, offsets, unexplained = judge(packets, results)
+    counts = {kind: outcome.count(kind) for kind in OUTCOMES}
+    states = idle_states(packets, run.noise)
+    print(f"DRAW {name} {number} seed {seed}: {summary(counts, len(packets), len(unexplained))}", flush=True)
+    shown = 0
+    for packet, kind in zip(packets, outcome):
+        if kind != "received" and shown < args.show:
+            shown += 1
+            print(f"MISS {name} {number} {kind}: channel {packet.channel} address {packet.access_address:08x} "
+                  f"amplitude {packet.amplitude:.2f} completing {packet.completing_sample()} "
+                  f"offset {packet.frequency_offset / 1e3:.1f} kHz drift {packet.drift:.0f} Hz/us "
+                  f"index {packet.modulation_index} before it {states[id(packet)]}")
+    for channel, frame in unexplained[:args.show]:
+        print(f"MISS {name} {number} unexplained OPEN: channel {channel} frame {frame}")
+    if args.write:
+        write_case(os.path.join(args.write, f"{name}_{number}"), entries, packets, length, words, offsets)
+    before = {}
+    for packet in packets:
+        before[states[id(packet)]] = before.get(states[id(packet)], 0) + 1
+    return counts, len(packets), len(unexplained), [offset for offset in offsets if offset is not None], before
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("runs", nargs="*", default=list(RUNS))
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "lane", "acquisition"))
     parser.add_argument("--jobs", type=int, default=2)
-    parser.add_argument("--write", help="folder for the runs as bench cases")
+    parser.add_argument("--draws", type=int, help="draws of each run, in place of the run's own number")
+    parser.add_argument("--draw", help="only these draws of each run, a list such as 2,5")
+    parser.add_argument("--write", help="folder for the draws as bench cases, one folder RUN_DRAW each")
     parser.add_argument("--show", type=int, default=10)
-    parser.add_argument("--seed-shift", type=int, default=0, help="added to every run's seed")
+    parser.add_argument("--seed-shift", type=int, default=0, help="added to every draw's seed")
     args = parser.parse_args()
+    unknown = [name for name in args.runs if name not in RUNS]
+    if unknown:
+        parser.error(f"unknown runs {unknown}, known {list(RUNS)}")
 
     verdict = 0
-    for name in args.runs:
-        entries, packets, length, noise, seed = plan(name, args.seed_shift)
-        words = pack(*quantise(band(packets, length, noise, seed)))
-        bins = bins_of(words, args.work, args.jobs)
-        channels = sorted(set(packet.channel for packet in packets))
-        tasks = [(bins[:, channel_bin(channel)], channel, entries) for channel in channels]
-        with Pool(args.jobs) as pool:
-            results = pool.map(receive, tasks)
-        outcome, offsets, unexplained = judge(packets, results)
-        counts = {kind: outcome.count(kind) for kind in ("received", "lost", "misframed")}
-        stamps = [offset for offset in offsets if offset is not None]
-        spread = f"{min(stamps)} to {max(stamps)}" if stamps else "none"
-        print(f"RUN {name}: packets {len(packets)} received {counts['received']} lost {counts['lost']} "
-              f"misframed {counts['misframed']} unexplained {len(unexplained)} "
-              f"loss {100.0 * counts['lost'] / len(packets):.2f}% "
-              f"misframing {100.0 * counts['misframed'] / len(packets):.2f}% "
-              f"deciding sample after completing {spread}")
-        shown = 0
-        for packet, kind in zip(packets, outcome):
-            if kind != "received" and shown < args.show:
-                shown += 1
-                print(f"MISS {name} {kind}: channel {packet.channel} address {packet.access_address:08x} "
-                      f"completing {packet.completing_sample()} offset {packet.frequency_offset / 1e3:.1f} kHz "
-                      f"drift {packet.drift:.0f} Hz/us")
-        for channel, frame in unexplained[:args.show]:
-            print(f"MISS {name} unexplained OPEN: channel {channel} frame {frame}")
-        if args.write:
-            write_case(os.path.join(args.write, name), entries, packets, length, words, offsets)
-        if counts["received"] != len(packets) or unexplained:
-            verdict = 1
+    totals = {kind: 0 for kind in OUTCOMES}
+    total_unexplained = 0
+    with Pool(args.jobs) as pool:
+        for name in args.runs:
+            run = RUNS[name]
+            counts = {kind: 0 for kind in OUTCOMES}
+            total = 0
+            unexplained = 0
+            stamps = []
+            before = {}
+            failed_draws = 0
+            draws = range(run.draws if args.draws is None else args.draws)
+            if args.draw:
+                draws = [int(value) for value in args.draw.split(",")]
+            for number in draws:
+                seed = run.seed + args.seed_shift + DRAW_SEEDS * number
+                result = draw(name, number, seed, args, pool)
+                for kind in OUTCOMES:
+                    counts[kind] += result[0][kind]
+                total += result[1]
+                unexplained += result[2]
+                stamps += result[3]
+                for state, value in result[4].items():
+                    before[state] = before.get(state, 0) + value
+                if result[0]["received"] != result[1] or result[2]:
+                    failed_draws += 1
+            spread = f"{min(stamps)} to {max(stamps)}" if stamps else "none"
+            states = ", ".join(f"{state} {value}" for state, value in sorted(before.items()))
+            print(f"RUN {name}: draws {len(draws)} failed {failed_draws} {summary(counts, total, unexplained)} "
+                  f"deciding sample after completing {spread}, before the preamble {states}", flush=True)
+            for kind in OUTCOMES:
+                totals[kind] += counts[kind]
+            total_unexplained += unexplained
+            if failed_draws:
+                verdict = 1
+    print(f"TOTAL {summary(totals, sum(totals.values()), total_unexplained)}")
     print("ACQUISITION PASS" if verdict == 0 else "ACQUISITION FAIL")
     return verdict
 
