@@ -303,6 +303,7 @@ def check_chain(expect, log_lines):
     figures = {"packets": 0, "received": 0, "bytes": 0, "iq_pairs": 0, "crc_bad_seen": 0,
                "stamp_frames": [], "open_latency": [], "step_errors": [], "step_error_max": 0,
                "disturbed": 0}
+    packet_failures = {}
 
     for channel, stream in sorted(events.items()):
         position = 0
@@ -339,42 +340,44 @@ def check_chain(expect, log_lines):
                 continue
             index = candidates[0]
             used.add(index)
+            own = []
+            packet_failures[index] = own
             packet = packets[index]
             if disturbed(packet, expect["gap"]):
                 figures["disturbed"] += 1
                 if end is None or end[0] != CLOSE:
-                    failures.append(f"channel {channel}: packet across the gap not closed")
+                    own.append(f"channel {channel}: packet across the gap not closed")
                 elif end[2] > expect["gap_last_bin"]:
                     closes.append((0, end[2]))
                     if end[1] & 1:
-                        failures.append(f"channel {channel}: packet cut by the gap closed with CRC good 1")
+                        own.append(f"channel {channel}: packet cut by the gap closed with CRC good 1")
                 continue
             figures["received"] += 1
             figures["stamp_frames"].append(stamp_position * 24 - packet["completing_sample"] - STAMP_SAMPLES)
             # The bit-exact lane model decides the last address bit in the same bin set
             if expect["gap"] is None and packet["deciding_sample"] is not None \
                     and stamp_position * 24 + 23 != packet["deciding_sample"]:
-                failures.append(f"channel {channel}: packet completing at sample {packet['completing_sample']} "
-                                f"decided in the bin set ending at {stamp_position * 24 + 23:.0f}, the model's at "
-                                f"{packet['deciding_sample']}")
+                own.append(f"channel {channel}: packet completing at sample {packet['completing_sample']} "
+                           f"decided in the bin set ending at {stamp_position * 24 + 23:.0f}, the model's at "
+                           f"{packet['deciding_sample']}")
             figures["open_latency"].append(cycle - first_cycle[starts[frame]])
             name = f"channel {channel} packet completing at sample {packet['completing_sample']}"
             if entry != packet["entry"]:
-                failures.append(f"{name}: OPEN entry {entry}, expected {packet['entry']}")
+                own.append(f"{name}: OPEN entry {entry}, expected {packet['entry']}")
             figures["bytes"] += len(received)
             figures["iq_pairs"] += len(pairs)
             if end is None or end[0] != CLOSE:
-                failures.append(f"{name}: no CLOSE")
+                own.append(f"{name}: no CLOSE")
                 continue
             if received != packet["pdu"]:
-                failures.append(f"{name}: bytes {received[:8]} expected {packet['pdu'][:8]} "
-                                f"({len(received)} of {len(packet['pdu'])})")
+                own.append(f"{name}: bytes {received[:8]} expected {packet['pdu'][:8]} "
+                           f"({len(received)} of {len(packet['pdu'])})")
             if bool(end[1] & 1) != packet["crc_good"]:
-                failures.append(f"{name}: CRC good {end[1] & 1}, expected {int(packet['crc_good'])}")
+                own.append(f"{name}: CRC good {end[1] & 1}, expected {int(packet['crc_good'])}")
             if not packet["crc_good"]:
                 figures["crc_bad_seen"] += 1
             if len(pairs) != len(packet["phase_steps"]):
-                failures.append(f"{name}: {len(pairs)} IQ pairs, expected {len(packet['phase_steps'])}")
+                own.append(f"{name}: {len(pairs)} IQ pairs, expected {len(packet['phase_steps'])}")
                 continue
             for k in range(1, len(pairs)):
                 step = (math.atan2(pairs[k][1], pairs[k][0]) - math.atan2(pairs[k - 1][1], pairs[k - 1][0]))
@@ -383,18 +386,38 @@ def check_chain(expect, log_lines):
                 figures["step_error_max"] = max(figures["step_error_max"], round(abs(error), 1))
                 figures["step_errors"].append(error)
                 if abs(error) > STEP_TOLERANCE:
-                    failures.append(f"{name}: IQ pair {k} phase step off by {error:.1f}/256 turn")
+                    own.append(f"{name}: IQ pair {k} phase step off by {error:.1f}/256 turn")
                     break
 
     if expect["gap"] is not None:
         check_stops([{"last_bin": expect["gap_last_bin"], "resume": expect["gap_resume"]}],
                     idle_changes, closes, failures, figures)
+    for own in packet_failures.values():
+        failures += own
+
+    # Received set against the bit-exact lane model's, where the case gives it
+    model_lost = rtl_lost = both_lost = 0
     for index, packet in enumerate(packets):
         if packet["opens"] and not disturbed(packet, expect["gap"]):
             figures["packets"] += 1
+            rtl_received = index in used and not packet_failures[index]
+            model_received = packet["deciding_sample"] is not None
+            if not rtl_received and not model_received:
+                both_lost += 1
+            elif not rtl_received:
+                rtl_lost += 1
+            elif not model_received:
+                model_lost += 1
+            name = f"channel {packet['channel']}: packet completing at sample {packet['completing_sample']}"
             if index not in used:
-                failures.append(f"channel {packet['channel']}: packet completing at sample "
-                                f"{packet['completing_sample']} not received")
+                failures.append(f"{name} not received")
+            if expect["gap"] is None and rtl_received != model_received:
+                failures.append(f"{name} {'received' if rtl_received else 'not received'} by the RTL "
+                                f"and {'received' if model_received else 'not received'} by the model")
+    if expect["gap"] is None:
+        figures["lost_by_both"] = both_lost
+        figures["lost_by_rtl_alone"] = rtl_lost
+        figures["lost_by_model_alone"] = model_lost
     errors = figures.pop("step_errors")
     figures["step_error_rms"] = round(math.sqrt(sum(e * e for e in errors) / len(errors)), 2) if errors else None
     stamps = figures.pop("stamp_frames")
