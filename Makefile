@@ -4,15 +4,15 @@ PYTHON ?= python3
 BUILD ?= build
 CONFIG := signoff/blerx_chip.toml
 
-.PHONY: all test bench units model check-cases early check signoff clean
+.PHONY: all test bench units acquisition acquisition-rtl model check-cases early check signoff clean
 
 all: place
 
 -include flow/flow.mk
 -include model/model.mk
 
-# Bench, mutants and the pre-route checks that CI runs
-test: check-cases bench units place early check-floorplan
+# Bench, mutants, the pre-route checks and the lane's acquisition runs that CI runs
+test: check-cases bench units place early check-floorplan acquisition-rtl acquisition
 
 bench: built-cases
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench
@@ -20,6 +20,30 @@ bench: built-cases
 units:
 	@for script in tests/unit/*/run.sh; do echo "== $$script"; bash $$script || exit 1; done
 	$(PYTHON) tests/unit/lane/run.py
+
+# Search of the lane on the chip's own bins: every draw of every run on the
+# bit-exact model, and the first draw of each run through the RTL lane in the
+# unit testbench's chain mode, which must receive the same packets as the model
+ACQUISITION_JOBS ?= 2
+ACQUISITION_RUNS := clean level offset_045 offset_050 offset_055 drift follow
+ACQUISITION_WORK := $(BUILD)/lane/acquisition
+empty :=
+comma := ,
+space := $(empty) $(empty)
+
+acquisition:
+	$(MODEL_ENV) $(PYTHON) tests/unit/lane/acquisition.py --jobs $(ACQUISITION_JOBS) --work $(ACQUISITION_WORK)
+
+# The chain mode runs even when the model loses packets, and the target fails
+# if either step failed
+acquisition-rtl:
+	rm -rf $(ACQUISITION_WORK)/cases
+	status=0; \
+	$(MODEL_ENV) $(PYTHON) tests/unit/lane/acquisition.py --jobs $(ACQUISITION_JOBS) --work $(ACQUISITION_WORK) \
+	  --draws 1 --write $(ACQUISITION_WORK)/cases $(ACQUISITION_RUNS) || status=1; \
+	$(MODEL_ENV) $(PYTHON) tests/unit/lane/run.py --work $(ACQUISITION_WORK)/rtl --cases $(ACQUISITION_WORK)/cases \
+	  --case $(subst $(space),$(comma),$(ACQUISITION_RUNS:=_0)) || status=1; \
+	exit $$status
 
 early: place
 	signoff run $(CONFIG) --early $(PLACED_ODB) --out $(BUILD)/signoff/early

@@ -665,34 +665,94 @@ without the break detection the gap run leaves two packets open and misses
 the next packet on each of their channels.
 
 The search is judged on its own by ``tests/unit/lane/acquisition.py``, which
-runs the bit-exact lane model on the chip's own bins. Each run has rounds of
-130 us with a packet on 20 of the 40 channels and a table of two random
-valid access addresses, from fixed seeds. A packet counts as received when
-it opens with its entry, closes with a good CRC and is decided 72 to 144
-samples after its completing sample, which puts its stamp in the host's
-window of the interface document (section Time stamps). Any other outcome,
-and any OPEN that no packet explains, fails the run. In the offset run each
-channel's packets take turns at +150 and -150 kHz, so every packet after a
-channel's first follows one at the other end of the range, and half of them
-drift toward the centre at 400 Hz/us from the first preamble bit.
+runs the bit-exact lane model on the chip's own bins (``make acquisition``).
+Each run is a number of draws, and each draw has its own seed, its own table
+of two random valid access addresses and its own packets, in rounds in which
+20 or 12 of the 40 channels carry a packet. Except in the drift run, the
+packets of a round begin within 4 us of each other, as in the chip
+testbench's receiver cases, and twenty channels at a time are every other
+channel, the even ones in one round and the odd ones in the next. The runs
+are sized so that a loss of 0.1 % shows, which takes a few thousand packets,
+or a thousand at each modulation index at the edge of the offset range.
 
-======= ======== ============================ ========== ============ ======== ======== ==========
-run     packets  signal                       MAX_ERRORS offsets      lost     wrong    deciding
-                                                                                        sample
-======= ======== ============================ ========== ============ ======== ======== ==========
-level   3,000    A 2.2, noise 2.0 LSB²,       2          within       0        0        83 to 130
-                 Length 0 to 2                           20 kHz
-clean   1,200    A 2.2 to 2.7, no noise,      0          within       0        0        85 to 121
-                 Length 0 to 4                           20 kHz
-offset  800      A 3.0, no noise,             0          ±150 kHz     0        0        82 to 122
-                 Length 0 to 4
-======= ======== ============================ ========== ============ ======== ======== ==========
+A packet counts as received when it opens with its entry, closes with a good
+CRC and is decided 72 to 144 samples after its completing sample, which puts
+its stamp in the host's window of the interface document (section Time
+stamps). A packet with no OPEN is lost. One that opens with the other entry,
+closes with a bad CRC or opens twice is misframed, and one decided outside
+the window is late. Any of these, and any OPEN that no packet explains, fails
+its draw and the run. The script prints every draw and each run's totals
+with the loss in percent.
 
-With ``--seed-shift 10`` the three runs pass as well, with the deciding
-sample 78 to 130 samples after the completing one. ``--write DIR`` writes
-the runs as bench cases, and the chain mode of the unit testbench received
-every one of their 5,000 packets, each decided in the model's bin set.
+=========== ============= ========== =================================== ========== =================
+run         draws x       channels   signal                              MAX_ERRORS carrier
+            packets       at a time
+=========== ============= ========== =================================== ========== =================
+clean       8 x 760       20         A 2.2 to 2.7, no noise,             0          within 20 kHz
+                                     Length 0 to 4
+level       8 x 756       12         A 2.2, noise 2.0 LSB²,              2          within 20 kHz
+                                     Length 0 to 2
+offset_045  6 x 200       20         A 3.0, no noise, Length 0 to 4,     0          +150 and -150 kHz
+                                     modulation index 0.45                          in turn
+offset_050  6 x 200       20         the same at index 0.5               0          the same
+offset_055  6 x 200       20         the same at index 0.55              0          the same
+drift       4 x 200       20         A 3.0, no noise, Length 0 to 4,     0          the same, every
+                                     starts anywhere in the round                   second packet
+                                                                                    drifting 400 Hz/us
+                                                                                    toward the centre
+follow      4 x 400       20         A 2.2 to 2.7, no noise, Length 0    0          within 20 kHz
+                                     to 4, a second packet 4 to 30 us
+                                     after the end of the first
+=========== ============= ========== =================================== ========== =================
+
+Rounds are 130 us long, and 270 us in the follow run. Every carrier has a
+random phase, and the drift starts at the first preamble bit. The search
+starts a preamble from whatever the channel carried before it, so the runs
+cover three idle states. In the clean and offset runs the channel is quiet,
+with only leakage from the busy channels beside it. In the level run it
+carries noise. In the follow run every second packet, and in the drift run
+one packet in five, begins within 30 us of the end of a packet on the same
+channel. The script counts the packets of each kind.
+
+The figures below are those of the present search, and they are the same
+with two and with three jobs. It loses one packet in draws 2 and 5 of the
+level run and one in draw 5 of the offset_050 run, so ``make acquisition``
+fails.
+
+=========== ======== ======== ========= ===== =========== ============= ==========
+run         packets  lost     misframed late  unexplained draws failed  deciding
+                                                                        sample
+=========== ======== ======== ========= ===== =========== ============= ==========
+clean       6,080    0        0         0     0           0 of 8        84 to 126
+level       6,048    2        0         0     0           2 of 8        79 to 131
+offset_045  1,200    0        0         0     0           0 of 6        83 to 122
+offset_050  1,200    1        0         0     0           1 of 6        83 to 121
+offset_055  1,200    0        0         0     0           0 of 6        84 to 122
+drift       800      0        0         0     0           0 of 4        82 to 124
+follow      1,600    0        0         0     0           0 of 4        85 to 122
+=========== ======== ======== ========= ===== =========== ============= ==========
+
+The three lost packets were on channels 27 and 6 at A 2.2 in noise, and on
+channel 31 at -150 kHz on a quiet channel. In each case the search never
+opened the packet.
+
+``--write DIR`` writes every draw as a bench case (``DIR/RUN_DRAW``), and
+``--draws N`` and ``--draw LIST`` choose the draws. ``make acquisition-rtl``
+writes the first draw of every run and sends it through the chain mode of
+the unit testbench, which fails unless the RTL receives exactly the packets
+that the model received, each decided in the model's bin set, and receives
+every packet. The RTL agreed with the model on every packet we ran:
+
+=============================== ======== ============= ========== =========
+cases                           packets  received by   lost by    lost by
+                                         RTL and model both       one alone
+=============================== ======== ============= ========== =========
+first draw of each run          2,716    2,716         0          0
+level draws 2 and 5,            1,712    1,709         3          0
+offset_050 draw 5
+=============================== ======== ============= ========== =========
 
 Not covered yet: signals near sensitivity, interference from other packets
-on the same channel, rate errors of the other sign, and timing after
-placement.
+on the same channel, rate errors of the other sign, modulation indices other
+than 0.5 in noise or with drift, packets that follow one another closely in
+noise, and timing after placement.
