@@ -741,15 +741,15 @@ opened the packet.
 writes the first draw of every run and sends it through the chain mode of
 the unit testbench, which fails unless the RTL receives exactly the packets
 that the model received, each decided in the model's bin set, and receives
-every packet. The RTL agreed with the model on every packet we ran:
+every packet. The RTL agreed with the model on every packet we ran, and
+lost the same three packets:
 
 =============================== ======== ============= ========== =========
 cases                           packets  received by   lost by    lost by
                                          RTL and model both       one alone
 =============================== ======== ============= ========== =========
 first draw of each run          2,716    2,716         0          0
-level draws 2 and 5,            1,712    1,709         3          0
-offset_050 draw 5
+every draw of every run         18,128   18,125        3          0
 =============================== ======== ============= ========== =========
 
 Not covered yet: signals near sensitivity, interference from other packets
