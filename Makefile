@@ -22,9 +22,11 @@ units:
 	$(PYTHON) tests/unit/lane/run.py
 
 # Search of the lane on the chip's own bins: every draw of every run on the
-# bit-exact model, and the first draw of each run through the RTL lane in the
-# unit testbench's chain mode, which must receive the same packets as the model
-ACQUISITION_JOBS ?= 2
+# bit-exact model, and through the RTL lane in the unit testbench's chain mode,
+# which must receive the same packets as the model, the first draw of each run
+# and the three draws in which a search that moved its timing on one
+# comparison lost packets (level 2 and 5, offset_050 5)
+ACQUISITION_JOBS ?= 4
 ACQUISITION_RUNS := clean level offset_045 offset_050 offset_055 drift follow
 ACQUISITION_WORK := $(BUILD)/lane/acquisition
 empty :=
@@ -41,8 +43,12 @@ acquisition-rtl:
 	status=0; \
 	$(MODEL_ENV) $(PYTHON) tests/unit/lane/acquisition.py --jobs $(ACQUISITION_JOBS) --work $(ACQUISITION_WORK) \
 	  --draws 1 --write $(ACQUISITION_WORK)/cases $(ACQUISITION_RUNS) || status=1; \
+	$(MODEL_ENV) $(PYTHON) tests/unit/lane/acquisition.py --jobs $(ACQUISITION_JOBS) --work $(ACQUISITION_WORK) \
+	  --draw 2,5 --write $(ACQUISITION_WORK)/cases level || status=1; \
+	$(MODEL_ENV) $(PYTHON) tests/unit/lane/acquisition.py --jobs $(ACQUISITION_JOBS) --work $(ACQUISITION_WORK) \
+	  --draw 5 --write $(ACQUISITION_WORK)/cases offset_050 || status=1; \
 	$(MODEL_ENV) $(PYTHON) tests/unit/lane/run.py --work $(ACQUISITION_WORK)/rtl --cases $(ACQUISITION_WORK)/cases \
-	  --case $(subst $(space),$(comma),$(ACQUISITION_RUNS:=_0)) || status=1; \
+	  --case $(subst $(space),$(comma),$(ACQUISITION_RUNS:=_0) level_2 level_5 offset_050_5) || status=1; \
 	exit $$status
 
 early: place

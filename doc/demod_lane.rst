@@ -193,7 +193,7 @@ energy at phase 0, within half a sample of the centre that the packet loop
 keeps. It also keeps the stamp in the host's window of the interface
 document (section Time stamps), which allows the newest sample of the
 deciding bin set to lie 72 to 144 samples after the completing sample. In
-the acquisition runs (section Verification) it lies 78 to 130 samples after
+the acquisition runs (section Verification) it lies 81 to 131 samples after
 it.
 
 =================== ================= ============ ==============================
@@ -740,27 +740,25 @@ carries noise. In the follow run every second packet, and in the drift run
 one packet in five, begins within 30 us of the end of a packet on the same
 channel. The script counts the packets of each kind.
 
-The figures below are those of the present search, and they are the same
-with two and with three jobs. It loses one packet in draws 2 and 5 of the
-level run and one in draw 5 of the offset_050 run, so ``make acquisition``
-fails.
+The figures below are those of the search in this tree (``make
+acquisition`` at four jobs), which receives every packet, so the runs pass.
 
 =========== ======== ======== ========= ===== =========== ============= ==========
 run         packets  lost     misframed late  unexplained draws failed  deciding
                                                                         sample
 =========== ======== ======== ========= ===== =========== ============= ==========
 clean       6,080    0        0         0     0           0 of 8        84 to 126
-level       6,048    2        0         0     0           2 of 8        79 to 131
-offset_045  1,200    0        0         0     0           0 of 6        83 to 122
-offset_050  1,200    1        0         0     0           1 of 6        83 to 121
-offset_055  1,200    0        0         0     0           0 of 6        84 to 122
-drift       800      0        0         0     0           0 of 4        82 to 124
+level       6,048    0        0         0     0           0 of 8        81 to 131
+offset_045  1,200    0        0         0     0           0 of 6        83 to 120
+offset_050  1,200    0        0         0     0           0 of 6        81 to 121
+offset_055  1,200    0        0         0     0           0 of 6        85 to 122
+drift       800      0        0         0     0           0 of 4        85 to 124
 follow      1,600    0        0         0     0           0 of 4        85 to 122
 =========== ======== ======== ========= ===== =========== ============= ==========
 
-The three lost packets were on channels 27 and 6 at A 2.2 in noise, and on
-channel 31 at -150 kHz on a quiet channel. In each case the search never
-opened the packet.
+Draws 2 and 5 of the level run and draw 5 of the offset_050 run each lost a
+packet to a search that moved its timing on one comparison and took any
+symbol without its weak bins as a signal (run record search 1).
 
 ``--write DIR`` writes every draw as a bench case (``DIR/RUN_DRAW``), and
 ``--draws N`` and ``--draw LIST`` choose the draws. ``make acquisition-rtl``

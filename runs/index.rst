@@ -501,3 +501,12 @@ wrote. A '-' marks a figure that the run did not reach or did not measure.
      - -
      - -
      - -
+   * - search_1
+     - lane search on the bit-exact model and the RTL lane: timing votes, quiet symbols, the lock's totals, signal limit 640; every acquisition run passes
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

@@ -134,8 +134,8 @@ IHP SG13G2 kit in `$PDK_ROOT`.
 | `make place` | synthesis, floorplan, power grid and global placement under `build/flow` |
 | `make cases` | regenerates the bench cases in `tests/cases` from the reference model |
 | `make built-cases` | writes the bench's noise and clean cases (5 MB, not committed) from the reference model; `make bench` and `make check-cases` run it first |
-| `make acquisition` | the lane's search on the bit-exact lane model, in draws sized to show a loss of 0.1%: 6,080 clean packets at MAX_ERRORS 0, 6,048 at the model document's level, 1,200 at 150 kHz off at each modulation index of 0.45, 0.5 and 0.55, 800 drifting and 1,600 that follow a packet closely. It fails on any packet lost, misframed or stamped outside the host's window, and fails now on three lost packets (lane document, section Verification). It takes 15 minutes at the default of two jobs (`ACQUISITION_JOBS`) and 9 at three. |
-| `make acquisition-rtl` | the first draw of each of those runs through the RTL lane in the unit testbench's chain mode, which must receive exactly the packets that the model receives. It takes 6 minutes with the Verilator build, at two jobs or three. |
+| `make acquisition` | the lane's search on the bit-exact lane model, in draws sized to show a loss of 0.1%: 6,080 clean packets at MAX_ERRORS 0, 6,048 at the model document's level, 1,200 at 150 kHz off at each modulation index of 0.45, 0.5 and 0.55, 800 drifting and 1,600 that follow a packet closely. It fails on any packet lost, misframed or stamped outside the host's window. It takes about 8 minutes at the default of four jobs (`ACQUISITION_JOBS`). |
+| `make acquisition-rtl` | the first draw of each of those runs and three harder draws through the RTL lane in the unit testbench's chain mode, which must receive exactly the packets that the model receives, and every packet. It takes about 8 minutes with the Verilator build. |
 | `make final` | clock tree, global route with timing repair in every mode, detailed route, the ECO on the routed chip's extraction, GDS with seal ring and fill |
 | `make eco` | the ECO on the routed database alone (the last stage of `make final`) |
 | `make power` | static drop of each rail and current density at 1.25 times the workload's peak, from the sign-off run's power table |
