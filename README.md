@@ -16,25 +16,19 @@ Release 1.2 ([release notes](doc/release.rst)) is the design in this tree
 and is not signed off. It has release 1.1's function and mends four
 receiver faults: a PDU on an advertising channel with ChSel set was read as
 if it carried CTEInfo, packets cut by an ADC reset stayed open and kept BIST
-waiting, and the lane's search lost or misframed packets at the model
-document's level, on clean input at MAX_ERRORS 0, and from transmitters
-150 kHz off. The change of `scan_en` between shift and capture is now timed
-at sign-off, and the flow repairs its hold. Routing run 10
-([record](runs/route_10.rst)) missed setup by 0.92 ns at the global route,
-because the flow's constraints bounded `scan_en` into the ADC FIFO by the
-crossing bound behind its hold delay cells. With the flow constraints of
-`scan_en` mended, routing run 11 ([record](runs/route_11.rst)) of commit
-98ac4cb routed the chip with no violation and no antenna left. The ECO of
-`make final` mended its timing on the estimate, but its routing left one
-antenna violation, so its judge refused it and the routed chip went on
-unchanged. Sign-off run 14 ([record](runs/signoff_14.rst)) of that chip
-fails on setup in func and bist (-0.405 ns at slow, the page queue), hold
-(-0.031 ns at slow on scan paths from the packet buffer, -0.066 ns at fast
-from `scan_en`) and one inverter's load (302.8 fF against 300), all of
-which the refused ECO had mended. Every other check it ran passes or is
-open only for the latency run. Its column gives sign-off run 14 and, for
-coverage and mutants, a scratch copy of commit 859fd41 (the same RTL and
-bench) whose bench left the latency run out.
+waiting, and the lane's search lost packets at their start, at the model
+document's level, on clean input at MAX_ERRORS 0 and from transmitters
+150 kHz off ([run record search 1](runs/search_1.rst)). The change of
+`scan_en` between shift and capture is timed at sign-off, and the flow
+repairs its hold. The RTL of this commit has the search's last mend, which
+the chip of sign-off run 14 ([record](runs/signoff_14.rst), routing run 11
+of commit 98ac4cb) does not have, so the layout figures of that run no
+longer describe this tree and are left out of the table. Routing run 12 of
+this RTL was in detailed routing when this commit was made. Its global
+route had no overflow, setup +0.150 ns and hold +0.093 ns in the flow's
+own timing. The column gives the bench of commit d4c45e1 and the
+acquisition runs of this commit, and marks every check of the layout as
+not run.
 
 Release 1.1 (per-entry access-address error limit, AA_CONFIG bits 25:24) is
 an ECO on release 1.0's chip, and its scripts and patches stay in
@@ -61,59 +55,57 @@ come from sign-off run 12 on the later bench (commit d59c1e7).
 |---|---|---|---|---|---|
 | workload packets received | at least 40 | 40 | 40 | 40 | bench `test=workload`, sign-off 10 |
 | workload cycles | at most 50,000 | 41,466 | 41,886 | 41,885 | bench `test=workload`, sign-off 10 |
-| latency, last ADC sample of the access address to stamp | at most 300 cycles | MISSED: 302 on a packet right after an ADC reset (237 to 302 over every judged packet, at most 299 elsewhere; signoff/pending) | MISSED: 320 (231 to 320 over every judged packet; signoff/pending) | MISSED: 320 (231 to 320) | bench of commit a682bb2 for both releases |
-| latency spread over channels and lanes | at most 1 cycle | MISSED: 62 within the noise run (signoff/pending) | MISSED: 73 within one run (signoff/pending) | MISSED: 73 within one run | bench of commit a682bb2 for both releases |
-| bench runs | all pass | 16 of 17 items; the latency run is listed (signoff/pending), every receiver run passes (sign-off 14) | pass, 17 of 17 items | 17 of 17 items | sign-off 10 |
-| receiver runs (advertising, cut packets, noise, clean, offset) | every packet whole | pass: 3,000, 720 and 160 packets with none lost or wrong | fail: 5, 3 and 68 lost, 11 wrong, BIST never done (the same runs on release 1.1's RTL, commit 3f8e572) | not run; the same lane as release 1.1 | release 1.2: bench of commit f1e8316 |
-| mutants caught | 26 of 30, 14 of 20 | not judged while the latency run fails (signoff/pending); 29 of 30 and 18 of 20 (survivors 4, 103, 106) with the latency run left out of a scratch copy | 29 of 30, 18 of 20 (survivors 4, 103, 106) | 29 of 30, 18 of 20 (survivors 4, 103, 106) | sign-off 12 (28 and 17 in sign-off 10) |
-| coverage | 90% of lines and branches | not measured while the latency run fails (signoff/pending); lines 99.42%, branches 99.07% with the latency run left out of a scratch copy | lines 99.3%, branches 98.9% | pass | sign-off 10 |
-| planned size | 32,000 cells (ceiling 64,000) | 70,575 synthesised | 68,061 synthesised | 68,040 synthesised | sign-off 10, [synthesis 2](runs/synth_2.rst) |
-| outline (goal) | die at most 7,479,000 um2 | 2700 x 2770 um | 2700 x 2770 um | 2700 x 2770 um | sign-off 10 |
+| latency, last ADC sample of the access address to stamp | at most 300 cycles | MISSED: the window of 223 to 332 cycles holds for every packet, so any packet may pass 300; the bench of commit d4c45e1 measured 234 to 302 (signoff/pending) | MISSED: 320 (231 to 320 over every judged packet; signoff/pending) | MISSED: 320 (231 to 320) | bench of commit a682bb2 for both releases |
+| latency spread over channels and lanes | at most 1 cycle | MISSED: up to the window's 109 cycles; 68 within the noise run of the bench of commit d4c45e1 (signoff/pending) | MISSED: 73 within one run (signoff/pending) | MISSED: 73 within one run | bench of commit a682bb2 for both releases |
+| bench runs | all pass | pass, every run; the latency run judges the window (bench of commit d4c45e1) | pass, 17 of 17 items | 17 of 17 items | sign-off 10 |
+| receiver runs (advertising, cut packets, noise, clean, offset) | every packet whole | pass: 3,000, 720 and 160 packets with none lost or wrong (bench of commit d4c45e1); the lane's acquisition runs receive all 18,128 packets (this commit) | fail: 5, 3 and 68 lost, 11 wrong, BIST never done (the same runs on release 1.1's RTL, commit 3f8e572) | not run; the same lane as release 1.1 | release 1.2: bench of commit f1e8316 |
+| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 (survivors 4, 103, 106; bench of commit d4c45e1) | 29 of 30, 18 of 20 (survivors 4, 103, 106) | 29 of 30, 18 of 20 (survivors 4, 103, 106) | sign-off 12 (28 and 17 in sign-off 10) |
+| coverage | 90% of lines and branches | lines 99.43%, branches 99.09% (bench of commit d4c45e1) | lines 99.3%, branches 98.9% | pass | sign-off 10 |
+| planned size | 32,000 cells (ceiling 64,000) | 70,925 synthesised (routing run 12) | 68,061 synthesised | 68,040 synthesised | sign-off 10, [synthesis 2](runs/synth_2.rst) |
+| outline (goal) | die at most 7,479,000 um2 | 2700 x 2770 um (routing run 12) | 2700 x 2770 um | 2700 x 2770 um | sign-off 10 |
 | frozen against release 1.0 (goals of the ECO) | ports, placement, pins, pin order, outline and clock tree kept | n/a (laid out anew) | pass: 236 cells added, 156 removed, 0 resized, 0 moved, 1,209 nets rerouted | n/a | |
-| RTL against netlist, equivalence | pass | pass, pass (sign-off 14) | pass (patched synthesis) | pass | sign-off 10 |
-| gate-level bench | pass | 22 of 24 items; the latency run fails on both netlists as on the RTL (signoff/pending) | pass, 24 of 24 items | 24 of 24 | sign-off 10 |
-| structure, crossings, constraints, clocks | pass | pass, pass, pass, pass | pass, pass, pass, pass | pass | sign-off 10 |
-| setup at slow with OCV | slack at least 0 | FAIL: -0.405 ns in func and bist (page queue, 3 endpoints; signoff/pending) | +0.048 ns (page queue, func and bist) | +0.048 ns (page queue, func and bist) | sign-off 10 |
-| recovery | slack at least 0 | pass (sign-off 14) | +0.548 ns at slow (the ECO's check; sign-off's slack passes) | +0.549 ns at slow | sign-off 10 |
-| hold at every corner | slack at least 0 | FAIL: -0.031 ns at slow in every mode (scan paths from the packet buffer), -0.066 ns at fast in shift and capture (`scan_en`); signoff/pending | +0.055 ns at fast (lane 0's new entry logic) | +0.090 ns at fast | sign-off 10 |
-| port skew, clock-pin slew at typical | 1.2 ns, 150 ps | pass | pass | met | sign-off 10 |
-| slew, load, fanout | Liberty's, fanout 8 | FAIL: one inverter drives 302.8 fF against 300 at slow in every mode (signoff/pending); slew and fanout pass | FAIL in sign-off 13: fanout 11 on a reset buffer and 9 on two clock buffers; met with the fix in ECO aa_errors 5 (sign-off's electrical check alone) | met (fanout 8 at most) | sign-off 10 |
-| SRAM clock lead | about 1.0 ns at slow | 0.99 to 1.37 ns (mean 1.13), the final clock report of routing run 11 | 0.62 to 1.18 ns (mean 1.00), the clock report of `make aa-final` | 0.62 to 1.18 ns (mean 1.00) | the final clock report of `make final`, route 8 |
-| routing, antenna, grid, macros | clean | pass, pass, pass, pass | pass, pass, pass, pass | pass | sign-off 10 |
-| LVS | clean | pass | pass | pass | sign-off 10 |
-| DRC | clean | not ended when this commit was made | pass, 0 violations | clean | sign-off 10 |
-| static IR drop at peak | 1.6% | pass (sign-off 14's ir check; figures not recorded in this commit) | 0.611% (7.34 mV), 207.1 mW on the workload | VDD 0.623% (7.47 mV), VSS 0.608%; 211.7 mW on the workload | sign-off 10 |
-| drop at 1.25 times peak | 24 mV a rail | not run yet (needs sign-off 14's report) | VDD 9.15 mV, VSS 8.63 mV | VDD 9.32 mV, VSS 8.81 mV | `make power` in sign-off 10's `make signoff`, floorplan document, Power grid |
-| DC current density at 1.25 times peak | 70% of the LEF limit | not run yet (needs sign-off 14's report) | pass, worst a VDD Metal1 rail at 72.1% of that bar | pass, worst a VDD Metal1 rail at 72.4% of that bar | `make power`, same run |
-| scan shift simulation | pass | pass, 8 chains (by hand beside sign-off 14) | pass, 8 chains | pass, 8 chains | `make signoff`, route 8 |
-| four-state reset simulation | pass | pass (by hand beside sign-off 14) | pass | pass | `make signoff`, route 8 |
-| memory BIST on the routed netlist | every macro passes, a planted fault found | pass: all twelve clean, a stuck cell in L1B found alone (by hand beside sign-off 14) | pass: all twelve clean, a stuck cell in L1B found alone | pass: all twelve clean, a stuck cell in L1B found alone | `make signoff`, route 8 |
-| pinout check | the document matches the layout | pass, 64 pads (by hand beside sign-off 14) | pass, 64 pads | pass, 64 pads | `make signoff`, route 8 |
-| hand-off views | built | built (by hand beside sign-off 14) | built | built | `make signoff`, route 8 |
+| RTL against netlist, equivalence | pass | not run on this RTL yet | pass (patched synthesis) | pass | sign-off 10 |
+| gate-level bench | pass | not run on this RTL yet | pass, 24 of 24 items | 24 of 24 | sign-off 10 |
+| structure, crossings, constraints, clocks | pass | not run on this RTL yet | pass, pass, pass, pass | pass | sign-off 10 |
+| setup at slow with OCV | slack at least 0 | not run on this RTL yet; +0.150 ns in the flow's timing after routing run 12's global route | +0.048 ns (page queue, func and bist) | +0.048 ns (page queue, func and bist) | sign-off 10 |
+| recovery | slack at least 0 | not run on this RTL yet | +0.548 ns at slow (the ECO's check; sign-off's slack passes) | +0.549 ns at slow | sign-off 10 |
+| hold at every corner | slack at least 0 | not run on this RTL yet; +0.093 ns at fast in the flow's timing after routing run 12's global route | +0.055 ns at fast (lane 0's new entry logic) | +0.090 ns at fast | sign-off 10 |
+| port skew, clock-pin slew at typical | 1.2 ns, 150 ps | not run on this RTL yet | pass | met | sign-off 10 |
+| slew, load, fanout | Liberty's, fanout 8 | not run on this RTL yet | FAIL in sign-off 13: fanout 11 on a reset buffer and 9 on two clock buffers; met with the fix in ECO aa_errors 5 (sign-off's electrical check alone) | met (fanout 8 at most) | sign-off 10 |
+| SRAM clock lead | about 1.0 ns at slow | not measured on this RTL yet | 0.62 to 1.18 ns (mean 1.00), the clock report of `make aa-final` | 0.62 to 1.18 ns (mean 1.00) | the final clock report of `make final`, route 8 |
+| routing, antenna, grid, macros | clean | not run on this RTL yet | pass, pass, pass, pass | pass | sign-off 10 |
+| LVS | clean | not run on this RTL yet | pass | pass | sign-off 10 |
+| DRC | clean | not run on this RTL yet | pass, 0 violations | clean | sign-off 10 |
+| static IR drop at peak | 1.6% | not run on this RTL yet | 0.611% (7.34 mV), 207.1 mW on the workload | VDD 0.623% (7.47 mV), VSS 0.608%; 211.7 mW on the workload | sign-off 10 |
+| drop at 1.25 times peak | 24 mV a rail | not run on this RTL yet | VDD 9.15 mV, VSS 8.63 mV | VDD 9.32 mV, VSS 8.81 mV | `make power` in sign-off 10's `make signoff`, floorplan document, Power grid |
+| DC current density at 1.25 times peak | 70% of the LEF limit | not run on this RTL yet | pass, worst a VDD Metal1 rail at 72.1% of that bar | pass, worst a VDD Metal1 rail at 72.4% of that bar | `make power`, same run |
+| scan shift simulation | pass | not run on this RTL yet | pass, 8 chains | pass, 8 chains | `make signoff`, route 8 |
+| four-state reset simulation | pass | not run on this RTL yet | pass | pass | `make signoff`, route 8 |
+| memory BIST on the routed netlist | every macro passes, a planted fault found | not run on this RTL yet | pass: all twelve clean, a stuck cell in L1B found alone | pass: all twelve clean, a stuck cell in L1B found alone | `make signoff`, route 8 |
+| pinout check | the document matches the layout | not run on this RTL yet | pass, 64 pads | pass, 64 pads | `make signoff`, route 8 |
+| hand-off views | built | not built for this RTL yet | built | built | `make signoff`, route 8 |
 
 What is closed: for release 1.0, everything its sign-off judged, as the
 table shows, except the latency target, which it misses from the completing
 sample. For release 1.1, its specification, interface, model, RTL and
 bench, and every item of sign-off run 13 but fanout. For release 1.2, the
-mended RTL and model with their unit benches, the bench with its receiver
-runs, the test and flow constraints of `scan_en` and the reset pads, and
-of sign-off run 14 on routing run 11's chip every check that passed in the
-table.
+mended RTL and model with their unit benches and acquisition runs, the
+bench with its receiver runs, coverage and mutants, and the test and flow
+constraints of `scan_en` and the reset pads.
 
-What is open: release 1.2's timing and one load, which sign-off run 14
-fails (setup -0.405 ns in the page queue, hold -0.031 ns at slow and
--0.066 ns at fast, 302.8 fF on one inverter; `signoff/pending` lists them
-with their figures). The ECO of `make final` mended the hold and the load
-on its own extraction, and setup only to -0.394 ns (against -0.111 ns on
-its estimate), and it left one antenna violation in its routing, so its
-judge refused it. The ECO's antenna repair and the page queue's setup after
-routing are the next work, then a sign-off run that ends in SIGNOFF
-OPEN on the latency rows alone, then `signoff run signoff/blerx_chip.toml
---release`. The latency spread (62 cycles within a run, against 1) is
-missed, and so are the 300 cycles on two packets that begin right after an
-ADC reset (302 and 300; at most 299 elsewhere), and while the bench's
-latency run fails, sign-off judges neither coverage nor mutants nor the
-latency run on the netlists (`signoff/pending` lists them). For release
+What is open: release 1.2's layout and its sign-off. Routing run 12 lays
+out this RTL, and its ECO must mend what sign-off run 14 found on the
+previous chip (setup in the page queue after routing, hold at slow on scan
+paths from the packet buffer and at fast from `scan_en`, one inverter's
+load) and leave no antenna violation, which the ECO of routing run 11 did
+not. Then a sign-off run that ends in SIGNOFF OPEN on the two latency goals
+alone, then `signoff run signoff/blerx_chip.toml --release`. The latency
+misses the specification's 300 cycles and its spread of one cycle on any
+packet, since the stamp lies anywhere in a window of 109 cycles
+(`signoff/pending` gives the bound and the measured figures). At the model
+document's level the model misframed one packet of 18,432 in a scratch run
+of 32 draws (a bad CRC, before and after the search's mend; run record
+search 1), which the committed runs do not show. For release
 1.1, a clean rebuild of commit 938c1fd reproduced release 1.0's chip stage
 by stage (runs/rebuild_1.rst), and the ECO with the fanout fix ([ECO
 aa_errors 5](runs/aa_errors_5.rst)) passed sign-off's electrical check
