@@ -24,7 +24,10 @@ closing after a stream break    packets cut by an ADC reset close at once
                                 on with reception off as well
 search locked to the preamble   the offset and the symbol timing are found
                                 within the preamble for offsets up to
-                                150 kHz, and held through the address
+                                150 kHz at modulation index 0.45 to 0.55,
+                                from a quiet channel, noise or the end of a
+                                packet, with at most one timing move a
+                                symbol, and held through the address
 ``scan_en`` timed in shift and  its change is timed against ``core_clk``
 capture                         with the tester's budget, and the flow
                                 repairs its hold
@@ -36,12 +39,11 @@ The workload case no longer sends a tone extension on RF channels 0, 12 and
 39, since a PDU there has no CP bit. Its 40 packets then carry 37 tone
 extensions.
 
-Release 1.2 is not signed off. Its chip was routed in routing run 11
-(runs/route_11.rst) at commit 98ac4cb, and sign-off run 14
-(runs/signoff_14.rst) fails it on setup in the page queue, on hold of a
-few scan paths and on one inverter's load, which the refused ECO of
-``make final`` had mended but the setup. The README gives what has run and
-what is open.
+Release 1.2 is not signed off. Its earlier chip, routed in routing run 11
+at commit 98ac4cb, lacks the search's last mend, and sign-off run 14 failed
+it on setup in the page queue, on hold of a few scan paths and on one
+inverter's load. Routing run 12 lays out the RTL of this tree. The README
+gives what has run and what is open.
 
 Release 1.1
 -----------
