@@ -762,18 +762,18 @@ symbol without its weak bins as a signal (run record search 1).
 
 ``--write DIR`` writes every draw as a bench case (``DIR/RUN_DRAW``), and
 ``--draws N`` and ``--draw LIST`` choose the draws. ``make acquisition-rtl``
-writes the first draw of every run and sends it through the chain mode of
-the unit testbench, which fails unless the RTL receives exactly the packets
-that the model received, each decided in the model's bin set, and receives
-every packet. The RTL agreed with the model on every packet we ran, and
-lost the same three packets:
+writes the first draw of every run and the three draws named above and
+sends them through the chain mode of the unit testbench, which fails unless
+the RTL receives exactly the packets that the model received, each decided
+in the model's bin set, and receives every packet. The RTL agreed with the
+model on every packet we ran:
 
 =============================== ======== ============= ========== =========
 cases                           packets  received by   lost by    lost by
                                          RTL and model both       one alone
 =============================== ======== ============= ========== =========
-first draw of each run          2,716    2,716         0          0
-every draw of every run         18,128   18,125        3          0
+``make acquisition-rtl``        4,428    4,428         0          0
+every draw of every run         18,128   18,128        0          0
 =============================== ======== ============= ========== =========
 
 Not covered yet: signals near sensitivity, interference from other packets
