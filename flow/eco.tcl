@@ -373,6 +373,73 @@ if { $step eq "repair" } {
     global_route -start_incremental
   }
 
+  # An sg13g2_buf_4 beside a driving pin takes all the pin's loads. It goes
+  # beside the pin, since a macro's origin can lie far from it.
+  set ::eco_buffer_index 0
+  proc buffer_beside { driver kind } {
+    set block [ord::get_db_block]
+    set net [$driver getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        lappend loads $iterm
+      }
+    }
+    set index [incr ::eco_buffer_index]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] eco_${kind}_buffer_$index]
+    set buffer_net [odb::dbNet_create $block eco_${kind}_net_$index]
+    foreach load $loads {
+      $load disconnect
+      $load connect $buffer_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $buffer_net
+    set box [$driver getBBox]
+    $buffer setLocation [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]
+    $buffer setPlacementStatus PLACED
+  }
+
+  # Slow stages of the paths short of the setup margin
+  # On routing run 11 single-strength gates of the page queue's read mux
+  # drove routed nets of 76 to 115 fF with slews of 1.3 to 1.5 ns. The
+  # repair's resizes and pin swaps there gained only on the estimate, which
+  # puts such nets 20% under their extraction, and the routed chip kept
+  # -0.394 ns. So before any repair, on the routed parasitics, every
+  # driver on such a path whose slew exceeds ECO_SETUP_SLEW_NS is
+  # buffered beside its pin, and the buffer drives the long wire.
+  proc buffer_slow_stages { } {
+    set drivers [dict create]
+    set paths [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+                 -slack_max $::env(ECO_SETUP_MARGIN) -sort_by_slack]
+    foreach path $paths {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if { [get_property $pin direction] ne "output" \
+             || [get_property $pin slew_max] <= $::env(ECO_SETUP_SLEW_NS) } {
+          continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        if { ![string match *dbITerm $iterm] } {
+          continue
+        }
+        set master [[$iterm getInst] getMaster]
+        if { [$master isPad] || [$master isBlock] || [llength [[$iterm getNet] getBTerms]] > 0 } {
+          continue
+        }
+        dict set drivers [get_full_name $pin] $iterm
+      }
+    }
+    dict for {name driver} $drivers {
+      utl::info FLW 162 [format "%s (%s): slew %.3f ns on a path short of the setup margin." $name \
+        [[[$driver getInst] getMaster] getName] [get_property [get_pins $name] slew_max]]
+      buffer_beside $driver setup
+    }
+    if { [dict size $drivers] > 0 } {
+      global_connect
+    }
+    utl::info FLW 163 "[dict size $drivers] slow stages on [llength $paths] paths buffered."
+  }
+
   # Slew and load misses that repair_design leaves
   # On routing run 7 it found the two load misses of its extraction (a flop
   # of the access-address CRC table at 320 fF against 300, an SRAM output
@@ -455,7 +522,6 @@ if { $step eq "repair" } {
       }
     }
     utl::info FLW 161 "$near macro outputs over $::env(ECO_MACRO_OUTPUT_CAP_PF) pF taken with the misses."
-    set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
     set moved 0
     set buffered 0
     dict for {net_name driver} $drivers {
@@ -519,19 +585,7 @@ if { $step eq "repair" } {
         }
         incr moved
       } else {
-        set index [incr ::eco_limit_index]
-        set buffer [odb::dbInst_create $block $buffer_master eco_limit_buffer_$index]
-        set buffer_net [odb::dbNet_create $block eco_limit_net_$index]
-        foreach load $loads {
-          $load disconnect
-          $load connect $buffer_net
-        }
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm X] connect $buffer_net
-        # Beside the driving pin, since a macro's origin can lie far from it
-        set box [$driver getBBox]
-        $buffer setLocation [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]
-        $buffer setPlacementStatus PLACED
+        buffer_beside $driver limit
         incr buffered
       }
       utl::info FLW 157 "$net_name ([[$inst getMaster] getName]): [llength $loads] loads, over its slew or load limit."
@@ -560,6 +614,9 @@ if { $step eq "repair" } {
   # the estimate before routing (-0.368 against -0.206 ns), since the
   # repaired page-queue nets routed longer than their global route.
   global_route -start_incremental
+  buffer_slow_stages
+  settle slow_stages
+  report_eco "slow stages buffered, estimated"
   repair_design -max_wire_length $::env(ECO_MAX_WIRE_UM) -verbose
   report_eco "repair_design"
   fix_leftover_limits
@@ -772,6 +829,28 @@ if { $step eq "repair" } {
     set box [$inst getBBox]
     dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
   }
+
+  # Room for a diode beside every input of a net that is routed afresh
+  # A diode mends a gate only if it shares the gate's lower metal. On routing
+  # run 11 the third round's diode left bist_bus[8] at a hold delay cell over
+  # the limit, in rows that the restored decap cells filled, where the
+  # legaliser must move a diode away from its gate.
+  set room [expr { round($::env(ECO_DIODE_ROOM_UM) * [$block getDbUnitsPerMicron]) }]
+  set rooms 0
+  foreach net [$block getNets] {
+    if { [$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL" } {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if { ![$iterm isInputSignal] || [$master isBlock] || [$master isPad] } {
+        continue
+      }
+      set box [[$iterm getInst] getBBox]
+      dict lappend occupied [$box yMin] [list [expr { [$box xMin] - $room }] [expr { [$box xMax] + $room }]]
+      incr rooms
+    }
+  }
   set restored 0
   set decaps 0
   set channel [open $work/decaps.txt]
@@ -799,7 +878,7 @@ if { $step eq "repair" } {
     }
   }
   close $channel
-  utl::info FLW 135 "Restored $restored of $decaps decap cells."
+  utl::info FLW 135 "Restored $restored of $decaps decap cells, with room for a diode beside $rooms inputs."
   global_connect
 
   # Detailed route with the flow's options, then antenna repair
@@ -807,7 +886,7 @@ if { $step eq "repair" } {
     -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5]
   detailed_route {*}$route_args
   set round 0
-  while { [check_antennas] > 0 && $round < 3 } {
+  while { [check_antennas] > 0 && $round < $::env(ECO_ANTENNA_ROUNDS) } {
     repair_antennas
     detailed_route {*}$route_args
     incr round

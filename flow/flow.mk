@@ -104,10 +104,18 @@ ECO_REPAIR_MINUTES = 10
 # Setup margin of the ECO's repair, for the routed nets' excess over their
 # estimate (0.16 ns in ECO 3)
 ECO_SETUP_MARGIN = 0.2
+# Slew at slow above which a driver on a path short of that margin gets a
+# buffer beside its pin, on the routed parasitics before any repair
+ECO_SETUP_SLEW_NS = 1.0
 # Load of a macro output above which the ECO buffers it: 80% of the SRAMs'
 # 64 fF, for the routed nets' excess over their estimate (ECO 4)
 ECO_MACRO_OUTPUT_CAP_PF = 0.0512
 ECO_FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+# Decap cells are kept out of one diode's width (sg13g2_antennanp) beside
+# each input of a net that the ECO routes afresh, so that antenna repair can
+# put its diode there. Each round of antenna repair reroutes the chip.
+ECO_DIODE_ROOM_UM = 1.44
+ECO_ANTENNA_ROUNDS = 5
 # Chip modes whose hold checks are repaired after the flow's constraints
 ECO_MODES = shift capture
 # Pinned, since the router's result depends on the thread count
@@ -115,7 +123,9 @@ ECO_THREADS = 8
 ECO_RUN = env ECO_WORK=$(ECO_REPORTS) ECO_THREADS=$(ECO_THREADS) \
   ECO_SPEF_SLOW=$(ECO_SPEF_SLOW) ECO_SPEF_FAST=$(ECO_SPEF_FAST) ECO_MODES="$(ECO_MODES)" \
   ECO_WEAK_CELLS="$(ECO_WEAK_CELLS)" ECO_MAX_WIRE_UM=$(ECO_MAX_WIRE_UM) \
-  ECO_REPAIR_MINUTES=$(ECO_REPAIR_MINUTES) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_MACRO_OUTPUT_CAP_PF=$(ECO_MACRO_OUTPUT_CAP_PF) HOLD_SLACK_MARGIN=0.1 \
+  ECO_REPAIR_MINUTES=$(ECO_REPAIR_MINUTES) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SETUP_SLEW_NS=$(ECO_SETUP_SLEW_NS) \
+  ECO_MACRO_OUTPUT_CAP_PF=$(ECO_MACRO_OUTPUT_CAP_PF) HOLD_SLACK_MARGIN=0.1 \
+  ECO_DIODE_ROOM_UM=$(ECO_DIODE_ROOM_UM) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) \
   FLOW_SDC=$(CURDIR)/constraints/flow.sdc BLERX_CONSTRAINTS=$(CURDIR)/constraints \
   DONT_USE_CELLS="$(ECO_DONT_USE)" FILL_CELLS="$(ECO_FILL_CELLS)" FLOW_HOME=$(FLOW_HOME)
 ECO_OPENROAD = openroad -no_init -exit $(CURDIR)/flow/eco.tcl
