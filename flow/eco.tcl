@@ -32,6 +32,43 @@ proc read_views { corners } {
   }
 }
 
+# Nets of an antenna report and the gate pins it lists for each
+proc antenna_pins { file } {
+  set pins [dict create]
+  set channel [open $file]
+  while { [gets $channel line] >= 0 } {
+    if { [regexp {^Net: (\S+)} $line -> net] } {
+      set net [string map {\\ {}} $net]
+    } elseif { [regexp {^\s+Pin:\s+(\S+)} $line -> pin] } {
+      dict lappend pins $net [string map {\\ {}} $pin]
+    }
+  }
+  close $channel
+  return $pins
+}
+
+# Decap cells within room of an instance and in its row or the rows beside
+proc clear_decaps { inst room } {
+  set box [$inst getBBox]
+  set height [expr { [$box yMax] - [$box yMin] }]
+  set x0 [expr { [$box xMin] - $room }]
+  set x1 [expr { [$box xMax] + $room }]
+  set y0 [expr { [$box yMin] - $height }]
+  set y1 [expr { [$box yMax] + $height }]
+  set removed 0
+  foreach other [[ord::get_db_block] getInsts] {
+    if { ![string match sg13g2_decap* [[$other getMaster] getName]] } {
+      continue
+    }
+    set near [$other getBBox]
+    if { [$near xMin] < $x1 && [$near xMax] > $x0 && [$near yMin] < $y1 && [$near yMax] > $y0 } {
+      odb::dbInst_destroy $other
+      incr removed
+    }
+  }
+  return $removed
+}
+
 proc require_file { name } {
   if { ![file exists $::env($name)] } {
     utl::error FLW 140 "$name names $::env($name), which does not exist."
@@ -885,13 +922,35 @@ if { $step eq "repair" } {
   set route_args [list -output_drc $work/eco_route_drc.rpt -output_maze $work/maze.log \
     -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5]
   detailed_route {*}$route_args
+  # A net that a round leaves over the limit keeps its wire, and the router
+  # builds the same wire again, so the next round takes the decap cells from
+  # beside its gates, repairs, and routes that net afresh.
   set round 0
-  while { [check_antennas] > 0 && $round < $::env(ECO_ANTENNA_ROUNDS) } {
+  set report $work/eco_antennas_$round.log
+  while { [check_antennas -report_file $report] > 0 && $round < $::env(ECO_ANTENNA_ROUNDS) } {
+    set failed [antenna_pins $report]
+    set cleared 0
+    dict for {name pins} $failed {
+      foreach pin $pins {
+        set iterm [$block findITerm $pin]
+        if { $iterm ne "NULL" } {
+          incr cleared [clear_decaps [$iterm getInst] $room]
+        }
+      }
+    }
     repair_antennas
+    dict for {name pins} $failed {
+      set net [$block findNet $name]
+      if { $net ne "NULL" && [$net getWire] ne "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    utl::info FLW 137 "Antenna round [expr { $round + 1 }]: [dict size $failed] nets routed afresh, $cleared decap cells taken away."
     detailed_route {*}$route_args
     incr round
+    set report $work/eco_antennas_$round.log
   }
-  check_antennas -report_file $work/eco_antennas.log
+  file copy -force $report $work/eco_antennas.log
   utl::info FLW 136 "Antenna repair took $round rounds."
 
   # Fillers and supplies
