@@ -501,6 +501,15 @@ wrote. A '-' marks a figure that the run did not reach or did not measure.
      - -
      - -
      - -
+   * - eco_mend
+     - the ECO of make final again on routing run 11, slow stages buffered on the routed parasitics; refused for one antenna violation
+     - +0.205 (func, slow, after its route)
+     - 0
+     - +0.072 (fast)
+     - -
+     - 0
+     - -
+     - -
    * - search_1
      - lane search on the bit-exact model and the RTL lane: timing votes, quiet symbols, the lock's totals, signal limit 640; every acquisition run passes
      - -
