@@ -118,6 +118,24 @@ keeps it. A round should destroy the wire of a net that the round before
 failed to mend, and clear the decap cells beside its gates, before it
 routes again.
 
+We tried that by hand on the ECO's routed database (``eco.odb``), with the
+steps that the route step's antenna rounds now take: the seven decap cells
+beside the three gates that the report lists for the net were taken away,
+``repair_antennas`` ran, the net's wire was destroyed, and the detailed
+route ran again.
+
+.. code-block:: text
+
+   violations before: 1
+   decaps removed: 7
+   [INFO DRT-0199]   Number of violations = 2.
+   [INFO DRT-0199]   Number of violations = 0.
+   violations after: 0
+
+The net then passed ``check_antennas`` and the route had no violation. This
+was a script outside the tree on that one database, not a run of ``make
+eco``, and its timing was not checked.
+
 Not checked
 -----------
 
