@@ -519,3 +519,12 @@ wrote. A '-' marks a figure that the run did not reach or did not measure.
      - -
      - -
      - -
+   * - route_12
+     - release 1.2 with the search's mend, routed with no violation and no antenna; the ECO accepted on its own extraction
+     - +0.101 (func, slow, after the ECO)
+     - 0
+     - +0.073 (fast)
+     - 0
+     - 0
+     - -
+     - -

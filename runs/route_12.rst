@@ -79,4 +79,63 @@ did, by less:
 ECO
 ---
 
-The ECO of ``make final`` started at 08:09 on the routed base.
+The ECO of ``make final`` ran from 08:09 on the routed base, with the
+scripts of run record ECO mend and the antenna rounds that route a
+failing net afresh. Its repair took 14 minutes and its route step 53. The
+repair first buffered 29 slow stages on 60 paths, most of them in the
+packet buffer and its page queue, then repaired slew, load, setup and hold
+on the estimate:
+
+.. code-block:: text
+
+   [INFO FLW-0163] 29 slow stages on 60 paths buffered.
+   [INFO FLW-0130] slow stages buffered, estimated, slow: setup 0.095 ns (TNS 0.00), hold 0.118 ns (TNS 0.00)
+   [INFO FLW-0133] flow: 705 cells added or resized, 1395 nets without wires.
+   [INFO FLW-0130] flow setup round 1, estimated, slow: setup 0.203 ns (TNS 0.00), hold 0.118 ns (TNS 0.00)
+
+The detailed route left 18 nets over the antenna limit. The first round
+took 21 decap cells from beside their gates, put in 81 diodes and routed
+the 18 nets afresh, which left one (``u_core/bin_q[9]`` at a lane 2 gate,
+a Via1 ratio of 213 against 200). The second round mended it:
+
+.. code-block:: text
+
+   [INFO ANT-0002] Found 18 net violations.
+   [INFO FLW-0137] Antenna round 1: 18 nets routed afresh, 21 decap cells taken away.
+   [INFO ANT-0002] Found 1 net violations.
+   [INFO FLW-0137] Antenna round 2: 1 nets routed afresh, 0 decap cells taken away.
+   [INFO ANT-0002] Found 0 net violations.
+   [INFO FLW-0136] Antenna repair took 2 rounds.
+
+The judge took the ECO on its own extraction of the routed result:
+
+.. code-block:: text
+
+   [INFO FLW-0149] func slow setup: -0.2293 (9) to 0.1009 (0), better
+   [INFO FLW-0149] func slow load:  (18) to  (13), better
+   [INFO FLW-0151] 6 classes better and none worse.
+
+=========================== ============== ============== ==============
+figure                      routed base    ECO estimate   ECO routed
+=========================== ============== ============== ==============
+setup, func and bist, slow  -0.229 ns (9)  +0.203 ns      +0.101 ns
+setup, shift and capture    +0.482 ns      +0.200 ns      +0.347 ns
+hold, slow                  +0.118 ns      +0.118 ns      +0.119 ns
+hold, fast                  +0.034 ns      +0.100 ns      +0.073 ns
+slew and load misses        13 and 18      13 and 13      13 and 13
+route and antenna           0 and 0        -              0 and 0
+=========================== ============== ============== ==============
+
+The 13 slew and 13 load misses that remain are OpenSTA's counts against
+Liberty's limits, the same counts as on the estimate of routing run 11's
+ECO. We did not list them, and sign-off's electrical check, which takes the
+pads' board loads from its configuration, had not run on this chip when
+this record was written.
+
+``make routed-image`` drew the chip after the ECO (``runs/route_12.png``).
+
+Not run
+-------
+
+When this record was written the seal ring and fill of the ECO variant were
+being made, and no sign-off check had run on this chip.

@@ -8,7 +8,7 @@ time stamp, its CRC result and the IQ pairs of its constant tone extension.
 The core runs at 144 MHz with 12 kit SRAMs inside a 64-pad ring. The
 documents start at [doc/index.rst](doc/index.rst).
 
-![routed chip](runs/route_11.png)
+![routed chip](runs/route_12.png)
 
 ## Targets and measured results
 
@@ -23,12 +23,14 @@ document's level, on clean input at MAX_ERRORS 0 and from transmitters
 repairs its hold. The RTL of this commit has the search's last mend, which
 the chip of sign-off run 14 ([record](runs/signoff_14.rst), routing run 11
 of commit 98ac4cb) does not have, so the layout figures of that run no
-longer describe this tree and are left out of the table. Routing run 12 of
-this RTL was in detailed routing when this commit was made. Its global
-route had no overflow, setup +0.150 ns and hold +0.093 ns in the flow's
-own timing. The column gives the bench of commit d4c45e1 and the
-acquisition runs of this commit, and marks every check of the layout as
-not run.
+longer describe this tree and are left out of the table. Routing run 12
+([record](runs/route_12.rst)) of this RTL routed the chip with no
+violation and no antenna left, and the ECO of `make final` mended its setup
+(-0.229 ns on the routed base, +0.101 ns after the ECO's route, hold
++0.073 ns at fast, on the ECO's own extraction) with no antenna left, so its
+judge took it. Its sign-off run had not started when this commit was made.
+The column gives the bench of commit d4c45e1, the acquisition runs of this
+commit and routing run 12, and marks every check of sign-off as not run.
 
 Release 1.1 (per-entry access-address error limit, AA_CONFIG bits 25:24) is
 an ECO on release 1.0's chip, and its scripts and patches stay in
@@ -65,15 +67,15 @@ come from sign-off run 12 on the later bench (commit d59c1e7).
 | outline (goal) | die at most 7,479,000 um2 | 2700 x 2770 um (routing run 12) | 2700 x 2770 um | 2700 x 2770 um | sign-off 10 |
 | frozen against release 1.0 (goals of the ECO) | ports, placement, pins, pin order, outline and clock tree kept | n/a (laid out anew) | pass: 236 cells added, 156 removed, 0 resized, 0 moved, 1,209 nets rerouted | n/a | |
 | RTL against netlist, equivalence | pass | not run on this RTL yet | pass (patched synthesis) | pass | sign-off 10 |
-| gate-level bench | pass | not run on this RTL yet | pass, 24 of 24 items | 24 of 24 | sign-off 10 |
+| gate-level bench | pass | every run passes on routing run 12's synthesised netlist (`signoff run --only gatesim`, 12 of 13 items; the final netlist was not built then) | pass, 24 of 24 items | 24 of 24 | sign-off 10 |
 | structure, crossings, constraints, clocks | pass | not run on this RTL yet | pass, pass, pass, pass | pass | sign-off 10 |
-| setup at slow with OCV | slack at least 0 | not run on this RTL yet; +0.150 ns in the flow's timing after routing run 12's global route | +0.048 ns (page queue, func and bist) | +0.048 ns (page queue, func and bist) | sign-off 10 |
+| setup at slow with OCV | slack at least 0 | not run on this RTL yet; +0.101 ns on the ECO's own extraction after routing run 12's ECO (-0.229 ns before it) | +0.048 ns (page queue, func and bist) | +0.048 ns (page queue, func and bist) | sign-off 10 |
 | recovery | slack at least 0 | not run on this RTL yet | +0.548 ns at slow (the ECO's check; sign-off's slack passes) | +0.549 ns at slow | sign-off 10 |
-| hold at every corner | slack at least 0 | not run on this RTL yet; +0.093 ns at fast in the flow's timing after routing run 12's global route | +0.055 ns at fast (lane 0's new entry logic) | +0.090 ns at fast | sign-off 10 |
+| hold at every corner | slack at least 0 | not run on this RTL yet; +0.073 ns at fast and +0.119 ns at slow on the ECO's own extraction (routing run 12) | +0.055 ns at fast (lane 0's new entry logic) | +0.090 ns at fast | sign-off 10 |
 | port skew, clock-pin slew at typical | 1.2 ns, 150 ps | not run on this RTL yet | pass | met | sign-off 10 |
 | slew, load, fanout | Liberty's, fanout 8 | not run on this RTL yet | FAIL in sign-off 13: fanout 11 on a reset buffer and 9 on two clock buffers; met with the fix in ECO aa_errors 5 (sign-off's electrical check alone) | met (fanout 8 at most) | sign-off 10 |
 | SRAM clock lead | about 1.0 ns at slow | not measured on this RTL yet | 0.62 to 1.18 ns (mean 1.00), the clock report of `make aa-final` | 0.62 to 1.18 ns (mean 1.00) | the final clock report of `make final`, route 8 |
-| routing, antenna, grid, macros | clean | not run on this RTL yet | pass, pass, pass, pass | pass | sign-off 10 |
+| routing, antenna, grid, macros | clean | not run on this RTL yet; routing run 12 and its ECO leave no route violation and no antenna in the router's check | pass, pass, pass, pass | pass | sign-off 10 |
 | LVS | clean | not run on this RTL yet | pass | pass | sign-off 10 |
 | DRC | clean | not run on this RTL yet | pass, 0 violations | clean | sign-off 10 |
 | static IR drop at peak | 1.6% | not run on this RTL yet | 0.611% (7.34 mV), 207.1 mW on the workload | VDD 0.623% (7.47 mV), VSS 0.608%; 211.7 mW on the workload | sign-off 10 |
@@ -93,13 +95,14 @@ mended RTL and model with their unit benches and acquisition runs, the
 bench with its receiver runs, coverage and mutants, and the test and flow
 constraints of `scan_en` and the reset pads.
 
-What is open: release 1.2's layout and its sign-off. Routing run 12 lays
-out this RTL, and its ECO must mend what sign-off run 14 found on the
-previous chip (setup in the page queue after routing, hold at slow on scan
-paths from the packet buffer and at fast from `scan_en`, one inverter's
-load) and leave no antenna violation, which the ECO of routing run 11 did
-not. Then a sign-off run that ends in SIGNOFF OPEN on the two latency goals
-alone, then `signoff run signoff/blerx_chip.toml --release`. The latency
+What is open: the sign-off of routing run 12's chip, which must show that
+the ECO mended on sign-off's own extraction what sign-off run 14 found on
+the previous chip (setup in the page queue, hold at slow on scan paths from
+the packet buffer and at fast from `scan_en`, one inverter's load); the
+pending rows of those checks give sign-off run 14's figures until then.
+The sign-off must end in SIGNOFF OPEN on the two latency goals alone, and
+then `signoff run signoff/blerx_chip.toml --release`. The sign-off cannot
+pass while the latency goals miss. The latency
 misses the specification's 300 cycles and its spread of one cycle on any
 packet, since the stamp lies anywhere in a window of 109 cycles
 (`signoff/pending` gives the bound and the measured figures). At the model
