@@ -133,6 +133,14 @@ pads' board loads from its configuration, had not run on this chip when
 this record was written.
 
 ``make routed-image`` drew the chip after the ECO (``runs/route_12.png``).
+The final clock report at slow, on the ECO's extraction, gives the SRAMs'
+clock lead as 1.00 to 1.39 ns, 1.15 ns on average (routing run 11: 0.99 to
+1.37 ns, mean 1.13):
+
+.. code-block:: text
+
+   lead u_core/u_filter/u_dl0/u_macro/A_CLK                           1.385
+   lead u_core/u_lane2/u_context_high/u_macro/A_CLK                   1.000
 
 Not run
 -------

@@ -74,7 +74,7 @@ come from sign-off run 12 on the later bench (commit d59c1e7).
 | hold at every corner | slack at least 0 | not run on this RTL yet; +0.073 ns at fast and +0.119 ns at slow on the ECO's own extraction (routing run 12) | +0.055 ns at fast (lane 0's new entry logic) | +0.090 ns at fast | sign-off 10 |
 | port skew, clock-pin slew at typical | 1.2 ns, 150 ps | not run on this RTL yet | pass | met | sign-off 10 |
 | slew, load, fanout | Liberty's, fanout 8 | not run on this RTL yet | FAIL in sign-off 13: fanout 11 on a reset buffer and 9 on two clock buffers; met with the fix in ECO aa_errors 5 (sign-off's electrical check alone) | met (fanout 8 at most) | sign-off 10 |
-| SRAM clock lead | about 1.0 ns at slow | not measured on this RTL yet | 0.62 to 1.18 ns (mean 1.00), the clock report of `make aa-final` | 0.62 to 1.18 ns (mean 1.00) | the final clock report of `make final`, route 8 |
+| SRAM clock lead | about 1.0 ns at slow | 1.00 to 1.39 ns (mean 1.15), the final clock report of routing run 12 | 0.62 to 1.18 ns (mean 1.00), the clock report of `make aa-final` | 0.62 to 1.18 ns (mean 1.00) | the final clock report of `make final`, route 8 |
 | routing, antenna, grid, macros | clean | not run on this RTL yet; routing run 12 and its ECO leave no route violation and no antenna in the router's check | pass, pass, pass, pass | pass | sign-off 10 |
 | LVS | clean | not run on this RTL yet | pass | pass | sign-off 10 |
 | DRC | clean | not run on this RTL yet | pass, 0 violations | clean | sign-off 10 |
