@@ -550,7 +550,12 @@ stage 2's channel through the channel enable and the packet control into
 the slots' open flags. It and its neighbour into the stamp bits of
 ``event_data``, where one gate selects all 16 bits, took between +0.44
 and more than +1.7 ns in netlists of this lane that differ only elsewhere.
-At four entries the worst logic path has +1.08 ns.
+At four entries the worst logic path has +1.08 ns. The search's timing
+votes and weak-bin flags live in context bits and add three flops to stage
+1 (the three energy comparisons), and the lane was not synthesised alone
+again for them. In the chip's synthesis of routing run 12 each lane's area
+grew by 0.7%, and after its clock tree every lane endpoint had at least
+-0.05 ns on placement parasitics.
 Synthesised and timed in the same way, the RTL before the break CLOSEs gives
 +1.55 ns at two entries and +1.04 ns at four, where +0.77 and +1.10 ns were
 measured before, so these figures move by several tenths of a nanosecond
