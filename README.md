@@ -28,9 +28,14 @@ longer describe this tree and are left out of the table. Routing run 12
 violation and no antenna left, and the ECO of `make final` mended its setup
 (-0.229 ns on the routed base, +0.101 ns after the ECO's route, hold
 +0.073 ns at fast, on the ECO's own extraction) with no antenna left, so its
-judge took it. Its sign-off run had not started when this commit was made.
-The column gives the bench of commit d4c45e1, the acquisition runs of this
-commit and routing run 12, and marks every check of sign-off as not run.
+judge took it. Sign-off run 15 of that chip (`make signoff-checks` from
+09:42) had not ended when this commit was made. Every check of it that had
+ended passed, among them slack (setup +0.101 ns at slow, hold +0.073 ns at
+fast), electrical, antenna, equivalence and crossings, while routing, DRC,
+LVS, IR, power, the gate-level bench, mutants and the goals were still
+running. The column gives the bench of commit d4c45e1, the acquisition runs
+of this commit, routing run 12 and those checks of sign-off run 15, and
+marks the rest as not run.
 
 Release 1.1 (per-entry access-address error limit, AA_CONFIG bits 25:24) is
 an ECO on release 1.0's chip, and its scripts and patches stay in
@@ -59,23 +64,23 @@ come from sign-off run 12 on the later bench (commit d59c1e7).
 | workload cycles | at most 50,000 | 41,466 | 41,886 | 41,885 | bench `test=workload`, sign-off 10 |
 | latency, last ADC sample of the access address to stamp | at most 300 cycles | MISSED: the window of 223 to 332 cycles holds for every packet, so any packet may pass 300; the bench of commit d4c45e1 measured 234 to 302 (signoff/pending) | MISSED: 320 (231 to 320 over every judged packet; signoff/pending) | MISSED: 320 (231 to 320) | bench of commit a682bb2 for both releases |
 | latency spread over channels and lanes | at most 1 cycle | MISSED: up to the window's 109 cycles; 68 within the noise run of the bench of commit d4c45e1 (signoff/pending) | MISSED: 73 within one run (signoff/pending) | MISSED: 73 within one run | bench of commit a682bb2 for both releases |
-| bench runs | all pass | pass, every run; the latency run judges the window (bench of commit d4c45e1) | pass, 17 of 17 items | 17 of 17 items | sign-off 10 |
+| bench runs | all pass | pass, every run (bench of commit d4c45e1; sign-off run 15, not ended when this commit was made, bench 17 of 17) | pass, 17 of 17 items | 17 of 17 items | sign-off 10 |
 | receiver runs (advertising, cut packets, noise, clean, offset) | every packet whole | pass: 3,000, 720 and 160 packets with none lost or wrong (bench of commit d4c45e1); the lane's acquisition runs receive all 18,128 packets (this commit) | fail: 5, 3 and 68 lost, 11 wrong, BIST never done (the same runs on release 1.1's RTL, commit 3f8e572) | not run; the same lane as release 1.1 | release 1.2: bench of commit f1e8316 |
 | mutants caught | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 (survivors 4, 103, 106; bench of commit d4c45e1) | 29 of 30, 18 of 20 (survivors 4, 103, 106) | 29 of 30, 18 of 20 (survivors 4, 103, 106) | sign-off 12 (28 and 17 in sign-off 10) |
 | coverage | 90% of lines and branches | lines 99.43%, branches 99.09% (bench of commit d4c45e1) | lines 99.3%, branches 98.9% | pass | sign-off 10 |
 | planned size | 32,000 cells (ceiling 64,000) | 70,925 synthesised (routing run 12) | 68,061 synthesised | 68,040 synthesised | sign-off 10, [synthesis 2](runs/synth_2.rst) |
 | outline (goal) | die at most 7,479,000 um2 | 2700 x 2770 um (routing run 12) | 2700 x 2770 um | 2700 x 2770 um | sign-off 10 |
 | frozen against release 1.0 (goals of the ECO) | ports, placement, pins, pin order, outline and clock tree kept | n/a (laid out anew) | pass: 236 cells added, 156 removed, 0 resized, 0 moved, 1,209 nets rerouted | n/a | |
-| RTL against netlist, equivalence | pass | not run on this RTL yet | pass (patched synthesis) | pass | sign-off 10 |
+| RTL against netlist, equivalence | pass | pass (sign-off run 15, not ended when this commit was made) | pass (patched synthesis) | pass | sign-off 10 |
 | gate-level bench | pass | every run passes on routing run 12's synthesised netlist (`signoff run --only gatesim`, 12 of 13 items; the final netlist was not built then) | pass, 24 of 24 items | 24 of 24 | sign-off 10 |
-| structure, crossings, constraints, clocks | pass | not run on this RTL yet | pass, pass, pass, pass | pass | sign-off 10 |
-| setup at slow with OCV | slack at least 0 | not run on this RTL yet; +0.101 ns on the ECO's own extraction after routing run 12's ECO (-0.229 ns before it) | +0.048 ns (page queue, func and bist) | +0.048 ns (page queue, func and bist) | sign-off 10 |
-| recovery | slack at least 0 | not run on this RTL yet | +0.548 ns at slow (the ECO's check; sign-off's slack passes) | +0.549 ns at slow | sign-off 10 |
-| hold at every corner | slack at least 0 | not run on this RTL yet; +0.073 ns at fast and +0.119 ns at slow on the ECO's own extraction (routing run 12) | +0.055 ns at fast (lane 0's new entry logic) | +0.090 ns at fast | sign-off 10 |
-| port skew, clock-pin slew at typical | 1.2 ns, 150 ps | not run on this RTL yet | pass | met | sign-off 10 |
-| slew, load, fanout | Liberty's, fanout 8 | not run on this RTL yet | FAIL in sign-off 13: fanout 11 on a reset buffer and 9 on two clock buffers; met with the fix in ECO aa_errors 5 (sign-off's electrical check alone) | met (fanout 8 at most) | sign-off 10 |
+| structure, crossings, constraints, clocks | pass | pass, pass, pass, pass (sign-off run 15, not ended when this commit was made) | pass, pass, pass, pass | pass | sign-off 10 |
+| setup at slow with OCV | slack at least 0 | +0.101 ns in func and bist (sign-off run 15, not ended when this commit was made; slack 78 of 78) | +0.048 ns (page queue, func and bist) | +0.048 ns (page queue, func and bist) | sign-off 10 |
+| recovery | slack at least 0 | pass (sign-off run 15, not ended when this commit was made) | +0.548 ns at slow (the ECO's check; sign-off's slack passes) | +0.549 ns at slow | sign-off 10 |
+| hold at every corner | slack at least 0 | +0.073 ns at fast, +0.119 ns at slow (sign-off run 15, not ended when this commit was made) | +0.055 ns at fast (lane 0's new entry logic) | +0.090 ns at fast | sign-off 10 |
+| port skew, clock-pin slew at typical | 1.2 ns, 150 ps | pass (sign-off run 15, not ended when this commit was made) | pass | met | sign-off 10 |
+| slew, load, fanout | Liberty's, fanout 8 | pass (sign-off run 15, not ended when this commit was made, electrical 37 of 37) | FAIL in sign-off 13: fanout 11 on a reset buffer and 9 on two clock buffers; met with the fix in ECO aa_errors 5 (sign-off's electrical check alone) | met (fanout 8 at most) | sign-off 10 |
 | SRAM clock lead | about 1.0 ns at slow | 1.00 to 1.39 ns (mean 1.15), the final clock report of routing run 12 | 0.62 to 1.18 ns (mean 1.00), the clock report of `make aa-final` | 0.62 to 1.18 ns (mean 1.00) | the final clock report of `make final`, route 8 |
-| routing, antenna, grid, macros | clean | not run on this RTL yet; routing run 12 and its ECO leave no route violation and no antenna in the router's check | pass, pass, pass, pass | pass | sign-off 10 |
+| routing, antenna, grid, macros | clean | not ended, pass, pass, pass (sign-off run 15, not ended when this commit was made) | pass, pass, pass, pass | pass | sign-off 10 |
 | LVS | clean | not run on this RTL yet | pass | pass | sign-off 10 |
 | DRC | clean | not run on this RTL yet | pass, 0 violations | clean | sign-off 10 |
 | static IR drop at peak | 1.6% | not run on this RTL yet | 0.611% (7.34 mV), 207.1 mW on the workload | VDD 0.623% (7.47 mV), VSS 0.608%; 211.7 mW on the workload | sign-off 10 |
@@ -95,14 +100,13 @@ mended RTL and model with their unit benches and acquisition runs, the
 bench with its receiver runs, coverage and mutants, and the test and flow
 constraints of `scan_en` and the reset pads.
 
-What is open: the sign-off of routing run 12's chip, which must show that
-the ECO mended on sign-off's own extraction what sign-off run 14 found on
-the previous chip (setup in the page queue, hold at slow on scan paths from
-the packet buffer and at fast from `scan_en`, one inverter's load); the
-pending rows of those checks give sign-off run 14's figures until then.
-The sign-off must end in SIGNOFF OPEN on the two latency goals alone, and
-then `signoff run signoff/blerx_chip.toml --release`. The sign-off cannot
-pass while the latency goals miss. The latency
+What is open: the end of sign-off run 15 on routing run 12's chip (its
+routing, DRC, LVS, IR, power, gate-level, mutant and goal checks) and the
+project's checks after it, which must end in SIGNOFF OPEN on the two
+latency goals alone, then `signoff run signoff/blerx_chip.toml --release`.
+The sign-off cannot pass while the latency goals miss. The ECO mended on
+sign-off's own extraction what sign-off run 14 found on the previous chip,
+so `signoff/pending` no longer lists slack or load. The latency
 misses the specification's 300 cycles and its spread of one cycle on any
 packet, since the stamp lies anywhere in a window of 109 cycles
 (`signoff/pending` gives the bound and the measured figures). At the model
