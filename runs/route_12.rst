@@ -145,5 +145,8 @@ clock lead as 1.00 to 1.39 ns, 1.15 ns on average (routing run 11: 0.99 to
 Not run
 -------
 
-When this record was written the seal ring and fill of the ECO variant were
-being made, and no sign-off check had run on this chip.
+The seal ring and fill of the ECO variant ended at 09:42, and sign-off run
+15 of this chip started then. Its slack check, on its own extraction, gave
+the same worst slacks as the ECO's (setup +0.101 ns in func at slow, hold
++0.073 ns at fast). The rest of that run had not ended when this record was
+written.
