@@ -31,9 +31,9 @@ violation and no antenna left, and the ECO of `make final` mended its setup
 judge took it. Sign-off run 15 of that chip (`make signoff-checks` from
 09:42) had not ended when this commit was made. Every check of it that had
 ended passed, among them slack (setup +0.101 ns at slow, hold +0.073 ns at
-fast), electrical, antenna, equivalence and crossings, while routing, DRC,
-LVS, IR, power, the gate-level bench, mutants and the goals were still
-running. The column gives the bench of commit d4c45e1, the acquisition runs
+fast), electrical, antenna, equivalence, crossings, the gate-level bench
+(24 of 24), mutants (29 of 30 and 18 of 20), power and IR (0.65% on VDD),
+while routing, DRC, LVS and the goals were still running. The column gives the bench of commit d4c45e1, the acquisition runs
 of this commit, routing run 12 and those checks of sign-off run 15, and
 marks the rest as not run.
 
@@ -66,13 +66,13 @@ come from sign-off run 12 on the later bench (commit d59c1e7).
 | latency spread over channels and lanes | at most 1 cycle | MISSED: up to the window's 109 cycles; 68 within the noise run of the bench of commit d4c45e1 (signoff/pending) | MISSED: 73 within one run (signoff/pending) | MISSED: 73 within one run | bench of commit a682bb2 for both releases |
 | bench runs | all pass | pass, every run (bench of commit d4c45e1; sign-off run 15, not ended when this commit was made, bench 17 of 17) | pass, 17 of 17 items | 17 of 17 items | sign-off 10 |
 | receiver runs (advertising, cut packets, noise, clean, offset) | every packet whole | pass: 3,000, 720 and 160 packets with none lost or wrong (bench of commit d4c45e1); the lane's acquisition runs receive all 18,128 packets (this commit) | fail: 5, 3 and 68 lost, 11 wrong, BIST never done (the same runs on release 1.1's RTL, commit 3f8e572) | not run; the same lane as release 1.1 | release 1.2: bench of commit f1e8316 |
-| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 (survivors 4, 103, 106; bench of commit d4c45e1) | 29 of 30, 18 of 20 (survivors 4, 103, 106) | 29 of 30, 18 of 20 (survivors 4, 103, 106) | sign-off 12 (28 and 17 in sign-off 10) |
-| coverage | 90% of lines and branches | lines 99.43%, branches 99.09% (bench of commit d4c45e1) | lines 99.3%, branches 98.9% | pass | sign-off 10 |
+| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 (survivors 4, 103, 106; sign-off run 15, not ended when this commit was made) | 29 of 30, 18 of 20 (survivors 4, 103, 106) | 29 of 30, 18 of 20 (survivors 4, 103, 106) | sign-off 12 (28 and 17 in sign-off 10) |
+| coverage | 90% of lines and branches | lines 99.43%, branches 99.09% (bench of commit d4c45e1; sign-off run 15, not ended when this commit was made, coverage passes) | lines 99.3%, branches 98.9% | pass | sign-off 10 |
 | planned size | 32,000 cells (ceiling 64,000) | 70,925 synthesised (routing run 12) | 68,061 synthesised | 68,040 synthesised | sign-off 10, [synthesis 2](runs/synth_2.rst) |
 | outline (goal) | die at most 7,479,000 um2 | 2700 x 2770 um (routing run 12) | 2700 x 2770 um | 2700 x 2770 um | sign-off 10 |
 | frozen against release 1.0 (goals of the ECO) | ports, placement, pins, pin order, outline and clock tree kept | n/a (laid out anew) | pass: 236 cells added, 156 removed, 0 resized, 0 moved, 1,209 nets rerouted | n/a | |
 | RTL against netlist, equivalence | pass | pass (sign-off run 15, not ended when this commit was made) | pass (patched synthesis) | pass | sign-off 10 |
-| gate-level bench | pass | every run passes on routing run 12's synthesised netlist (`signoff run --only gatesim`, 12 of 13 items; the final netlist was not built then) | pass, 24 of 24 items | 24 of 24 | sign-off 10 |
+| gate-level bench | pass | pass, 24 of 24 items (sign-off run 15, not ended when this commit was made) | pass, 24 of 24 items | 24 of 24 | sign-off 10 |
 | structure, crossings, constraints, clocks | pass | pass, pass, pass, pass (sign-off run 15, not ended when this commit was made) | pass, pass, pass, pass | pass | sign-off 10 |
 | setup at slow with OCV | slack at least 0 | +0.101 ns in func and bist (sign-off run 15, not ended when this commit was made; slack 78 of 78) | +0.048 ns (page queue, func and bist) | +0.048 ns (page queue, func and bist) | sign-off 10 |
 | recovery | slack at least 0 | pass (sign-off run 15, not ended when this commit was made) | +0.548 ns at slow (the ECO's check; sign-off's slack passes) | +0.549 ns at slow | sign-off 10 |
@@ -83,7 +83,7 @@ come from sign-off run 12 on the later bench (commit d59c1e7).
 | routing, antenna, grid, macros | clean | not ended, pass, pass, pass (sign-off run 15, not ended when this commit was made) | pass, pass, pass, pass | pass | sign-off 10 |
 | LVS | clean | not run on this RTL yet | pass | pass | sign-off 10 |
 | DRC | clean | not run on this RTL yet | pass, 0 violations | clean | sign-off 10 |
-| static IR drop at peak | 1.6% | not run on this RTL yet | 0.611% (7.34 mV), 207.1 mW on the workload | VDD 0.623% (7.47 mV), VSS 0.608%; 211.7 mW on the workload | sign-off 10 |
+| static IR drop at peak | 1.6% | VDD 0.65% (7.81 mV), VSS 0.60% (7.20 mV) (sign-off run 15, not ended when this commit was made) | 0.611% (7.34 mV), 207.1 mW on the workload | VDD 0.623% (7.47 mV), VSS 0.608%; 211.7 mW on the workload | sign-off 10 |
 | drop at 1.25 times peak | 24 mV a rail | not run on this RTL yet | VDD 9.15 mV, VSS 8.63 mV | VDD 9.32 mV, VSS 8.81 mV | `make power` in sign-off 10's `make signoff`, floorplan document, Power grid |
 | DC current density at 1.25 times peak | 70% of the LEF limit | not run on this RTL yet | pass, worst a VDD Metal1 rail at 72.1% of that bar | pass, worst a VDD Metal1 rail at 72.4% of that bar | `make power`, same run |
 | scan shift simulation | pass | not run on this RTL yet | pass, 8 chains | pass, 8 chains | `make signoff`, route 8 |
@@ -101,8 +101,7 @@ bench with its receiver runs, coverage and mutants, and the test and flow
 constraints of `scan_en` and the reset pads.
 
 What is open: the end of sign-off run 15 on routing run 12's chip (its
-routing, DRC, LVS, IR, power, gate-level, mutant and goal checks) and the
-project's checks after it, which must end in SIGNOFF OPEN on the two
+routing, DRC, LVS and goal checks) and the project's checks after it, which must end in SIGNOFF OPEN on the two
 latency goals alone, then `signoff run signoff/blerx_chip.toml --release`.
 The sign-off cannot pass while the latency goals miss. The ECO mended on
 sign-off's own extraction what sign-off run 14 found on the previous chip,
