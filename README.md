@@ -32,8 +32,8 @@ judge took it. Sign-off run 15 of that chip (`make signoff-checks` from
 09:42) had not ended when this commit was made. Every check of it that had
 ended passed, among them slack (setup +0.101 ns at slow, hold +0.073 ns at
 fast), electrical, antenna, equivalence, crossings, the gate-level bench
-(24 of 24), mutants (29 of 30 and 18 of 20), power and IR (0.65% on VDD),
-while routing, DRC, LVS and the goals were still running. The column gives the bench of commit d4c45e1, the acquisition runs
+(24 of 24), mutants (29 of 30 and 18 of 20), power, IR (0.65% on VDD) and
+routing, while DRC, LVS and the goals were still running. The column gives the bench of commit d4c45e1, the acquisition runs
 of this commit, routing run 12 and those checks of sign-off run 15, and
 marks the rest as not run.
 
@@ -80,7 +80,7 @@ come from sign-off run 12 on the later bench (commit d59c1e7).
 | port skew, clock-pin slew at typical | 1.2 ns, 150 ps | pass (sign-off run 15, not ended when this commit was made) | pass | met | sign-off 10 |
 | slew, load, fanout | Liberty's, fanout 8 | pass (sign-off run 15, not ended when this commit was made, electrical 37 of 37) | FAIL in sign-off 13: fanout 11 on a reset buffer and 9 on two clock buffers; met with the fix in ECO aa_errors 5 (sign-off's electrical check alone) | met (fanout 8 at most) | sign-off 10 |
 | SRAM clock lead | about 1.0 ns at slow | 1.00 to 1.39 ns (mean 1.15), the final clock report of routing run 12 | 0.62 to 1.18 ns (mean 1.00), the clock report of `make aa-final` | 0.62 to 1.18 ns (mean 1.00) | the final clock report of `make final`, route 8 |
-| routing, antenna, grid, macros | clean | not ended, pass, pass, pass (sign-off run 15, not ended when this commit was made) | pass, pass, pass, pass | pass | sign-off 10 |
+| routing, antenna, grid, macros | clean | pass, pass, pass, pass (sign-off run 15, not ended when this commit was made) | pass, pass, pass, pass | pass | sign-off 10 |
 | LVS | clean | not run on this RTL yet | pass | pass | sign-off 10 |
 | DRC | clean | not run on this RTL yet | pass, 0 violations | clean | sign-off 10 |
 | static IR drop at peak | 1.6% | VDD 0.65% (7.81 mV), VSS 0.60% (7.20 mV) (sign-off run 15, not ended when this commit was made) | 0.611% (7.34 mV), 207.1 mW on the workload | VDD 0.623% (7.47 mV), VSS 0.608%; 211.7 mW on the workload | sign-off 10 |
@@ -101,7 +101,7 @@ bench with its receiver runs, coverage and mutants, and the test and flow
 constraints of `scan_en` and the reset pads.
 
 What is open: the end of sign-off run 15 on routing run 12's chip (its
-routing, DRC, LVS and goal checks) and the project's checks after it, which must end in SIGNOFF OPEN on the two
+DRC, LVS and goal checks) and the project's checks after it, which must end in SIGNOFF OPEN on the two
 latency goals alone, then `signoff run signoff/blerx_chip.toml --release`.
 The sign-off cannot pass while the latency goals miss. The ECO mended on
 sign-off's own extraction what sign-off run 14 found on the previous chip,
