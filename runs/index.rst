@@ -528,3 +528,12 @@ wrote. A '-' marks a figure that the run did not reach or did not measure.
      - 0
      - -
      - -
+   * - search_2
+     - eight draws of each receiver case at the pads before and after the search's mend, the RTL losing only what its model loses (one of 24,000 at the level before and another after, none clean or 150 kHz off)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
