@@ -528,3 +528,12 @@ wrote. A '-' marks a figure that the run did not reach or did not measure.
      - 0
      - -
      - -
+   * - level_1
+     - the one misframed packet of 18,432 at the model document's level, traced on the bit-exact and RTL lanes: the locked offset estimate and a late window, not the noise
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
