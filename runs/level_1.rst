@@ -1,18 +1,20 @@
 Level 1: the misframed packet at the model document's level
 ============================================================
 
-At the model document's level (A = 2.2 LSB, 2.0 LSB² of noise over the
-band) the bit-exact lane model misframed one packet of 18,432 in 32 draws
-of the chip testbench's round format, before and after the search's mend
-(run record search 1). It opened on time with its entry and closed with a
-bad CRC. We found the packet again and traced it bit by bit against the
+At the model document's level (A = 2.2 LSB, 2.0 LSB² of noise over the band)
+the bit-exact lane model misframed one packet of 18,432 in 32 draws of the
+chip testbench's round format, before and after the search's mend (run
+record search 1). It opened on time with its entry and closed with a bad
+CRC. We found the packet again and traced it bit by bit against the
 reference receiver and an ideal decision on the same bins. The bad CRC is
-the lane's own error. The reference receiver decodes the packet with a good
-CRC, the lane's wrong header bits are wrong without the noise too, and the
-noise at this level gives an ideal discriminator no bit error in any packet
-we ran. While the search was locked, the lane's offset estimate walked 70
-kHz away from the carrier over the access address, with its timing 1.5 bin
-samples late, and two header bits fell on the wrong side.
+the lane's own error. The reference receiver decodes this packet with a good
+CRC and makes no bit error in any of the 18,432, and the lane's two wrong
+header bits are wrong on the same packet without the noise, in the lane's
+window and with its estimate. While the search was locked, the lane's offset
+estimate walked 70 kHz away from the carrier over the access address, with
+its timing 1.5 bin samples late, and two header bits fell on the wrong side.
+The noise took part only through that estimate, by turning one address bit
+that the late window and the walk had already weakened.
 
 Draws
 -----
@@ -45,10 +47,11 @@ carrier offset          -12.7 kHz (-52 in 1/16 unit a sample)
 neighbours              no packet on RF channels 36 or 38 while it was on air
 ======================= ===================================================
 
-The RTL lane returns the same packet in the same way. We wrote the draw as
-a bench case (``write_case`` of the acquisition runs) and ran it through
-the chain mode of the lane unit testbench, which received the other 575
-packets as the model did and reported for this one::
+The RTL lane returns the same packet in the same way. We wrote the draw as a
+bench case (``--draws 17 --write DIR``) and ran it through the chain mode of
+the lane unit testbench (``tests/unit/lane/run.py --case level_17 --cases
+DIR``), which received the other 575 packets as the model did and reported
+for this one::
 
     MISMATCH channel 37 packet completing at sample 143196: bytes [130, 1, 139] expected [10, 1, 139] (3 of 3)
     MISMATCH channel 37 packet completing at sample 143196: CRC good 0, expected 1
@@ -195,16 +198,15 @@ ideal decisions with a wrong sign              0
 bit error rate, Gaussian noise of that RMS     5 x 10^-21
 ============================================== =========================
 
-The smallest decision is 8.4 times the noise's RMS. The 18,432 packets
-carry about 885,000 bits after the address, so an ideal discriminator
-would expect about 5 x 10^-15 wrong bits over all 32 draws. Non-coherent
-FSK at the model document's Eb/N0 of 214 (23.3 dB), with 1/2 exp(-Eb/2N0),
-gives far less. The model document's margin table (section Margin) shows
-the float receiver's first error with the noise raised by 9 dB. One
-misframed packet in 18,432, with 2 wrong bits in about 885,000 (2 x 10^-6),
-is therefore not
-what the noise gives a receiver of this kind. It is in line with the lane's
-own margins above.
+The smallest decision is 8.4 times the noise's RMS. The 18,432 packets carry
+about 885,000 bits after the address, so an ideal discriminator would expect
+about 5 x 10^-15 wrong bits over all 32 draws. Non-coherent FSK at the model
+document's Eb/N0 of 214 (23.3 dB) gives 1/2 exp(-Eb/2N0), about 10^-47. The
+model document's margin table (section Margin) shows the float receiver's
+first error with the noise raised by 9 dB. One misframed packet in 18,432,
+with 2 wrong bits in about 885,000 (2 x 10^-6), is therefore not what the
+noise gives a receiver of this kind. It is in line with the lane's own
+margins above.
 
 Mend
 ----

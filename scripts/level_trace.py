@@ -99,7 +99,7 @@ def reference_errors(stream, item, crc_initial):
     return int(np.sum(values < 0)), float(values.min())
 
 
-def run_draws(draws, work, pool, jobs, table):
+def run_draws(draws, work, pool, jobs, table, write):
     totals = {kind: 0 for kind in acquisition.OUTCOMES}
     rows = []
     for draw in draws:
@@ -108,7 +108,10 @@ def run_draws(draws, work, pool, jobs, table):
         channels = sorted(set(item.channel for item in packets))
         streams = {channel: bins[:, receiver.channel_bin(channel)] for channel in channels}
         results = pool.map(acquisition.receive, [(streams[channel], channel, entries) for channel in channels])
-        outcome, _, unexplained = acquisition.judge(packets, results)
+        outcome, offsets, unexplained = acquisition.judge(packets, results)
+        if write:
+            acquisition.write_case(os.path.join(write, f"level_{draw}"), entries, packets, length,
+                                   words_of(packets, length, draw, NOISE), offsets)
         counts = {kind: outcome.count(kind) for kind in acquisition.OUTCOMES}
         for kind in counts:
             totals[kind] += counts[kind]
@@ -356,13 +359,14 @@ def main():
     parser.add_argument("--trace", nargs=2, type=int, metavar=("DRAW", "PACKET"), help="trace one packet")
     parser.add_argument("--noise", type=int, metavar="DRAW", help="noise figures of one draw")
     parser.add_argument("--around", type=int, default=12, help="visits shown either side of the wrong bit")
+    parser.add_argument("--write", help="folder for the draws as bench cases of the lane's chain mode, level_DRAW each")
     parser.add_argument("--table", help="CSV of every packet of the draws: the lane's and reference's margins")
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "level_trace"))
     parser.add_argument("--jobs", type=int, default=2)
     args = parser.parse_args()
     with Pool(args.jobs) as pool:
         if args.draws:
-            run_draws([int(value) for value in args.draws.split(",")], args.work, pool, args.jobs, args.table)
+            run_draws([int(value) for value in args.draws.split(",")], args.work, pool, args.jobs, args.table, args.write)
         if args.noise is not None:
             noise_figures(args.noise, args.work, pool, args.jobs)
         if args.trace:
