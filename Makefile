@@ -23,9 +23,10 @@ units:
 
 # Search of the lane on the chip's own bins: every draw of every run on the
 # bit-exact model, and through the RTL lane in the unit testbench's chain mode,
-# which must receive the same packets as the model, the first draw of each run
-# and the three draws in which a search that moved its timing on one
-# comparison lost packets (level 2 and 5, offset_050 5)
+# which must receive the same packets as the model, the first draw of each run,
+# the three draws in which a search that moved its timing on one comparison
+# lost packets (level 2 and 5, offset_050 5) and the chip bench's noise draw 6,
+# in which an align judged in a run of equal address bits lost one
 ACQUISITION_JOBS ?= 4
 ACQUISITION_RUNS := clean level offset_045 offset_050 offset_055 drift follow
 ACQUISITION_WORK := $(BUILD)/lane/acquisition
@@ -47,8 +48,10 @@ acquisition-rtl:
 	  --draw 2,5 --write $(ACQUISITION_WORK)/cases level || status=1; \
 	$(MODEL_ENV) $(PYTHON) tests/unit/lane/acquisition.py --jobs $(ACQUISITION_JOBS) --work $(ACQUISITION_WORK) \
 	  --draw 5 --write $(ACQUISITION_WORK)/cases offset_050 || status=1; \
+	$(MODEL_ENV) $(PYTHON) tests/unit/lane/acquisition.py --jobs $(ACQUISITION_JOBS) --work $(ACQUISITION_WORK) \
+	  --draw 6 --write $(ACQUISITION_WORK)/cases bench_noise || status=1; \
 	$(MODEL_ENV) $(PYTHON) tests/unit/lane/run.py --work $(ACQUISITION_WORK)/rtl --cases $(ACQUISITION_WORK)/cases \
-	  --case $(subst $(space),$(comma),$(ACQUISITION_RUNS:=_0) level_2 level_5 offset_050_5) || status=1; \
+	  --case $(subst $(space),$(comma),$(ACQUISITION_RUNS:=_0) level_2 level_5 offset_050_5 bench_noise_6) || status=1; \
 	exit $$status
 
 early: place

@@ -12,6 +12,7 @@ import numpy as np
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", "..", ".."))
 sys.path.insert(0, os.path.join(ROOT, "model"))
+sys.path.insert(0, os.path.join(ROOT, "scripts"))
 
 import channelizer  # noqa: E402
 import lane  # noqa: E402
@@ -67,6 +68,12 @@ RUNS = {
     "offset_055": Run(45, 6, 200, 20, (3.0, 3.0), 0.0, (0, 4), 0, "edge", 0.55),
     "drift": Run(46, 4, 200, 20, (3.0, 3.0), 0.0, (0, 4), 0, "drift", 0.5, aligned=False),
     "follow": Run(47, 4, 400, 20, (2.2, 2.7), 0.0, (0, 4), 0, round_us=270, follow_us=(4, 30)),
+}
+
+# Draws of the chip bench's receiver cases, made as scripts/receiver_draws.py
+# makes them, with the draws that each run takes
+BENCH_RUNS = {
+    "bench_noise": ("noise", (6,)),
 }
 
 # Starts of a round's packets in the aligned runs
@@ -316,30 +323,55 @@ def summary(counts, total, unexplained):
 
 
 def draw(name, number, seed, args, pool):
-    """Runs one draw and prints its result and misses. Returns its tallies."""
+    """Runs one draw of a run. Returns its tallies."""
     run = RUNS[name]
     entries, packets, length = plan(run, seed)
     words = pack(*quantise(band(packets, length, run.noise, seed)))
-    bins = bins_of(words, args.work, pool, args.jobs)
+    return receive_draw(f"{name} {number}", seed, f"{name}_{number}", entries, packets, length, words, run.noise,
+                        0, args, pool)
+
+
+def bench_draw(case, number, args, pool):
+    """Runs draw k of one of the chip bench's receiver cases, made as scripts/receiver_draws.py makes it.
+
+    The lanes see the case's frames of zeros from the ADC reset ahead of it,
+    as in the bench.
+    """
+    import make_cases
+    import receiver_draws
+    seed, packets, length, words = receiver_draws.make_draw(case, number, None)
+    lead = make_cases.LEAD.get(case, make_cases.LEAD_FRAMES)
+    return receive_draw(f"bench_{case} {number}", seed, f"bench_{case}_{number}", make_cases.case_entries(case),
+                        packets, length, words, case not in make_cases.NOISE_FREE, lead, args, pool)
+
+
+def receive_draw(label, seed, folder, entries, packets, length, words, noise, lead, args, pool):
+    """Receives a draw on the bit-exact model and prints its result and misses. Returns its tallies."""
+    streamed = np.concatenate([np.zeros(lead * HOP, dtype=np.asarray(words).dtype), words])
+    bins = bins_of(streamed, args.work, pool, args.jobs)
     channels = sorted(set(packet.channel for packet in packets))
     tasks = [(bins[:, channel_bin(channel)], channel, entries) for channel in channels]
-    results = pool.map(receive, tasks)
+    results = [(channel, [(frame - lead, entry) for frame, entry in opens],
+                [(frame - lead, good) for frame, good in closes])
+               for channel, opens, closes in pool.map(receive, tasks)]
     outcome, offsets, unexplained = judge(packets, results)
     counts = {kind: outcome.count(kind) for kind in OUTCOMES}
-    states = idle_states(packets, run.noise)
-    print(f"DRAW {name} {number} seed {seed}: {summary(counts, len(packets), len(unexplained))}", flush=True)
+    states = idle_states(packets, noise)
+    print(f"DRAW {label} seed {seed}: {summary(counts, len(packets), len(unexplained))}", flush=True)
     shown = 0
-    for packet, kind in zip(packets, outcome):
+    for position, (packet, kind) in enumerate(zip(packets, outcome)):
         if kind != "received" and shown < args.show:
             shown += 1
-            print(f"MISS {name} {number} {kind}: channel {packet.channel} address {packet.access_address:08x} "
-                  f"amplitude {packet.amplitude:.2f} completing {packet.completing_sample()} "
-                  f"offset {packet.frequency_offset / 1e3:.1f} kHz drift {packet.drift:.0f} Hz/us "
-                  f"index {packet.modulation_index} before it {states[id(packet)]}")
+            amplitude = 2.2 if packet.amplitude is None else packet.amplitude
+            print(f"MISS {label} {kind}: packet {position} channel {packet.channel} "
+                  f"address {packet.access_address:08x} amplitude {amplitude:.2f} "
+                  f"completing {packet.completing_sample()} offset {packet.frequency_offset / 1e3:.1f} kHz "
+                  f"drift {getattr(packet, 'drift', 0.0):.0f} Hz/us index {packet.modulation_index} "
+                  f"before it {states[id(packet)]}")
     for channel, frame in unexplained[:args.show]:
-        print(f"MISS {name} {number} unexplained OPEN: channel {channel} frame {frame}")
+        print(f"MISS {label} unexplained OPEN: channel {channel} frame {frame}")
     if args.write:
-        write_case(os.path.join(args.write, f"{name}_{number}"), entries, packets, length, words, offsets)
+        write_case(os.path.join(args.write, folder), entries, packets, length, words, offsets)
     before = {}
     for packet in packets:
         before[states[id(packet)]] = before.get(states[id(packet)], 0) + 1
@@ -348,7 +380,7 @@ def draw(name, number, seed, args, pool):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("runs", nargs="*", default=list(RUNS))
+    parser.add_argument("runs", nargs="*", default=list(RUNS) + list(BENCH_RUNS))
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "lane", "acquisition"))
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--draws", type=int, help="draws of each run, in place of the run's own number")
@@ -357,28 +389,33 @@ def main():
     parser.add_argument("--show", type=int, default=10)
     parser.add_argument("--seed-shift", type=int, default=0, help="added to every draw's seed")
     args = parser.parse_args()
-    unknown = [name for name in args.runs if name not in RUNS]
+    unknown = [name for name in args.runs if name not in RUNS and name not in BENCH_RUNS]
     if unknown:
-        parser.error(f"unknown runs {unknown}, known {list(RUNS)}")
+        parser.error(f"unknown runs {unknown}, known {list(RUNS) + list(BENCH_RUNS)}")
 
     verdict = 0
     totals = {kind: 0 for kind in OUTCOMES}
     total_unexplained = 0
     with Pool(args.jobs) as pool:
         for name in args.runs:
-            run = RUNS[name]
             counts = {kind: 0 for kind in OUTCOMES}
             total = 0
             unexplained = 0
             stamps = []
             before = {}
             failed_draws = 0
-            draws = range(run.draws if args.draws is None else args.draws)
+            if name in BENCH_RUNS:
+                draws = BENCH_RUNS[name][1]
+            else:
+                draws = range(RUNS[name].draws if args.draws is None else args.draws)
             if args.draw:
                 draws = [int(value) for value in args.draw.split(",")]
             for number in draws:
-                seed = run.seed + args.seed_shift + DRAW_SEEDS * number
-                result = draw(name, number, seed, args, pool)
+                if name in BENCH_RUNS:
+                    result = bench_draw(BENCH_RUNS[name][0], number, args, pool)
+                else:
+                    seed = RUNS[name].seed + args.seed_shift + DRAW_SEEDS * number
+                    result = draw(name, number, seed, args, pool)
                 for kind in OUTCOMES:
                     counts[kind] += result[0][kind]
                 total += result[1]
