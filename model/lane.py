@@ -94,6 +94,7 @@ class Slot:
         search_bits = 0 if not search or fresh else self.crc >> 11
         count = search_bits & 7
         lock = (search_bits >> 3) & 0x3F
+        judged = lock != 0 and count & 1 != 0
         votes = (search_bits >> 9) & 3
         quiet_bins = (search_bits >> 11) & 1
         quiet_before = (search_bits >> 12) & 1
@@ -134,8 +135,13 @@ class Slot:
         decided = 0 if total < 0 else 1
         data_bit = decided ^ (self.whitening & 1)
 
-        # Offset step and preamble lock of the search
+        # Offset step and preamble lock of the search. From ALIGN_SYMBOL on,
+        # the lock judges its align once, at the first decision that ends
+        # three alternating ones, on the comparison read at phase 1.
         step = 0
+        aligning = False
+        newest = (self.history >> 31) & 1
+        alternating = decided != newest and newest != (self.history >> 30) & 1
         if strobe and search:
             previous = wrap(self.crc, 11)
             noise = self.energy[0] >> 5 == 3
@@ -146,13 +152,16 @@ class Slot:
                       and ones_magnitude(previous, 11) <= SIGNAL_LIMIT)
             transition = signal and abs(total - previous) >= TRANSITION_MIN
             if lock != 0:
+                count = 0
                 if lock < LOCK_SYMBOLS and signal and not noise:
                     lock += 1
                     step = pair >> 1 if transition and decided != self.history >> 31 else 0
+                    judging = lock >= ALIGN_SYMBOL and not judged and alternating
+                    aligning = judging and votes & 2 != 0
+                    count = int(judged or judging)
                 else:
                     lock = 0
                     step = -self.offset
-                count = 0
             else:
                 step = -self.offset if noise or not signal else pair
                 # A transition whose pair is beyond SETTLE_PAIR starts the
@@ -180,7 +189,9 @@ class Slot:
         # the next symbol.
         if search:
             if phase == 2 and lock != 0:
-                votes = int(lock == ALIGN_SYMBOL and energy[1] > energy[0] + ALIGN_MARGIN)
+                votes = int(aligning)
+            elif phase == 1 and lock != 0:
+                votes = int(energy[1] > energy[0] + ALIGN_MARGIN) << 1
             elif phase == 2:
                 votes = int(later_lead)
             elif phase == 3 and lock == 0:

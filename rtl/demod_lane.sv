@@ -68,9 +68,11 @@ module demod_lane #(
   localparam logic signed [11:0] SETTLE_PAIR = 12'sd256;
   localparam logic [10:0] LOCK_TOTAL = 11'd256;
 
-  // Eight symbols into the lock the timing moves one sample later if the
-  // largest energy is then at phase 1. This puts the last address bit's
-  // decision where the interface document places the stamp.
+  // From the eighth symbol of the lock the timing moves one sample later if
+  // the largest energy is at phase 1. This puts the last address bit's
+  // decision where the interface document places the stamp. The move is
+  // judged once, at the first decision that ends three alternating ones,
+  // because a run of equal bits raises the energy after the centre.
   localparam logic [5:0] ALIGN_SYMBOL = 6'd8;
   localparam logic [7:0] ALIGN_MARGIN = 8'd4;
 
@@ -573,6 +575,9 @@ module demod_lane #(
   // field to zero, so a nonzero whitening marks the first visit after a
   // packet.
   logic               fresh;
+  logic               alternating;
+  logic               judged;
+  logic               judging;
   logic [1:0]         votes;
   logic [1:0]         next_votes;
   logic               quiet_bins;
@@ -600,6 +605,9 @@ module demod_lane #(
   assign quiet_before = !fresh && current.crc[23];
   assign transitions = fresh ? 3'd0 : current.crc[13:11];
   assign lock_count = fresh ? 6'd0 : current.crc[19:14];
+  assign alternating = decided_bit != current.history[31] && current.history[31] != current.history[30];
+  assign judged = lock_count != 6'd0 && transitions[0];
+  assign judging = lock_count >= ALIGN_SYMBOL - 6'd1 && !judged && alternating;
   assign noise = current.energy[0][6:5] == 2'b11;
   assign total_magnitude = stage1_total[10] ? ~stage1_total : stage1_total;
   assign previous_magnitude = current.crc[10] ? ~current.crc[10:0] : current.crc[10:0];
@@ -624,6 +632,7 @@ module demod_lane #(
     if (lock_count != 6'd0) begin
       if (lock_count < LOCK_SYMBOLS && signal && !noise) begin
         next_lock_count = lock_count + 6'd1;
+        next_transitions = {2'b00, judged || judging};
         if (transition && decided_bit != current.history[31]) begin
           offset_step = pair_total >>> 1;
         end
@@ -668,7 +677,9 @@ module demod_lane #(
   always_comb begin
     next_votes = votes;
     if (strobe && next_lock_count != 6'd0) begin
-      next_votes = {1'b0, next_lock_count == ALIGN_SYMBOL && stage1_align_lead};
+      next_votes = {1'b0, judging && votes[1]};
+    end else if (current.sample_phase == 2'd1 && lock_count != 6'd0) begin
+      next_votes = {stage1_align_lead, 1'b0};
     end else if (strobe) begin
       next_votes = {1'b0, stage1_later_lead};
     end else if (current.sample_phase == 2'd3 && lock_count == 6'd0) begin
