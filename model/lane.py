@@ -184,9 +184,10 @@ class Slot:
 
         # Votes for the next phase 0, cleared there. The later vote is cast at
         # phase 2 and the earlier one at phase 3, where the compared energies
-        # differ in age the other way from phase 0. The symbol's weak bins
-        # are gathered from phase 3 on, and the strobe keeps the result for
-        # the next symbol.
+        # differ in age the other way from phase 0. While locked, phase 1
+        # keeps the align's comparison in the earlier vote. The symbol's weak
+        # bins are gathered from phase 3 on, and the strobe keeps the result
+        # for the next symbol.
         if search:
             if phase == 2 and lock != 0:
                 votes = int(aligning)

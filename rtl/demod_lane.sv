@@ -415,7 +415,7 @@ module demod_lane #(
   // of the recurrence that applies them, because the rotation they select
   // fans out to every energy bit. Search compares opposite phases, which
   // keeps the largest energy at phase 0 or 1, and holds the timing while it
-  // is locked to a preamble but for the one move of ALIGN_SYMBOL.
+  // is locked to a preamble but for the one align move.
   // Search moves at phase 0 only where the same comparison voted for it at
   // phase 2 (later) or 3 (earlier). The compared energies differ in age the
   // other way there, so energies that are still rising or falling move
@@ -573,7 +573,8 @@ module demod_lane #(
   // Search keeps its counts in CRC bits 19:11, its timing votes in bits
   // 21:20 and its weak-bin flags in bits 23:22, and writes the whitening
   // field to zero, so a nonzero whitening marks the first visit after a
-  // packet.
+  // packet. While locked, bit 11 marks the align as judged and bit 21 keeps
+  // the align's comparison from phase 1.
   logic               fresh;
   logic               alternating;
   logic               judged;
