@@ -185,23 +185,39 @@ noise whose decisions happen to come within two errors of an entry opens
 nothing.
 
 While locked the timing holds, because runs of equal bits in the address
-give the energies no centre to hold to, with one exception. At the phase 0
-of the eighth symbol of the lock, when the energies have settled, the
-timing moves later if phase 1 exceeded phase 0 by 4 at the decision before,
-which casts this vote in place of the search's. This puts the largest
-energy at phase 0, within half a sample of the centre that the packet loop
-keeps. It also keeps the stamp in the host's window of the interface
-document (section Time stamps), which allows the newest sample of the
-deciding bin set to lie 72 to 144 samples after the completing sample. In
-the acquisition runs (section Verification) it lies 81 to 131 samples after
-it.
+give the energies no centre to hold to, with one exception, the align. It
+moves the timing one sample later if phase 1 exceeds phase 0 by 4, which
+puts the largest energy at phase 0, within half a sample of the centre that
+the packet loop keeps. It also keeps the stamp in the host's window of the
+interface document (section Time stamps), which allows the newest sample of
+the deciding bin set to lie 72 to 144 samples after the completing sample.
+In the acquisition runs (section Verification) it lies 82 to 126 samples
+after it.
+
+The align is judged once in a lock, no earlier than the lock's eighth
+symbol, when the energies have settled. Phase 1 lies halfway between the
+centre and the next symbol boundary, so where the next bit is equal the
+frequency stays near its deviation there and the phase-1 energy rises
+although the timing is right. The lock comes anywhere from the second to the
+last preamble bit, later where the first symbols hold or follow a weak bin,
+so its eighth symbol often falls on the first address bits, where equal
+pairs are common. The comparison is therefore read at the
+visit of phase 1, where the phase-1 energy still holds the previous symbol's
+sample, and kept in the context. It counts at the first decision from the
+eighth symbol on that ends three alternating decisions, so the boundaries
+that the two newest phase-1 samples lean toward are both transitions, and
+the move follows at the next phase 0 as the lock's vote. A lock whose
+address gives no three alternating decisions before the match makes no
+move. In the acquisition runs every packet was judged, between the first
+and the 26th address bit.
 
 =================== ================= ============ ==============================
 state               time constant     margin       moves when
 =================== ================= ============ ==============================
 search, unlocked    4 symbols         2            phase 2 above 0, 3 above 1,
                                                    at phase 0 and the vote
-search, locked      4 symbols         4            once, phase 1 above phase 0
+search, locked      4 symbols         4            once, phase 1 above phase 0,
+                                                   after three alternating bits
 packet              8 symbols         24           phases 1 and 2 against 0 and 3
 tone                frozen            none         never
 =================== ================= ============ ==============================
@@ -459,7 +475,9 @@ bits     field          use
                         unlocked), 112 the vote for a later move, 113
                         for an earlier one, 114 a weak bin in the
                         current symbol and 115 a weak bin in the symbol
-                        before
+                        before. While locked, bit 103 marks the align as
+                        judged and bit 113 keeps its comparison from
+                        phase 1
 126:116  symbol sum     running phase change of the current symbol, signed
 127      spare          written as zero
 ======== ============== ======================================================
@@ -555,7 +573,9 @@ votes and weak-bin flags live in context bits and add three flops to stage
 1 (the three energy comparisons), and the lane was not synthesised alone
 again for them. In the chip's synthesis of routing run 12 each lane's area
 grew by 0.7%, and after its clock tree every lane endpoint had at least
--0.05 ns on placement parasitics.
+-0.05 ns on placement parasitics. The align's judgement at three
+alternating decisions adds no flop and about 80 mapped cells, 0.4% of the
+lane's area at two entries (run record search 2), and it was not timed.
 Synthesised and timed in the same way, the RTL before the break CLOSEs gives
 +1.55 ns at two entries and +1.04 ns at four, where +0.77 and +1.10 ns were
 measured before, so these figures move by several tenths of a nanosecond
@@ -734,9 +754,15 @@ drift       4 x 200       20         A 3.0, no noise, Length 0 to 4,     0      
 follow      4 x 400       20         A 2.2 to 2.7, no noise, Length 0    0          within 20 kHz
                                      to 4, a second packet 4 to 30 us
                                      after the end of the first
+bench_noise 1 x 3,000     40         draw 6 of the chip bench's noise    2          within 20 kHz
+                                     case, A 2.2, noise 2.0 LSB²,
+                                     Length 0 to 2
 =========== ============= ========== =================================== ========== =================
 
-Rounds are 130 us long, and 270 us in the follow run. Every carrier has a
+Rounds are 130 us long, 270 us in the follow run and 120 us in the
+bench_noise run. The bench_noise run is made as ``scripts/receiver_draws.py``
+makes the chip bench's draws, with the case's two fixed entries, and the
+lanes see the case's 20 frames of zeros ahead of it, as in the bench. Every carrier has a
 random phase, and the drift starts at the first preamble bit. The search
 starts a preamble from whatever the channel carried before it, so the runs
 cover three idle states. In the clean and offset runs the channel is quiet,
@@ -746,29 +772,32 @@ one packet in five, begins within 30 us of the end of a packet on the same
 channel. The script counts the packets of each kind.
 
 The figures below are those of the search in this tree (``make
-acquisition`` at four jobs), which receives every packet, so the runs pass.
+acquisition``), which receives every packet, so the runs pass.
 
 =========== ======== ======== ========= ===== =========== ============= ==========
 run         packets  lost     misframed late  unexplained draws failed  deciding
                                                                         sample
 =========== ======== ======== ========= ===== =========== ============= ==========
-clean       6,080    0        0         0     0           0 of 8        84 to 126
-level       6,048    0        0         0     0           0 of 8        81 to 131
-offset_045  1,200    0        0         0     0           0 of 6        83 to 120
-offset_050  1,200    0        0         0     0           0 of 6        81 to 121
-offset_055  1,200    0        0         0     0           0 of 6        85 to 122
-drift       800      0        0         0     0           0 of 4        85 to 124
-follow      1,600    0        0         0     0           0 of 4        85 to 122
+clean       6,080    0        0         0     0           0 of 8        86 to 120
+level       6,048    0        0         0     0           0 of 8        82 to 126
+offset_045  1,200    0        0         0     0           0 of 6        86 to 120
+offset_050  1,200    0        0         0     0           0 of 6        87 to 120
+offset_055  1,200    0        0         0     0           0 of 6        88 to 119
+drift       800      0        0         0     0           0 of 4        87 to 121
+follow      1,600    0        0         0     0           0 of 4        87 to 120
+bench_noise 3,000    0        0         0     0           0 of 1        87 to 124
 =========== ======== ======== ========= ===== =========== ============= ==========
 
 Draws 2 and 5 of the level run and draw 5 of the offset_050 run each lost a
 packet to a search that moved its timing on one comparison and took any
-symbol without its weak bins as a signal (run record search 1).
+symbol without its weak bins as a signal (run record search 1). The
+bench_noise run lost packet 1326 to an align judged at a fixed symbol of the
+lock, which fell on two equal address bits (run record search 2).
 
 ``--write DIR`` writes every draw as a bench case (``DIR/RUN_DRAW``), and
 ``--draws N`` and ``--draw LIST`` choose the draws. ``make acquisition-rtl``
-writes the first draw of every run and the three draws named above and
-sends them through the chain mode of the unit testbench, which fails unless
+writes the first draw of every run, the three draws named above and the
+bench_noise draw, and sends them through the chain mode of the unit testbench, which fails unless
 the RTL receives exactly the packets that the model received, each decided
 in the model's bin set, and receives every packet. The RTL agreed with the
 model on every packet we ran:

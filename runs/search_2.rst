@@ -143,7 +143,8 @@ mended model's visits at the strobe::
    16000  2 -> 3 [51, 18, 29, 48]        44    -70    10
    16096  2 -> 3 [42, 39, 44, 55]       361     -3    34
 
-The lane was not changed for it. The draw can be written again with
+The lane was not changed for it in these runs. Section The align mend
+gives the cause and the mend. The draw can be written again with
 ``scripts/receiver_draws.py draw noise 6``.
 
 So the mend receives the one packet that these draws lost before it and
@@ -195,3 +196,102 @@ The benches were built by the script and not by sign-off, with the
 project's pad and cell models, and only the RTL was run, not a netlist. The
 noise draws follow the bench's noise case and not the twelve-channel format
 of the reported runs, which we did not run at the pads.
+
+The align mend
+--------------
+
+The loss in noise draw 6 came from the align, which was judged at a fixed
+count of symbols after the lock, while the lock's own time varies. We
+counted where it fell on the model in that draw. The mended search locked
+at the second to the seventh preamble bit, at the third for 1,748 of the
+3,000 packets, so the align fell on address bits 0 to 5, and on bit 1 for
+those 1,748. Bits 1 and 2 are equal in both of the case's addresses
+(0x8E89BED6 and 0x71764129), and at bit 1 the align moved the timing for
+859 of the 1,748 packets, against 89 of 284 at bit 0 and 179 of 555 at
+bit 2, whose next bits differ. Packet 1326 was one of those moves.
+
+The align is now judged once, at the first decision from the lock's eighth
+symbol on that ends three alternating decisions, on the comparison read at
+the visit of phase 1, where the phase-1 energy still holds the previous
+symbol's sample (lane document, section Symbol timing). The model and the
+RTL changed alike. The comparison is kept in context bit 113, the earlier
+vote, which a lock never used, and the judged flag in bit 103, the lowest
+bit of the transition count, which is zero while locked. The change adds no
+flop. Synthesised alone with Yosys (``synth -flatten``, ``dfflibmap`` and
+``abc`` on the slow library, ``hilomap``, two entries) the lane has 8,221
+cells against 8,140 before and 129,153 um² against 128,648 (0.4%), with
+1,270 flops in both. It was not timed.
+
+In noise draw 6 the lock now judges the align at address bit 1, because the
+preamble's last bit and address bits 0 and 1 alternate, on the energies read
+at frame 15990 (53 at phase 0 against 43 at phase 1), and makes no move.
+The phase-1 energy of 59 that moved it before is read at the strobe and no
+longer counts. The totals of alternating bits stay near 130 and the packet
+opens at frame 16111. The energies are those after each visit, as above::
+
+   frame  phase  energies            offset  total  lock
+   15990  1 -> 2 [53, 59, 11, 24]      -15            7
+   15991  2 -> 3 [53, 59, 28, 24]       44    253     8
+   15995  2 -> 3 [48, 54, 21, 28]       44    115     9
+   15999  2 -> 3 [48, 51, 18, 27]       36   -131    10
+   16003  2 -> 3 [51, 48, 14, 29]       34    127    11
+
+On the same packets the align at bit 1 now moves 688 of the 1,748, and the
+others are judged at bit 0 (85 of 284 moved), bit 4 (386 of 952) and bit 5
+(6 of 16). Over the acquisition runs of the lane document the lock came at
+the second to the last preamble bit and every packet that opened had its
+align judged, between address bits 0 and 25.
+
+=================================== ================ ================
+model, ``make acquisition``         before the mend  after it
+=================================== ================ ================
+bench_noise (noise draw 6), lost    1 of 3,000       0 of 3,000
+bench_noise, deciding sample        81 to 127        87 to 124
+clean, lost                         0 of 6,080       0 of 6,080
+clean, deciding sample              84 to 126        86 to 120
+level, lost                         0 of 4,536       0 of 6,048
+                                    (draws 0 to 5)
+every other run, lost               not run          0 of 6,000
+every run, deciding sample          not run          82 to 126
+=================================== ================ ================
+
+The lane document gave 81 to 131 over every run before the mend, from an
+earlier run of the same tree. We stopped our own run before the mend after
+the sixth level draw.
+
+We ran the 40 draws above again through the chip bench at its pads on the
+RTL of commit 03d9336, built as in section Commands, with that commit's
+model, and eight more noise draws (k = 8 to 15, seeds 8018 to
+15018). Every bench run passed, and neither the bench nor the model lost a
+packet:
+
+============================== ======= ======== ========== ===========
+case                           draws   packets  pads lost  model lost
+============================== ======= ======== ========== ===========
+clean                          0 to 7  5,760    0          0
+noise                          0 to 15 48,000   0          0
+offset, index 0.5              0 to 7  1,280    0          0
+offset, index 0.45             0 to 7  1,280    0          0
+offset, index 0.55             0 to 7  1,280    0          0
+============================== ======= ======== ========== ===========
+
+The 48 draws ran three at a time in 12 minutes. A noise draw took 90 to
+102 s, of which the model took 63 to 79 s and the bench 12 to 19 s.
+
+Noise draw 6 is now a run of the acquisition script (bench_noise), made by
+the same code as ``scripts/receiver_draws.py``, so ``make acquisition``
+fails if the loss returns, and ``make acquisition-rtl`` sends it through the
+chain mode of the lane unit testbench. On the tree before the mend the run
+loses packet 1326 and fails.
+
+What the mend leaves open. An address that gives no three alternating
+decisions after the lock's eighth symbol and before its last bit gets no
+align, and its stamp can then lie a bin sample early. No packet of the
+acquisition runs lacked it, and the draws at the pads were not counted. In
+noise at the model document's level one sample moves an energy by as much
+as 16 (43 to 59 at frame 15990 above), against the align's margin of 4, so
+the align can still move on noise alone, and an equal run more than two
+symbols back still weighs in the averages. The noise draws use only the
+case's two addresses, so they test the align on one pair of bit patterns.
+The eight more noise draws were not run on the RTL or the model before the
+mend.
