@@ -806,8 +806,8 @@ model on every packet we ran:
 cases                           packets  received by   lost by    lost by
                                          RTL and model both       one alone
 =============================== ======== ============= ========== =========
-``make acquisition-rtl``        4,428    4,428         0          0
-every draw of every run         18,128   18,128        0          0
+``make acquisition-rtl``        7,428    7,428         0          0
+every draw of every run         21,128   21,128        0          0
 =============================== ======== ============= ========== =========
 
 Not covered yet: signals near sensitivity, interference from other packets

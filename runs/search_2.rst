@@ -282,7 +282,12 @@ Noise draw 6 is now a run of the acquisition script (bench_noise), made by
 the same code as ``scripts/receiver_draws.py``, so ``make acquisition``
 fails if the loss returns, and ``make acquisition-rtl`` sends it through the
 chain mode of the lane unit testbench. On the tree before the mend the run
-loses packet 1326 and fails.
+loses packet 1326 and fails. The RTL before the mend, sent through the chain
+mode on the draw as the mended model writes it, misses packet 1326 as well
+and decides 277 other packets a bin sample away from the mended model, so
+that check fails too. On the mended RTL the chain mode received every packet
+of ``make acquisition-rtl`` (7,428) and of every draw of every run (21,128)
+as the model did, in 22 minutes on one process for the latter.
 
 What the mend leaves open. An address that gives no three alternating
 decisions after the lock's eighth symbol and before its last bit gets no
@@ -293,5 +298,7 @@ as 16 (43 to 59 at frame 15990 above), against the align's margin of 4, so
 the align can still move on noise alone, and an equal run more than two
 symbols back still weighs in the averages. The noise draws use only the
 case's two addresses, so they test the align on one pair of bit patterns.
-The eight more noise draws were not run on the RTL or the model before the
-mend.
+The model before the mend lost none of the 24,000 packets of noise draws 8
+to 15 either (deciding samples 80 to 128, against 83 to 128 after), so
+beyond draw 6 these draws do not tell the two apart, and they were not run
+on the RTL before the mend.
