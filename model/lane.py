@@ -155,7 +155,6 @@ class Slot:
                 count = 0
                 if lock < LOCK_SYMBOLS and signal and not noise:
                     lock += 1
-                    step = pair >> 1 if transition and decided != self.history >> 31 else 0
                     judging = lock >= ALIGN_SYMBOL and not judged and alternating
                     aligning = judging and votes & 2 != 0
                     count = int(judged or judging)

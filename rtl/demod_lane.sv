@@ -634,9 +634,6 @@ module demod_lane #(
       if (lock_count < LOCK_SYMBOLS && signal && !noise) begin
         next_lock_count = lock_count + 6'd1;
         next_transitions = {2'b00, judged || judging};
-        if (transition && decided_bit != current.history[31]) begin
-          offset_step = pair_total >>> 1;
-        end
       end else begin
         offset_step = -12'(signed'(current.offset));
       end
