@@ -546,3 +546,12 @@ wrote. A '-' marks a figure that the run did not reach or did not measure.
      - -
      - -
      - -
+   * - signoff_16
+     - sign-off of routing run 12's chip, OPEN on the two latency goals alone, every other check passing
+     - +0.101 (func, slow)
+     - 0
+     - +0.073 (fast)
+     - -
+     - 0
+     - -
+     - -
