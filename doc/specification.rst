@@ -127,13 +127,14 @@ one before. The latency of a packet can therefore lie anywhere in a window
 of 109 cycles (three bin samples and the cycle of crossing). The window
 holds for every packet, and its place is set by measurement at 223 to 332
 cycles (interface document, section Time stamps), so any packet may pass 300
-cycles and the spread can reach 109 cycles. The bench of commit d4c45e1
-measured 234 to 302 cycles over every judged packet of its runs, with a
-spread of up to 68 cycles within one run (verification document, section
+cycles and the spread can reach 109 cycles. The bench of commit 8ae73c7
+measured 237 to 297 cycles over every judged packet of its runs, with a
+spread of up to 60 cycles within one run (verification document, section
 Results). Its latency run holds every judged packet to the window and the
 spread to 109 cycles, while sign-off's goals judge the specification's 300
-cycles and one cycle and fail. The demodulator lane document, section
-Latency, gives the attempts at a finer stamp.
+cycles and one cycle. The 300 cycles pass on these runs and the spread
+fails. The demodulator lane document, section Latency, gives the attempts
+at a finer stamp.
 
 Inside the chip the stamp follows the newest ADC sample of the deciding bin
 set by 111 or 112 cycles on every channel and lane, which is

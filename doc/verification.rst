@@ -346,45 +346,44 @@ Results
 
 The bench was first debugged against a behavioural stand-in of the chip that
 is not part of the repository. The figures below come from the bench of
-commit d4c45e1 (``make bench``, which runs ``signoff run
-signoff/blerx_chip.toml --only lock,design,bench,coverage,mutants``). Every
-run passes. The workload returns its 40 packets whole in 41,466 cycles, and
-the receiver runs lose no packet and receive none wrong. Every packet on the
+commit 8ae73c7 (``signoff run signoff/blerx_chip.toml --only
+lock,design,bench,coverage,mutants``, as ``make bench`` runs it). Every run
+passes. The workload returns its 40 packets whole in 41,466 cycles, and the
+receiver runs lose no packet and receive none wrong. Every packet on the
 frame grid carries its stamp 111 or 112 cycles after the newest sample of
 its deciding bin set. From the completing sample every judged packet lies
-within the bound of 223 to 332 cycles, and the latency misses the
-specification's 300 cycles in two runs and its spread of one cycle in every
-run but ring+bist and the ppm runs:
+within the bound of 223 to 332 cycles and within the specification's 300
+cycles, and the latency misses the specification's spread of one cycle in
+every run but ring+bist and the ppm runs:
 
 ================================================ ======== ================= ========
 run                                              judged   latency, cycles   spread
 ================================================ ======== ================= ========
 ``workload``                                     40       244 to 280        36
-``single+errors``                                47       244 to 280        36
+``single+errors``                                47       243 to 280        37
 ``ring+bist``                                    6        278               0
-``reset_core+reset_adc+reset_ring+reset_all``    76       246 to 302        56
+``reset_core+reset_adc+reset_ring+reset_all``    76       246 to 290        44
 ``ppm_fast+ppm_slow``                            24       279 to 280        1
 ``hold``                                         39       260 to 263        3
 ``latency``                                      52       244 to 280        36
 ``advertising``                                  12       243 to 280        37
 ``cut_bist+cut_off``                             24       260 to 270        10
-``noise``                                        3,000    234 to 302        68
-``clean``                                        720      242 to 293        51
-``offset``                                       160      244 to 292        48
+``noise``                                        3,000    237 to 297        60
+``clean``                                        720      243 to 290        47
+``offset``                                       160      245 to 288        43
 ================================================ ======== ================= ========
 
-So ``bench_max_latency_cycles`` is 302 and ``bench_max_latency_spread`` 68,
-and both goals fail. Three packets pass 300 cycles: channel 27 (302) and
-channel 0 (301) of the noise case, both on lane 2, and channel 13 of the
-restart case at the end of reset_core (302). Channel 18 of the restart case
-gives 300. Over every run together the latency spans 234 to 302 cycles. The
-cause of the spread lies in the lane (demodulator section, Latency). The tag
-follows the completing sample by the FIFO crossing, the prototype's group
-delay and the distance from the end of the last address bit to the bin
-sample on which the lane decides it. That distance lies anywhere within one
-bin sample (36 cycles), and the symbol timing found on the preamble can
-move the decision by one bin sample either way, so any packet can lie
-anywhere in the window of 109 cycles and may pass 300.
+So ``bench_max_latency_cycles`` is 297, within its goal, and
+``bench_max_latency_spread`` is 60, which fails. The largest latency is
+that of a packet on lane 2 in the noise case. Over every run together the
+latency spans 237 to 297 cycles. The cause of the spread lies in the lane
+(demodulator section, Latency). The tag follows the completing sample by
+the FIFO crossing, the prototype's group delay and the distance from the end
+of the last address bit to the bin sample on which the lane decides it.
+That distance lies anywhere within one bin sample (36 cycles), and the
+symbol timing found on the preamble can move the decision by one bin sample
+either way, so any packet can lie anywhere in the window of 109 cycles and
+may pass 300, although none of these runs did.
 
 Before the lane's mends of release 1.2 the receiver runs failed as follows,
 and in each of them the bit-exact lane model of that RTL missed the same
@@ -414,8 +413,8 @@ run                    required lost    wrong   how it failed
 ====================== ======== ======= ======= ============================================
 
 With every run passing, the same command measures coverage and judges the
-mutants. Coverage reaches 99.43% of lines (2,082 of 2,094) and 99.09% of
-branches (868 of 876), and ``coverage/uncovered.txt`` in its output lists
+mutants. Coverage reaches 99.43% of lines (2,083 of 2,095) and 99.09% of
+branches (867 of 875), and ``coverage/uncovered.txt`` in its output lists
 the rest. The gate-level bench needs netlists of this RTL and was not run.
 
 A separate simulation with a monitor on the frame
@@ -426,7 +425,8 @@ of at the arrival of the frame's last entry, as a trial change, the ppm runs
 give 115 to 117 cycles and fail, while the workload still passes.
 
 Sign-off's mutants catch 29 of 30 over all modules (26 needed) and 18 of 20
-in control logic (14 needed) in the bench of commit d4c45e1. One mutant of
+in control logic (14 needed) in the benches of commits d4c45e1 and 8ae73c7,
+with the same survivors. One mutant of
 the draw, the ``out_hold`` synchroniser's stage left without its reset, was
 proved equivalent and replaced. Five of the caught ones need the checks
 above: a lost bit in a byte's error count of the access-address match (the
