@@ -267,11 +267,60 @@ The align vote needs energies that carry a centre, which a run of equal
 bits at the start of the address does not give, and we have no tested rule
 for it.
 
+After the mends
+---------------
+
+The lane now carries both mends, in the model and the RTL alike. The align
+is judged once at three alternating decisions from the lock's eighth symbol
+(run record search 2, section The align mend), and the estimate is held
+from the lock to the end of the packet. We ran the 32 draws again on the
+bit-exact lane (``--draws 1,...,32 --table``, 20 minutes at three
+processes), and every packet was received::
+
+    DRAW 17: packets 576 {'received': 576, 'lost': 0, 'misframed': 0, 'late': 0} unexplained 0
+    TOTAL {'received': 18432, 'lost': 0, 'misframed': 0, 'late': 0}
+
+Packet 132 of draw 17 matched with no address error and a good CRC. Its
+estimate at the match was 7.1 kHz from the carrier, its window half a bin
+sample late, and its smallest decision after the address 102 units. The
+align mend alone receives it as well (``--table`` on the lane of commit
+5cd285d), with the estimate 5.1 kHz from the carrier and the window half a
+bin sample late at the match, against 1.5 before. The align is now judged
+only at three alternating decisions, which this address gives only after
+its six opening 0s. Over the 32 draws the held estimate halves the
+estimate's error at the match and leaves the late window much as the align
+mend left it. The RTL lane in the chain mode (``--draws 17 --write DIR``,
+then ``tests/unit/lane/run.py --case level_17 --cases DIR``) received all
+576 packets of the draw as the model did and printed ``LANE CHAIN PASS``.
+
+=================================== ============ ============ ============
+32 draws, 18,432 packets            neither      align mend   both mends
+                                    mend         alone
+=================================== ============ ============ ============
+received                            18,431       18,432       18,432
+estimate's error at the match       12.4 kHz RMS 12.2 kHz RMS 6.4 kHz RMS
+estimates beyond 30 kHz             110          63           11
+window late at the match, mean      0.36 bin     0.34         0.33
+                                    samples
+window a bin sample or more late    641          344          306
+smallest decision below 0           1            0            0
+smallest decision below 30          6            0            0
+smallest decision below 50          18           7            2
+smallest decision                   -23          41           45
+=================================== ============ ============ ============
+
+The first column is that of section Cause, on the lane of commit bee98f7.
+The second is the lane of commit 5cd285d (13 minutes at two processes, the
+bins cached), and the third that of commit 662356a. The reference
+receiver's figures are as before (none below 50 and 71.5 at the smallest).
+The two packets below 50 with both mends were decided 0.8 and 1.0 bin
+samples late at the match, so the tail that is left is the late window's.
+
 Not checked
 -----------
 
-The held estimate was tried on the model only, not on the RTL lane or the
-chip testbench, and not on the committed bench cases. The rate of 5 x
+The RTL lane was run in the chain mode on draw 17 alone, not on the other
+31 draws. The rate of 5 x
 10^-21 extrapolates a Gaussian tail to 8.4 times the RMS, and the noise's
 RMS comes from the 27,776 bits of one draw. The ideal decision takes the
 transmitter's timing through the reference receiver's bin time, which the
