@@ -94,32 +94,45 @@ phase change across the symbol (about 256 units for a run of equal bits and
 about 130 for alternating bits in the chip's bins, with Gaussian BT 0.5).
 A carrier 150 kHz off adds 38 units a sample, or 154 a symbol.
 
-The offset is estimated only during search and held from the match to the
-end of the packet. The sum of two consecutive symbol totals (the pair) is
-eight times the offset error where the two symbols carry opposite bits.
-On the alternating bits of the preamble this holds at any sample timing,
-because the phase returns to its start every two symbols, so the estimate
-can be found before the timing is. The difference of the two totals does
-not depend on the offset, and the lane takes a change of 160 units or more,
-with both totals within 640 units, as a bit transition. A symbol of five
-samples (Symbol timing) at modulation index 0.55 on a carrier 150 kHz off
-turns by about 545 units before the estimate has found the offset.
+The offset is estimated only while the search looks for a preamble, and it
+is held from the lock (Symbol timing) to the end of the packet. The sum of
+two consecutive symbol totals (the pair) is eight times the offset error
+where the two symbols carry opposite bits. On the alternating bits of the
+preamble this holds at any sample timing, because the phase returns to its
+start every two symbols, so the estimate can be found before the timing is.
+The difference of the two totals does not depend on the offset, and the
+lane takes a change of 160 units or more, with both totals within 640
+units, as a bit transition. A symbol of five samples (Symbol timing) at
+modulation index 0.55 on a carrier 150 kHz off turns by about 545 units
+before the estimate has found the offset.
 
-Before the search locks to a preamble (Symbol timing), the estimate moves
-by the pair in sixteenths of a unit at every decision, which is half the
-error. It returns to zero on noise (a centre energy near its clip level),
-on a total beyond 640 units, and on a symbol that holds a weak bin or
-follows one. A quiet or noisy channel therefore leaves no stale value, and
-every preamble starts from zero. In the channeliser model's bins of noise
-alone at the model document's level, 85% of the bins are weak and one
-symbol in 200 has none, so the noise of a quiet channel seldom gives two
-such symbols in a row, and its pairs no longer walk the estimate to the
-clamp before a packet arrives. From
-there a carrier 150 kHz off is within 10 kHz after four symbols. While the
-search is locked, the estimate moves by a quarter of the error at each
-transition whose decided bits differ, and the match carries it into the
-packet. When the lock ends without a match, the estimate returns to zero.
-The estimate is clamped at 40 units (156 kHz).
+Before the search locks to a preamble, the estimate moves by the pair in
+sixteenths of a unit at every decision, which is half the error. It returns
+to zero on noise (a centre energy near its clip level), on a total beyond
+640 units, and on a symbol that holds a weak bin or follows one. A quiet or
+noisy channel therefore leaves no stale value, and every preamble starts
+from zero. In the channeliser model's bins of noise alone at the model
+document's level, 85% of the bins are weak and one symbol in 200 has none,
+so the noise of a quiet channel seldom gives two such symbols in a row, and
+its pairs no longer walk the estimate to the clamp before a packet arrives.
+From there a carrier 150 kHz off is within 10 kHz after four symbols.
+
+While the search is locked, the estimate does not move, and the match
+carries it into the packet. The lock comes on the preamble and lasts over
+the address, where the pair no longer measures the offset, because runs of
+equal bits give the two totals of a pair different intersymbol
+interference. On one packet at the model document's level an isolated 1
+gave 74 units and the 0 after it -238, and a step on that pair alone moved
+the estimate by 20 kHz. Steps on such pairs walked the estimate 70 kHz from
+the carrier over the address and misframed the packet (run record level 1).
+Held, the estimate lies 6.4 kHz RMS from the carrier at the match over the
+18,432 packets of that record's draws, against 12.2 kHz with a step of a
+quarter of the error at each transition. A carrier drifting by 400 Hz/us
+moves about 13 kHz over the address and about 29 kHz more over the 72 bits
+after it in the longest packets of the drift run (section Verification),
+which receives every packet. When the lock ends without a
+match, the estimate returns to zero. The estimate is clamped at 40 units
+(156 kHz).
 
 A weak bin is one whose IQ pair (section PDU, CRC and tone) is within one
 LSB of zero in both halves, that is a bin within about 6 LSB of zero. The
@@ -414,7 +427,7 @@ attempt                                        latency    spread    kept
 ============================================== ========== ========= =======
 match on the next visit, latency 160           348        36        no
 match in the deciding visit, latency 112       300        36        no
-the same, latency 108, every bench run         302        68        yes
+the same, latency 108, every bench run         297        60        yes
 boundary from the energies, linear             not built  33 to 42  no
 boundary from the energies, ratio              not built  35 to 54  no
 boundary rounded to a bin sample               not built  36        no
@@ -436,8 +449,8 @@ whole bin sample moves the six late channels but also four others the other
 way. Meeting a spread of one cycle needs a boundary estimate about 30 times
 finer than these energies give, so the spread stays at one frame. The
 first two rows are the workload's figures. Over every run of the bench of
-commit d4c45e1 the latency is 234 to 302 cycles, and the noise run spreads
-by 68 cycles, since there the timing found on the preamble can move the
+commit 8ae73c7 the latency is 237 to 297 cycles, and the noise run spreads
+by 60 cycles, since there the timing found on the preamble can move the
 decision by one bin sample. Any packet can lie anywhere in the window of
 109 cycles that the interface document gives (section Time stamps), so
 the specification's 300 cycles can be passed on any packet (verification
@@ -678,10 +691,8 @@ for eight frames and restarts the model from an empty delay line, as an ADC
 reset does. Packets on air across the gap must then close with CRC good 0
 within 93 cycles of the last bin before the gap, ``lane_idle`` must be high
 from then until the bins resume, and every later packet must be received.
-The workload case sends a tone on RF channels 0, 12 and 39 as well, with bit
-5 of its header set. The chain mode expects those three packets as the lane
-must read them: their 2 + Length PDU bytes, the CRC over them checked
-against the 24 bits that follow (CRC good 0), and no IQ pairs.
+The workload's packets on RF channels 0, 12 and 39 carry no tone, because
+there bit 5 of the header is ChSel and not CP.
 
 Both modes take ``STAMP_LATENCY`` from the package. In the chain mode each
 case ends with the offset of its stamps from the completing sample and
@@ -689,14 +700,14 @@ their spread in cycles (``--stamps`` lists every offset), which is the
 figure that the chip's testbench reports as the latency spread. On the
 workload it gives the same 36 cycles.
 
-The results below are on the committed cases. The three bad CRCs of the
-workload are its packets on RF channels 0, 12 and 39.
+The results below are on the committed cases of commit 8ae73c7. The bad
+CRC of the errors case is the one that the case corrupts.
 
 =========== ========= ======= ========= ========= ============ ============
 case        packets   bytes   IQ pairs  bad CRCs  phase step   OPEN latency
                                                   RMS, largest cycles
 =========== ========= ======= ========= ========= ============ ============
-workload    40 / 40   213     3,034     3         3.7, 12.4    12 to 43
+workload    40 / 40   213     3,034     0         3.7, 12.4    12 to 43
 single      2 / 2     10      10        0         2.2, 3.8     17 to 22
 errors      9 / 9     38      20        1         4.4, 8.8     15 to 42
 traffic     12 / 12   49      20        0         3.0, 6.1     14 to 42
@@ -771,21 +782,22 @@ carries noise. In the follow run every second packet, and in the drift run
 one packet in five, begins within 30 us of the end of a packet on the same
 channel. The script counts the packets of each kind.
 
-The figures below are those of the search in this tree (``make
-acquisition``), which receives every packet, so the runs pass.
+The figures below are those of ``make acquisition`` on commit 8ae73c7,
+whose lane holds the estimate from the lock and judges the align at three
+alternating decisions. It receives every packet, so the runs pass.
 
 =========== ======== ======== ========= ===== =========== ============= ==========
 run         packets  lost     misframed late  unexplained draws failed  deciding
                                                                         sample
 =========== ======== ======== ========= ===== =========== ============= ==========
-clean       6,080    0        0         0     0           0 of 8        86 to 120
+clean       6,080    0        0         0     0           0 of 8        84 to 119
 level       6,048    0        0         0     0           0 of 8        82 to 126
-offset_045  1,200    0        0         0     0           0 of 6        86 to 120
+offset_045  1,200    0        0         0     0           0 of 6        85 to 120
 offset_050  1,200    0        0         0     0           0 of 6        87 to 120
 offset_055  1,200    0        0         0     0           0 of 6        88 to 119
-drift       800      0        0         0     0           0 of 4        87 to 121
-follow      1,600    0        0         0     0           0 of 4        87 to 120
-bench_noise 3,000    0        0         0     0           0 of 1        87 to 124
+drift       800      0        0         0     0           0 of 4        86 to 121
+follow      1,600    0        0         0     0           0 of 4        88 to 119
+bench_noise 3,000    0        0         0     0           0 of 1        86 to 126
 =========== ======== ======== ========= ===== =========== ============= ==========
 
 Draws 2 and 5 of the level run and draw 5 of the offset_050 run each lost a
@@ -797,10 +809,12 @@ lock, which fell on two equal address bits (run record search 2).
 ``--write DIR`` writes every draw as a bench case (``DIR/RUN_DRAW``), and
 ``--draws N`` and ``--draw LIST`` choose the draws. ``make acquisition-rtl``
 writes the first draw of every run, the three draws named above and the
-bench_noise draw, and sends them through the chain mode of the unit testbench, which fails unless
-the RTL receives exactly the packets that the model received, each decided
-in the model's bin set, and receives every packet. The RTL agreed with the
-model on every packet we ran:
+bench_noise draw, and sends them through the chain mode of the unit
+testbench, which fails unless the RTL receives exactly the packets that the
+model received, each decided in the model's bin set, and receives every
+packet. On commit 8ae73c7 the RTL agreed with the model on every packet of
+``make acquisition-rtl`` and of every draw of every run (``--write`` over
+all runs, then ``tests/unit/lane/run.py --case`` with the 43 draws):
 
 =============================== ======== ============= ========== =========
 cases                           packets  received by   lost by    lost by

@@ -529,7 +529,7 @@ wrote. A '-' marks a figure that the run did not reach or did not measure.
      - -
      - -
    * - search_2
-     - eight draws of each receiver case at the pads before and after the search's mend, the RTL losing only what its model loses (one of 24,000 at the level before and another after, none clean or 150 kHz off)
+     - eight draws of each receiver case at the pads before and after the search's mend, the RTL losing only what its model loses (one of 24,000 at the level before and another after, none clean or 150 kHz off); the align mend and the held estimate then lose none of the 57,600 packets of 48 draws at the pads
      - -
      - -
      - -
@@ -538,7 +538,7 @@ wrote. A '-' marks a figure that the run did not reach or did not measure.
      - -
      - -
    * - level_1
-     - the one misframed packet of 18,432 at the model document's level, traced on the bit-exact and RTL lanes: the locked offset estimate and a late window, not the noise
+     - the one misframed packet of 18,432 at the model document's level, traced on the bit-exact and RTL lanes: the locked offset estimate and a late window, not the noise; with the align mend and the held estimate all 18,432 are received, the smallest decision 45 against -23
      - -
      - -
      - -

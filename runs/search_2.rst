@@ -302,3 +302,53 @@ The model before the mend lost none of the 24,000 packets of noise draws 8
 to 15 either (deciding samples 80 to 128, against 83 to 128 after), so
 beyond draw 6 these draws do not tell the two apart, and they were not run
 on the RTL before the mend.
+
+The held estimate
+-----------------
+
+The lane of commit 662356a also holds the offset estimate from the lock to
+the end of the packet (lane document, section Discriminator and offset,
+and run record level 1). We ran the 48 draws of the previous section again
+through the chip bench at its pads on the RTL of commit 8ae73c7, built as in
+section Commands, with that commit's model. Every bench run passed, and
+neither the bench nor the model lost a packet:
+
+============================== ======= ======== ========== ===========
+case                           draws   packets  pads lost  model lost
+============================== ======= ======== ========== ===========
+clean                          0 to 7  5,760    0          0
+noise                          0 to 15 48,000   0          0
+offset, index 0.5              0 to 7  1,280    0          0
+offset, index 0.45             0 to 7  1,280    0          0
+offset, index 0.55             0 to 7  1,280    0          0
+============================== ======= ======== ========== ===========
+
+No bench reported a packet wrong, unexpected, late or off the model's
+deciding bin set, and the model gave no OPEN that no packet explains. The
+draws ran in two sequences, one for the noise case and one for the rest,
+each on its own core of a loaded machine, in 37 and 26 minutes. The model
+took 67 to 180 s on a noise draw and the bench 12 to 32 s.
+
+On the model the acquisition runs changed as follows with the held
+estimate (``make acquisition``, both times every packet received):
+
+=================================== ================ ================
+deciding sample                     align mend alone both mends
+=================================== ================ ================
+bench_noise                         87 to 124        86 to 126
+clean                               86 to 120        84 to 119
+level                               82 to 126        82 to 126
+every run                           82 to 126        82 to 126
+=================================== ================ ================
+
+The held estimate moved the deciding bin set of 10 packets of the committed
+cases by one bin sample (8 earlier, 2 later) in ``make cases``, which the
+bench then holds every stamp to. In the chain mode of the lane unit
+testbench the RTL of commit 8ae73c7 received every packet of ``make
+acquisition-rtl`` (7,428, in 10 minutes) and of every draw of every run
+(21,128 in 43 draws, in 26 minutes on one process) as its model did, each in
+the model's deciding bin set. We also read the judged flag of the context
+at every visit of the bit-exact model over the acquisition runs, with a
+scratch loop outside the tree. Every lock that opened a packet judged its
+align, between address bits 0 and 25, on the lane of commit 5cd285d and on
+that of commit 662356a alike.
