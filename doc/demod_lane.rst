@@ -417,8 +417,8 @@ cycles) and the distance from the end of the last address bit to the bin
 sample on which the lane decides it. That distance lies anywhere within one
 bin sample (36 cycles), depending on where the symbol boundary falls between
 bin samples and on the timing loop. In the workload all 40 packets complete
-on the same sample. For 37 of them the tag follows it by 188 cycles and for
-three by 152, where the lane's timing puts the end of the address into the
+on the same sample. For 38 of them the tag follows it by 188 cycles and for
+two by 152, where the lane's timing puts the end of the address into the
 bin set before. The chip's testbench measures the largest latency and the
 spread:
 
