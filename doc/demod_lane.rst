@@ -130,9 +130,8 @@ Held, the estimate lies 6.4 kHz RMS from the carrier at the match over the
 quarter of the error at each transition. A carrier drifting by 400 Hz/us
 moves about 13 kHz over the address and about 29 kHz more over the 72 bits
 after it in the longest packets of the drift run (section Verification),
-which receives every packet. When the lock ends without a
-match, the estimate returns to zero. The estimate is clamped at 40 units
-(156 kHz).
+which receives every packet. When the lock ends without a match, the
+estimate returns to zero. The estimate is clamped at 40 units (156 kHz).
 
 A weak bin is one whose IQ pair (section PDU, CRC and tone) is within one
 LSB of zero in both halves, that is a bin within about 6 LSB of zero. The
