@@ -309,9 +309,10 @@ smallest decision below 50          18           7            2
 smallest decision                   -23          41           45
 =================================== ============ ============ ============
 
-The first column is that of section Cause, on the lane of commit bee98f7.
-The second is the lane of commit 5cd285d (13 minutes at two processes, the
-bins cached), and the third that of commit 662356a. The reference
+The first column is the lane of commit bee98f7, which we ran again and
+which gave the figures of section Cause exactly. The second is the lane of
+commit 5cd285d and the third that of commit 662356a. With the bins cached,
+the first two runs took 13 minutes each at two and three processes. The reference
 receiver's figures are as before (none below 50 and 71.5 at the smallest).
 The two packets below 50 with both mends were decided 0.8 and 1.0 bin
 samples late at the match, so the tail that is left is the late window's.
