@@ -568,8 +568,9 @@ module demod_lane #(
   // Before the lock the estimate moves by that pair, half the error in
   // sixteenths of a unit, at every decision, and returns to zero on noise (a
   // centre energy near its clip level), on a symbol with a weak bin or after
-  // one, and on a total beyond a signal's reach. While locked it moves by a quarter of the error at each
-  // decided transition, and the match carries it into the packet.
+  // one, and on a total beyond a signal's reach. From the lock to the end of
+  // the packet it holds, since the totals of an address pair carry different
+  // intersymbol interference and do not measure the offset.
   // Search keeps its counts in CRC bits 19:11, its timing votes in bits
   // 21:20 and its weak-bin flags in bits 23:22, and writes the whitening
   // field to zero, so a nonzero whitening marks the first visit after a
