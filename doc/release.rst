@@ -28,6 +28,11 @@ search locked to the preamble   the offset and the symbol timing are found
                                 from a quiet channel, noise or the end of a
                                 packet, with at most one timing move a
                                 symbol, and held through the address
+align and estimate in the       the lock's one timing move is judged on
+address                         three alternating decisions, and the
+                                offset estimate holds from the lock, so
+                                that runs of equal address bits move
+                                neither
 ``scan_en`` timed in shift and  its change is timed against ``core_clk``
 capture                         with the tester's budget, and the flow
                                 repairs its hold
@@ -39,11 +44,12 @@ The workload case no longer sends a tone extension on RF channels 0, 12 and
 39, since a PDU there has no CP bit. Its 40 packets then carry 37 tone
 extensions.
 
-Release 1.2 is not signed off. Its earlier chip, routed in routing run 11
-at commit 98ac4cb, lacks the search's last mend, and sign-off run 14 failed
-it on setup in the page queue, on hold of a few scan paths and on one
-inverter's load. Routing run 12 lays out the RTL of this tree. The README
-gives what has run and what is open.
+Release 1.2 is not signed off. Sign-off run 16 of the chip of routing run
+12 ended in SIGNOFF OPEN on the two latency goals alone, but that chip was
+laid out before the last row's mends and loses or misframes packets that
+this tree's RTL receives (run records search 2 and level 1). Routing run 13
+lays out the RTL of this tree. The README gives what has run and what is
+open.
 
 Release 1.1
 -----------
