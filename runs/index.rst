@@ -555,3 +555,12 @@ wrote. A '-' marks a figure that the run did not reach or did not measure.
      - 0
      - -
      - -
+   * - route_13
+     - release 1.2 with the align mend and the held estimate, routed with no violation and no antenna; the ECO's antenna rounds still running
+     - +0.150 (global route); -0.347 on the routed base's extraction
+     - 0
+     - +0.040 (fast, global route)
+     - 0
+     - 0
+     - -
+     - 70,781 (synthesis)
