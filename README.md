@@ -38,8 +38,10 @@ passing, DRC and LVS among them. That chip lacks the last two mends, so it
 is not the design of this tree. Routing run 13 ([record](runs/route_13.rst))
 lays out this tree's RTL. Its detailed route ended with no violation and no
 antenna, and its ECO was still in its antenna rounds when this commit was
-made, so it has no sign-off yet. In the table's release 1.2 column, the function rows come from this
-commit and the layout rows from sign-off run 16 of routing run 12's chip.
+made, so it has no sign-off yet. In the table's release 1.2 column, the
+function rows come from the bench and runs of commit 8ae73c7, whose model
+and RTL this commit has but for a comment, and the layout rows from
+sign-off run 16 of routing run 12's chip.
 
 Release 1.1 (per-entry access-address error limit, AA_CONFIG bits 25:24) is
 an ECO on release 1.0's chip, and its scripts and patches stay in
@@ -105,8 +107,12 @@ bench with its receiver runs, coverage and mutants, the test and flow
 constraints of `scan_en` and the reset pads, and every check of sign-off
 run 16 but the latency goals, on routing run 12's chip.
 
-What is open: routing run 13 of this tree's RTL, which routed the chip with no violation and no antenna left and was in the antenna rounds of its ECO when this commit was made (setup +0.143 ns on the ECO's estimate, -0.347 ns on the routed base),, and its
-sign-off run, which is expected to end in SIGNOFF OPEN on the latency
+What is open: routing run 13 of this tree's RTL, which routed the chip
+with no violation and no antenna left and was in the antenna rounds of its
+ECO when this commit was made (setup -0.347 ns on the routed base's
+extraction, +0.143 ns on the ECO's estimate; each round found the rule
+broken on nets other than those it had rerouted), and the chip's sign-off
+run, which is expected to end in SIGNOFF OPEN on the latency
 spread alone. The sign-off cannot pass while that goal misses, since the
 stamp lies anywhere in a window of 109 cycles and so its spread can reach
 109 cycles against the specification's one (`signoff/pending` gives the
