@@ -20,6 +20,8 @@ LOCK_SYMBOLS = 44
 LOCK_ENERGY = 80
 LOCK_PAIR = 96
 SETTLE_PAIR = 256
+STEP_CHANGE = 60
+STEP_REACH = 720
 LOCK_TOTAL = 256
 LOCK_CONTRAST = 24
 ALIGN_SYMBOL = 8
@@ -162,12 +164,24 @@ class Slot:
                     lock = 0
                     step = -self.offset
             else:
-                step = -self.offset if noise or not signal else pair
+                # The pair moves the estimate where it measures a carrier
+                # within STEP_REACH and its totals differ by STEP_CHANGE or
+                # more, or by less for a second decision in a row, as on the
+                # alternating preamble half a symbol off. Equal bits, such as
+                # a ramp that holds the first bit, then leave it alone.
+                small_before = count >> 2
+                count &= 3
+                small = abs(total - previous) < STEP_CHANGE
+                reach = abs(self.offset + 2 * pair) <= STEP_REACH
+                if noise or not signal:
+                    step = -self.offset
+                elif reach and (not small or small_before):
+                    step = pair
                 # A transition whose pair is beyond SETTLE_PAIR starts the
                 # count again, so that a lock needs the estimate settled over
                 # two decisions
                 if transition:
-                    count = min(count + 1, 7) if abs(pair) <= SETTLE_PAIR else 1
+                    count = min(count + 1, 3) if abs(pair) <= SETTLE_PAIR else 1
                 else:
                     count = 0
                 centred = (energy[0] < LOCK_ENERGY and energy[2] <= energy[0] + SEARCH_MARGIN
@@ -178,6 +192,8 @@ class Slot:
                 if count >= LOCK_TRANSITIONS and centred and abs(pair) <= LOCK_PAIR:
                     lock = 1
                     count = 0
+                elif signal and small:
+                    count |= 4
             self.whitening = 0
             self.crc = (self.crc & 0x7FF) | (count << 11) | (lock << 14)
 
@@ -225,12 +241,15 @@ class Slot:
 
     def search(self, strobe, decided, total, step):
         offset = max(-OFFSET_LIMIT, min(OFFSET_LIMIT, self.offset + step))
+        # The total is kept as the new estimate would have made it, so that
+        # the next pair measures one estimate
+        moved = 4 * ((offset >> 4) - (self.offset >> 4))
         self.offset = offset
         if not strobe:
             return None
         history = (decided << 31) | (self.history >> 1)
         self.history = history
-        self.crc = (self.crc & ~0x7FF) | (total & 0x7FF)
+        self.crc = (self.crc & ~0x7FF) | (wrap(total - moved, 11) & 0x7FF)
         entry = self.matched_entry(history)
         if entry is None or (self.crc >> 14) & 0x3F == 0:
             return None

@@ -68,6 +68,13 @@ module demod_lane #(
   localparam logic signed [11:0] SETTLE_PAIR = 12'sd256;
   localparam logic [10:0] LOCK_TOTAL = 11'd256;
 
+  // The pair moves the estimate only where it measures a carrier within 176
+  // kHz, and where its totals differ by 60 or more, or by less for a second
+  // decision in a row, as on the alternating preamble half a symbol off.
+  // Equal bits, such as a ramp that holds the first bit, leave it alone.
+  localparam logic signed [11:0] STEP_CHANGE = 12'sd60;
+  localparam logic signed [13:0] STEP_REACH = 14'sd720;
+
   // From the eighth symbol of the lock the timing moves one sample later if
   // the largest energy is at phase 1. This puts the last address bit's
   // decision where the interface document places the stamp. The move is
@@ -566,16 +573,18 @@ module demod_lane #(
   // Two symbol totals in a row sum to eight times the offset error where
   // they carry opposite bits, and on the alternating preamble at any timing.
   // Before the lock the estimate moves by that pair, half the error in
-  // sixteenths of a unit, at every decision, and returns to zero on noise (a
-  // centre energy near its clip level), on a symbol with a weak bin or after
-  // one, and on a total beyond a signal's reach. From the lock to the end of
-  // the packet it holds, since the totals of an address pair carry different
-  // intersymbol interference and do not measure the offset.
-  // Search keeps its counts in CRC bits 19:11, its timing votes in bits
-  // 21:20 and its weak-bin flags in bits 23:22, and writes the whitening
-  // field to zero, so a nonzero whitening marks the first visit after a
-  // packet. While locked, bit 11 marks the align as judged and bit 21 keeps
-  // the align's comparison from phase 1.
+  // sixteenths of a unit, and returns to zero on noise (a centre energy near
+  // its clip level), on a symbol with a weak bin or after one, and on a
+  // total beyond a signal's reach. From the lock to the end of the packet it
+  // holds, since the totals of an address pair carry different intersymbol
+  // interference and do not measure the offset. The kept total is corrected
+  // by the estimate's move, so that every pair measures one estimate.
+  // Search keeps the kept total in CRC bits 10:0, its transitions in bits
+  // 12:11, a small change of the total in bit 13, its lock count in bits
+  // 19:14, its timing votes in bits 21:20 and its weak-bin flags in bits
+  // 23:22, and writes the whitening field to zero, so a nonzero whitening
+  // marks the first visit after a packet. While locked, bit 11 marks the
+  // align as judged and bit 21 keeps the align's comparison from phase 1.
   logic               fresh;
   logic               alternating;
   logic               judged;
@@ -586,7 +595,11 @@ module demod_lane #(
   logic               quiet_before;
   logic               next_quiet_bins;
   logic               next_quiet_before;
-  logic [2:0]         transitions;
+  logic [1:0]         transitions;
+  logic               small_before;
+  logic               small_change;
+  logic               step_reach;
+  logic signed [13:0] step_measure;
   logic [5:0]         lock_count;
   logic               noise;
   logic               signal;
@@ -597,7 +610,8 @@ module demod_lane #(
   logic [10:0]        previous_magnitude;
   logic signed [11:0] pair_total;
   logic signed [11:0] total_change;
-  logic [2:0]         next_transitions;
+  logic [1:0]         next_transitions;
+  logic               next_small;
   logic [5:0]         next_lock_count;
   logic signed [11:0] offset_step;
 
@@ -605,7 +619,8 @@ module demod_lane #(
   assign votes = fresh ? 2'd0 : current.crc[21:20];
   assign quiet_bins = !fresh && current.crc[22];
   assign quiet_before = !fresh && current.crc[23];
-  assign transitions = fresh ? 3'd0 : current.crc[13:11];
+  assign transitions = fresh ? 2'd0 : current.crc[12:11];
+  assign small_before = !fresh && current.crc[13];
   assign lock_count = fresh ? 6'd0 : current.crc[19:14];
   assign alternating = decided_bit != current.history[31] && current.history[31] != current.history[30];
   assign judged = lock_count != 6'd0 && transitions[0];
@@ -618,6 +633,9 @@ module demod_lane #(
   assign signal = !weak_bin && !quiet_bins && !quiet_before
                   && total_magnitude <= SIGNAL_LIMIT && previous_magnitude <= SIGNAL_LIMIT;
   assign transition = signal && (total_change >= TRANSITION_MIN || total_change <= -TRANSITION_MIN);
+  assign small_change = total_change < STEP_CHANGE && total_change > -STEP_CHANGE;
+  assign step_measure = 14'(signed'(current.offset)) + 14'(pair_total) + 14'(pair_total);
+  assign step_reach = step_measure <= STEP_REACH && step_measure >= -STEP_REACH;
   assign pair_near = pair_total <= SETTLE_PAIR && pair_total >= -SETTLE_PAIR;
   assign settled = current.energy[0] < LOCK_ENERGY
                    && 8'(current.energy[2]) <= 8'(current.energy[0]) + SEARCH_MARGIN
@@ -630,27 +648,30 @@ module demod_lane #(
   always_comb begin
     offset_step = '0;
     next_transitions = '0;
+    next_small = 1'b0;
     next_lock_count = '0;
     if (lock_count != 6'd0) begin
       if (lock_count < LOCK_SYMBOLS && signal && !noise) begin
         next_lock_count = lock_count + 6'd1;
-        next_transitions = {2'b00, judged || judging};
+        next_transitions = {1'b0, judged || judging};
       end else begin
         offset_step = -12'(signed'(current.offset));
       end
     end else begin
       if (noise || !signal) begin
         offset_step = -12'(signed'(current.offset));
-      end else begin
+      end else if (step_reach && (!small_change || small_before)) begin
         offset_step = pair_total;
       end
+      next_small = signal && small_change;
       if (transition && !pair_near) begin
-        next_transitions = 3'd1;
+        next_transitions = 2'd1;
       end else if (transition) begin
-        next_transitions = transitions == 3'd7 ? 3'd7 : transitions + 3'd1;
+        next_transitions = transitions == 2'd3 ? 2'd3 : transitions + 2'd1;
       end
-      if (transition && transitions >= LOCK_TRANSITIONS - 3'd1 && settled) begin
+      if (transition && transitions >= 2'(LOCK_TRANSITIONS - 3'd1) && settled) begin
         next_transitions = '0;
+        next_small = 1'b0;
         next_lock_count = 6'd1;
       end
     end
@@ -751,8 +772,8 @@ module demod_lane #(
         STATE_SEARCH: begin
           stage2_next.history = {decided_bit, current.history[31:1]};
           stage2_next.whitening = '0;
-          stage2_next.crc = {next_quiet_before, next_quiet_bins, next_votes, next_lock_count, next_transitions,
-                             stage1_total};
+          stage2_next.crc = {next_quiet_before, next_quiet_bins, next_votes, next_lock_count, next_small,
+                             next_transitions, stage1_total};
         end
         STATE_PDU: begin
           stage2_next.whitening = next_whitening;
@@ -842,6 +863,7 @@ module demod_lane #(
   // Offset update of the search
   logic signed [11:0] offset_sum;
   logic signed [10:0] next_offset;
+  logic [8:0]         offset_moved;
 
   assign offset_sum = 12'(signed'(stage2_context.offset)) + stage2_offset_step;
 
@@ -854,6 +876,8 @@ module demod_lane #(
       next_offset = 11'(offset_sum);
     end
   end
+
+  assign offset_moved = 9'(signed'(next_offset[10:4])) - 9'(signed'(stage2_context.offset[10:4]));
 
   always_comb begin
     entry_crc_init = aa_crc_init[23:0];
@@ -898,6 +922,9 @@ module demod_lane #(
         opened = 1'b1;
       end else begin
         next_context.offset = next_offset;
+        if (stage2_decided) begin
+          next_context.crc[10:0] = stage2_context.crc[10:0] - {offset_moved, 2'b00};
+        end
       end
     end else if (!receiving) begin
       next_context.state = STATE_SEARCH;
