@@ -14,6 +14,9 @@ ACCESS_BITS = 32
 # Ramps outside the packet's own bits, in bits
 RAMP_BITS = 2
 
+# What the transmitter sends under the rising ramp
+RAMP_CONTENTS = ("alternation", "first", "carrier")
+
 
 def lsb_bits(value, count):
     return [(value >> position) & 1 for position in range(count)]
@@ -100,7 +103,9 @@ class Packet:
     def __init__(self, channel, entry, access_address, crc_initial, payload, start,
                  cte_time=0, cte_type=0, aa_errors=(), crc_error=False,
                  nesn=0, sn=0, md=0, llid=2, frequency_offset=0.0, phase=0.0, amplitude=None,
-                 modulation_index=MODULATION_INDEX):
+                 modulation_index=MODULATION_INDEX, ramp="alternation"):
+        if ramp not in RAMP_CONTENTS:
+            raise ValueError(f"ramp {ramp!r} is none of {RAMP_CONTENTS}")
         self.channel = channel
         self.entry = entry
         self.access_address = access_address
@@ -119,6 +124,7 @@ class Packet:
         self.phase = phase
         self.amplitude = amplitude
         self.modulation_index = modulation_index
+        self.ramp = ramp
 
     def pdu(self):
         cp = 1 if self.cte_time else 0
@@ -204,13 +210,25 @@ def modulate(packet):
     """Complex baseband of one packet with its ramps, and its first sample.
 
     The phase is continuous over the packet, and the envelope rises and falls
-    with a raised cosine over RAMP_BITS outside the packet's bits. The carrier
-    offset and phase are applied by the ADC model.
+    with a raised cosine over RAMP_BITS outside the packet's bits. Under the
+    rising ramp the transmitter sends the preamble's alternation continued
+    backward, the first preamble bit held, or the bare carrier, as the
+    packet's ramp says. The carrier offset and phase are applied by the ADC
+    model.
     """
     bits = packet.air_bits()
-    rise_bits = [bits[0] ^ ((RAMP_BITS - index) & 1) for index in range(RAMP_BITS)]
+    if packet.ramp == "alternation":
+        rise_bits = [bits[0] ^ ((RAMP_BITS - index) & 1) for index in range(RAMP_BITS)]
+    else:
+        rise_bits = [bits[0]] * RAMP_BITS
     tail = [bits[-1]] * RAMP_BITS
     symbols = np.array(rise_bits + bits + tail, dtype=float) * 2 - 1
+
+    # Zero deviation ahead of the first bit, which the Gaussian filter then
+    # smooths into that bit
+    if packet.ramp == "carrier":
+        symbols[:RAMP_BITS] = 0.0
+
     levels = np.repeat(symbols, SYMBOL_SAMPLES)
     kernel = gaussian_kernel()
     padded = np.concatenate([np.full(len(kernel) // 2, symbols[0]), levels,
