@@ -35,7 +35,8 @@ class Run:
     """One acquisition run: its signal, its table and its draws."""
 
     def __init__(self, seed, draws, packets, channels, amplitude, noise, lengths, limit,
-                 offsets="model", index=0.5, round_us=130, aligned=True, follow_us=None):
+                 offsets="model", index=0.5, round_us=130, aligned=True, follow_us=None,
+                 ramp="alternation", jitter_us=4, addresses=(), entry=None):
         self.seed = seed
         self.draws = draws
         self.packets = packets
@@ -49,6 +50,10 @@ class Run:
         self.round_samples = round_us * SYMBOL_SAMPLES
         self.aligned = aligned
         self.follow = None if follow_us is None else (follow_us[0] * SYMBOL_SAMPLES, follow_us[1] * SYMBOL_SAMPLES)
+        self.ramp = ramp
+        self.jitter = jitter_us * SYMBOL_SAMPLES
+        self.addresses = tuple(addresses)
+        self.entry = entry
 
 
 # Packets are per draw. In every run but drift the packets of a round begin
@@ -59,7 +64,12 @@ class Run:
 # starts anywhere in the round, on any twenty channels, and lets every second
 # packet of a channel drift toward the centre from its first preamble bit.
 # The follow run sends a second packet on each channel of a round 4 to 30 us
-# after the end of the first.
+# after the end of the first. The runs named after a ramp send the first
+# preamble bit's frequency or the bare carrier under the rising ramp, and at
+# the model document's level their rounds begin within 10 us. A run named
+# after an address gives entry 0 that address and sends every packet to it,
+# and the pair run gives its two entries two such addresses, since addresses
+# that begin with runs of equal bits leave the search the fewest transitions.
 RUNS = {
     "clean": Run(42, 8, 760, 20, (2.2, 2.7), 0.0, (0, 4), 0),
     "level": Run(41, 8, 756, 12, (2.2, 2.2), 2.0, (0, 2), 2),
@@ -68,6 +78,29 @@ RUNS = {
     "offset_055": Run(45, 6, 200, 20, (3.0, 3.0), 0.0, (0, 4), 0, "edge", 0.55),
     "drift": Run(46, 4, 200, 20, (3.0, 3.0), 0.0, (0, 4), 0, "drift", 0.5, aligned=False),
     "follow": Run(47, 4, 400, 20, (2.2, 2.7), 0.0, (0, 4), 0, round_us=270, follow_us=(4, 30)),
+    "level_first_f678e97c": Run(48, 4, 720, 20, (2.2, 2.2), 2.0, (0, 2), 2, ramp="first", jitter_us=10,
+                                addresses=(0xF678E97C,), entry=0),
+    "level_first_5db330b7": Run(49, 4, 720, 20, (2.2, 2.2), 2.0, (0, 2), 2, ramp="first", jitter_us=10,
+                                addresses=(0x5DB330B7,), entry=0),
+    "level_first_c83dbb77": Run(50, 4, 720, 20, (2.2, 2.2), 2.0, (0, 2), 2, ramp="first", jitter_us=10,
+                                addresses=(0xC83DBB77,), entry=0),
+    "level_first_c90af0c8": Run(51, 4, 720, 20, (2.2, 2.2), 2.0, (0, 2), 2, ramp="first", jitter_us=10,
+                                addresses=(0xC90AF0C8,), entry=0),
+    "level_first_d2283cdf": Run(52, 4, 720, 20, (2.2, 2.2), 2.0, (0, 2), 2, ramp="first", jitter_us=10,
+                                addresses=(0xD2283CDF,), entry=0),
+    "level_first_pair": Run(53, 8, 720, 20, (2.2, 2.2), 2.0, (0, 2), 2, ramp="first", jitter_us=10,
+                            addresses=(0xF678E97C, 0x5DB330B7)),
+    "level_first": Run(54, 8, 720, 20, (2.2, 2.2), 2.0, (0, 2), 2, ramp="first", jitter_us=10),
+    "level_carrier_f678e97c": Run(55, 4, 720, 20, (2.2, 2.2), 2.0, (0, 2), 2, ramp="carrier", jitter_us=10,
+                                  addresses=(0xF678E97C,), entry=0),
+    "level_carrier_c83dbb77": Run(56, 16, 720, 20, (2.2, 2.2), 2.0, (0, 2), 2, ramp="carrier", jitter_us=10,
+                                  addresses=(0xC83DBB77,), entry=0),
+    "clean_first": Run(57, 8, 720, 20, (2.2, 2.7), 0.0, (0, 4), 0, ramp="first"),
+    "clean_carrier": Run(58, 8, 720, 20, (2.2, 2.7), 0.0, (0, 4), 0, ramp="carrier"),
+    "offset_045_first": Run(59, 8, 400, 20, (3.0, 3.0), 0.0, (0, 4), 0, "edge", 0.45, ramp="first"),
+    "offset_050_first": Run(60, 8, 400, 20, (3.0, 3.0), 0.0, (0, 4), 0, "edge", 0.5, ramp="first"),
+    "offset_055_first": Run(61, 8, 400, 20, (3.0, 3.0), 0.0, (0, 4), 0, "edge", 0.55, ramp="first"),
+    "offset_050_carrier": Run(62, 8, 400, 20, (3.0, 3.0), 0.0, (0, 4), 0, "edge", 0.5, ramp="carrier"),
 }
 
 # Draws of the chip bench's receiver cases, made as scripts/receiver_draws.py
@@ -75,9 +108,6 @@ RUNS = {
 BENCH_RUNS = {
     "bench_noise": ("noise", (6,)),
 }
-
-# Starts of a round's packets in the aligned runs
-ROUND_JITTER = 4 * SYMBOL_SAMPLES
 
 # Seeds of the draws of one run lie this far apart
 DRAW_SEEDS = 1000
@@ -119,8 +149,13 @@ def valid_address(value):
             and bin(value ^ ADVERTISING_ADDRESS).count("1") > 1)
 
 
-def table(generator, limit):
+def table(generator, limit, addresses=()):
+    """Two entries, the given addresses first, then random valid ones."""
     entries = []
+    for address in addresses:
+        if not valid_address(address):
+            raise ValueError(f"access address {address:08x} is not valid")
+        entries.append((address, int(generator.integers(0, 1 << 24)), 1, limit))
     while len(entries) < 2:
         address = int(generator.integers(0, 1 << 32))
         if valid_address(address) and all(address != entry[0] for entry in entries):
@@ -135,7 +170,7 @@ def air_samples(length):
 def plan(run, seed):
     """Table and packets of one draw, and the length of its ADC stream."""
     generator = np.random.default_rng(seed)
-    entries = table(generator, run.limit)
+    entries = table(generator, run.limit, run.addresses)
     sign = generator.choice([-1.0, 1.0], 40)
     turn = np.zeros(40, dtype=int)
     per_channel = 1 if run.follow is None else 2
@@ -151,7 +186,7 @@ def plan(run, seed):
             gap = 0 if run.follow is None else int(generator.integers(run.follow[0], run.follow[1] + 1))
             first = number * run.round_samples + RAMP_SAMPLES
             if run.aligned:
-                start = first + int(generator.integers(0, ROUND_JITTER))
+                start = first + int(generator.integers(0, run.jitter))
             else:
                 span = sum(air_samples(length) for length in lengths) + gap
                 last = (number + 1) * run.round_samples - span - 2 * RAMP_SAMPLES
@@ -167,6 +202,8 @@ def plan(run, seed):
 
 def packet(generator, run, entries, channel, length, start, sign, turn):
     entry = int(generator.integers(0, 2))
+    if run.entry is not None:
+        entry = run.entry
     payload = generator.integers(0, 256, length).tolist()
     bits = generator.integers(0, 2, 3).tolist()
     drift = 0.0
@@ -181,7 +218,7 @@ def packet(generator, run, entries, channel, length, start, sign, turn):
     address, crc_initial = entries[entry][:2]
     result = Packet(channel, entry, address, crc_initial, payload, start, nesn=bits[0], sn=bits[1], md=bits[2],
                     frequency_offset=offset, phase=float(generator.uniform(0, 2 * np.pi)),
-                    modulation_index=run.index)
+                    modulation_index=run.index, ramp=run.ramp)
     result.amplitude = float(generator.uniform(*run.amplitude))
     result.drift = drift
     return result
