@@ -4,7 +4,7 @@ PYTHON ?= python3
 BUILD ?= build
 CONFIG := signoff/blerx_chip.toml
 
-.PHONY: all test bench units acquisition acquisition-rtl model check-cases early check signoff clean
+.PHONY: all test bench units acquisition acquisition-full acquisition-rtl model check-cases early check signoff clean
 
 all: place
 
@@ -21,37 +21,52 @@ units:
 	@for script in tests/unit/*/run.sh; do echo "== $$script"; bash $$script || exit 1; done
 	$(PYTHON) tests/unit/lane/run.py
 
-# Search of the lane on the chip's own bins: every draw of every run on the
-# bit-exact model, and through the RTL lane in the unit testbench's chain mode,
-# which must receive the same packets as the model, the first draw of each run,
-# the three draws in which a search that moved its timing on one comparison
-# lost packets (level 2 and 5, offset_050 5) and the chip bench's noise draw 6,
-# in which an align judged in a run of equal address bits lost one
+# Search of the lane on the chip's own bins on the bit-exact model, and
+# through the RTL lane in the unit testbench's chain mode, which must receive
+# the same packets as the model. CI takes every draw of the runs with the
+# alternation under the rising ramp and the first three draws of each ramp
+# run, and acquisition-full takes every draw of every run. The chain mode takes the
+# first draw of each run, the three draws in which a search that moved its
+# timing on one comparison lost packets (level 2 and 5, offset_050 5), the
+# chip bench's noise draw 6, in which an align judged in a run of equal
+# address bits lost one, and the draws of the ramp runs that lost packets on
+# a search that locked late (clean_first 2, offset_045_first 2,
+# offset_055_first 1)
 ACQUISITION_JOBS ?= 4
 ACQUISITION_RUNS := clean level offset_045 offset_050 offset_055 drift follow
+ACQUISITION_RAMP_RUNS := level_first_f678e97c level_first_5db330b7 level_first_c83dbb77 level_first_c90af0c8 \
+  level_first_d2283cdf level_first_pair level_first level_carrier_f678e97c level_carrier_c83dbb77 \
+  clean_first clean_carrier offset_045_first offset_050_first offset_055_first offset_050_carrier
+ACQUISITION_RAMP_DRAWS ?= 3
 ACQUISITION_WORK := $(BUILD)/lane/acquisition
+ACQUISITION := $(MODEL_ENV) $(PYTHON) tests/unit/lane/acquisition.py --jobs $(ACQUISITION_JOBS) --work $(ACQUISITION_WORK)
 empty :=
 comma := ,
 space := $(empty) $(empty)
 
 acquisition:
-	$(MODEL_ENV) $(PYTHON) tests/unit/lane/acquisition.py --jobs $(ACQUISITION_JOBS) --work $(ACQUISITION_WORK)
+	status=0; \
+	$(ACQUISITION) $(ACQUISITION_RUNS) bench_noise || status=1; \
+	$(ACQUISITION) --draws $(ACQUISITION_RAMP_DRAWS) $(ACQUISITION_RAMP_RUNS) || status=1; \
+	exit $$status
+
+acquisition-full:
+	$(ACQUISITION)
 
 # The chain mode runs even when the model loses packets, and the target fails
 # if either step failed
 acquisition-rtl:
 	rm -rf $(ACQUISITION_WORK)/cases
 	status=0; \
-	$(MODEL_ENV) $(PYTHON) tests/unit/lane/acquisition.py --jobs $(ACQUISITION_JOBS) --work $(ACQUISITION_WORK) \
-	  --draws 1 --write $(ACQUISITION_WORK)/cases $(ACQUISITION_RUNS) || status=1; \
-	$(MODEL_ENV) $(PYTHON) tests/unit/lane/acquisition.py --jobs $(ACQUISITION_JOBS) --work $(ACQUISITION_WORK) \
-	  --draw 2,5 --write $(ACQUISITION_WORK)/cases level || status=1; \
-	$(MODEL_ENV) $(PYTHON) tests/unit/lane/acquisition.py --jobs $(ACQUISITION_JOBS) --work $(ACQUISITION_WORK) \
-	  --draw 5 --write $(ACQUISITION_WORK)/cases offset_050 || status=1; \
-	$(MODEL_ENV) $(PYTHON) tests/unit/lane/acquisition.py --jobs $(ACQUISITION_JOBS) --work $(ACQUISITION_WORK) \
-	  --draw 6 --write $(ACQUISITION_WORK)/cases bench_noise || status=1; \
+	$(ACQUISITION) --draws 1 --write $(ACQUISITION_WORK)/cases $(ACQUISITION_RUNS) $(ACQUISITION_RAMP_RUNS) || status=1; \
+	$(ACQUISITION) --draw 2,5 --write $(ACQUISITION_WORK)/cases level || status=1; \
+	$(ACQUISITION) --draw 5 --write $(ACQUISITION_WORK)/cases offset_050 || status=1; \
+	$(ACQUISITION) --draw 6 --write $(ACQUISITION_WORK)/cases bench_noise || status=1; \
+	$(ACQUISITION) --draw 2 --write $(ACQUISITION_WORK)/cases clean_first offset_045_first || status=1; \
+	$(ACQUISITION) --draw 1 --write $(ACQUISITION_WORK)/cases offset_055_first || status=1; \
 	$(MODEL_ENV) $(PYTHON) tests/unit/lane/run.py --work $(ACQUISITION_WORK)/rtl --cases $(ACQUISITION_WORK)/cases \
-	  --case $(subst $(space),$(comma),$(ACQUISITION_RUNS:=_0) level_2 level_5 offset_050_5 bench_noise_6) || status=1; \
+	  --case $(subst $(space),$(comma),$(ACQUISITION_RUNS:=_0) level_2 level_5 offset_050_5 bench_noise_6 \
+	  $(ACQUISITION_RAMP_RUNS:=_0) clean_first_2 offset_045_first_2 offset_055_first_1) || status=1; \
 	exit $$status
 
 early: place

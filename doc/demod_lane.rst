@@ -731,8 +731,9 @@ Each run is a number of draws, and each draw has its own seed, its own table
 of two random valid access addresses and its own packets, in rounds in which
 20 or 12 of the 40 channels carry a packet. Except in the drift run, the
 packets of a round begin within 4 us of each other, as in the chip
-testbench's receiver cases, and twenty channels at a time are every other
-channel, the even ones in one round and the odd ones in the next. The runs
+testbench's receiver cases, or within 10 us in the ramp runs at the model
+document's level, and twenty channels at a time are every other channel, the
+even ones in one round and the odd ones in the next. The runs
 are sized so that a loss of 0.1 % shows, which takes a few thousand packets,
 or a thousand at each modulation index at the edge of the offset range.
 
@@ -781,6 +782,37 @@ carries noise. In the follow run every second packet, and in the drift run
 one packet in five, begins within 30 us of the end of a packet on the same
 channel. The script counts the packets of each kind.
 
+Every run above sends the preamble's alternation under the rising ramp. A
+transmitter may also hold the first preamble bit's frequency there or send
+the bare carrier (model document, section Transmitter), and the search then
+sees fewer transitions before the address. The ramp runs below send one of
+these, with the settings of the run that their name starts with and the
+sizes of the table. A run named after an address gives entry 0 that address
+and sends every packet to it, and the pair run gives its two entries
+0xF678E97C and 0x5DB330B7. These addresses begin with runs of equal bits.
+The other ramp runs draw random valid tables.
+
+====================== ======== ============= ======================================= ============================
+run                    ramp     draws x       signal                                  addresses
+                                packets
+====================== ======== ============= ======================================= ============================
+level_first_f678e97c   first    4 x 720       as level, 20 channels at a time         entry 0 0xF678E97C
+level_first_5db330b7   first    4 x 720       the same                                entry 0 0x5DB330B7
+level_first_c83dbb77   first    4 x 720       the same                                entry 0 0xC83DBB77
+level_first_c90af0c8   first    4 x 720       the same                                entry 0 0xC90AF0C8
+level_first_d2283cdf   first    4 x 720       the same                                entry 0 0xD2283CDF
+level_first_pair       first    8 x 720       the same                                0xF678E97C and 0x5DB330B7
+level_first            first    8 x 720       the same                                random
+level_carrier_f678e97c carrier  4 x 720       the same                                entry 0 0xF678E97C
+level_carrier_c83dbb77 carrier  16 x 720      the same                                entry 0 0xC83DBB77
+clean_first            first    8 x 720       as clean                                random
+clean_carrier          carrier  8 x 720       as clean                                random
+offset_045_first       first    8 x 400       as offset_045                           random
+offset_050_first       first    8 x 400       as offset_050                           random
+offset_055_first       first    8 x 400       as offset_055                           random
+offset_050_carrier     carrier  8 x 400       as offset_050                           random
+====================== ======== ============= ======================================= ============================
+
 The figures below are those of ``make acquisition`` on commit 8ae73c7,
 whose lane holds the estimate from the lock and judges the align at three
 alternating decisions. It receives every packet, so the runs pass.
@@ -805,11 +837,14 @@ symbol without its weak bins as a signal (run record search 1). The
 bench_noise run lost packet 1326 to an align judged at a fixed symbol of the
 lock, which fell on two equal address bits (run record search 2).
 
-``--write DIR`` writes every draw as a bench case (``DIR/RUN_DRAW``), and
-``--draws N`` and ``--draw LIST`` choose the draws. ``make acquisition-rtl``
-writes the first draw of every run, the three draws named above and the
-bench_noise draw, and sends them through the chain mode of the unit
-testbench, which fails unless the RTL receives exactly the packets that the
+``make acquisition`` takes every draw of the runs with the alternation and
+the first three draws of each ramp run, and ``make acquisition-full`` every
+draw of every run. ``--write DIR`` writes every draw as a bench case
+(``DIR/RUN_DRAW``), and ``--draws N`` and ``--draw LIST`` choose the draws.
+``make acquisition-rtl`` writes the first draw of every run, the three draws
+named above, the bench_noise draw and draws 2 of clean_first and
+offset_045_first and 1 of offset_055_first, and sends them through the chain
+mode of the unit testbench, which fails unless the RTL receives exactly the packets that the
 model received, each decided in the model's bin set, and receives every
 packet. On commit 8ae73c7 the RTL agreed with the model on every packet of
 ``make acquisition-rtl`` and of every draw of every run (``--write`` over

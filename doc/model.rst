@@ -39,7 +39,24 @@ The bits are modulated as GFSK with BT 0.5 and modulation index 0.5 (a 1 is
 +250 kHz) at 96 samples a bit. The tone extension is therefore a steady
 +250 kHz. The envelope rises over the 2 us before the first preamble bit and
 falls over the 2 us after the last bit, with a raised cosine, to keep the
-packet's edges from spreading into the neighbouring channels.
+packet's edges from spreading into the neighbouring channels. Under the
+falling ramp the last bit's frequency is held. The Core Specification says
+nothing of what a transmitter sends while its power rises, so each packet
+chooses what it sends under the rising ramp:
+
+=========== ===================================================================
+ramp        frequency under the rising ramp
+=========== ===================================================================
+alternation the preamble's alternation continued backward for two bits
+first       the first preamble bit's frequency held, as from a modulator that
+            is fed the first bit while the power amplifier ramps up
+carrier     the bare carrier, which the Gaussian filter smooths into the first
+            bit over about a bit
+=========== ===================================================================
+
+Every case of the chip testbench uses the alternation. The lane's
+acquisition runs use all three (demodulator lane document, section
+Verification).
 
 Band and ADC
 ------------
