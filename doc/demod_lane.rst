@@ -107,15 +107,32 @@ modulation index 0.55 on a carrier 150 kHz off turns by about 545 units
 before the estimate has found the offset.
 
 Before the search locks to a preamble, the estimate moves by the pair in
-sixteenths of a unit at every decision, which is half the error. It returns
-to zero on noise (a centre energy near its clip level), on a total beyond
-640 units, and on a symbol that holds a weak bin or follows one. A quiet or
-noisy channel therefore leaves no stale value, and every preamble starts
-from zero. In the channeliser model's bins of noise alone at the model
-document's level, 85% of the bins are weak and one symbol in 200 has none,
-so the noise of a quiet channel seldom gives two such symbols in a row, and
-its pairs no longer walk the estimate to the clamp before a packet arrives.
-From there a carrier 150 kHz off is within 10 kHz after four symbols.
+sixteenths of a unit, which is half the error, but only where the pair can
+measure the offset. Two symbols of equal bits give totals that differ by
+little and a pair of twice the deviation, so they would move the estimate
+by half the deviation, away from the carrier. This happens where a
+transmitter holds the first preamble bit's frequency under its ramp, and
+on the address's runs of equal bits while the search is still unlocked. So
+the pair moves the estimate only where it puts the carrier within 176 kHz
+(the estimate plus twice the pair within 720 sixteenths), and where its two
+totals differ by 60 units or more, or by less for the second decision in a
+row. The second case is the alternating preamble seen half a symbol off,
+whose totals cancel within each symbol and differ by little symbol after
+symbol. Its pairs still measure the offset, and the timing can only find
+the centre once the estimate is close, because a large offset error gives
+every phase the same energy. A lone small change, as at a held first bit,
+leaves the estimate where it is.
+
+The total that the context keeps for the next pair is corrected by the
+estimate's move, as if the new estimate had made it, so that every pair
+measures the error of one estimate, and each step halves it. The estimate
+returns to zero on noise (a centre energy near its clip level), on a total
+beyond 640 units, and on a symbol that holds a weak bin or follows one. A
+quiet or noisy channel therefore leaves no stale value, and every preamble
+starts from zero. In the channeliser model's bins of noise alone at the
+model document's level, 85% of the bins are weak and one symbol in 200 has
+none, so the noise of a quiet channel seldom gives two such symbols in a
+row. From zero, a carrier 150 kHz off is within 10 kHz after four steps.
 
 While the search is locked, the estimate does not move, and the match
 carries it into the packet. The lock comes on the preamble and lasts over
@@ -181,10 +198,9 @@ The search locks at the third transition in a row when the pair is within
 and phases 0 and 1 together exceed phases 2 and 3 by 24. A transition whose
 pair exceeds 256 units counts as the first of a row, so the pair before the
 lock must be within 256 units as well. The estimate halves its error at
-each decision, so on a true preamble the pair before the lock is at most
-about 2.4 times the last one (at 150 kHz the pairs run about 307, 230, 96
-and 14), and its totals lie near 130 units (165 in a symbol of five
-samples). A wrong estimate, on the other hand, puts every total of the
+each step, so on a true preamble each pair is about half the one before
+it, and its totals lie near 130 units (165 in a symbol of five samples). A
+wrong estimate, on the other hand, puts every total of the
 preamble on one side. No transition then corrects it, and a lock on it
 would hide the packet's address, so the limit on the two totals keeps a
 pair that happens to be small, from noise and the packet's first symbol,
