@@ -212,6 +212,15 @@ early. An address match opens a packet only while the search is locked, so
 noise whose decisions happen to come within two errors of an entry opens
 nothing.
 
+The lock thus needs the estimate found, then the timing centred, then
+three transitions, all within the preamble, because an address seldom
+gives three transitions in a row. Where the ramp holds the first bit's
+frequency the first transition comes one symbol later, and at 150 kHz the
+estimate takes about three steps and the timing up to two moves. In the
+ramp runs (section Verification) 12 of 64,640 packets got no lock before
+the address and were lost, seven of them 150 kHz off and five at
+the model document's level. This is the search's open miss.
+
 While locked the timing holds, because runs of equal bits in the address
 give the energies no centre to hold to, with one exception, the align. It
 moves the timing one sample later if phase 1 exceeds phase 0 by 4, which
@@ -219,25 +228,24 @@ puts the largest energy at phase 0, within half a sample of the centre that
 the packet loop keeps. It also keeps the stamp in the host's window of the
 interface document (section Time stamps), which allows the newest sample of
 the deciding bin set to lie 72 to 144 samples after the completing sample.
-In the acquisition runs (section Verification) it lies 82 to 126 samples
+In the acquisition runs (section Verification) it lies 76 to 129 samples
 after it.
 
 The align is judged once in a lock, no earlier than the lock's eighth
 symbol, when the energies have settled. Phase 1 lies halfway between the
 centre and the next symbol boundary, so where the next bit is equal the
 frequency stays near its deviation there and the phase-1 energy rises
-although the timing is right. The lock comes anywhere from the second to the
-last preamble bit, later where the first symbols hold or follow a weak bin,
-so its eighth symbol often falls on the first address bits, where equal
-pairs are common. The comparison is therefore read at the
+although the timing is right. The lock comes late in the preamble where
+the first symbols hold or follow a weak bin, or where the ramp holds the
+first bit's frequency, so its eighth symbol often falls on the first
+address bits, where equal pairs are common. The comparison is therefore read at the
 visit of phase 1, where the phase-1 energy still holds the previous symbol's
 sample, and kept in the context. It counts at the first decision from the
 eighth symbol on that ends three alternating decisions, so the boundaries
 that the two newest phase-1 samples lean toward are both transitions, and
 the move follows at the next phase 0 as the lock's vote. A lock whose
 address gives no three alternating decisions before the match makes no
-move. In the acquisition runs every packet was judged, between the first
-and the 26th address bit.
+move.
 
 =================== ================= ============ ==============================
 state               time constant     margin       moves when
