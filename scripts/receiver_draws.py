@@ -16,6 +16,7 @@ import numpy as np
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), ".."))
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
+import ble  # noqa: E402
 import channelizer  # noqa: E402
 import make_cases  # noqa: E402
 from adc import NOISE_POWER, band, pack, quantise  # noqa: E402
@@ -83,13 +84,16 @@ channelizer.channelize = channelize_kept
 
 
 # Draw k is the case's maker at the case's seed plus 1000 k, so draw 0 is the
-# committed case. An index for the offset case is set on every packet after
-# the draw, which leaves the draw's other choices as they are.
-def make_draw(name, number, index):
+# committed case. An index for the offset case and the ramp's content are set
+# on every packet after the draw, which leaves the draw's other choices as
+# they are.
+def make_draw(name, number, index, ramp="alternation"):
     maker, seed = make_cases.CASES[name]
     seed += DRAW_SEEDS * number
     generator = np.random.default_rng(seed)
     packets, length = maker(generator)
+    for packet in packets:
+        packet.ramp = ramp
     if index is not None:
         for packet in packets:
             packet.modulation_index = index
@@ -103,7 +107,7 @@ def describe(packet):
     return (f"channel {packet.channel} address {packet.access_address:08x} entry {packet.entry} "
             f"amplitude {2.2 if packet.amplitude is None else packet.amplitude:.2f} "
             f"offset {packet.frequency_offset / 1e3:+.1f} kHz index {packet.modulation_index} "
-            f"completing {packet.completing_sample()}")
+            f"ramp {packet.ramp} completing {packet.completing_sample()}")
 
 
 def model_misses(lane, words, packets, entries, lead):
@@ -135,7 +139,8 @@ def run_bench(executable, folder, name, log_path, seed=1):
     misses = re.search(r"misses: (\d+) required packets lost, (\d+) wrong, (\d+) unexpected, (\d+) stamps outside",
                        text)
     deciding = len(re.findall(r"after the deciding bin set, expected", text))
-    return verdict, lost, misses, deciding, seconds, text
+    latency = re.search(r"\nlatency: (-?\d+) to (-?\d+) core cycles over (\d+) packets", text)
+    return verdict, lost, misses, deciding, latency, seconds, text
 
 
 # Each bench gets its own copy of the case, whose deciding bin sets come from
@@ -143,10 +148,12 @@ def run_bench(executable, folder, name, log_path, seed=1):
 # them
 def draw(arguments):
     name = arguments.case
-    seed, packets, length, words = make_draw(name, arguments.draw, arguments.index)
+    seed, packets, length, words = make_draw(name, arguments.draw, arguments.index, arguments.ramp)
     entries = make_cases.case_entries(name)
     lead = make_cases.LEAD.get(name, make_cases.LEAD_FRAMES)
     label = f"{name}_{arguments.draw}" + ("" if arguments.index is None else f"_{arguments.index}")
+    if arguments.ramp != "alternation":
+        label += f"_{arguments.ramp}"
     if arguments.seed != 1:
         label += f"_seed{arguments.seed}"
     print(f"DRAW {label} seed {seed}: {len(packets)} packets, {length} samples", flush=True)
@@ -159,22 +166,30 @@ def draw(arguments):
         deciding, lost, missed, stray = model_misses(load_lane(lane_path), words, packets, entries, lead)
         folder = os.path.join(arguments.out, label, tag)
         write_case(folder, name, packets, length, words, entries, deciding, lead)
-        print(f"MODEL {label} {tag}: lost {len(lost)} of {len(packets)}, stray OPENs {stray} "
+        after = [newest - packet.completing_sample() for packet, newest in zip(packets, deciding)
+                 if newest is not None]
+        window = f"deciding sample {min(after)} to {max(after)}" if after else "no deciding sample"
+        print(f"MODEL {label} {tag}: lost {len(lost)} of {len(packets)}, stray OPENs {stray}, {window} "
               f"({time.time() - began:.0f} s)", flush=True)
         for position in lost:
             print(f"  model lost packet {position}: {describe(packets[position])}")
         if not executable:
             continue
-        verdict, bench_lost, misses, off_deciding, seconds, text = run_bench(
+        verdict, bench_lost, misses, off_deciding, latency, seconds, text = run_bench(
             executable, folder, name, os.path.join(folder, "bench.log"), arguments.seed)
         if misses is None:
             print(f"BENCH {label} {tag}: FAIL, no result line in {os.path.join(folder, 'bench.log')}")
             status = 1
             continue
         required, wrong, unexpected, outside = (int(value) for value in misses.groups())
+        if latency is None:
+            latencies = "no latency"
+        else:
+            smallest, largest, judged = (int(value) for value in latency.groups())
+            latencies = f"latency {smallest} to {largest} over {judged}, spread {largest - smallest}"
         print(f"BENCH {label} {tag}: {verdict}, lost {required} of {len(packets)}, wrong {wrong}, "
-              f"unexpected {unexpected}, late {outside}, off the deciding bin set {off_deciding} "
-              f"({seconds:.0f} s)", flush=True)
+              f"unexpected {unexpected}, late {outside}, off the deciding bin set {off_deciding}, "
+              f"{latencies} ({seconds:.0f} s)", flush=True)
         for position in bench_lost:
             print(f"  lost packet {position}: {describe(packets[position])}"
                   f"{', the model lost it too' if position in lost else ''}")
@@ -199,6 +214,8 @@ def main():
     drawer.add_argument("case", choices=RECEIVER_CASES)
     drawer.add_argument("draw", type=int)
     drawer.add_argument("--index", type=float, help="modulation index of every packet")
+    drawer.add_argument("--ramp", choices=ble.RAMP_CONTENTS, default="alternation",
+                        help="what every packet sends under the rising ramp")
     drawer.add_argument("--seed", type=int, default=1, help="the bench's own seed (reset points and straps)")
     drawer.add_argument("--out", default=os.path.join(ROOT, "build", "receiver_draws"))
     drawer.add_argument("--bench", action="append",
