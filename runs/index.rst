@@ -564,3 +564,12 @@ wrote. A '-' marks a figure that the run did not reach or did not measure.
      - 0
      - -
      - 70,781 (synthesis)
+   * - search_3
+     - the receiver cases at the pads on the carrier-gated search, with the alternation and with the first preamble bit held under the ramp: none of 49,120 packets in 52 draws lost, wrong or late, stamps 236 to 300 cycles with the alternation and 227 to 298 with the first bit held, the lowest after an align judged at its margin
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
