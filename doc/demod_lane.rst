@@ -440,9 +440,7 @@ cycles) and the distance from the end of the last address bit to the bin
 sample on which the lane decides it. That distance lies anywhere within one
 bin sample (36 cycles), depending on where the symbol boundary falls between
 bin samples and on the timing loop. In the workload all 40 packets complete
-on the same sample. For 38 of them the tag follows it by 188 cycles and for
-two by 152, where the lane's timing puts the end of the address into the
-bin set before. The chip's testbench measures the largest latency and the
+on the same sample, and for all of them the tag follows it by 188 cycles. The chip's testbench measures the largest latency and the
 spread:
 
 ============================================== ========== ========= =======
@@ -450,7 +448,7 @@ attempt                                        latency    spread    kept
 ============================================== ========== ========= =======
 match on the next visit, latency 160           348        36        no
 match in the deciding visit, latency 112       300        36        no
-the same, latency 108, every bench run         297        60        yes
+the same, latency 108, every bench run         297        59        yes
 boundary from the energies, linear             not built  33 to 42  no
 boundary from the energies, ratio              not built  35 to 54  no
 boundary rounded to a bin sample               not built  36        no
@@ -472,8 +470,8 @@ whole bin sample moves the six late channels but also four others the other
 way. Meeting a spread of one cycle needs a boundary estimate about 30 times
 finer than these energies give, so the spread stays at one frame. The
 first two rows are the workload's figures. Over every run of the bench of
-commit 8ae73c7 the latency is 237 to 297 cycles, and the noise run spreads
-by 60 cycles, since there the timing found on the preamble can move the
+commit 1b538e7 the latency is 238 to 297 cycles, and the noise run spreads
+by 59 cycles, since there the timing found on the preamble can move the
 decision by one bin sample. Any packet can lie anywhere in the window of
 109 cycles that the interface document gives (section Time stamps), so
 the specification's 300 cycles can be passed on any packet (verification

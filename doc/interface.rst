@@ -238,9 +238,9 @@ The stamps of all packets therefore lie within a window of 109 cycles
 (three bin samples and the cycle of crossing). Where the lane decides a bit
 against its end on air is not known to better than a few samples, so the
 window is placed by measurement, and the host must allow for 223 to 332
-cycles on every packet. The bench of commit 8ae73c7 measured 237 to 297
+cycles on every packet. The bench of commit 1b538e7 measured 238 to 297
 cycles on every undisturbed packet of its runs (verification document,
-section Results), 14 cycles inside the window at its low end and 35 at its
+section Results), 15 cycles inside the window at its low end and 35 at its
 high end. The latency can pass the specification's 300 cycles on any
 packet, and it misses the spread of one cycle.
 

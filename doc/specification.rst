@@ -127,9 +127,9 @@ one before. The latency of a packet can therefore lie anywhere in a window
 of 109 cycles (three bin samples and the cycle of crossing). The window
 holds for every packet, and its place is set by measurement at 223 to 332
 cycles (interface document, section Time stamps), so any packet may pass 300
-cycles and the spread can reach 109 cycles. The bench of commit 8ae73c7
-measured 237 to 297 cycles over every judged packet of its runs, with a
-spread of up to 60 cycles within one run (verification document, section
+cycles and the spread can reach 109 cycles. The bench of commit 1b538e7
+measured 238 to 297 cycles over every judged packet of its runs, with a
+spread of up to 59 cycles within one run (verification document, section
 Results). Its latency run holds every judged packet to the window and the
 spread to 109 cycles, while sign-off's goals judge the specification's 300
 cycles and one cycle. The 300 cycles pass on these runs and the spread

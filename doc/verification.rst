@@ -346,7 +346,7 @@ Results
 
 The bench was first debugged against a behavioural stand-in of the chip that
 is not part of the repository. The figures below come from the bench of
-commit 8ae73c7 (``signoff run signoff/blerx_chip.toml --only
+commit 1b538e7 (``signoff run signoff/blerx_chip.toml --only
 lock,design,bench,coverage,mutants``, as ``make bench`` runs it). Every run
 passes. The workload returns its 40 packets whole in 41,466 cycles, and the
 receiver runs lose no packet and receive none wrong. Every packet on the
@@ -354,29 +354,29 @@ frame grid carries its stamp 111 or 112 cycles after the newest sample of
 its deciding bin set. From the completing sample every judged packet lies
 within the bound of 223 to 332 cycles and within the specification's 300
 cycles, and the latency misses the specification's spread of one cycle in
-every run but ring+bist and the ppm runs:
+every run but workload, ring+bist, latency and the ppm runs:
 
 ================================================ ======== ================= ========
 run                                              judged   latency, cycles   spread
 ================================================ ======== ================= ========
-``workload``                                     40       244 to 280        36
+``workload``                                     40       280               0
 ``single+errors``                                47       243 to 280        37
 ``ring+bist``                                    6        278               0
-``reset_core+reset_adc+reset_ring+reset_all``    76       246 to 290        44
+``reset_core+reset_adc+reset_ring+reset_all``    76       245 to 290        45
 ``ppm_fast+ppm_slow``                            24       279 to 280        1
 ``hold``                                         39       260 to 263        3
-``latency``                                      52       244 to 280        36
+``latency``                                      52       279 to 280        1
 ``advertising``                                  12       243 to 280        37
-``cut_bist+cut_off``                             24       260 to 270        10
-``noise``                                        3,000    237 to 297        60
-``clean``                                        720      243 to 290        47
-``offset``                                       160      245 to 288        43
+``cut_bist+cut_off``                             24       260 to 296        36
+``noise``                                        3,000    238 to 297        59
+``clean``                                        720      245 to 290        45
+``offset``                                       160      245 to 287        42
 ================================================ ======== ================= ========
 
 So ``bench_max_latency_cycles`` is 297, within its goal, and
-``bench_max_latency_spread`` is 60, which fails. The largest latency is
+``bench_max_latency_spread`` is 59, which fails. The largest latency is
 that of a packet on lane 2 in the noise case. Over every run together the
-latency spans 237 to 297 cycles. The cause of the spread lies in the lane
+latency spans 238 to 297 cycles. The cause of the spread lies in the lane
 (demodulator section, Latency). The tag follows the completing sample by
 the FIFO crossing, the prototype's group delay and the distance from the end
 of the last address bit to the bin sample on which the lane decides it.
