@@ -573,3 +573,12 @@ wrote. A '-' marks a figure that the run did not reach or did not measure.
      - -
      - -
      - -
+   * - search_4
+     - the ramp's content in the transmitter and acquisition runs that send it, and the search's offset steps gated on pairs that can measure a carrier against one estimate: ramp-run losses on the bit-exact model from 158 to 12 of 64,640, none in the 21,128 with the alternation, the RTL equal to the model on 29 draws; the 12 stay open
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
