@@ -33,6 +33,14 @@ address                         three alternating decisions, and the
                                 offset estimate holds from the lock, so
                                 that runs of equal address bits move
                                 neither
+offset steps on pairs that      before the lock the estimate steps only on
+measure a carrier               pairs that put the carrier within 176 kHz
+                                and carry a change of the total, against
+                                one estimate, so a ramp that holds the
+                                first bit's frequency or sends the bare
+                                carrier no longer throws it; 12 of 64,640
+                                packets of the ramp runs still get no lock
+                                and are lost (open)
 ``scan_en`` timed in shift and  its change is timed against ``core_clk``
 capture                         with the tester's budget, and the flow
                                 repairs its hold
