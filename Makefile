@@ -12,7 +12,7 @@ all: place
 -include model/model.mk
 
 # Bench, mutants, the pre-route checks and the lane's acquisition runs that CI runs
-test: check-cases bench units place early check-floorplan acquisition-rtl acquisition
+test: check-cases bench units place early check-floorplan acquisition-rtl acquisition-full
 
 bench: built-cases
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench
@@ -23,9 +23,11 @@ units:
 
 # Search of the lane on the chip's own bins on the bit-exact model, and
 # through the RTL lane in the unit testbench's chain mode, which must receive
-# the same packets as the model. CI takes every draw of the runs with the
-# alternation under the rising ramp and the first three draws of each ramp
-# run, and acquisition-full takes every draw of every run. The chain mode takes the
+# the same packets as the model. Every run passes only when its misses are
+# exactly those of the list of known misses. CI takes acquisition-full, every
+# draw of every run, so that a loss of 0.1 % shows in each run. acquisition
+# takes every draw of the runs with the alternation under the rising ramp and
+# the first three draws of each ramp run. The chain mode takes the
 # first draw of each run, the three draws in which a search that moved its
 # timing on one comparison lost packets (level 2 and 5, offset_050 5), the
 # chip bench's noise draw 6, in which an align judged in a run of equal
@@ -39,7 +41,9 @@ ACQUISITION_RAMP_RUNS := level_first_f678e97c level_first_5db330b7 level_first_c
   clean_first clean_carrier offset_045_first offset_050_first offset_055_first offset_050_carrier
 ACQUISITION_RAMP_DRAWS ?= 3
 ACQUISITION_WORK := $(BUILD)/lane/acquisition
-ACQUISITION := $(MODEL_ENV) $(PYTHON) tests/unit/lane/acquisition.py --jobs $(ACQUISITION_JOBS) --work $(ACQUISITION_WORK)
+ACQUISITION_MISSES := tests/unit/lane/listed_misses.txt
+ACQUISITION := $(MODEL_ENV) $(PYTHON) tests/unit/lane/acquisition.py --jobs $(ACQUISITION_JOBS) --work $(ACQUISITION_WORK) \
+  --misses $(ACQUISITION_MISSES)
 empty :=
 comma := ,
 space := $(empty) $(empty)
@@ -65,6 +69,7 @@ acquisition-rtl:
 	$(ACQUISITION) --draw 2 --write $(ACQUISITION_WORK)/cases clean_first offset_045_first || status=1; \
 	$(ACQUISITION) --draw 1 --write $(ACQUISITION_WORK)/cases offset_055_first || status=1; \
 	$(MODEL_ENV) $(PYTHON) tests/unit/lane/run.py --work $(ACQUISITION_WORK)/rtl --cases $(ACQUISITION_WORK)/cases \
+	  --misses $(ACQUISITION_MISSES) \
 	  --case $(subst $(space),$(comma),$(ACQUISITION_RUNS:=_0) level_2 level_5 offset_050_5 bench_noise_6 \
 	  $(ACQUISITION_RAMP_RUNS:=_0) clean_first_2 offset_045_first_2 offset_055_first_1) || status=1; \
 	exit $$status

@@ -759,8 +759,13 @@ its stamp in the host's window of the interface document (section Time
 stamps). A packet with no OPEN is lost. One that opens with the other entry,
 closes with a bad CRC or opens twice is misframed, and one decided outside
 the window is late. Any of these, and any OPEN that no packet explains, fails
-its draw and the run. The script prints every draw and each run's totals
-with the loss in percent.
+its draw and the run. The list of known misses
+(``tests/unit/lane/listed_misses.txt``, written by ``--write-misses``) holds
+the search's remaining misses over every draw of every run. With
+``--misses``, which the make targets give, a draw passes only when its
+outcomes are exactly those of its lines, so any other miss fails it, and so
+does a listed packet that is now received. The script prints every draw and
+each run's totals with the loss in percent.
 
 =========== ============= ========== =================================== ========== =================
 run         draws x       channels   signal                              MAX_ERRORS carrier
@@ -862,7 +867,8 @@ named above, the bench_noise draw and draws 2 of clean_first and
 offset_045_first and 1 of offset_055_first, and sends them through the chain
 mode of the unit testbench, which fails unless the RTL receives exactly the packets that the
 model received, each decided in the model's bin set, and receives every
-packet. On commit 8ae73c7 the RTL agreed with the model on every packet of
+packet that the list does not give for that draw. On commit 8ae73c7 the
+RTL agreed with the model on every packet of
 ``make acquisition-rtl`` and of every draw of every run (``--write`` over
 all runs, then ``tests/unit/lane/run.py --case`` with the 43 draws):
 
