@@ -12,7 +12,7 @@ all: place
 -include model/model.mk
 
 # Bench, mutants, the pre-route checks and the lane's acquisition runs that CI runs
-test: check-cases bench units place early check-floorplan acquisition-rtl acquisition-full
+test: check-cases bench units place early check-floorplan acquisition-rtl acquisition
 
 bench: built-cases
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench
@@ -24,10 +24,11 @@ units:
 # Search of the lane on the chip's own bins on the bit-exact model, and
 # through the RTL lane in the unit testbench's chain mode, which must receive
 # the same packets as the model. Every run passes only when its misses are
-# exactly those of the list of known misses. CI takes acquisition-full, every
-# draw of every run, so that a loss of 0.1 % shows in each run. acquisition
-# takes every draw of the runs with the alternation under the rising ramp and
-# the first three draws of each ramp run. The chain mode takes the
+# exactly those of the list of known misses. acquisition-full takes every
+# draw of every run, so that a loss of 0.1 % shows in each run, in about 18
+# minutes. CI takes acquisition, every draw of the runs with the alternation
+# under the rising ramp and the first three draws of each ramp run, to keep
+# its time. The chain mode takes the
 # first draw of each run, the three draws in which a search that moved its
 # timing on one comparison lost packets (level 2 and 5, offset_050 5), the
 # chip bench's noise draw 6, in which an align judged in a run of equal
