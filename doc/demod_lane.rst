@@ -840,51 +840,62 @@ offset_055_first       first    8 x 400       as offset_055                     
 offset_050_carrier     carrier  8 x 400       as offset_050                           random
 ====================== ======== ============= ======================================= ============================
 
-The figures below are those of ``make acquisition`` on commit 8ae73c7,
-whose lane holds the estimate from the lock and judges the align at three
-alternating decisions. It receives every packet, so the runs pass.
+The figures below are those of ``make acquisition-full`` on commit
+9135421, whose lane is that of commit 1b538e7. Every run with the
+alternation receives every packet. The ramp runs lose 12 of 64,640, which
+are the listed misses, so every run passes against the list.
 
-=========== ======== ======== ========= ===== =========== ============= ==========
-run         packets  lost     misframed late  unexplained draws failed  deciding
-                                                                        sample
-=========== ======== ======== ========= ===== =========== ============= ==========
-clean       6,080    0        0         0     0           0 of 8        84 to 119
-level       6,048    0        0         0     0           0 of 8        82 to 126
-offset_045  1,200    0        0         0     0           0 of 6        85 to 120
-offset_050  1,200    0        0         0     0           0 of 6        87 to 120
-offset_055  1,200    0        0         0     0           0 of 6        88 to 119
-drift       800      0        0         0     0           0 of 4        86 to 121
-follow      1,600    0        0         0     0           0 of 4        88 to 119
-bench_noise 3,000    0        0         0     0           0 of 1        86 to 126
-=========== ======== ======== ========= ===== =========== ============= ==========
+====================== ======== ==== ========= ==== =========== ====== ==========
+run                    packets  lost misframed late unexplained listed deciding
+                                                                       sample
+====================== ======== ==== ========= ==== =========== ====== ==========
+clean                  6,080    0    0         0    0           0      84 to 119
+level                  6,048    0    0         0    0           0      81 to 126
+offset_045             1,200    0    0         0    0           0      85 to 120
+offset_050             1,200    0    0         0    0           0      88 to 120
+offset_055             1,200    0    0         0    0           0      89 to 120
+drift                  800      0    0         0    0           0      87 to 120
+follow                 1,600    0    0         0    0           0      87 to 119
+bench_noise            3,000    0    0         0    0           0      86 to 126
+level_first_f678e97c   2,880    0    0         0    0           0      78 to 128
+level_first_5db330b7   2,880    1    0         0    0           1      84 to 124
+level_first_c83dbb77   2,880    1    0         0    0           1      83 to 125
+level_first_c90af0c8   2,880    0    0         0    0           0      82 to 129
+level_first_d2283cdf   2,880    0    0         0    0           0      76 to 124
+level_first_pair       5,760    0    0         0    0           0      81 to 126
+level_first            5,760    1    0         0    0           1      79 to 125
+level_carrier_f678e97c 2,880    0    0         0    0           0      77 to 128
+level_carrier_c83dbb77 11,520   2    0         0    0           2      81 to 126
+clean_first            5,760    0    0         0    0           0      85 to 120
+clean_carrier          5,760    0    0         0    0           0      84 to 121
+offset_045_first       3,200    4    0         0    0           4      84 to 120
+offset_050_first       3,200    1    0         0    0           1      87 to 120
+offset_055_first       3,200    2    0         0    0           2      86 to 120
+offset_050_carrier     3,200    0    0         0    0           0      86 to 119
+====================== ======== ==== ========= ==== =========== ====== ==========
 
-Draws 2 and 5 of the level run and draw 5 of the offset_050 run each lost a
-packet to a search that moved its timing on one comparison and took any
-symbol without its weak bins as a signal (run record search 1). The
-bench_noise run lost packet 1326 to an align judged at a fixed symbol of the
-lock, which fell on two equal address bits (run record search 2).
+The lost packets got no lock before the address (Symbol timing, and run
+record search 4).
 
 ``make acquisition`` takes every draw of the runs with the alternation and
 the first three draws of each ramp run, and ``make acquisition-full`` every
 draw of every run. ``--write DIR`` writes every draw as a bench case
 (``DIR/RUN_DRAW``), and ``--draws N`` and ``--draw LIST`` choose the draws.
-``make acquisition-rtl`` writes the first draw of every run, the three draws
-named above, the bench_noise draw and draws 2 of clean_first and
-offset_045_first and 1 of offset_055_first, and sends them through the chain
-mode of the unit testbench, which fails unless the RTL receives exactly the packets that the
-model received, each decided in the model's bin set, and receives every
-packet that the list does not give for that draw. On commit 8ae73c7 the
-RTL agreed with the model on every packet of
-``make acquisition-rtl`` and of every draw of every run (``--write`` over
-all runs, then ``tests/unit/lane/run.py --case`` with the 43 draws):
+``make acquisition-rtl`` writes the first draw of every run, draws 2 and 5
+of the level run, draw 5 of offset_050, the bench_noise draw, draws 2 of
+clean_first and offset_045_first and draw 1 of offset_055_first, and sends
+them through the chain mode of the unit testbench, which fails unless the
+RTL receives exactly the packets that the model received, each decided in
+the model's bin set, and receives every packet that the list does not give
+for that draw. On commit 9135421 the RTL agreed with the model on every
+packet:
 
-=============================== ======== ============= ========== =========
-cases                           packets  received by   lost by    lost by
-                                         RTL and model both       one alone
-=============================== ======== ============= ========== =========
-``make acquisition-rtl``        7,428    7,428         0          0
-every draw of every run         21,128   21,128        0          0
-=============================== ======== ============= ========== =========
+========================================= ======== ============= ========== =========
+cases                                     packets  received by   lost by    lost by
+                                                   RTL and model both       one alone
+========================================= ======== ============= ========== =========
+the 29 draws of ``make acquisition-rtl``  18,468   18,466        2          0
+========================================= ======== ============= ========== =========
 
 Not covered yet: signals near sensitivity, interference from other packets
 on the same channel, rate errors of the other sign, modulation indices other
