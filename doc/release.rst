@@ -52,12 +52,9 @@ The workload case no longer sends a tone extension on RF channels 0, 12 and
 39, since a PDU there has no CP bit. Its 40 packets then carry 37 tone
 extensions.
 
-Release 1.2 is not signed off. Sign-off run 16 of the chip of routing run
-12 ended in SIGNOFF OPEN on the two latency goals alone, but that chip was
-laid out before the last row's mends and loses or misframes packets that
-this tree's RTL receives (run records search 2 and level 1). Routing run 13
-lays out the RTL of this tree. The README gives what has run and what is
-open.
+Release 1.2 is not signed off. Routing run 14 lays out the RTL of this
+tree, and its sign-off run is open. The README gives what has run and what
+is open.
 
 Release 1.1
 -----------
