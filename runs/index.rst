@@ -582,3 +582,12 @@ wrote. A '-' marks a figure that the run did not reach or did not measure.
      - -
      - -
      - -
+   * - search_5
+     - the 12 remaining misses of the acquisition runs traced on the model, nine refused the lock one timing move short and three found too late; a candidate mend of the model alone (runs/search_5.patch), not in this tree's model or RTL, loses 1 of 85,768 and none of 64,640 fresh ramp-run packets
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
