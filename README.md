@@ -45,7 +45,10 @@ What is open:
   under its ramp get no lock before the address and are lost, seven of
   them 150 kHz off and five at the model document's level. They are listed
   in `tests/unit/lane/listed_misses.txt`, and the runs fail on any other
-  outcome.
+  outcome. A candidate mend of the model alone, in which the lock takes the
+  search's pending timing move with it, loses 1 of the 85,768 ([run record
+  search 5](runs/search_5.rst)). It is not in this tree's model or RTL,
+  and would need the RTL and a new layout.
 
 ## Targets and measured results
 
