@@ -116,6 +116,8 @@ ECO_FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 # put its diode there. Each round of antenna repair reroutes the chip.
 ECO_DIODE_ROOM_UM = 1.44
 ECO_ANTENNA_ROUNDS = 5
+# Rounds of diodes beside the gates that those rounds leave over the limit
+ECO_ANTENNA_FIX_ROUNDS = 3
 # Chip modes whose hold checks are repaired after the flow's constraints
 ECO_MODES = shift capture
 # Pinned, since the router's result depends on the thread count
@@ -135,7 +137,7 @@ ECO_OPENROAD = openroad -no_init -exit $(CURDIR)/flow/eco.tcl
 # failure stops the build.
 .PHONY: eco
 eco: $(ECO_ODB)
-$(ECO_ODB): $(BASE_FINAL_ODB) flow/eco.tcl $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST)
+$(ECO_ODB): $(BASE_FINAL_ODB) flow/eco.tcl flow/eco_antennas.tcl $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST)
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
 	rm -f $(ECO_REPORTS)/eco_refused.txt $(ECO_RESULTS)/eco.odb
 	set -o pipefail; $(ECO_RUN) ECO_STEP=repair ECO_INPUT_ODB=$(ECO_INPUT) ECO_OUTPUT_ODB=$(ECO_RESULTS)/eco_placed.odb \
@@ -155,6 +157,9 @@ $(ECO_ODB): $(BASE_FINAL_ODB) flow/eco.tcl $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST)
 	  || $(call eco_refused,judge_estimate)
 	test -e $(ECO_REPORTS)/eco_refused.txt || { set -o pipefail; $(ECO_RUN) ECO_STEP=route ECO_INPUT_ODB=$(ECO_RESULTS)/eco_placed.odb ECO_OUTPUT_ODB=$(ECO_RESULTS)/eco.odb \
 	  $(ECO_OPENROAD) 2>&1 | tee $(ECO_REPORTS)/eco_route.log > /dev/null; }
+	test -e $(ECO_REPORTS)/eco_refused.txt || { set -o pipefail; $(ECO_RUN) ECO_ANTENNA_FIX_ROUNDS=$(ECO_ANTENNA_FIX_ROUNDS) \
+	  ECO_INPUT_ODB=$(ECO_RESULTS)/eco.odb ECO_OUTPUT_ODB=$(ECO_RESULTS)/eco.odb \
+	  openroad -no_init -exit $(CURDIR)/flow/eco_antennas.tcl 2>&1 | tee $(ECO_REPORTS)/eco_antennas_fix.log > /dev/null; }
 	test -e $(ECO_REPORTS)/eco_refused.txt || { set -o pipefail; pids=; for corner in slow fast; do \
 	  ( $(ECO_RUN) ECO_THREADS=2 ECO_STEP=check ECO_CHECK_CORNER=$$corner ECO_CHECK_ODB=$(ECO_RESULTS)/eco.odb \
 	      ECO_CHECK_SPEF=$(ECO_REPORTS)/eco_$$corner.spef ECO_CHECK_ANTENNAS=1 \
