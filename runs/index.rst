@@ -591,3 +591,12 @@ wrote. A '-' marks a figure that the run did not reach or did not measure.
      - -
      - -
      - -
+   * - route_14
+     - release 1.2 with the carrier-gated search: no overflow, detailed route to no violation, the ECO met setup on its extraction and its new antenna step left no antenna
+     - +0.120 (global route); -0.373 on the routed base's extraction, +0.076 after the ECO
+     - 0
+     - +0.092 (fast, global route); +0.089 (fast, after the ECO)
+     - 0
+     - 0
+     - -
+     - 71,029 (synthesis)

@@ -8,7 +8,7 @@ time stamp, its CRC result and the IQ pairs of its constant tone extension.
 The core runs at 144 MHz with 12 kit SRAMs inside a 64-pad ring. The
 documents start at [doc/index.rst](doc/index.rst).
 
-![routed chip](runs/route_12.png)
+![routed chip](runs/route_14.png)
 
 ## Status
 
@@ -22,9 +22,9 @@ commit 1b538e7, whose RTL and model this tree has, from the lane's
 acquisition runs of commit 9135421 and from the draws at the pads of run
 record search 3.
 
-Routing run 14 lays out this RTL. It has not been signed off at this
-commit, so the table's layout rows are open. The picture is that of
-routing run 12, an earlier chip.
+Routing run 14 ([record](runs/route_14.rst)) lays out this RTL, and the
+picture is its chip after the ECO. It has not been signed off at this
+commit, so the table's layout rows are open.
 
 What is closed: the RTL and the bit-exact model with their unit benches,
 the lane's acquisition runs against their list of known misses, the chip
