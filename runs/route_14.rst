@@ -118,6 +118,10 @@ On the ECO's extraction after the antenna step, the judge took the ECO:
    [INFO FLW-0149] all slow antenna:  (1) to  (0), better
    [INFO FLW-0151] 12 classes better and none worse.
 
+The ECO's report and GDS, the clock report, the seal ring and fill followed,
+and ``make final`` ended at 21:51 without an error. Sign-off run 17 reads
+this chip.
+
 The picture (``runs/route_14.png``) is the chip after the ECO and its
 antenna step, drawn by ``flow/image.py`` from the ECO's ``6_final.def``
 (``make -f flow/flow.mk routed-image``).
