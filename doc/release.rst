@@ -53,8 +53,10 @@ The workload case no longer sends a tone extension on RF channels 0, 12 and
 extensions.
 
 Release 1.2 is not signed off. Routing run 14 lays out the RTL of this
-tree, and its sign-off run is open. The README gives what has run and what
-is open.
+tree, and sign-off run 17 of its chip ended in SIGNOFF FAIL on the clocks
+check alone (two clock pins of the packet buffer over the clock-pin slew at
+the typical corner), with the latency spread pending. The README gives what
+has run and what is open.
 
 Release 1.1
 -----------

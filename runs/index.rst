@@ -600,3 +600,12 @@ wrote. A '-' marks a figure that the run did not reach or did not measure.
      - 0
      - -
      - 71,029 (synthesis)
+   * - signoff_17
+     - sign-off of routing run 14's chip, FAIL on clocks alone (clock-pin slew at typical 282 and 210 ps on two packet-buffer registers against 150), the latency spread pending, DRC and LVS clean
+     - +0.076 (func, slow)
+     - 0
+     - +0.089 (fast)
+     - -
+     - 0
+     - 1,814,743
+     - 70,997 (synthesis)

@@ -23,19 +23,29 @@ acquisition runs of commit 9135421 and from the draws at the pads of run
 record search 3.
 
 Routing run 14 ([record](runs/route_14.rst)) lays out this RTL, and the
-picture is its chip after the ECO. It has not been signed off at this
-commit, so the table's layout rows are open.
+picture is its chip after the ECO. Sign-off run 17
+([record](runs/signoff_17.rst)) of that chip ended in SIGNOFF FAIL on one
+check, clocks: two clock pins of the packet buffer reach 282 and 210 ps of
+slew at the typical corner against 150. Every other check passed, DRC and
+LVS among them, but for the latency spread, which is pending. The table's
+layout rows come from that run, made at commit 767b41d, whose design files
+this tree has, and from the project's checks after it.
 
 What is closed: the RTL and the bit-exact model with their unit benches,
 the lane's acquisition runs against their list of known misses, the chip
 bench with its receiver runs, coverage and mutants, the test constraints
-of `scan_en` and the reset pads, and the draws at the pads.
+of `scan_en` and the reset pads, the draws at the pads, and every check of
+sign-off run 17 but clocks and the pending latency spread.
 
 What is open:
 
-- The layout of routing run 14 and its sign-off run. The sign-off cannot
-  end in SIGNOFF PASS while the latency spread misses. The stamp lies
-  anywhere in a window of 109 cycles, so its spread can reach 109 cycles
+- The clock-pin slew of sign-off run 17. The clock tree hung the registers
+  `u_core/u_buffer/update_page[0]` and `[1]` on level-8 buffers of the
+  register tree about 760 um away, and no stage after it moved them. An
+  ECO step on the routed chip that buffers such pins, and a new sign-off
+  run, are still to be made.
+- The sign-off cannot end in SIGNOFF PASS while the latency spread
+  misses. The stamp lies anywhere in a window of 109 cycles, so its spread can reach 109 cycles
   against the specification's one (`signoff/pending` gives the bound and
   the measured figure). The 300-cycle latency passes on the bench (297 at
   most) and at the pads (300 at most), but the same window lets any packet
@@ -64,15 +74,16 @@ What is open:
 | lane RTL against the model | same packets | equal on 29 draws (18,468 packets, 2 lost by both) | `make acquisition-rtl`, commit 9135421 |
 | mutants caught | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | bench of commit 1b538e7 |
 | coverage | 90% of lines and branches | lines 99.33%, branches 99.09% | bench of commit 1b538e7 |
-| planned size | 32,000 cells (ceiling 64,000) | open (sign-off of routing run 14) | |
-| outline (goal) | die at most 7,479,000 um2 | 2700 x 2770 um (floorplan) | floorplan document |
-| equivalence, gate-level bench, structure, crossings, constraints, clocks | pass | open (sign-off of routing run 14) | |
-| setup, recovery and hold in every mode and corner | slack at least 0 | open (sign-off of routing run 14) | |
-| slew, load, fanout, port skew, clock-pin slew | Liberty's, fanout 8, 1.2 ns, 150 ps | open (sign-off of routing run 14) | |
-| routing, antenna, grid, macros, DRC, LVS | clean | open (sign-off of routing run 14) | |
-| static IR drop at peak | 1.6% | open (sign-off of routing run 14) | |
-| drop and current density at 1.25 times peak | 24 mV a rail, 70% of the LEF limit | open (`make power` after that sign-off) | |
-| scan shift, four-state reset, memory BIST on the routed netlist, pinout, views | pass | open (`make signoff-checks` after that sign-off) | |
+| planned size | 32,000 cells (ceiling 64,000) | 70,997 synthesised | sign-off run 17 |
+| outline (goal) | die at most 7,479,000 um2 | 2700 x 2770 um | sign-off run 17 |
+| equivalence, gate-level bench, structure, crossings, constraints | pass | pass (gate-level bench 24 of 24) | sign-off run 17 |
+| clock tree, port skew, clock-pin slew at typical | a built tree, port registers near the mean, 150 ps | FAIL: 282 ps at `u_core/u_buffer/update_page[1]` and 210 ps at `[0]` in every mode; the tree and port skew pass | sign-off run 17 |
+| setup, recovery and hold in every mode and corner | slack at least 0 | setup +0.076 ns at slow (func, bist), hold +0.089 ns at fast | sign-off run 17 |
+| slew, load, fanout | Liberty's, fanout 8 | pass, electrical 37 of 37 | sign-off run 17 |
+| routing, antenna, grid, macros, DRC, LVS | clean | pass (DRC with the kit's 863 rules, no marker; LVS 24 of 24) | sign-off run 17 |
+| static IR drop at peak | 1.6% | VDD 0.637% (7.6 mV), VSS 0.651% (7.8 mV), 209.3 mW on the workload | sign-off run 17 |
+| drop and current density at 1.25 times peak | 24 mV a rail, 70% of the LEF limit | VDD 9.54 mV, VSS 9.49 mV; current density at most 58.8% of that bar (a VSS Metal1 rail) | `make power` after sign-off run 17 |
+| scan shift, four-state reset, memory BIST on the routed netlist, pinout, views | pass | pass: 8 chains, reset, all twelve macros clean with a stuck cell in L1B found alone, 64 pads; views built | `make signoff-checks` after sign-off run 17 |
 
 Earlier releases are described in the release notes. Release 1.0 (commit
 3786c87) passed sign-off run 10. Release 1.1 (per-entry access-address
