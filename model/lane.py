@@ -103,7 +103,8 @@ class Slot:
 
         # Timing moves from the energies before this sample. Search keeps the
         # largest energy at phase 0 or 1 by comparing opposite phases, and once
-        # locked it moves only to bring the largest energy from phase 1 to 0.
+        # locked it moves only to bring the largest energy from phase 1 to 0,
+        # or to make the move that the search had pending at the lock.
         # Search moves at phase 0 only on the votes of phases 2 and 3.
         energy = self.energy
         centre_read = phase == 0 and state != TONE and lock == 0
@@ -111,7 +112,7 @@ class Slot:
         earlier_lead = energy[3] > energy[1] + SEARCH_MARGIN
         if search and lock != 0:
             later = phase == 0 and votes & 1 != 0
-            earlier = False
+            earlier = phase == 0 and votes & 2 != 0
         elif search:
             later = centre_read and later_lead and votes & 1 != 0
             earlier = centre_read and not later and earlier_lead and votes & 2 != 0
@@ -142,6 +143,7 @@ class Slot:
         # three alternating ones, on the comparison read at phase 1.
         step = 0
         aligning = False
+        lock_move = 0
         newest = (self.history >> 31) & 1
         alternating = decided != newest and newest != (self.history >> 30) & 1
         if strobe and search:
@@ -166,16 +168,17 @@ class Slot:
             else:
                 # The pair moves the estimate where it measures a carrier
                 # within STEP_REACH and its totals differ by STEP_CHANGE or
-                # more, or by less for a second decision in a row, as on the
-                # alternating preamble half a symbol off. Equal bits, such as
-                # a ramp that holds the first bit, then leave it alone.
+                # more, or by less for a second decision in a row or right
+                # after a transition, as on the alternating preamble half a
+                # symbol off. A lone small change ahead of any transition, such
+                # as a ramp that holds the first bit, leaves it alone.
                 small_before = count >> 2
                 count &= 3
                 small = abs(total - previous) < STEP_CHANGE
                 reach = abs(self.offset + 2 * pair) <= STEP_REACH
                 if noise or not signal:
                     step = -self.offset
-                elif reach and (not small or small_before):
+                elif reach and (not small or small_before or count != 0):
                     step = pair
                 # A transition whose pair is beyond SETTLE_PAIR starts the
                 # count again, so that a lock needs the estimate settled over
@@ -184,14 +187,27 @@ class Slot:
                     count = min(count + 1, 3) if abs(pair) <= SETTLE_PAIR else 1
                 else:
                     count = 0
-                centred = (energy[0] < LOCK_ENERGY and energy[2] <= energy[0] + SEARCH_MARGIN
-                           and energy[3] <= energy[1] + SEARCH_MARGIN
-                           and energy[0] + energy[1] >= energy[2] + energy[3] + LOCK_CONTRAST
+                # Where the search has a move pending for the next phase 0,
+                # the lock judges the energies as that move rotates them and
+                # makes the move itself, since the third transition is often
+                # the preamble's last one
+                if later_lead:
+                    moved_energy = energy[1:] + energy[:1]
+                elif earlier_lead:
+                    moved_energy = energy[3:] + energy[:3]
+                else:
+                    moved_energy = energy
+                centred = (moved_energy[0] < LOCK_ENERGY
+                           and moved_energy[2] <= moved_energy[0] + SEARCH_MARGIN
+                           and moved_energy[3] <= moved_energy[1] + SEARCH_MARGIN
+                           and moved_energy[0] + moved_energy[1]
+                           >= moved_energy[2] + moved_energy[3] + LOCK_CONTRAST
                            and ones_magnitude(total, 11) <= LOCK_TOTAL
                            and ones_magnitude(previous, 11) <= LOCK_TOTAL)
                 if count >= LOCK_TRANSITIONS and centred and abs(pair) <= LOCK_PAIR:
                     lock = 1
                     count = 0
+                    lock_move = 1 if later_lead else 2 if earlier_lead else 0
                 elif signal and small:
                     count |= 4
             self.whitening = 0
@@ -199,13 +215,14 @@ class Slot:
 
         # Votes for the next phase 0, cleared there. The later vote is cast at
         # phase 2 and the earlier one at phase 3, where the compared energies
-        # differ in age the other way from phase 0. While locked, phase 1
+        # differ in age the other way from phase 0. The lock's own strobe keeps
+        # the search's pending move in the votes, and while locked, phase 1
         # keeps the align's comparison in the earlier vote. The symbol's weak
         # bins are gathered from phase 3 on, and the strobe keeps the result
         # for the next symbol.
         if search:
             if phase == 2 and lock != 0:
-                votes = int(aligning)
+                votes = int(aligning) | lock_move
             elif phase == 1 and lock != 0:
                 votes = int(energy[1] > energy[0] + ALIGN_MARGIN) << 1
             elif phase == 2:

@@ -422,7 +422,8 @@ module demod_lane #(
   // of the recurrence that applies them, because the rotation they select
   // fans out to every energy bit. Search compares opposite phases, which
   // keeps the largest energy at phase 0 or 1, and holds the timing while it
-  // is locked to a preamble but for the one align move.
+  // is locked to a preamble but for the move that was pending at the lock
+  // and the one align move.
   // Search moves at phase 0 only where the same comparison voted for it at
   // phase 2 (later) or 3 (earlier). The compared energies differ in age the
   // other way there, so energies that are still rising or falling move
@@ -453,10 +454,32 @@ module demod_lane #(
   assign earlier_lead = 8'(read_context.energy[3]) > 8'(read_context.energy[1]) + SEARCH_MARGIN;
   assign align_lead = 8'(read_context.energy[1]) > 8'(read_context.energy[0]) + ALIGN_MARGIN;
 
+  // Energies of the lock's test, as the search's pending timing move will
+  // rotate them at the next phase 0. The lock makes that move itself, since
+  // its third transition is often the preamble's last one.
+  logic [3:0][6:0] moved_energy;
+  logic            energy_centred;
+
+  always_comb begin
+    if (later_lead) begin
+      moved_energy = {read_context.energy[0], read_context.energy[3], read_context.energy[2], read_context.energy[1]};
+    end else if (earlier_lead) begin
+      moved_energy = {read_context.energy[2], read_context.energy[1], read_context.energy[0], read_context.energy[3]};
+    end else begin
+      moved_energy = read_context.energy;
+    end
+  end
+
+  assign energy_centred = moved_energy[0] < LOCK_ENERGY
+                          && 8'(moved_energy[2]) <= 8'(moved_energy[0]) + SEARCH_MARGIN
+                          && 8'(moved_energy[3]) <= 8'(moved_energy[1]) + SEARCH_MARGIN
+                          && 9'(moved_energy[0]) + 9'(moved_energy[1])
+                             >= 9'(moved_energy[2]) + 9'(moved_energy[3]) + LOCK_CONTRAST;
+
   always_comb begin
     if (read_locked) begin
       read_later = read_context.sample_phase == 2'd0 && read_votes[0];
-      read_earlier = 1'b0;
+      read_earlier = read_context.sample_phase == 2'd0 && read_votes[1];
     end else if (read_search) begin
       read_later = read_centre && later_lead && read_votes[0];
       read_earlier = read_centre && !read_later && earlier_lead && read_votes[1];
@@ -473,6 +496,7 @@ module demod_lane #(
   logic               stage1_later_lead;
   logic               stage1_earlier_lead;
   logic               stage1_align_lead;
+  logic               stage1_energy_centred;
   logic signed [9:0]  stage1_frequency;
   logic signed [10:0] stage1_total;
   logic [9:0]         stage1_angle;
@@ -496,6 +520,7 @@ module demod_lane #(
       stage1_later_lead <= later_lead;
       stage1_earlier_lead <= earlier_lead;
       stage1_align_lead <= align_lead;
+      stage1_energy_centred <= energy_centred;
       stage1_frequency <= frequency;
       stage1_total <= symbol_total;
       stage1_angle <= phase_angle;
@@ -579,12 +604,19 @@ module demod_lane #(
   // holds, since the totals of an address pair carry different intersymbol
   // interference and do not measure the offset. The kept total is corrected
   // by the estimate's move, so that every pair measures one estimate.
+  // A step needs the new estimate within STEP_REACH and the two totals
+  // apart by STEP_CHANGE or more. A smaller change steps only as the second
+  // decision in a row or right after a transition, as on a preamble seen
+  // half a symbol off, so that a ramp that holds the first bit's frequency
+  // moves nothing.
   // Search keeps the kept total in CRC bits 10:0, its transitions in bits
   // 12:11, a small change of the total in bit 13, its lock count in bits
   // 19:14, its timing votes in bits 21:20 and its weak-bin flags in bits
   // 23:22, and writes the whitening field to zero, so a nonzero whitening
   // marks the first visit after a packet. While locked, bit 11 marks the
   // align as judged and bit 21 keeps the align's comparison from phase 1.
+  // The lock's own strobe keeps the search's pending timing move in the
+  // votes (later in bit 20, earlier in bit 21) for the next phase 0.
   logic               fresh;
   logic               alternating;
   logic               judged;
@@ -637,11 +669,7 @@ module demod_lane #(
   assign step_measure = 14'(signed'(current.offset)) + 14'(pair_total) + 14'(pair_total);
   assign step_reach = step_measure <= STEP_REACH && step_measure >= -STEP_REACH;
   assign pair_near = pair_total <= SETTLE_PAIR && pair_total >= -SETTLE_PAIR;
-  assign settled = current.energy[0] < LOCK_ENERGY
-                   && 8'(current.energy[2]) <= 8'(current.energy[0]) + SEARCH_MARGIN
-                   && 8'(current.energy[3]) <= 8'(current.energy[1]) + SEARCH_MARGIN
-                   && 9'(current.energy[0]) + 9'(current.energy[1])
-                      >= 9'(current.energy[2]) + 9'(current.energy[3]) + LOCK_CONTRAST
+  assign settled = stage1_energy_centred
                    && pair_total <= LOCK_PAIR && pair_total >= -LOCK_PAIR
                    && total_magnitude <= LOCK_TOTAL && previous_magnitude <= LOCK_TOTAL;
 
@@ -660,7 +688,7 @@ module demod_lane #(
     end else begin
       if (noise || !signal) begin
         offset_step = -12'(signed'(current.offset));
-      end else if (step_reach && (!small_change || small_before)) begin
+      end else if (step_reach && (!small_change || small_before || transitions != 2'd0)) begin
         offset_step = pair_total;
       end
       next_small = signal && small_change;
@@ -696,7 +724,9 @@ module demod_lane #(
 
   always_comb begin
     next_votes = votes;
-    if (strobe && next_lock_count != 6'd0) begin
+    if (strobe && next_lock_count != 6'd0 && lock_count == 6'd0) begin
+      next_votes = {!stage1_later_lead && stage1_earlier_lead, stage1_later_lead};
+    end else if (strobe && next_lock_count != 6'd0) begin
       next_votes = {1'b0, judging && votes[1]};
     end else if (current.sample_phase == 2'd1 && lock_count != 6'd0) begin
       next_votes = {stage1_align_lead, 1'b0};
