@@ -23,12 +23,13 @@ units:
 
 # Search of the lane on the chip's own bins on the bit-exact model, and
 # through the RTL lane in the unit testbench's chain mode, which must receive
-# the same packets as the model. Every run passes only when its misses are
-# exactly those of the list of known misses. acquisition-full takes every
-# draw of every run, so that a loss of 0.1 % shows in each run, in about 18
-# minutes. CI takes acquisition, every draw of the runs with the alternation
-# under the rising ramp and the first three draws of each ramp run, to keep
-# its time. The chain mode takes the
+# the same packets as the model. Every packet is judged. A draw fails on any
+# packet that is lost, misframed or late, and on any OPEN that no packet
+# explains, and prints each of them. CI takes acquisition and acquisition-rtl.
+# acquisition takes every draw of the runs with the alternation under the
+# rising ramp and the first three draws of each ramp run, to keep CI's time.
+# acquisition-full takes every draw of every run, so that a loss of 0.1 %
+# shows in each run, and runs outside CI. The chain mode takes the
 # first draw of each run, the three draws in which a search that moved its
 # timing on one comparison lost packets (level 2 and 5, offset_050 5), the
 # chip bench's noise draw 6, in which an align judged in a run of equal
@@ -39,12 +40,11 @@ ACQUISITION_JOBS ?= 4
 ACQUISITION_RUNS := clean level offset_045 offset_050 offset_055 drift follow
 ACQUISITION_RAMP_RUNS := level_first_f678e97c level_first_5db330b7 level_first_c83dbb77 level_first_c90af0c8 \
   level_first_d2283cdf level_first_pair level_first level_carrier_f678e97c level_carrier_c83dbb77 \
-  clean_first clean_carrier offset_045_first offset_050_first offset_055_first offset_050_carrier
+  clean_first clean_carrier offset_045_first offset_050_first offset_055_first offset_045_carrier \
+  offset_050_carrier offset_055_carrier
 ACQUISITION_RAMP_DRAWS ?= 3
 ACQUISITION_WORK := $(BUILD)/lane/acquisition
-ACQUISITION_MISSES := tests/unit/lane/listed_misses.txt
-ACQUISITION := $(MODEL_ENV) $(PYTHON) tests/unit/lane/acquisition.py --jobs $(ACQUISITION_JOBS) --work $(ACQUISITION_WORK) \
-  --misses $(ACQUISITION_MISSES)
+ACQUISITION := $(MODEL_ENV) $(PYTHON) tests/unit/lane/acquisition.py --jobs $(ACQUISITION_JOBS) --work $(ACQUISITION_WORK)
 empty :=
 comma := ,
 space := $(empty) $(empty)
@@ -70,7 +70,6 @@ acquisition-rtl:
 	$(ACQUISITION) --draw 2 --write $(ACQUISITION_WORK)/cases clean_first offset_045_first || status=1; \
 	$(ACQUISITION) --draw 1 --write $(ACQUISITION_WORK)/cases offset_055_first || status=1; \
 	$(MODEL_ENV) $(PYTHON) tests/unit/lane/run.py --work $(ACQUISITION_WORK)/rtl --cases $(ACQUISITION_WORK)/cases \
-	  --misses $(ACQUISITION_MISSES) \
 	  --case $(subst $(space),$(comma),$(ACQUISITION_RUNS:=_0) level_2 level_5 offset_050_5 bench_noise_6 \
 	  $(ACQUISITION_RAMP_RUNS:=_0) clean_first_2 offset_045_first_2 offset_055_first_1) || status=1; \
 	exit $$status

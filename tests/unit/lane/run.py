@@ -294,13 +294,8 @@ def disturbed(packet, gap):
     return begin <= gap[1] and end >= gap[0]
 
 
-def check_chain(expect, log_lines, listed=None, matched=None):
-    """Events of one lane against its case, and the received set against the model's.
-
-    listed gives the case's known misses by channel and completing sample. A
-    packet that neither the RTL nor the model receives passes only when it is
-    listed, and its key goes into matched.
-    """
+def check_chain(expect, log_lines):
+    """Events of one lane against its case, and the received set against the model's."""
     failures, first_cycle, events, idle_changes = read_events(log_lines)
     closes = []
     starts = expect["frame_starts"]
@@ -398,11 +393,11 @@ def check_chain(expect, log_lines, listed=None, matched=None):
     if expect["gap"] is not None:
         check_stops([{"last_bin": expect["gap_last_bin"], "resume": expect["gap_resume"]}],
                     idle_changes, closes, failures, figures)
+    for own in packet_failures.values():
+        failures += own
 
     # Received set against the bit-exact lane model's, where the case gives it
     model_lost = rtl_lost = both_lost = 0
-    waived = set()
-    listed_names = []
     for index, packet in enumerate(packets):
         if packet["opens"] and not disturbed(packet, expect["gap"]):
             figures["packets"] += 1
@@ -415,28 +410,11 @@ def check_chain(expect, log_lines, listed=None, matched=None):
             elif not model_received:
                 model_lost += 1
             name = f"channel {packet['channel']}: packet completing at sample {packet['completing_sample']}"
-            key = (packet["channel"], packet["completing_sample"])
-            if listed is not None and key in listed:
-                matched.add(key)
-                if rtl_received or model_received:
-                    failures.append(f"{name} listed miss now received; regenerate the list")
-                elif listed[key] == "lost" and index in used:
-                    failures.append(f"{name} listed as lost, opened by the RTL")
-                else:
-                    waived.add(index)
-                    listed_names.append(f"{name} {listed[key]} by the RTL and the model")
-                    continue
             if index not in used:
                 failures.append(f"{name} not received")
             if expect["gap"] is None and rtl_received != model_received:
                 failures.append(f"{name} {'received' if rtl_received else 'not received'} by the RTL "
                                 f"and {'received' if model_received else 'not received'} by the model")
-    for index, own in packet_failures.items():
-        if index not in waived:
-            failures += own
-    if listed is not None:
-        figures["listed"] = len(listed_names)
-        figures["listed_names"] = listed_names
     if expect["gap"] is None:
         figures["lost_by_both"] = both_lost
         figures["lost_by_rtl_alone"] = rtl_lost
@@ -461,23 +439,9 @@ def run_chain(args):
     if not args.no_build:
         build(work, "lane_chain_tb")
     cases = CASES if args.case == "all" else args.case.split(",")
-    misses = {}
-    if args.misses:
-        from acquisition import read_misses
-        misses = read_misses(args.misses)
     verdict = 0
     for case in cases:
         case_stamps = []
-        listed = None
-        matched = set()
-        if args.misses:
-            run, _, number = case.rpartition("_")
-            known = misses.get((run, int(number)), []) if number.isdigit() else []
-            listed = {(miss["channel"], miss["completing"]): miss["outcome"] for miss in known
-                      if miss["outcome"] != "unexplained"}
-            if len(listed) != len(known):
-                print(f"CASE {case} FAIL: the chain mode does not take listed unexplained OPENs")
-                verdict = 1
         for lane in range(3):
             stimulus = os.path.join(work, f"{case}_{lane}.txt")
             expect_file = os.path.join(work, f"{case}_{lane}.json")
@@ -495,10 +459,8 @@ def run_chain(args):
             log_lines = result.stdout.splitlines() + result.stderr.splitlines()
             with open(os.path.join(work, f"{case}_{lane}.log"), "w") as handle:
                 handle.write("\n".join(log_lines) + "\n")
-            failures, figures = check_chain(expect, log_lines, listed, matched)
+            failures, figures = check_chain(expect, log_lines)
             case_stamps += figures.pop("stamps")
-            for name in figures.pop("listed_names", []):
-                print(f"LISTED MISS {case} lane {lane}: {name}")
             if result.returncode != 0:
                 failures.append(f"testbench exit code {result.returncode}")
             summary = " ".join(f"{name}={value}" for name, value in figures.items())
@@ -508,12 +470,6 @@ def run_chain(args):
             if failures:
                 print(f"CASE {case} lane {lane} FAIL ({len(failures)} mismatches)")
                 verdict = 1
-        if listed is not None and set(listed) - matched:
-            for channel, completing in sorted(set(listed) - matched):
-                print(f"MISMATCH listed miss on channel {channel} completing at sample {completing} "
-                      f"is not a packet of the case; regenerate the list")
-            print(f"CASE {case} FAIL")
-            verdict = 1
         if case_stamps:
             print(f"CASE {case} stamps: {len(case_stamps)} packets, {min(case_stamps):.2f} to "
                   f"{max(case_stamps):.2f} samples, spread {(max(case_stamps) - min(case_stamps)) * 1.5:.1f} cycles")
@@ -533,7 +489,6 @@ def main():
     parser.add_argument("--show", type=int, default=20)
     parser.add_argument("--stamps", action="store_true", help="list every stamp's offset")
     parser.add_argument("--gap", type=int, help="frame at which the bins stop for an ADC reset")
-    parser.add_argument("--misses", help="known misses of the acquisition runs, for cases named RUN_DRAW")
     args = parser.parse_args()
     args.work = os.path.abspath(args.work)
     args.cases = os.path.abspath(args.cases)
