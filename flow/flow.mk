@@ -51,10 +51,13 @@ cts: place
 	$(MAKE) --no-print-directory -f flow/flow.mk clock-report CLOCK_REPORT_ODB=$(CTS_ODB) \
 	  CLOCK_REPORT_PARASITICS=placement CLOCK_REPORT_STAGE=4_cts
 
-# Clock latency, skew and lead at the slow and fast corners
+# Clock latency, skew, lead and clock-pin slew at the slow and fast corners,
+# and at the typical one, where sign-off holds clock-pin slew to its bar, on
+# the final database
+CLOCK_REPORT_CORNERS ?= slow fast
 .PHONY: clock-report
 clock-report:
-	for corner in slow fast; do \
+	for corner in $(CLOCK_REPORT_CORNERS); do \
 	  FLOW_HOME=$(FLOW_HOME) CLOCK_REPORT_ODB=$(CLOCK_REPORT_ODB) CLOCK_REPORT_CORNER=$$corner \
 	  CLOCK_REPORT_PARASITICS=$(CLOCK_REPORT_PARASITICS) \
 	  CLOCK_REPORT_OUT=$(FLOW_REPORTS)/$(CLOCK_REPORT_STAGE)_clock_$$corner.rpt \
@@ -192,7 +195,7 @@ final: route
 	$(FLOW_ORFS) final
 	$(MAKE) --no-print-directory -f flow/flow.mk $(ECO_FINAL_GDS)
 	$(MAKE) --no-print-directory -f flow/flow.mk clock-report CLOCK_REPORT_ODB=$(FINAL_ODB) \
-	  CLOCK_REPORT_PARASITICS=extracted CLOCK_REPORT_STAGE=6_final
+	  CLOCK_REPORT_PARASITICS=extracted CLOCK_REPORT_STAGE=6_final CLOCK_REPORT_CORNERS="slow fast typ"
 	$(MAKE) --no-print-directory -f flow/flow.mk seal-fill
 
 # Seal ring from the kit's script, then Activ, GatPoly and core metal fill of

@@ -685,6 +685,14 @@ foreach ports [list $adc_pins $ring_pins] {
   }
 }
 
+# Clock-pin slew (flow/clock_slew.tcl)
+# Every clock pin of the tree is queried at the slow corner on placement
+# parasitics, and each register or macro clock pin over CLOCK_SLEW_BAR_NS
+# moves to a nearer buffer of its own tree or gets a buffer of its own.
+source $::env(PROJECT_ROOT)/flow/clock_slew.tcl
+lassign [clock_slew_mend $::env(CLOCK_SLEW_BAR_NS) $::env(CLOCK_SLEW_REACH_UM)] slew_moved slew_buffered slew_left
+utl::info FLW 204 "Clock-pin slew: $slew_moved pins moved, $slew_buffered buffered, $slew_left still over the bar."
+
 # Setup and hold repair
 # Hold from scan_en is repaired too. Its zero input delay leaves about 6,000
 # scan enable pins up to 2.5 ns short of hold behind the register tree, and

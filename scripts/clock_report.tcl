@@ -13,6 +13,7 @@ set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 array set corner_name {
   slow {sg13g2_stdcell_slow_1p08V_125C sg13g2_io_slow_1p08V_3p0V_125C slow_1p08V_125C}
   fast {sg13g2_stdcell_fast_1p32V_m40C sg13g2_io_fast_1p32V_3p6V_m40C fast_1p32V_m55C}
+  typ {sg13g2_stdcell_typ_1p20V_25C sg13g2_io_typ_1p2V_3p3V_25C typ_1p20V_25C}
 }
 lassign $corner_name($corner) cells pads macros
 
@@ -140,6 +141,29 @@ foreach {check delay} {setup max hold min} {
 }
 sta::with_output_to_variable tns_text { report_tns -digits 3 }
 puts $report [string trim $tns_text]
+
+# Clock-pin slew at this corner, over every input pin of the clock tree
+# (flow/clock_slew.tcl), against sign-off's bar of 150 ps at the typical
+# corner
+source $project/flow/clock_slew.tcl
+set tree_pins [clock_slew_tree_pins]
+set worst_slew 0.0
+set worst_pin ""
+dict for {name kind} $tree_pins {
+  set slew [clock_slew_of $name]
+  if { $slew ne "" && $slew > $worst_slew } {
+    set worst_slew $slew
+    set worst_pin $name
+  }
+}
+set over [clock_slew_over $tree_pins 0.150]
+puts $report [format "clock_tree_pins %d" [dict size $tree_pins]]
+puts $report [format "clock_slew_max_ps %.0f %s" [expr { 1000 * $worst_slew }] $worst_pin]
+puts $report [format "clock_pins_over_150ps %d" [llength $over]]
+foreach item [lrange $over 0 19] {
+  lassign $item name slew kind
+  puts $report [format "over %-60s %s %.0f" $name $kind [expr { 1000 * $slew }]]
+}
 
 # Delay cells, which hold repair adds, and clock buffers in the database
 set block [ord::get_db_block]
