@@ -116,11 +116,6 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 export CTS_SNAPSHOTS = 1
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/post_cts.tcl
-# Clock-pin slew after the tree (flow/clock_slew.tcl): the bar at the slow
-# corner on placement parasitics, below sign-off's 150 ps at the typical
-# corner, and the reach to another buffer of the same tree
-export CLOCK_SLEW_BAR_NS = 0.15
-export CLOCK_SLEW_REACH_UM = 200
 # The first routed chip kept hold misses of 25 and 53 ps, timed one corner
 # at a time, behind a margin of 0.03 ns in the flow's two-corner repair.
 export HOLD_SLACK_MARGIN = 0.1

@@ -685,13 +685,16 @@ foreach ports [list $adc_pins $ring_pins] {
   }
 }
 
-# Clock-pin slew (flow/clock_slew.tcl)
-# Every clock pin of the tree is queried at the slow corner on placement
-# parasitics, and each register or macro clock pin over CLOCK_SLEW_BAR_NS
-# moves to a nearer buffer of its own tree or gets a buffer of its own.
+# Clock-pin slew
+# The bar is taken at the slow corner on placement parasitics. The two
+# registers that sign-off read at 282 and 210 ps at typical on routing run
+# 14 estimated only 166 and 154 ps here, and stood 800 um from their
+# drivers, so a register 400 um or more from its driver moves as well, to
+# a buffer of its own tree within 200 um.
 source $::env(PROJECT_ROOT)/flow/clock_slew.tcl
-lassign [clock_slew_mend $::env(CLOCK_SLEW_BAR_NS) $::env(CLOCK_SLEW_REACH_UM)] slew_moved slew_buffered slew_left
-utl::info FLW 204 "Clock-pin slew: $slew_moved pins moved, $slew_buffered buffered, $slew_left still over the bar."
+lassign [clock_slew_mend 0.15 400 200] slew_moved slew_resized slew_buffered slew_left
+utl::info FLW 204 "Clock-pin slew: $slew_moved pins moved, $slew_resized drivers resized,\
+  $slew_buffered pins buffered, $slew_left still over the bar."
 
 # Setup and hold repair
 # Hold from scan_en is repaired too. Its zero input delay leaves about 6,000
