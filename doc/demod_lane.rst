@@ -116,12 +116,13 @@ on the address's runs of equal bits while the search is still unlocked. So
 the pair moves the estimate only where it puts the carrier within 176 kHz
 (the estimate plus twice the pair within 720 sixteenths), and where its two
 totals differ by 60 units or more, or by less for the second decision in a
-row. The second case is the alternating preamble seen half a symbol off,
-whose totals cancel within each symbol and differ by little symbol after
-symbol. Its pairs still measure the offset, and the timing can only find
-the centre once the estimate is close, because a large offset error gives
-every phase the same energy. A lone small change, as at a held first bit,
-leaves the estimate where it is.
+row or for the decision right after a transition. The smaller changes come
+from the alternating preamble seen half a symbol off or nearly so, whose
+totals cancel within each symbol and differ by little symbol after symbol.
+Its pairs still measure the offset, and the timing can only find the centre
+once the estimate is close, because a large offset error gives every phase
+the same energy. A lone small change ahead of any transition, as at a held
+first bit, leaves the estimate where it is.
 
 The total that the context keeps for the next pair is corrected by the
 estimate's move, as if the new estimate had made it, so that every pair
@@ -195,7 +196,11 @@ moves at most one sample a symbol.
 The search locks at the third transition in a row when the pair is within
 96 units (an offset error within 12 units), both of its totals are within
 256 units, the centre energy is below 80, neither energy comparison leads,
-and phases 0 and 1 together exceed phases 2 and 3 by 24. A transition whose
+and phases 0 and 1 together exceed phases 2 and 3 by 24. The third
+transition is often the preamble's last one, and there the timing can
+still be one move short, with its move due at the next phase 0. The lock
+therefore judges the energies as that pending move will rotate them, and
+makes the move itself at that phase 0. A transition whose
 pair exceeds 256 units counts as the first of a row, so the pair before the
 lock must be within 256 units as well. The estimate halves its error at
 each step, so on a true preamble each pair is about half the one before
@@ -216,13 +221,14 @@ The lock thus needs the estimate found, then the timing centred, then
 three transitions, all within the preamble, because an address seldom
 gives three transitions in a row. Where the ramp holds the first bit's
 frequency the first transition comes one symbol later, and at 150 kHz the
-estimate takes about three steps and the timing up to two moves. In the
-ramp runs (section Verification) 12 of 64,640 packets got no lock before
-the address and were lost, seven of them 150 kHz off and five at
-the model document's level. This is the search's open miss.
+estimate takes about three steps and the timing up to two moves. A packet
+that gets no lock before its address is lost, however well the address is
+decided. Section Verification gives the packets that the acquisition runs
+still lose this way.
 
 While locked the timing holds, because runs of equal bits in the address
-give the energies no centre to hold to, with one exception, the align. It
+give the energies no centre to hold to, with two exceptions, the move that
+was pending at the lock and the align. The align
 moves the timing one sample later if phase 1 exceeds phase 0 by 4, which
 puts the largest energy at phase 0, within half a sample of the centre that
 the packet loop keeps. It also keeps the stamp in the host's window of the
@@ -252,7 +258,9 @@ state               time constant     margin       moves when
 =================== ================= ============ ==============================
 search, unlocked    4 symbols         2            phase 2 above 0, 3 above 1,
                                                    at phase 0 and the vote
-search, locked      4 symbols         4            once, phase 1 above phase 0,
+search, locked      4 symbols         4            at the lock's phase 0 if a
+                                                   move was pending, and once
+                                                   with phase 1 above phase 0
                                                    after three alternating bits
 packet              8 symbols         24           phases 1 and 2 against 0 and 3
 tone                frozen            none         never
