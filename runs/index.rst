@@ -609,3 +609,12 @@ wrote. A '-' marks a figure that the run did not reach or did not measure.
      - 0
      - 1,814,743
      - 70,997 (synthesis)
+   * - search_6
+     - the lock's pending move and the small-change step after a transition in the model and the RTL, every packet judged: acquisition losses on the bit-exact model from 12 to 1 of 92,168, the RTL equal to the model on 31 draws (19,268 packets); at the pads 2 of 61,760 lost, both with the bare carrier under the ramp to one address
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
