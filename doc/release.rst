@@ -1,6 +1,32 @@
 Release
 =======
 
+Release 1.3
+-----------
+
+Release 1.3 has release 1.2's function with the lane's search mended once
+more and the clock tree's pins held to sign-off's clock-pin slew. It is
+laid out anew from the RTL.
+
+=============================== ==============================================
+change                          effect at the pins
+=============================== ==============================================
+the lock takes the pending      a preamble whose timing is one move short at
+timing move                     its third transition locks, which was the
+                                cause of most of release 1.2's losses with
+                                the first bit held under the ramp
+small change after a            the estimate follows the preamble seen
+transition                      nearly half a symbol off, which at 150 kHz
+                                found the carrier too late
+clock-pin slew after the tree   a register that the clock tree hangs far from
+                                its driver moves to a buffer of its own tree
+=============================== ==============================================
+
+On the bit-exact lane model the acquisition runs lose 1 of 92,168 packets,
+against 12 on release 1.2, and at the pads the chip bench lost 2 of 61,760,
+both with the bare carrier under the ramp (run record search 6). These
+losses are open. The README gives the layout and sign-off of this release.
+
 Release 1.2
 -----------
 
