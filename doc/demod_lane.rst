@@ -234,7 +234,7 @@ puts the largest energy at phase 0, within half a sample of the centre that
 the packet loop keeps. It also keeps the stamp in the host's window of the
 interface document (section Time stamps), which allows the newest sample of
 the deciding bin set to lie 72 to 144 samples after the completing sample.
-In the acquisition runs (section Verification) it lies 76 to 129 samples
+In the acquisition runs (section Verification) it lies 76 to 130 samples
 after it.
 
 The align is judged once in a lock, no earlier than the lock's eighth
@@ -773,13 +773,9 @@ its stamp in the host's window of the interface document (section Time
 stamps). A packet with no OPEN is lost. One that opens with the other entry,
 closes with a bad CRC or opens twice is misframed, and one decided outside
 the window is late. Any of these, and any OPEN that no packet explains, fails
-its draw and the run. The list of known misses
-(``tests/unit/lane/listed_misses.txt``, written by ``--write-misses``) holds
-the search's remaining misses over every draw of every run. With
-``--misses``, which the make targets give, a draw passes only when its
-outcomes are exactly those of its lines, so any other miss fails it, and so
-does a listed packet that is now received. The script prints every draw and
-each run's totals with the loss in percent.
+its draw and the run, and no miss is excused. The script prints every draw,
+each miss with its packet, channel, address and carrier, and each run's
+totals with the loss in percent.
 
 =========== ============= ========== =================================== ========== =================
 run         draws x       channels   signal                              MAX_ERRORS carrier
@@ -845,45 +841,53 @@ clean_carrier          carrier  8 x 720       as clean                          
 offset_045_first       first    8 x 400       as offset_045                           random
 offset_050_first       first    8 x 400       as offset_050                           random
 offset_055_first       first    8 x 400       as offset_055                           random
+offset_045_carrier     carrier  8 x 400       as offset_045                           random
 offset_050_carrier     carrier  8 x 400       as offset_050                           random
+offset_055_carrier     carrier  8 x 400       as offset_055                           random
 ====================== ======== ============= ======================================= ============================
 
 The figures below are those of ``make acquisition-full`` on commit
-9135421, whose lane is that of commit 1b538e7. Every run with the
-alternation receives every packet. The ramp runs lose 12 of 64,640, which
-are the listed misses, so every run passes against the list.
+a57dc90. Every run with the alternation receives every packet, and the ramp
+runs lose 1 of 71,040, so ``make acquisition-full`` fails on
+offset_045_first.
 
-====================== ======== ==== ========= ==== =========== ====== ==========
-run                    packets  lost misframed late unexplained listed deciding
-                                                                       sample
-====================== ======== ==== ========= ==== =========== ====== ==========
-clean                  6,080    0    0         0    0           0      84 to 119
-level                  6,048    0    0         0    0           0      81 to 126
-offset_045             1,200    0    0         0    0           0      85 to 120
-offset_050             1,200    0    0         0    0           0      88 to 120
-offset_055             1,200    0    0         0    0           0      89 to 120
-drift                  800      0    0         0    0           0      87 to 120
-follow                 1,600    0    0         0    0           0      87 to 119
-bench_noise            3,000    0    0         0    0           0      86 to 126
-level_first_f678e97c   2,880    0    0         0    0           0      78 to 128
-level_first_5db330b7   2,880    1    0         0    0           1      84 to 124
-level_first_c83dbb77   2,880    1    0         0    0           1      83 to 125
-level_first_c90af0c8   2,880    0    0         0    0           0      82 to 129
-level_first_d2283cdf   2,880    0    0         0    0           0      76 to 124
-level_first_pair       5,760    0    0         0    0           0      81 to 126
-level_first            5,760    1    0         0    0           1      79 to 125
-level_carrier_f678e97c 2,880    0    0         0    0           0      77 to 128
-level_carrier_c83dbb77 11,520   2    0         0    0           2      81 to 126
-clean_first            5,760    0    0         0    0           0      85 to 120
-clean_carrier          5,760    0    0         0    0           0      84 to 121
-offset_045_first       3,200    4    0         0    0           4      84 to 120
-offset_050_first       3,200    1    0         0    0           1      87 to 120
-offset_055_first       3,200    2    0         0    0           2      86 to 120
-offset_050_carrier     3,200    0    0         0    0           0      86 to 119
-====================== ======== ==== ========= ==== =========== ====== ==========
+====================== ======== ==== ========= ==== =========== ==========
+run                    packets  lost misframed late unexplained deciding
+                                                                sample
+====================== ======== ==== ========= ==== =========== ==========
+clean                  6,080    0    0         0    0           84 to 119
+level                  6,048    0    0         0    0           81 to 126
+offset_045             1,200    0    0         0    0           85 to 120
+offset_050             1,200    0    0         0    0           88 to 120
+offset_055             1,200    0    0         0    0           89 to 120
+drift                  800      0    0         0    0           87 to 120
+follow                 1,600    0    0         0    0           87 to 119
+bench_noise            3,000    0    0         0    0           86 to 126
+level_first_f678e97c   2,880    0    0         0    0           78 to 128
+level_first_5db330b7   2,880    0    0         0    0           84 to 124
+level_first_c83dbb77   2,880    0    0         0    0           83 to 126
+level_first_c90af0c8   2,880    0    0         0    0           82 to 129
+level_first_d2283cdf   2,880    0    0         0    0           76 to 124
+level_first_pair       5,760    0    0         0    0           81 to 126
+level_first            5,760    0    0         0    0           79 to 125
+level_carrier_f678e97c 2,880    0    0         0    0           77 to 130
+level_carrier_c83dbb77 11,520   0    0         0    0           81 to 126
+clean_first            5,760    0    0         0    0           85 to 120
+clean_carrier          5,760    0    0         0    0           84 to 121
+offset_045_first       3,200    1    0         0    0           84 to 120
+offset_050_first       3,200    0    0         0    0           87 to 120
+offset_055_first       3,200    0    0         0    0           86 to 120
+offset_045_carrier     3,200    0    0         0    0           86 to 120
+offset_050_carrier     3,200    0    0         0    0           86 to 119
+offset_055_carrier     3,200    0    0         0    0           87 to 122
+====================== ======== ==== ========= ==== =========== ==========
 
-The lost packets got no lock before the address (Symbol timing, and run
-record search 4).
+The lost packet is packet 301 of offset_045_first draw 6 (channel 39,
+-150 kHz, address 0xCFC7ADFB). It gets no lock on the preamble, and steps
+on equal address bits then take the estimate far from the carrier (run
+record search 6). The chip bench at the pads lost two more packets, both
+to address 0x8E89BED6, which no run above uses, with the bare carrier under
+the ramp at the model document's level, and the model lost them too.
 
 ``make acquisition`` takes every draw of the runs with the alternation and
 the first three draws of each ramp run, and ``make acquisition-full`` every
@@ -893,16 +897,14 @@ draw of every run. ``--write DIR`` writes every draw as a bench case
 of the level run, draw 5 of offset_050, the bench_noise draw, draws 2 of
 clean_first and offset_045_first and draw 1 of offset_055_first, and sends
 them through the chain mode of the unit testbench, which fails unless the
-RTL receives exactly the packets that the model received, each decided in
-the model's bin set, and receives every packet that the list does not give
-for that draw. On commit 9135421 the RTL agreed with the model on every
-packet:
+RTL receives every packet of the draw, each decided in the model's bin set.
+On commit a57dc90 the RTL received every packet:
 
 ========================================= ======== ============= ========== =========
 cases                                     packets  received by   lost by    lost by
                                                    RTL and model both       one alone
 ========================================= ======== ============= ========== =========
-the 29 draws of ``make acquisition-rtl``  18,468   18,466        2          0
+the 31 draws of ``make acquisition-rtl``  19,268   19,268        0          0
 ========================================= ======== ============= ========== =========
 
 Not covered yet: signals near sensitivity, interference from other packets
