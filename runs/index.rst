@@ -609,3 +609,12 @@ wrote. A '-' marks a figure that the run did not reach or did not measure.
      - 0
      - 1,814,743
      - 70,997 (synthesis)
+   * - search_8
+     - the bare carrier's two losses in the chip bench's noise draws 0 and 1 traced on the model: noise on the rising carrier moves the timing half a symbol and the estimate about 60 kHz off, and a lock on the preamble's third decision holds both over the address; a new ramp run on 0x8E89BED6 loses 6 and misframes 1 of 17,280, and a mend of the model alone (the pair after a symbol that is no signal is none) receives the two and leaves only the misframe and its four followers
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

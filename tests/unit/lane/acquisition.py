@@ -95,6 +95,8 @@ RUNS = {
                                   addresses=(0xF678E97C,), entry=0),
     "level_carrier_c83dbb77": Run(56, 16, 720, 20, (2.2, 2.2), 2.0, (0, 2), 2, ramp="carrier", jitter_us=10,
                                   addresses=(0xC83DBB77,), entry=0),
+    "level_carrier_8e89bed6": Run(65, 24, 720, 20, (2.2, 2.2), 2.0, (0, 2), 2, ramp="carrier", jitter_us=10,
+                                  addresses=(0x8E89BED6,), entry=0),
     "clean_first": Run(57, 8, 720, 20, (2.2, 2.7), 0.0, (0, 4), 0, ramp="first"),
     "clean_carrier": Run(58, 8, 720, 20, (2.2, 2.7), 0.0, (0, 4), 0, ramp="carrier"),
     "offset_045_first": Run(59, 8, 400, 20, (3.0, 3.0), 0.0, (0, 4), 0, "edge", 0.45, ramp="first"),
@@ -106,9 +108,11 @@ RUNS = {
 }
 
 # Draws of the chip bench's receiver cases, made as scripts/receiver_draws.py
-# makes them, with the draws that each run takes
+# makes them, with the draws that each run takes and what every packet sends
+# under the rising ramp
 BENCH_RUNS = {
-    "bench_noise": ("noise", (6,)),
+    "bench_noise": ("noise", (6,), "alternation"),
+    "bench_noise_carrier": ("noise", (0, 1), "carrier"),
 }
 
 # Seeds of the draws of one run lie this far apart
@@ -155,7 +159,9 @@ def table(generator, limit, addresses=()):
     """Two entries, the given addresses first, then random valid ones."""
     entries = []
     for address in addresses:
-        if not valid_address(address):
+        # The chip bench's cases give the advertising address to entry 0 on
+        # every channel, so a run may name it although no data channel takes it
+        if address != ADVERTISING_ADDRESS and not valid_address(address):
             raise ValueError(f"access address {address:08x} is not valid")
         entries.append((address, int(generator.integers(0, 1 << 24)), 1, limit))
     while len(entries) < 2:
@@ -369,7 +375,7 @@ def draw(name, number, seed, args, pool):
     return receive_draw(name, number, seed, entries, packets, length, words, run.noise, 0, args, pool)
 
 
-def bench_draw(case, number, args, pool):
+def bench_draw(case, number, ramp, args, pool):
     """Runs draw k of one of the chip bench's receiver cases, made as scripts/receiver_draws.py makes it.
 
     The lanes see the case's frames of zeros from the ADC reset ahead of it,
@@ -377,9 +383,10 @@ def bench_draw(case, number, args, pool):
     """
     import make_cases
     import receiver_draws
-    seed, packets, length, words = receiver_draws.make_draw(case, number, None)
+    seed, packets, length, words = receiver_draws.make_draw(case, number, None, ramp)
     lead = make_cases.LEAD.get(case, make_cases.LEAD_FRAMES)
-    return receive_draw(f"bench_{case}", number, seed, make_cases.case_entries(case), packets, length, words,
+    name = f"bench_{case}" if ramp == "alternation" else f"bench_{case}_{ramp}"
+    return receive_draw(name, number, seed, make_cases.case_entries(case), packets, length, words,
                         case not in make_cases.NOISE_FREE, lead, args, pool)
 
 
@@ -458,7 +465,8 @@ def main():
                 draws = [int(value) for value in args.draw.split(",")]
             for number in draws:
                 if name in BENCH_RUNS:
-                    result = bench_draw(BENCH_RUNS[name][0], number, args, pool)
+                    case, _, ramp = BENCH_RUNS[name]
+                    result = bench_draw(case, number, ramp, args, pool)
                 else:
                     seed = RUNS[name].seed + args.seed_shift + DRAW_SEEDS * number
                     result = draw(name, number, seed, args, pool)
