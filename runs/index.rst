@@ -611,6 +611,13 @@ wrote. A '-' marks a figure that the run did not reach or did not measure.
      - 70,997 (synthesis)
    * - search_6
      - the lock's pending move and the small-change step after a transition in the model and the RTL, every packet judged: acquisition losses on the bit-exact model from 12 to 1 of 92,168, the RTL equal to the model on 31 draws (19,268 packets); at the pads 2 of 61,760 lost, both with the bare carrier under the ramp to one address
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
    * - search_8
      - the bare carrier's two losses in the chip bench's noise draws 0 and 1 traced on the model: noise on the rising carrier moves the timing half a symbol and the estimate about 60 kHz off, and a lock on the preamble's third decision holds both over the address; a new ramp run on 0x8E89BED6 loses 6 and misframes 1 of 17,280, and a mend of the model alone (the pair after a symbol that is no signal is none) receives the two and leaves only the misframe and its four followers
      - -
