@@ -29,7 +29,9 @@ units:
 # acquisition takes every draw of the runs with the alternation under the
 # rising ramp and the first three draws of each ramp run, to keep CI's time.
 # acquisition-full takes every draw of every run, so that a loss of 0.1 %
-# shows in each run, and runs outside CI. The chain mode takes the
+# shows in each run, and runs outside CI. Only it takes bench_noise_carrier,
+# the chip bench's noise draws 0 and 1 with the bare carrier under the ramp,
+# which this lane fails (run record search 8). The chain mode takes the
 # first draw of each run, the three draws in which a search that moved its
 # timing on one comparison lost packets (level 2 and 5, offset_050 5), the
 # chip bench's noise draw 6, in which an align judged in a run of equal
@@ -39,7 +41,7 @@ units:
 ACQUISITION_JOBS ?= 4
 ACQUISITION_RUNS := clean level offset_045 offset_050 offset_055 drift follow
 ACQUISITION_RAMP_RUNS := level_first_f678e97c level_first_5db330b7 level_first_c83dbb77 level_first_c90af0c8 \
-  level_first_d2283cdf level_first_pair level_first level_carrier_f678e97c level_carrier_c83dbb77 \
+  level_first_d2283cdf level_first_pair level_first level_carrier_f678e97c level_carrier_c83dbb77 level_carrier_8e89bed6 \
   clean_first clean_carrier offset_045_first offset_050_first offset_055_first offset_045_carrier \
   offset_050_carrier offset_055_carrier
 ACQUISITION_RAMP_DRAWS ?= 3
