@@ -591,6 +591,15 @@ wrote. A '-' marks a figure that the run did not reach or did not measure.
      - -
      - -
      - -
+   * - search_7
+     - the acquisition runs' last lost packet (offset_045_first draw 6, packet 301) traced on the model: two transitions on the preamble, then steps on equal address bits decide one address bit wrong before the lock; six model changes tried, four receive it and each loses another packet (the last, a transition within LOCK_PAIR counting two, loses 2 of 71,040 ramp-run packets), so no mend and the model unchanged
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
    * - route_14
      - release 1.2 with the carrier-gated search: no overflow, detailed route to no violation, the ECO met setup on its extraction and its new antenna step left no antenna
      - +0.120 (global route); -0.373 on the routed base's extraction, +0.076 after the ECO
