@@ -591,15 +591,6 @@ wrote. A '-' marks a figure that the run did not reach or did not measure.
      - -
      - -
      - -
-   * - search_7
-     - the acquisition runs' last lost packet (offset_045_first draw 6, packet 301) traced on the model: two transitions on the preamble, then steps on equal address bits decide one address bit wrong before the lock; six model changes tried, four receive it and each loses another packet (the last, a transition within LOCK_PAIR counting two, loses 2 of 71,040 ramp-run packets), so no mend and the model unchanged
-     - -
-     - -
-     - -
-     - -
-     - -
-     - -
-     - -
    * - route_14
      - release 1.2 with the carrier-gated search: no overflow, detailed route to no violation, the ECO met setup on its extraction and its new antenna step left no antenna
      - +0.120 (global route); -0.373 on the routed base's extraction, +0.076 after the ECO
@@ -620,6 +611,15 @@ wrote. A '-' marks a figure that the run did not reach or did not measure.
      - 70,997 (synthesis)
    * - search_6
      - the lock's pending move and the small-change step after a transition in the model and the RTL, every packet judged: acquisition losses on the bit-exact model from 12 to 1 of 92,168, the RTL equal to the model on 31 draws (19,268 packets); at the pads 2 of 61,760 lost, both with the bare carrier under the ramp to one address
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - search_7
+     - the acquisition runs' last lost packet (offset_045_first draw 6, packet 301) traced on the model: two transitions on the preamble, then steps on equal address bits decide one address bit wrong before the lock; six model changes tried, four receive it and each loses another packet (the last, a transition within LOCK_PAIR counting two, loses 2 of 71,040 ramp-run packets), so no mend and the model unchanged
      - -
      - -
      - -
