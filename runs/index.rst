@@ -636,3 +636,12 @@ wrote. A '-' marks a figure that the run did not reach or did not measure.
      - -
      - -
      - -
+   * - route_15
+     - release 1.3 with the lock's pending move and the clock-slew step after the tree: no overflow, detailed route to no violation and no antenna after three rounds; the ECO was still running when this row was written
+     - +0.122 (global route); -0.206 on the routed base's extraction
+     - 0
+     - +0.023 (fast, global route); -0.024 (fast, routed base)
+     - 0
+     - 0
+     - -
+     - 71,677 (synthesis)
