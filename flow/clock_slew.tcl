@@ -98,6 +98,21 @@ proc ::clock_slew_root { net } {
   return $net
 }
 
+# Buffers whose output net lies below the net root (clock_slew_root)
+proc ::clock_slew_members { root } {
+  set members {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![string match sg13g2_buf_* [[$inst getMaster] getName]] } {
+      continue
+    }
+    set output [[$inst findITerm X] getNet]
+    if { $output != "NULL" && [clock_slew_root $output] == $root } {
+      lappend members $inst
+    }
+  }
+  return $members
+}
+
 # Pins over the bar, worst first, as {name slew kind}
 proc ::clock_slew_over { pins bar_ns } {
   set over {}
@@ -161,17 +176,7 @@ proc ::clock_slew_mend { bar_ns far_um reach_um } {
 
     # Buffers of the same tree, found once for each root
     if { ![dict exists $roots [$root getName]] } {
-      set members {}
-      foreach inst [$block getInsts] {
-        if { ![string match sg13g2_buf_* [[$inst getMaster] getName]] } {
-          continue
-        }
-        set output [[$inst findITerm X] getNet]
-        if { $output != "NULL" && [clock_slew_root $output] == $root } {
-          lappend members $inst
-        }
-      }
-      dict set roots [$root getName] $members
+      dict set roots [$root getName] [clock_slew_members $root]
     }
     set best NULL
     set best_distance 0
@@ -238,4 +243,216 @@ proc ::clock_slew_mend { bar_ns far_um reach_um } {
     }
   }
   return [list $moved $resized $buffered $left]
+}
+
+# Mends for the routed chip
+# On the routed database the bar is read at the typical corner on the
+# extraction, where sign-off reads it. Routing run 15 passed the step after
+# the tree and still had 12 register clock pins over 150 ps at sign-off, the
+# worst at 205 ps, since the placement estimate puts a long clock net's
+# slew well under its extraction. clock_slew_plan names a mend for each
+# register or macro clock pin over bar_ns and returns them as a list of
+#   move   INST PIN TARGET   the pin to the net of buffer TARGET
+#   resize INST MASTER       a driver of the tree one size up
+#   buffer NET X Y {INST PIN ...}   the pins onto an sg13g2_buf_8 at X Y
+# (database names, coordinates in database units), so that a session with
+# other corners loaded can make them. A pin moves to a buffer of its own tree
+# within reach_um that has fanout room, an output slew within half the bar,
+# and an arrival within window_ns of the pin's own, so that the register's
+# clock time changes little. Pins that none takes are mended by their
+# driver a size up where they stand within near_um of it, and otherwise by
+# one buffer at their centre for each net.
+proc ::clock_slew_plan { bar_ns reach_um window_ns near_um } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set pins [clock_slew_tree_pins]
+  set over {}
+  foreach item [clock_slew_over $pins $bar_ns] {
+    if { [lindex $item 2] eq "sink" } {
+      lappend over $item
+    }
+  }
+  utl::info FLW 210 [format "%d clock tree pins, %d register or macro pins over %.0f ps." \
+    [dict size $pins] [llength $over] [expr { 1000 * $bar_ns }]]
+
+  set actions {}
+  set roots [dict create]
+  set added [dict create]
+  set resized [dict create]
+  set groups [dict create]
+  foreach item $over {
+    lassign $item name slew
+    set pin [get_pins $name]
+    set iterm [sta::sta_to_db_pin $pin]
+    set inst [$iterm getInst]
+    set net [$iterm getNet]
+    set driver [clock_slew_driver $net]
+    if { $driver == "NULL" } {
+      utl::warn FLW 211 "$name has no driver on its clock net and is left over the bar."
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set arrival [clock_arrival $pin rise]
+
+    # A buffer of the same tree near the register, SRAMs left out
+    set best NULL
+    set best_distance 0
+    if { ![[$inst getMaster] isBlock] } {
+      set root [clock_slew_root $net]
+      if { ![dict exists $roots [$root getName]] } {
+        dict set roots [$root getName] [clock_slew_members $root]
+      }
+      foreach candidate [dict get $roots [$root getName]] {
+        set output [[$candidate findITerm X] getNet]
+        set extra [expr { [dict exists $added [$candidate getName]] ? [dict get $added [$candidate getName]] : 0 }]
+        if { $output == $net || [llength [fanout_loads $output]] + $extra >= $::fanout_limit } {
+          continue
+        }
+        set output_pin [get_pins [$candidate getName]/X]
+        set output_slew [get_property $output_pin slew_max]
+        set output_arrival [clock_arrival $output_pin rise]
+        if { $output_slew eq "" || $output_slew > 0.5 * $bar_ns || $output_arrival eq ""
+             || $arrival eq "" || abs($output_arrival - $arrival) > $window_ns } {
+          continue
+        }
+        lassign [$candidate getLocation] bx by
+        set distance [expr { abs($bx - $x) + abs($by - $y) }]
+        if { $distance <= $reach_um * $dbu && ($best == "NULL" || $distance < $best_distance) } {
+          set best $candidate
+          set best_distance $distance
+        }
+      }
+    }
+    if { $best != "NULL" } {
+      dict incr added [$best getName]
+      lappend actions [list move [$inst getName] [[$iterm getMTerm] getName] [$best getName]]
+      utl::info FLW 212 [format "%s: %.0f ps, to %s %.0f um away." $name [expr { 1000 * $slew }] \
+        [$best getName] [expr { $best_distance / double($dbu) }]]
+      continue
+    }
+    lassign [[$driver getInst] getLocation] dx dy
+    set distance [expr { abs($dx - $x) + abs($dy - $y) }]
+    dict lappend groups [$net getName] [list $iterm $distance $slew]
+  }
+
+  dict for {net_name members} $groups {
+    set net [$block findNet $net_name]
+    set driver [[clock_slew_driver $net] getInst]
+    set master_name [[$driver getMaster] getName]
+    set far 0
+    foreach member $members {
+      if { [lindex $member 1] > $near_um * $dbu } {
+        set far 1
+      }
+    }
+    if { !$far && [regexp {^(sg13g2_(?:inv|buf))_(\d+)$} $master_name -> family size] && $size < 16
+         && ![dict exists $resized [$driver getName]] } {
+      set bigger ${family}_[expr { 2 * $size }]
+      if { [[ord::get_db] findMaster $bigger] != "NULL" } {
+        dict set resized [$driver getName] 1
+        lappend actions [list resize [$driver getName] $bigger]
+        utl::info FLW 213 [format "%s: %d pins over the bar within %d um, from %s to %s." \
+          [$driver getName] [llength $members] $near_um $master_name $bigger]
+        continue
+      }
+    }
+    # One buffer for the net's pins over the bar, at their centre
+    set sum_x 0
+    set sum_y 0
+    set loads {}
+    foreach member $members {
+      set iterm [lindex $member 0]
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      lappend loads [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+    }
+    set count [llength $members]
+    lappend actions [list buffer $net_name [expr { $sum_x / $count }] [expr { $sum_y / $count }] $loads]
+    utl::info FLW 214 [format "%s (%s): %d pins over the bar, buffered at their centre." \
+      $net_name $master_name $count]
+  }
+  return $actions
+}
+
+# Make the mends of clock_slew_plan. A moved pin's two nets lose their wires
+# here; resized and new cells are left for the caller's legalisation, which
+# finds their nets. Returns {moved resized buffered}.
+proc ::clock_slew_apply { actions } {
+  set block [ord::get_db_block]
+  set moved 0
+  set resized 0
+  set buffered 0
+  foreach action $actions {
+    switch [lindex $action 0] {
+      move {
+        lassign $action - inst_name pin_name target_name
+        set iterm [[$block findInst $inst_name] findITerm $pin_name]
+        set old [$iterm getNet]
+        set new [[[$block findInst $target_name] findITerm X] getNet]
+        $iterm disconnect
+        $iterm connect $new
+        foreach net [list $old $new] {
+          if { [$net getWire] ne "NULL" } {
+            odb::dbWire_destroy [$net getWire]
+          }
+        }
+        incr moved
+      }
+      resize {
+        lassign $action - inst_name master_name
+        [$block findInst $inst_name] swapMaster [[ord::get_db] findMaster $master_name]
+        incr resized
+      }
+      buffer {
+        lassign $action - net_name x y loads
+        set net [$block findNet $net_name]
+        set index [incr buffered]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] clkbuf_slew_eco_$index]
+        set buffer_net [odb::dbNet_create $block clkbuf_slew_eco_${index}_net]
+        $buffer_net setSigType CLOCK
+        foreach {inst_name pin_name} $loads {
+          set iterm [[$block findInst $inst_name] findITerm $pin_name]
+          $iterm disconnect
+          $iterm connect $buffer_net
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $buffer_net
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+      }
+      default {
+        utl::error FLW 215 "Unknown clock-slew mend: $action"
+      }
+    }
+  }
+  if { $buffered + $resized > 0 } {
+    global_connect
+  }
+  return [list $moved $resized $buffered]
+}
+
+# Register and macro clock pins over bar_ns and the worst of them, as
+# {count worst_ns worst_pin}
+proc ::clock_slew_sinks_over { bar_ns } {
+  set count 0
+  set worst 0.0
+  set worst_pin ""
+  dict for {name kind} [clock_slew_tree_pins] {
+    if { $kind ne "sink" } {
+      continue
+    }
+    set slew [clock_slew_of $name]
+    if { $slew eq "" } {
+      continue
+    }
+    if { $slew > $bar_ns } {
+      incr count
+    }
+    if { $slew > $worst } {
+      set worst $slew
+      set worst_pin $name
+    }
+  }
+  return [list $count $worst $worst_pin]
 }

@@ -9,7 +9,11 @@ set_thread_count $::env(ECO_THREADS)
 array set corner_views {
   slow {sg13g2_stdcell_slow_1p08V_125C sg13g2_io_slow_1p08V_3p0V_125C slow_1p08V_125C}
   fast {sg13g2_stdcell_fast_1p32V_m40C sg13g2_io_fast_1p32V_3p6V_m40C fast_1p32V_m55C}
+  typ {sg13g2_stdcell_typ_1p20V_25C sg13g2_io_typ_1p2V_3p3V_25C typ_1p20V_25C}
 }
+
+# Clock-pin slew bar of sign-off, at the typical corner, in ns
+set clock_slew_bar 0.150
 
 proc read_views { corners } {
   set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
@@ -108,9 +112,50 @@ proc spef_unit { file { kind C } } {
   utl::error FLW 141 "$file has no ${kind}_UNIT line."
 }
 
+# A copy of a SPEF with the C_UNIT of another, which scales its capacitance
+# as that corner's extraction is scaled
+proc spef_copy_c_unit { input_file output_file unit_file } {
+  lassign [spef_unit $unit_file] scale unit
+  set input [open $input_file]
+  set output [open $output_file w]
+  while { [gets $input line] >= 0 } {
+    if { [string match {\*C_UNIT *} $line] } {
+      set line "*C_UNIT $scale $unit"
+    }
+    puts $output $line
+  }
+  close $input
+  close $output
+}
+
 set step $::env(ECO_STEP)
 
-if { $step eq "repair" } {
+if { $step eq "clock_slew" } {
+  # Mends for the register and macro clock pins over ECO_CLOCK_SLEW_NS at the
+  # typical corner, on the routed base's nominal extraction, written for the
+  # repair step to make (flow/clock_slew.tcl). The bar lies under sign-off's
+  # 150 ps, since sign-off extracts the chip anew.
+  read_views {typ}
+  read_db [require_file ECO_INPUT_ODB]
+  read_mode func
+  read_spef [require_file ECO_SPEF_TYP]
+  source [file join $::eco_flow_dir clock_arrival.tcl]
+  source [file join $::eco_flow_dir fanout.tcl]
+  source [file join $::eco_flow_dir clock_slew.tcl]
+  clock_update
+  lassign [clock_slew_sinks_over $clock_slew_bar] count worst worst_pin
+  utl::info FLW 216 [format "Base at typical: %d register or macro clock pins over %.0f ps, the worst %s at %.0f ps." \
+    $count [expr { 1000 * $clock_slew_bar }] $worst_pin [expr { 1000 * $worst }]]
+  set actions [clock_slew_plan $::env(ECO_CLOCK_SLEW_NS) $::env(ECO_CLOCK_SLEW_REACH_UM) \
+    $::env(ECO_CLOCK_SLEW_WINDOW_NS) $::env(ECO_CLOCK_SLEW_NEAR_UM)]
+  set channel [open $::env(ECO_CLOCK_SLEW_ACTIONS) w]
+  foreach action $actions {
+    puts $channel $action
+  }
+  close $channel
+  utl::info FLW 217 "[llength $actions] clock-slew mends written."
+
+} elseif { $step eq "repair" } {
   read_views {slow fast}
   read_db [require_file ECO_INPUT_ODB]
   set block [ord::get_db_block]
@@ -651,6 +696,22 @@ if { $step eq "repair" } {
   # the estimate before routing (-0.368 against -0.206 ns), since the
   # repaired page-queue nets routed longer than their global route.
   global_route -start_incremental
+
+  # Clock-pin slew mends planned at the typical corner (the clock_slew step)
+  source [file join $::eco_flow_dir fanout.tcl]
+  source [file join $::eco_flow_dir clock_slew.tcl]
+  set actions {}
+  set channel [open [require_file ECO_CLOCK_SLEW_ACTIONS]]
+  while { [gets $channel line] >= 0 } {
+    lappend actions $line
+  }
+  close $channel
+  lassign [clock_slew_apply $actions] slew_moved slew_resized slew_buffered
+  utl::info FLW 218 "Clock-pin slew: $slew_moved pins moved, $slew_resized drivers resized,\
+    $slew_buffered buffers added."
+  settle clock_slew
+  report_eco "clock-pin slew mended, estimated"
+
   buffer_slow_stages
   settle slow_stages
   report_eco "slow stages buffered, estimated"
@@ -709,6 +770,9 @@ if { $step eq "repair" } {
   foreach corner {slow fast} {
     file copy -force $merged_spef($corner) $work/estimate_merged_$corner.spef
   }
+  # The typical corner's copy takes the nominal extraction's C_UNIT, for the
+  # clock-pin slew of the check at that corner
+  spef_copy_c_unit $merged_spef(slow) $work/estimate_merged_typ.spef [require_file ECO_SPEF_TYP]
   write_db $::env(ECO_OUTPUT_ODB)
 
 } elseif { $step eq "check" } {
@@ -716,6 +780,7 @@ if { $step eq "repair" } {
   set corner $::env(ECO_CHECK_CORNER)
   read_views [list $corner]
   read_db [require_file ECO_CHECK_ODB]
+  source [file join $::eco_flow_dir clock_slew.tcl]
   set spef [require_file ECO_CHECK_SPEF]
   set table [open $::env(ECO_CHECK_TABLE) w]
   puts $table [join {mode corner class worst total count} \t]
@@ -792,6 +857,16 @@ if { $step eq "repair" } {
       }
       puts $table [join [list $mode $corner $class $worst $total $count] \t]
     }
+
+    # Register and macro clock pins over sign-off's bar, its margin as the
+    # worst figure
+    if { $mode eq "func" } {
+      lassign [clock_slew_sinks_over $::clock_slew_bar] count worst worst_pin
+      puts $table [join [list $mode $corner clock_slew [format %.4f [expr { $::clock_slew_bar - $worst }]] \
+        "" $count] \t]
+      utl::info FLW 219 [format "%s: %d register or macro clock pins over %.0f ps, the worst %s at %.0f ps." \
+        $corner $count [expr { 1000 * $::clock_slew_bar }] $worst_pin [expr { 1000 * $worst }]]
+    }
   }
   if { [info exists ::env(ECO_CHECK_ANTENNAS)] } {
     puts $table [join [list all $corner antenna "" "" [check_antennas]] \t]
@@ -816,7 +891,7 @@ if { $step eq "repair" } {
   }
   set worse 0
   set better 0
-  foreach corner {slow fast} {
+  foreach corner $::env(ECO_JUDGE_CORNERS) {
     set old [read_table $::env(ECO_JUDGE_BEFORE)_$corner.tsv]
     set new [read_table $::env(ECO_JUDGE_AFTER)_$corner.tsv]
     dict for {key figures} $old {
@@ -968,18 +1043,8 @@ if { $step eq "repair" } {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $work/eco.spef
-  foreach corner {slow fast} {
-    lassign [spef_unit [require_file ECO_SPEF_[string toupper $corner]]] scale unit
-    set input [open $work/eco.spef]
-    set output [open $work/eco_$corner.spef w]
-    while { [gets $input line] >= 0 } {
-      if { [string match {\*C_UNIT *} $line] } {
-        set line "*C_UNIT $scale $unit"
-      }
-      puts $output $line
-    }
-    close $input
-    close $output
+  foreach corner {slow fast typ} {
+    spef_copy_c_unit $work/eco.spef $work/eco_$corner.spef [require_file ECO_SPEF_[string toupper $corner]]
   }
 
 } else {

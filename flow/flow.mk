@@ -92,6 +92,9 @@ ECO_INPUT = $(FLOW_RESULTS)/6_1_fill.odb
 # setup at sign-off (ECO 4).
 ECO_SPEF_SLOW = $(ECO_REPORTS)/base_slow.spef
 ECO_SPEF_FAST = $(ECO_REPORTS)/base_fast.spef
+# The nominal extraction serves the typical corner, where sign-off holds
+# register and macro clock pins to 150 ps of slew
+ECO_SPEF_TYP = $(FLOW_RESULTS)/6_final.spef
 $(ECO_REPORTS)/base_slow.spef: ECO_C_SCALE = 1.12
 $(ECO_REPORTS)/base_fast.spef: ECO_C_SCALE = 0.88
 $(ECO_REPORTS)/base_%.spef: $(BASE_FINAL_ODB)
@@ -121,12 +124,28 @@ ECO_DIODE_ROOM_UM = 1.44
 ECO_ANTENNA_ROUNDS = 5
 # Rounds of diodes beside the gates that those rounds leave over the limit
 ECO_ANTENNA_FIX_ROUNDS = 3
+# Clock-pin slew at the typical corner on the base's extraction: pins over
+# ECO_CLOCK_SLEW_NS are mended first (flow/clock_slew.tcl). The bar keeps
+# 20 ps under sign-off's for sign-off's own extraction. A pin moves to a
+# buffer of its tree within the reach whose arrival lies within the window of
+# its own; otherwise its driver goes a size up where the pins stand within
+# the near distance of it, or the pins get a buffer of their own.
+ECO_CLOCK_SLEW_NS = 0.13
+ECO_CLOCK_SLEW_REACH_UM = 150
+ECO_CLOCK_SLEW_WINDOW_NS = 0.1
+ECO_CLOCK_SLEW_NEAR_UM = 150
+# Corners of the checks and the judge
+ECO_CORNERS = slow fast typ
 # Chip modes whose hold checks are repaired after the flow's constraints
 ECO_MODES = shift capture
 # Pinned, since the router's result depends on the thread count
 ECO_THREADS = 8
 ECO_RUN = env ECO_WORK=$(ECO_REPORTS) ECO_THREADS=$(ECO_THREADS) \
-  ECO_SPEF_SLOW=$(ECO_SPEF_SLOW) ECO_SPEF_FAST=$(ECO_SPEF_FAST) ECO_MODES="$(ECO_MODES)" \
+  ECO_SPEF_SLOW=$(ECO_SPEF_SLOW) ECO_SPEF_FAST=$(ECO_SPEF_FAST) ECO_SPEF_TYP=$(ECO_SPEF_TYP) \
+  ECO_MODES="$(ECO_MODES)" ECO_JUDGE_CORNERS="$(ECO_CORNERS)" \
+  ECO_CLOCK_SLEW_NS=$(ECO_CLOCK_SLEW_NS) ECO_CLOCK_SLEW_REACH_UM=$(ECO_CLOCK_SLEW_REACH_UM) \
+  ECO_CLOCK_SLEW_WINDOW_NS=$(ECO_CLOCK_SLEW_WINDOW_NS) ECO_CLOCK_SLEW_NEAR_UM=$(ECO_CLOCK_SLEW_NEAR_UM) \
+  ECO_CLOCK_SLEW_ACTIONS=$(ECO_REPORTS)/clock_slew_actions.txt \
   ECO_WEAK_CELLS="$(ECO_WEAK_CELLS)" ECO_MAX_WIRE_UM=$(ECO_MAX_WIRE_UM) \
   ECO_REPAIR_MINUTES=$(ECO_REPAIR_MINUTES) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SETUP_SLEW_NS=$(ECO_SETUP_SLEW_NS) \
   ECO_MACRO_OUTPUT_CAP_PF=$(ECO_MACRO_OUTPUT_CAP_PF) HOLD_SLACK_MARGIN=0.1 \
@@ -140,13 +159,16 @@ ECO_OPENROAD = openroad -no_init -exit $(CURDIR)/flow/eco.tcl
 # failure stops the build.
 .PHONY: eco
 eco: $(ECO_ODB)
-$(ECO_ODB): $(BASE_FINAL_ODB) flow/eco.tcl flow/eco_antennas.tcl $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST)
+$(ECO_ODB): $(BASE_FINAL_ODB) flow/eco.tcl flow/eco_antennas.tcl flow/clock_slew.tcl flow/fanout.tcl \
+  flow/clock_arrival.tcl $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST)
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
 	rm -f $(ECO_REPORTS)/eco_refused.txt $(ECO_RESULTS)/eco.odb
+	set -o pipefail; $(ECO_RUN) ECO_STEP=clock_slew ECO_INPUT_ODB=$(ECO_INPUT) \
+	  $(ECO_OPENROAD) 2>&1 | tee $(ECO_REPORTS)/eco_clock_slew.log > /dev/null
 	set -o pipefail; $(ECO_RUN) ECO_STEP=repair ECO_INPUT_ODB=$(ECO_INPUT) ECO_OUTPUT_ODB=$(ECO_RESULTS)/eco_placed.odb \
 	  $(ECO_OPENROAD) 2>&1 | tee $(ECO_REPORTS)/eco_repair.log > /dev/null
-	set -o pipefail; pids=; for corner in slow fast; do \
-	  spef=$(ECO_SPEF_SLOW); [ $$corner = fast ] && spef=$(ECO_SPEF_FAST); \
+	set -o pipefail; pids=; for corner in $(ECO_CORNERS); do \
+	  spef=$(ECO_SPEF_SLOW); [ $$corner = fast ] && spef=$(ECO_SPEF_FAST); [ $$corner = typ ] && spef=$(ECO_SPEF_TYP); \
 	  ( $(ECO_RUN) ECO_THREADS=2 ECO_STEP=check ECO_CHECK_CORNER=$$corner ECO_CHECK_ODB=$(ECO_INPUT) \
 	      ECO_CHECK_SPEF=$$spef ECO_CHECK_ANTENNAS=1 ECO_CHECK_TABLE=$(ECO_REPORTS)/check_before_$$corner.tsv \
 	      $(ECO_OPENROAD) 2>&1 | tee $(ECO_REPORTS)/check_before_$$corner.log > /dev/null && \
@@ -163,7 +185,7 @@ $(ECO_ODB): $(BASE_FINAL_ODB) flow/eco.tcl flow/eco_antennas.tcl $(ECO_SPEF_SLOW
 	test -e $(ECO_REPORTS)/eco_refused.txt || { set -o pipefail; $(ECO_RUN) ECO_ANTENNA_FIX_ROUNDS=$(ECO_ANTENNA_FIX_ROUNDS) \
 	  ECO_INPUT_ODB=$(ECO_RESULTS)/eco.odb ECO_OUTPUT_ODB=$(ECO_RESULTS)/eco.odb \
 	  openroad -no_init -exit $(CURDIR)/flow/eco_antennas.tcl 2>&1 | tee $(ECO_REPORTS)/eco_antennas_fix.log > /dev/null; }
-	test -e $(ECO_REPORTS)/eco_refused.txt || { set -o pipefail; pids=; for corner in slow fast; do \
+	test -e $(ECO_REPORTS)/eco_refused.txt || { set -o pipefail; pids=; for corner in $(ECO_CORNERS); do \
 	  ( $(ECO_RUN) ECO_THREADS=2 ECO_STEP=check ECO_CHECK_CORNER=$$corner ECO_CHECK_ODB=$(ECO_RESULTS)/eco.odb \
 	      ECO_CHECK_SPEF=$(ECO_REPORTS)/eco_$$corner.spef ECO_CHECK_ANTENNAS=1 \
 	      ECO_CHECK_TABLE=$(ECO_REPORTS)/check_after_$$corner.tsv \
