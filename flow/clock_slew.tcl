@@ -1,14 +1,15 @@
 # Clock-pin slew of the built tree
 #
-# The tree builder can hang a register on an inner buffer far from it. On
-# routing run 14 two packet-buffer registers hung on level-8 buffers about
-# 800 um away and saw 282 and 210 ps of clock slew at the typical corner
-# against sign-off's 150 ps. Every register and macro clock pin over the bar,
-# or far from its driver, moves to the nearest buffer of its own tree (the
-# same net above the buffers, so the same clock, edge and gating). A pin
-# over the bar with no such buffer in reach gets its driver a size up, or a
-# buffer of its own. Procedures are global, since the flow's hooks are
-# sourced inside a procedure.
+# Sign-off holds the slew at every register and macro clock pin to 150 ps at
+# the typical corner. The tree builder can hang a register on an inner
+# buffer far from it, at the end of a long net. Two mends use these
+# procedures: the step after the tree (clock_slew_mend), on placement
+# parasitics, and the ECO's (clock_slew_plan and clock_slew_apply), on the
+# routed chip's extraction. A pin moves to a nearby buffer of its own tree
+# (the same net above the buffers, so the same clock, edge and gating); a
+# pin that none takes gets its driver a size up, or a buffer of its own.
+# Procedures are global, since the flow's hooks are sourced inside a
+# procedure.
 
 # Input pins of the clock tree: every register and macro clock pin, and the
 # inputs that carry a clock on the way up from them to the ports
@@ -246,11 +247,10 @@ proc ::clock_slew_mend { bar_ns far_um reach_um } {
 }
 
 # Mends for the routed chip
-# On the routed database the bar is read at the typical corner on the
-# extraction, where sign-off reads it. Routing run 15 passed the step after
-# the tree and still had 12 register clock pins over 150 ps at sign-off, the
-# worst at 205 ps, since the placement estimate puts a long clock net's
-# slew well under its extraction. clock_slew_plan names a mend for each
+# The placement estimate puts a long clock net's slew well under its
+# extraction, so the step after the tree can leave pins over sign-off's bar.
+# On the routed database the bar is read where sign-off reads it, at the
+# typical corner on the extraction. clock_slew_plan names a mend for each
 # register or macro clock pin over bar_ns and returns them as a list of
 #   move   INST PIN TARGET   the pin to the net of buffer TARGET
 #   resize INST MASTER       a driver of the tree one size up

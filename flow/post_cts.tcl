@@ -686,11 +686,11 @@ foreach ports [list $adc_pins $ring_pins] {
 }
 
 # Clock-pin slew
-# The bar is taken at the slow corner on placement parasitics. The two
-# registers that sign-off read at 282 and 210 ps at typical on routing run
-# 14 estimated only 166 and 154 ps here, and stood 800 um from their
-# drivers, so a register 400 um or more from its driver moves as well, to
-# a buffer of its own tree within 200 um.
+# The bar is taken at the slow corner on placement parasitics, which read a
+# long clock net's slew well under its extraction, so a register 400 um or
+# more from its driver moves as well, to a buffer of its own tree within
+# 200 um. The ECO mends what the extraction still shows over the bar
+# (flow/eco.tcl).
 source $::env(PROJECT_ROOT)/flow/clock_slew.tcl
 lassign [clock_slew_mend 0.15 400 200] slew_moved slew_resized slew_buffered slew_left
 utl::info FLW 204 "Clock-pin slew: $slew_moved pins moved, $slew_resized drivers resized,\
