@@ -645,3 +645,12 @@ wrote. A '-' marks a figure that the run did not reach or did not measure.
      - 0
      - -
      - 71,677 (synthesis)
+   * - route_16
+     - release 1.3 built again (every database to the detailed route equal to routing run 15's) with the ECO's clock-pin slew step: 12 register clock pins over 150 ps at typical on the routed base (pair_data[7] at 205 ps), two buffers at the pair registers, none over after the ECO (128 ps at most); ECO route with two antenna rounds, no antenna
+     - +0.147 (slow, ECO chip's extraction)
+     - 0
+     - +0.089 (fast, ECO chip's extraction)
+     - 0
+     - 0
+     - -
+     - 71,677 (synthesis)
