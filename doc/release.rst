@@ -20,6 +20,9 @@ transition                      nearly half a symbol off, which at 150 kHz
                                 found the carrier too late
 clock-pin slew after the tree   a register that the clock tree hangs far from
                                 its driver moves to a buffer of its own tree
+clock-pin slew in the ECO       a register or SRAM clock pin over 130 ps at
+                                typical on the routed chip's extraction is
+                                moved, its driver sized up, or buffered
 =============================== ==============================================
 
 On the bit-exact lane model the acquisition runs lose 1 of 92,168 packets,

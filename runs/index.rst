@@ -654,3 +654,12 @@ wrote. A '-' marks a figure that the run did not reach or did not measure.
      - 0
      - -
      - 71,677 (synthesis)
+   * - signoff_18
+     - sign-off of routing run 16's chip, SIGNOFF OPEN: every check passes, clock-pin slew at typical 128 ps at most against 150 (pair_data[4]), DRC and LVS clean, the latency spread the open goal
+     - +0.147 (func, slow)
+     - 0
+     - +0.089 (fast)
+     - -
+     - 0
+     - 1,817,680
+     - 71,645 (synthesis)

@@ -8,7 +8,7 @@ time stamp, its CRC result and the IQ pairs of its constant tone extension.
 The core runs at 144 MHz with 12 kit SRAMs inside a 64-pad ring. The
 documents start at [doc/index.rst](doc/index.rst).
 
-![routed chip](runs/route_14.png)
+![routed chip](runs/route_16.png)
 
 ## Status
 
@@ -22,20 +22,18 @@ with the bare carrier under the ramp at the advertising address. At the
 pads the chip bench lost 2 of 61,760 packets, both with the bare carrier.
 The table gives each figure with its source.
 
-Routing run 15 ([record](runs/route_15.rst)) lays out this RTL with the
-flow's new clock-slew step after the tree. At this commit its ECO on the
-routed chip's extraction was still running, so the layout is not finished
-and this release has not been through sign-off. The picture is routing run
-14's chip of release 1.2, the last finished layout, and the layout rows of
-the table are those of sign-off run 17 ([record](runs/signoff_17.rst)) of
-that chip, made at commit 767b41d. That run ended in SIGNOFF FAIL on
-clock-pin slew alone (two packet-buffer registers at 282 and 210 ps at
-typical against 150), which the clock-slew step of this tree is meant to
-mend; its effect at sign-off is not yet measured.
+Routing run 16 ([record](runs/route_16.rst)) lays out this RTL, and its ECO
+on the routed chip's extraction holds every register and SRAM clock pin to
+the clock-pin slew bar. Sign-off run 18 ([record](runs/signoff_18.rst)) of
+that chip, at commit 605d534, ends in SIGNOFF OPEN: every check passes,
+and only the latency spread of the goals, which `signoff/pending` lists,
+is open. The picture is that chip, and the layout rows of the table come
+from that run.
 
 What is closed: the RTL and the bit-exact model with their unit benches,
 the chip bench with its receiver runs, coverage and mutants, and the RTL
-against the model in the chain mode. The figures of the table come from
+against the model in the chain mode, and the layout with every check of
+sign-off run 18. The other figures of the table come from
 the bench of commit 1e481d8, the acquisition runs of commit a57dc90 and
 run records search 6 and 8, all with this tree's RTL and model.
 
@@ -57,12 +55,6 @@ What is open:
   gives the bound and the measured figure). The 300-cycle latency passes on
   the bench (297 at most) and at the pads (300 at most), but the same
   window lets any packet pass it, so that goal is not bound either.
-- Inner pins of the clock tree, such as the inputs of the first buffers
-  behind a clock gate, reach 700 ps of slew at slow on placement
-  parasitics. The flow reports them and does not mend them, and sign-off
-  has judged only register clock pins so far.
-- The layout and sign-off of release 1.3 (routing run 15 had reached its
-  ECO at this commit).
 - CI takes about an hour against the requirements' aim of 20 minutes.
 
 ## Targets and measured results
@@ -79,23 +71,23 @@ What is open:
 | lane RTL against the model | same packets | equal on 31 draws (19,268 packets, none lost) and on draw 0 of level_carrier_8e89bed6 (720) | `make acquisition-rtl`, commit a57dc90 and run record search 6 |
 | mutants caught | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | bench of commit 1e481d8 |
 | coverage | 90% of lines and branches | lines 99.34%, branches 99.09% | bench of commit 1e481d8 |
-| planned size | 32,000 cells (ceiling 64,000) | 70,997 synthesised | sign-off run 17 (release 1.2) |
-| outline (goal) | die at most 7,479,000 um2 | 2700 x 2770 um | sign-off run 17 (release 1.2) |
-| equivalence, gate-level bench, structure, crossings, constraints | pass | pass (gate-level bench 24 of 24) | sign-off run 17 (release 1.2) |
-| clock tree, port skew, clock-pin slew at typical | a built tree, port registers near the mean, 150 ps | FAIL on release 1.2: 282 ps at `u_core/u_buffer/update_page[1]` and 210 ps at `[0]` in every mode; release 1.3 not yet measured | sign-off run 17 (release 1.2) |
-| setup, recovery and hold in every mode and corner | slack at least 0 | release 1.2: setup +0.076 ns at slow, hold +0.089 ns at fast; release 1.3 at global route: setup +0.122 ns, hold +0.023 ns at fast | sign-off run 17, routing run 15 |
-| slew, load, fanout | Liberty's, fanout 8 | pass on release 1.2 | sign-off run 17 (release 1.2) |
-| routing, antenna, grid, macros, DRC, LVS | clean | pass on release 1.2 (DRC with the kit's 863 rules, no marker; LVS 24 of 24); release 1.3 routed to no violation and no antenna before its ECO | sign-off run 17, routing run 15 |
-| static IR drop at peak | 1.6% | release 1.2: VDD 0.637%, VSS 0.651% | sign-off run 17 (release 1.2) |
-| drop and current density at 1.25 times peak | 24 mV a rail, 70% of the LEF limit | release 1.2: VDD 9.54 mV, VSS 9.49 mV; at most 58.8% of that bar | `make power` after sign-off run 17 |
-| scan shift, four-state reset, memory BIST on the routed netlist, pinout, views | pass | pass on release 1.2 | `make signoff-checks` after sign-off run 17 |
+| planned size | 32,000 cells (ceiling 64,000) | 71,645 synthesised | sign-off run 18 |
+| outline (goal) | die at most 7,479,000 um2 | 2700 x 2770 um | sign-off run 18 |
+| equivalence, gate-level bench, structure, crossings, constraints | pass | pass (gate-level bench 24 of 24) | sign-off run 18 |
+| clock tree, port skew, clock-pin slew at typical | a built tree, port registers near the mean, 150 ps | pass in every mode: slew 127.5 ps at most (`u_core/pair_data[4]`), port skew 1.025 ns at most against 1.2 ns (core_clk, shift and capture, slow) | sign-off run 18 |
+| setup, recovery and hold in every mode and corner | slack at least 0 | setup +0.147 ns at slow, hold +0.089 ns at fast, 170,412 endpoints | sign-off run 18 |
+| slew, load, fanout | Liberty's, fanout 8 | pass | sign-off run 18 |
+| routing, antenna, grid, macros, DRC, LVS | clean | pass (DRC with the kit's 863 rules, no marker; LVS 24 of 24) | sign-off run 18 |
+| static IR drop at peak | 1.6% | VDD 0.644%, VSS 0.608% | sign-off run 18 |
+| drop and current density at 1.25 times peak | 24 mV a rail, 70% of the LEF limit | VDD 9.62 mV, VSS 8.80 mV; at most 67.0% of that bar | `make power` after sign-off run 18 |
+| scan shift, four-state reset, memory BIST on the routed netlist, pinout, views | pass | pass | `make signoff-checks` after sign-off run 18 |
 
 Earlier releases are described in the release notes. Release 1.0 (commit
 3786c87) passed sign-off run 10. Release 1.1 (per-entry access-address
 error limit) is an ECO on release 1.0's chip, whose scripts and patches
 stay in `eco/aa_errors` outside the build and CI and run at commit 66d194d.
 Release 1.2 (commit fda2dfb) was laid out by routing run 14 and failed
-sign-off run 17 on clock-pin slew alone. The model patch of run record
+sign-off run 17 on clock-pin slew. The model patch of run record
 search 5 (`runs/search_5.patch`, outside the build) applies to commit
 a2c888c, and its change is now part of the model and the RTL.
 
