@@ -30,20 +30,22 @@ units:
 # rising ramp and the first three draws of each ramp run, to keep CI's time.
 # acquisition-full takes every draw of every run, so that a loss of 0.1 %
 # shows in each run, and runs outside CI. Only it takes bench_noise_carrier,
-# the chip bench's noise draws 0 and 1 with the bare carrier under the ramp,
-# which this lane fails (run record search 8). The chain mode takes the
-# first draw of each run, the three draws in which a search that moved its
-# timing on one comparison lost packets (level 2 and 5, offset_050 5), the
-# chip bench's noise draw 6, in which an align judged in a run of equal
-# address bits lost one, and the draws of the ramp runs that lost packets on
-# a search that locked late (clean_first 2, offset_045_first 2,
-# offset_055_first 1)
+# the chip bench's noise draws 0 and 1 with the bare carrier under the ramp.
+# The chain mode takes the first draw of each run, the three draws in which
+# a search that moved its timing on one comparison lost packets (level 2
+# and 5, offset_050 5), the chip bench's noise draw 6, in which an align
+# judged in a run of equal address bits lost one, the draws of the ramp
+# runs that lost packets on a search that locked late (clean_first 2,
+# offset_045_first 2, offset_055_first 1), and the draws in which a search
+# that stepped on equal bits before the lock, or opened on a history of a
+# quiet channel, lost packets (offset_045_first 6, offset_ends_carrier 51,
+# level_first_pair 111, level_carrier_8e89bed6 12)
 ACQUISITION_JOBS ?= 4
 ACQUISITION_RUNS := clean level offset_045 offset_050 offset_055 drift follow
 ACQUISITION_RAMP_RUNS := level_first_f678e97c level_first_5db330b7 level_first_c83dbb77 level_first_c90af0c8 \
   level_first_d2283cdf level_first_pair level_first level_carrier_f678e97c level_carrier_c83dbb77 level_carrier_8e89bed6 \
-  clean_first clean_carrier offset_045_first offset_050_first offset_055_first offset_045_carrier \
-  offset_050_carrier offset_055_carrier
+  level_carrier_pair clean_first clean_carrier offset_045_first offset_050_first offset_055_first offset_045_carrier \
+  offset_050_carrier offset_055_carrier offset_ends_first offset_ends_carrier
 ACQUISITION_RAMP_DRAWS ?= 3
 ACQUISITION_WORK := $(BUILD)/lane/acquisition
 ACQUISITION := $(MODEL_ENV) $(PYTHON) tests/unit/lane/acquisition.py --jobs $(ACQUISITION_JOBS) --work $(ACQUISITION_WORK)
@@ -71,9 +73,14 @@ acquisition-rtl:
 	$(ACQUISITION) --draw 6 --write $(ACQUISITION_WORK)/cases bench_noise || status=1; \
 	$(ACQUISITION) --draw 2 --write $(ACQUISITION_WORK)/cases clean_first offset_045_first || status=1; \
 	$(ACQUISITION) --draw 1 --write $(ACQUISITION_WORK)/cases offset_055_first || status=1; \
+	$(ACQUISITION) --draw 6 --write $(ACQUISITION_WORK)/cases offset_045_first || status=1; \
+	$(ACQUISITION) --draw 51 --write $(ACQUISITION_WORK)/cases offset_ends_carrier || status=1; \
+	$(ACQUISITION) --draw 111 --write $(ACQUISITION_WORK)/cases level_first_pair || status=1; \
+	$(ACQUISITION) --draw 12 --write $(ACQUISITION_WORK)/cases level_carrier_8e89bed6 || status=1; \
 	$(MODEL_ENV) $(PYTHON) tests/unit/lane/run.py --work $(ACQUISITION_WORK)/rtl --cases $(ACQUISITION_WORK)/cases \
 	  --case $(subst $(space),$(comma),$(ACQUISITION_RUNS:=_0) level_2 level_5 offset_050_5 bench_noise_6 \
-	  $(ACQUISITION_RAMP_RUNS:=_0) clean_first_2 offset_045_first_2 offset_055_first_1) || status=1; \
+	  $(ACQUISITION_RAMP_RUNS:=_0) clean_first_2 offset_045_first_2 offset_055_first_1 offset_045_first_6 \
+	  offset_ends_carrier_51 level_first_pair_111 level_carrier_8e89bed6_12) || status=1; \
 	exit $$status
 
 early: place

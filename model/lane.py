@@ -19,6 +19,8 @@ LOCK_TRANSITIONS = 3
 LOCK_SYMBOLS = 44
 LOCK_ENERGY = 80
 LOCK_PAIR = 96
+LOCK_HEARD = 4
+MATCH_HEARD = 32
 SETTLE_PAIR = 256
 STEP_CHANGE = 60
 STEP_REACH = 720
@@ -90,9 +92,13 @@ class Slot:
         phase = self.phase
         state = self.state
 
-        # Search fields of the CRC field, taken as zero on the first visit after a packet
+        # Search fields of the CRC field, taken as zero on the first visit
+        # after a packet, which bit 6 of the whitening field marks. In search
+        # the whitening field's low bits count the decisions in a row made on
+        # symbols that were a signal for their amplitude, up to MATCH_HEARD.
         search = state == SEARCH
-        fresh = search and self.whitening != 0
+        fresh = search and self.whitening & 0x40 != 0
+        heard = 0 if not search or fresh else self.whitening & 0x3F
         search_bits = 0 if not search or fresh else self.crc >> 11
         count = search_bits & 7
         lock = (search_bits >> 3) & 0x3F
@@ -142,6 +148,7 @@ class Slot:
         # the lock judges its align once, at the first decision that ends
         # three alternating ones, on the comparison read at phase 1.
         step = 0
+        quiet = False
         aligning = False
         lock_move = 0
         newest = (self.history >> 31) & 1
@@ -152,6 +159,7 @@ class Slot:
             pair = wrap(total + previous, 12)
             # A symbol with a weak bin, or after one, is not a signal
             quiet = weak or quiet_bins or quiet_before
+            heard = 0 if quiet else min(heard + 1, MATCH_HEARD)
             signal = (not quiet and ones_magnitude(total, 11) <= SIGNAL_LIMIT
                       and ones_magnitude(previous, 11) <= SIGNAL_LIMIT)
             transition = signal and abs(total - previous) >= TRANSITION_MIN
@@ -168,22 +176,32 @@ class Slot:
             else:
                 # The pair moves the estimate where it measures a carrier
                 # within STEP_REACH and its totals differ by STEP_CHANGE or
-                # more, or by less for a second decision in a row or right
-                # after a transition, as on the alternating preamble half a
-                # symbol off. A lone small change ahead of any transition, such
-                # as a ramp that holds the first bit, leaves it alone.
+                # more. Totals that differ by less measure the carrier only on
+                # the alternating preamble seen half a symbol off, and equal
+                # bits seen on time give the same: such a pair moves it for a
+                # second decision in a row or right after a transition, and
+                # only while the energies hold a timing move pending, which
+                # they do while the timing is off. A lone small change ahead
+                # of any transition, such as a ramp that holds the first bit,
+                # leaves it alone.
                 small_before = count >> 2
                 count &= 3
                 small = abs(total - previous) < STEP_CHANGE
                 reach = abs(self.offset + 2 * pair) <= STEP_REACH
+                pending = later_lead or earlier_lead
                 if noise or not signal:
                     step = -self.offset
-                elif reach and (not small or small_before or count != 0):
+                elif reach and (not small or (pending and (small_before or count != 0))):
                     step = pair
                 # A transition whose pair is beyond SETTLE_PAIR starts the
                 # count again, so that a lock needs the estimate settled over
-                # two decisions
-                if transition:
+                # two decisions. One whose pair is within LOCK_PAIR counts
+                # two once LOCK_HEARD decisions in a row were a signal, so
+                # that two such transitions in a row lock, as an address
+                # may hold no three in a row after the preamble.
+                if transition and abs(pair) <= LOCK_PAIR and heard >= LOCK_HEARD:
+                    count = 2 if count < 2 else 3
+                elif transition:
                     count = min(count + 1, 3) if abs(pair) <= SETTLE_PAIR else 1
                 else:
                     count = 0
@@ -210,7 +228,7 @@ class Slot:
                     lock_move = 1 if later_lead else 2 if earlier_lead else 0
                 elif signal and small:
                     count |= 4
-            self.whitening = 0
+            self.whitening = heard
             self.crc = (self.crc & 0x7FF) | (count << 11) | (lock << 14)
 
         # Votes for the next phase 0, cleared there. The later vote is cast at
@@ -252,11 +270,11 @@ class Slot:
         self.symbol_sum = frequency if phase == 3 else total
 
         if state == SEARCH:
-            return self.search(strobe, decided, total, step)
+            return self.search(strobe, decided, total, step, quiet)
         self.packet(strobe, centre, data_bit)
         return None
 
-    def search(self, strobe, decided, total, step):
+    def search(self, strobe, decided, total, step, quiet):
         offset = max(-OFFSET_LIMIT, min(OFFSET_LIMIT, self.offset + step))
         # The total is kept as the new estimate would have made it, so that
         # the next pair measures one estimate
@@ -266,9 +284,14 @@ class Slot:
             return None
         history = (decided << 31) | (self.history >> 1)
         self.history = history
-        self.crc = (self.crc & ~0x7FF) | (wrap(total - moved, 11) & 0x7FF)
+        # A symbol that is not a signal for want of amplitude keeps -1024,
+        # beyond SIGNAL_LIMIT, so that the pair it begins is no signal either
+        kept = -1024 if quiet else wrap(total - moved, 11)
+        self.crc = (self.crc & ~0x7FF) | (kept & 0x7FF)
         entry = self.matched_entry(history)
-        if entry is None or (self.crc >> 14) & 0x3F == 0:
+        # A match opens only while locked, and only when every decision of
+        # the history was made on a symbol that was a signal
+        if entry is None or (self.crc >> 14) & 0x3F == 0 or self.whitening != MATCH_HEARD:
             return None
         self.state = PDU
         self.whitening = 0x40 | channel_index(self.channel)
@@ -338,6 +361,7 @@ class Slot:
 
     def close(self):
         self.state = SEARCH
+        self.whitening = 0x40
         self.history = 0
         self.fields = {}
 

@@ -58,20 +58,27 @@ module demod_lane #(
   // A transition whose pair exceeds SETTLE_PAIR counts as the first, so a
   // lock also needs the pair before it within SETTLE_PAIR. Noise just ahead
   // of a packet could otherwise pull the estimate to the clamp and lock it
-  // there on the packet's first symbol.
+  // there on the packet's first symbol. A transition whose pair is within
+  // LOCK_PAIR counts two once LOCK_HEARD decisions in a row were made on
+  // symbols that were a signal for their amplitude, so that two such
+  // transitions in a row can lock: an access address may hold no three
+  // transitions in a row after the preamble. A match opens only once
+  // MATCH_HEARD decisions in a row were such symbols, so that the whole
+  // history was decided on a signal.
   localparam logic signed [11:0] TRANSITION_MIN = 12'sd160;
   localparam logic [2:0] LOCK_TRANSITIONS = 3'd3;
   localparam logic [5:0] LOCK_SYMBOLS = 6'd44;
   localparam logic [6:0] LOCK_ENERGY = 7'd80;
   localparam logic [8:0] LOCK_CONTRAST = 9'd24;
   localparam logic signed [11:0] LOCK_PAIR = 12'sd96;
+  localparam logic [5:0] LOCK_HEARD = 6'd4;
+  localparam logic [5:0] MATCH_HEARD = 6'd32;
   localparam logic signed [11:0] SETTLE_PAIR = 12'sd256;
   localparam logic [10:0] LOCK_TOTAL = 11'd256;
 
   // The pair moves the estimate only where it measures a carrier within 176
-  // kHz, and where its totals differ by 60 or more, or by less for a second
-  // decision in a row, as on the alternating preamble half a symbol off.
-  // Equal bits, such as a ramp that holds the first bit, leave it alone.
+  // kHz, and where its totals differ by 60 or more, or by less while the
+  // timing is off, as the offset estimate's comment below gives.
   localparam logic signed [11:0] STEP_CHANGE = 12'sd60;
   localparam logic signed [13:0] STEP_REACH = 14'sd720;
 
@@ -447,9 +454,9 @@ module demod_lane #(
   assign early_energy = 10'(read_context.energy[0]) + 10'(read_context.energy[3]);
 
   assign read_search = read_context.state == STATE_SEARCH;
-  assign read_locked = read_search && read_context.whitening == 7'd0 && read_context.crc[19:14] != 6'd0;
+  assign read_locked = read_search && !read_context.whitening[6] && read_context.crc[19:14] != 6'd0;
   assign read_centre = read_context.sample_phase == 2'd0 && read_context.state != STATE_TONE && !read_locked;
-  assign read_votes = read_context.whitening == 7'd0 ? read_context.crc[21:20] : 2'b00;
+  assign read_votes = !read_context.whitening[6] ? read_context.crc[21:20] : 2'b00;
   assign later_lead = 8'(read_context.energy[2]) > 8'(read_context.energy[0]) + SEARCH_MARGIN;
   assign earlier_lead = 8'(read_context.energy[3]) > 8'(read_context.energy[1]) + SEARCH_MARGIN;
   assign align_lead = 8'(read_context.energy[1]) > 8'(read_context.energy[0]) + ALIGN_MARGIN;
@@ -603,16 +610,21 @@ module demod_lane #(
   // total beyond a signal's reach. From the lock to the end of the packet it
   // holds, since the totals of an address pair carry different intersymbol
   // interference and do not measure the offset. The kept total is corrected
-  // by the estimate's move, so that every pair measures one estimate.
+  // by the estimate's move, so that every pair measures one estimate. A
+  // symbol with a weak bin or after one keeps -1024 instead, beyond
+  // SIGNAL_LIMIT, so that the pair that it begins is no signal either.
   // A step needs the new estimate within STEP_REACH and the two totals
-  // apart by STEP_CHANGE or more. A smaller change steps only as the second
-  // decision in a row or right after a transition, as on a preamble seen
-  // half a symbol off, so that a ramp that holds the first bit's frequency
-  // moves nothing.
+  // apart by STEP_CHANGE or more. A smaller change measures the carrier only
+  // on a preamble seen half a symbol off, and equal bits seen on time give
+  // the same, so it steps only as the second decision in a row or right
+  // after a transition, and only while the energies hold a timing move
+  // pending. A ramp that holds the first bit's frequency moves nothing.
   // Search keeps the kept total in CRC bits 10:0, its transitions in bits
   // 12:11, a small change of the total in bit 13, its lock count in bits
   // 19:14, its timing votes in bits 21:20 and its weak-bin flags in bits
-  // 23:22, and writes the whitening field to zero, so a nonzero whitening
+  // 23:22, and writes to the whitening field the count of decisions in a
+  // row on symbols that were a signal for their amplitude, up to
+  // MATCH_HEARD. A packet's end sets the whitening field to 7'h40, so bit 6
   // marks the first visit after a packet. While locked, bit 11 marks the
   // align as judged and bit 21 keeps the align's comparison from phase 1.
   // The lock's own strobe keeps the search's pending timing move in the
@@ -634,6 +646,11 @@ module demod_lane #(
   logic signed [13:0] step_measure;
   logic [5:0]         lock_count;
   logic               noise;
+  logic               quiet_symbol;
+  logic [5:0]         heard;
+  logic [5:0]         next_heard;
+  logic               pair_lock;
+  logic               timing_pending;
   logic               signal;
   logic               transition;
   logic               settled;
@@ -647,7 +664,10 @@ module demod_lane #(
   logic [5:0]         next_lock_count;
   logic signed [11:0] offset_step;
 
-  assign fresh = current.whitening != 7'd0;
+  assign fresh = current.whitening[6];
+  assign heard = fresh ? 6'd0 : current.whitening[5:0];
+  assign next_heard = quiet_symbol ? 6'd0 : heard == MATCH_HEARD ? MATCH_HEARD : heard + 6'd1;
+  assign pair_lock = pair_total <= LOCK_PAIR && pair_total >= -LOCK_PAIR;
   assign votes = fresh ? 2'd0 : current.crc[21:20];
   assign quiet_bins = !fresh && current.crc[22];
   assign quiet_before = !fresh && current.crc[23];
@@ -662,8 +682,9 @@ module demod_lane #(
   assign previous_magnitude = current.crc[10] ? ~current.crc[10:0] : current.crc[10:0];
   assign pair_total = 12'(stage1_total) + 12'(signed'(current.crc[10:0]));
   assign total_change = 12'(stage1_total) - 12'(signed'(current.crc[10:0]));
-  assign signal = !weak_bin && !quiet_bins && !quiet_before
-                  && total_magnitude <= SIGNAL_LIMIT && previous_magnitude <= SIGNAL_LIMIT;
+  assign quiet_symbol = weak_bin || quiet_bins || quiet_before;
+  assign timing_pending = stage1_later_lead || stage1_earlier_lead;
+  assign signal = !quiet_symbol && total_magnitude <= SIGNAL_LIMIT && previous_magnitude <= SIGNAL_LIMIT;
   assign transition = signal && (total_change >= TRANSITION_MIN || total_change <= -TRANSITION_MIN);
   assign small_change = total_change < STEP_CHANGE && total_change > -STEP_CHANGE;
   assign step_measure = 14'(signed'(current.offset)) + 14'(pair_total) + 14'(pair_total);
@@ -688,11 +709,13 @@ module demod_lane #(
     end else begin
       if (noise || !signal) begin
         offset_step = -12'(signed'(current.offset));
-      end else if (step_reach && (!small_change || small_before || transitions != 2'd0)) begin
+      end else if (step_reach && (!small_change || (timing_pending && (small_before || transitions != 2'd0)))) begin
         offset_step = pair_total;
       end
       next_small = signal && small_change;
-      if (transition && !pair_near) begin
+      if (transition && pair_lock && next_heard >= LOCK_HEARD) begin
+        next_transitions = transitions[1] ? 2'd3 : 2'd2;
+      end else if (transition && !pair_near) begin
         next_transitions = 2'd1;
       end else if (transition) begin
         next_transitions = transitions == 2'd3 ? 2'd3 : transitions + 2'd1;
@@ -765,6 +788,8 @@ module demod_lane #(
   logic     stage2_iq;
   logic     stage2_tone_end;
   logic     stage2_decided;
+  logic     stage2_quiet;
+  logic     stage2_heard;
   logic     stage2_locked;
 
   always_comb begin
@@ -801,7 +826,7 @@ module demod_lane #(
       case (current.state)
         STATE_SEARCH: begin
           stage2_next.history = {decided_bit, current.history[31:1]};
-          stage2_next.whitening = '0;
+          stage2_next.whitening = {1'b0, next_heard};
           stage2_next.crc = {next_quiet_before, next_quiet_bins, next_votes, next_lock_count, next_small,
                              next_transitions, stage1_total};
         end
@@ -853,6 +878,8 @@ module demod_lane #(
       stage2_meta <= stage1_meta;
       stage2_offset_step <= offset_step;
       stage2_decided <= strobe && current.state == STATE_SEARCH;
+      stage2_quiet <= quiet_symbol;
+      stage2_heard <= next_heard == MATCH_HEARD;
       stage2_locked <= next_lock_count != 6'd0;
       stage2_byte_done <= strobe && current.state == STATE_PDU && packet.bit_count == 3'd7;
       stage2_crc_done <= strobe && current.state == STATE_CRC && packet.count == 8'd23;
@@ -880,7 +907,7 @@ module demod_lane #(
   assign data_channel = stage2_meta.channel != 6'd0 && stage2_meta.channel != 6'd12 && stage2_meta.channel != 6'd39;
 
   assign applied_entry = stage2_match_entry;
-  assign apply_match = stage2_decided && stage2_match && stage2_locked && receiving;
+  assign apply_match = stage2_decided && stage2_match && stage2_locked && stage2_heard && receiving;
 
   // The stamp is that of this visit's frame. The frame's first sample
   // moves its stamp into stamp_current only as it leaves stage 3.
@@ -952,7 +979,9 @@ module demod_lane #(
         opened = 1'b1;
       end else begin
         next_context.offset = next_offset;
-        if (stage2_decided) begin
+        if (stage2_decided && stage2_quiet) begin
+          next_context.crc[10:0] = 11'h400;
+        end else if (stage2_decided) begin
           next_context.crc[10:0] = stage2_context.crc[10:0] - {offset_moved, 2'b00};
         end
       end
@@ -1036,6 +1065,9 @@ module demod_lane #(
       endcase
     end
 
+    if (closed && stage2_context.state != STATE_SEARCH) begin
+      next_context.whitening = 7'h40;
+    end
     next_context.history = fields;
     next_context.spare = '0;
   end

@@ -88,8 +88,10 @@ RUNS = {
                                 addresses=(0xC90AF0C8,), entry=0),
     "level_first_d2283cdf": Run(52, 4, 720, 20, (2.2, 2.2), 2.0, (0, 2), 2, ramp="first", jitter_us=10,
                                 addresses=(0xD2283CDF,), entry=0),
-    "level_first_pair": Run(53, 8, 720, 20, (2.2, 2.2), 2.0, (0, 2), 2, ramp="first", jitter_us=10,
+    "level_first_pair": Run(53, 128, 720, 20, (2.2, 2.2), 2.0, (0, 2), 2, ramp="first", jitter_us=10,
                             addresses=(0xF678E97C, 0x5DB330B7)),
+    "level_carrier_pair": Run(66, 64, 720, 20, (2.2, 2.2), 2.0, (0, 2), 2, ramp="carrier", jitter_us=10,
+                              addresses=(0xF678E97C, 0x5DB330B7)),
     "level_first": Run(54, 8, 720, 20, (2.2, 2.2), 2.0, (0, 2), 2, ramp="first", jitter_us=10),
     "level_carrier_f678e97c": Run(55, 4, 720, 20, (2.2, 2.2), 2.0, (0, 2), 2, ramp="carrier", jitter_us=10,
                                   addresses=(0xF678E97C,), entry=0),
@@ -105,6 +107,9 @@ RUNS = {
     "offset_045_carrier": Run(63, 8, 400, 20, (3.0, 3.0), 0.0, (0, 4), 0, "edge", 0.45, ramp="carrier"),
     "offset_050_carrier": Run(62, 8, 400, 20, (3.0, 3.0), 0.0, (0, 4), 0, "edge", 0.5, ramp="carrier"),
     "offset_055_carrier": Run(64, 8, 400, 20, (3.0, 3.0), 0.0, (0, 4), 0, "edge", 0.55, ramp="carrier"),
+    "offset_ends_first": Run(67, 80, 400, 20, (3.0, 3.0), 0.0, (0, 4), 0, "edge", (0.45, 0.55), ramp="first"),
+    "offset_ends_carrier": Run(68, 80, 400, 20, (3.0, 3.0), 0.0, (0, 4), 0, "edge", (0.45, 0.55),
+                               ramp="carrier"),
 }
 
 # Draws of the chip bench's receiver cases, made as scripts/receiver_draws.py
@@ -223,10 +228,13 @@ def packet(generator, run, entries, channel, length, start, sign, turn):
         if run.offsets == "drift" and turn[channel] % 2:
             drift = -sign[channel] * DRIFT_HZ_PER_US
         turn[channel] += 1
+    index = run.index
+    if isinstance(index, tuple):
+        index = float(generator.choice(index))
     address, crc_initial = entries[entry][:2]
     result = Packet(channel, entry, address, crc_initial, payload, start, nesn=bits[0], sn=bits[1], md=bits[2],
                     frequency_offset=offset, phase=float(generator.uniform(0, 2 * np.pi)),
-                    modulation_index=run.index, ramp=run.ramp)
+                    modulation_index=index, ramp=run.ramp)
     result.amplitude = float(generator.uniform(*run.amplitude))
     result.drift = drift
     return result
