@@ -115,18 +115,28 @@ transmitter holds the first preamble bit's frequency under its ramp, and
 on the address's runs of equal bits while the search is still unlocked. So
 the pair moves the estimate only where it puts the carrier within 176 kHz
 (the estimate plus twice the pair within 720 sixteenths), and where its two
-totals differ by 60 units or more, or by less for the second decision in a
-row or for the decision right after a transition. The smaller changes come
-from the alternating preamble seen half a symbol off or nearly so, whose
-totals cancel within each symbol and differ by little symbol after symbol.
-Its pairs still measure the offset, and the timing can only find the centre
-once the estimate is close, because a large offset error gives every phase
-the same energy. A lone small change ahead of any transition, as at a held
-first bit, leaves the estimate where it is.
+totals differ by 60 units or more. A smaller change moves it only for the
+second decision in a row or for the decision right after a transition, and
+only while the energies hold a timing move pending (section Symbol
+timing). The smaller changes that measure the offset come from the
+alternating preamble seen half a symbol off or nearly so, whose totals
+cancel within each symbol and differ by little symbol after symbol, and
+with the timing that far off one of the search's energy comparisons leads.
+Equal bits seen on time give the same small change with the timing
+centred, and then no move is pending, so the address's runs of equal bits
+do not step the estimate. The timing can only find the centre once the
+estimate is close, because a large offset error gives every phase the same
+energy. A lone small change ahead of any transition, as at a held first
+bit, leaves the estimate where it is.
 
 The total that the context keeps for the next pair is corrected by the
 estimate's move, as if the new estimate had made it, so that every pair
-measures the error of one estimate, and each step halves it. The estimate
+measures the error of one estimate, and each step halves it. A symbol that
+holds a weak bin or follows one keeps -1024 instead, beyond the signal's
+640 units, so that the pair it begins is no signal either. Under a ramp the
+first symbol after the weak bins holds a part of the first bit, and a pair
+of it and the first bit would move the estimate by about half the
+deviation. The estimate
 returns to zero on noise (a centre energy near its clip level), on a total
 beyond 640 units, and on a symbol that holds a weak bin or follows one. A
 quiet or noisy channel therefore leaves no stale value, and every preamble
@@ -213,18 +223,26 @@ from locking. The lock lasts 44 symbols, which covers the rest of the
 preamble and the 32 address bits. The energies are still averaged while it
 lasts, so the packet loop starts from them after the match. Noise, a total
 beyond 640 units and a symbol that holds or follows a weak bin end the lock
-early. An address match opens a packet only while the search is locked, so
-noise whose decisions happen to come within two errors of an entry opens
-nothing.
+early.
 
-The lock thus needs the estimate found, then the timing centred, then
-three transitions, all within the preamble, because an address seldom
-gives three transitions in a row. Where the ramp holds the first bit's
-frequency the first transition comes one symbol later, and at 150 kHz the
-estimate takes about three steps and the timing up to two moves. A packet
-that gets no lock before its address is lost, however well the address is
-decided. Section Verification gives the packets that the acquisition runs
-still lose this way.
+An access address may hold no three transitions in a row after the
+preamble (0xB1EF0F8C holds none), so a lock that needs three needs them on
+the preamble, and at 150 kHz with the bare carrier or the first bit's
+frequency under the ramp the estimate and the timing are not always found
+by then. A transition whose pair is within 96 units therefore counts as
+two, so that two such transitions in a row can lock, with the same tests
+of the totals and the energies, once the search has made four decisions
+in a row on symbols that hold no weak bin and follow none. Those four keep
+the first symbols after a ramp out, where a small pair of partial totals
+would lock on a wrong estimate. The search counts such decisions up to 32
+in the whitening field (section Context layout).
+
+An address match opens a packet only while the search is locked, and only
+when each of the last 32 decisions was made on a symbol that holds no weak
+bin and follows none. The history then holds no decision of a quiet
+channel or of the ramp, so noise whose decisions happen to come within two
+errors of an entry opens nothing, and neither does a lock early in a
+preamble whose history still holds the quiet channel before it.
 
 While locked the timing holds, because runs of equal bits in the address
 give the energies no centre to hold to, with two exceptions, the move that
@@ -507,9 +525,12 @@ bits     field          use
 52:46    energy 3       one sample before the centre
 84:53    history        search: last 32 decisions, newest in bit 84
                         other states: packet fields, below
-91:85    whitening      PDU and CRC states. Search: zero, written at
-                        every decision, so a nonzero value marks the
-                        first visit after a packet
+91:85    whitening      PDU and CRC states. Search: bits 90:85 count
+                        the decisions in a row on symbols that hold no
+                        weak bin and follow none, up to 32, written at
+                        every decision with bit 91 zero. A packet's end
+                        writes 0x40, so bit 91 marks the first visit
+                        after a packet
 115:92   crc            PDU and CRC states: CRC register. Search: bits
                         102:92 keep the previous symbol total, 105:103
                         the transitions in a row before the lock (up to
@@ -819,9 +840,12 @@ the bare carrier (model document, section Transmitter), and the search then
 sees fewer transitions before the address. The ramp runs below send one of
 these, with the settings of the run that their name starts with and the
 sizes of the table. A run named after an address gives entry 0 that address
-and sends every packet to it, and the pair run gives its two entries
+and sends every packet to it, and the pair runs give their two entries
 0xF678E97C and 0x5DB330B7. These addresses begin with runs of equal bits.
-The other ramp runs draw random valid tables.
+The other ramp runs draw random valid tables. The offset_ends runs draw the
+modulation index of each packet from 0.45 and 0.55, the ends of the Core
+Specification's range, and are sized so that a loss of one in 30,000
+shows; the pair runs are sized so that one in 45,000 shows.
 
 ====================== ======== ============= ======================================= ============================
 run                    ramp     draws x       signal                                  addresses
@@ -832,10 +856,12 @@ level_first_5db330b7   first    4 x 720       the same                          
 level_first_c83dbb77   first    4 x 720       the same                                entry 0 0xC83DBB77
 level_first_c90af0c8   first    4 x 720       the same                                entry 0 0xC90AF0C8
 level_first_d2283cdf   first    4 x 720       the same                                entry 0 0xD2283CDF
-level_first_pair       first    8 x 720       the same                                0xF678E97C and 0x5DB330B7
+level_first_pair       first    128 x 720     the same                                0xF678E97C and 0x5DB330B7
 level_first            first    8 x 720       the same                                random
 level_carrier_f678e97c carrier  4 x 720       the same                                entry 0 0xF678E97C
 level_carrier_c83dbb77 carrier  16 x 720      the same                                entry 0 0xC83DBB77
+level_carrier_8e89bed6 carrier  24 x 720      the same                                entry 0 0x8E89BED6
+level_carrier_pair     carrier  64 x 720      the same                                0xF678E97C and 0x5DB330B7
 clean_first            first    8 x 720       as clean                                random
 clean_carrier          carrier  8 x 720       as clean                                random
 offset_045_first       first    8 x 400       as offset_045                           random
@@ -844,50 +870,55 @@ offset_055_first       first    8 x 400       as offset_055                     
 offset_045_carrier     carrier  8 x 400       as offset_045                           random
 offset_050_carrier     carrier  8 x 400       as offset_050                           random
 offset_055_carrier     carrier  8 x 400       as offset_055                           random
+offset_ends_first      first    80 x 400      as offset_045, index 0.45 or 0.55       random
+offset_ends_carrier    carrier  80 x 400      the same                                random
 ====================== ======== ============= ======================================= ============================
 
-The figures below are those of ``make acquisition-full`` on commit
-a57dc90. Every run with the alternation receives every packet, and the ramp
-runs lose 1 of 71,040, so ``make acquisition-full`` fails on
-offset_045_first.
+The figures below are those of every draw of every run (311,928 packets in
+533 draws) on the model of commit f16ae4a, run as ``make acquisition-full``
+runs them, with level_first_pair in three parts of 43, 43 and 42 draws side
+by side (run record search 9). Every run receives every packet, and the
+bench_noise_carrier run is the chip bench's noise draws 0 and 1 with the
+bare carrier under the ramp.
 
 ====================== ======== ==== ========= ==== =========== ==========
 run                    packets  lost misframed late unexplained deciding
                                                                 sample
 ====================== ======== ==== ========= ==== =========== ==========
-clean                  6,080    0    0         0    0           84 to 119
-level                  6,048    0    0         0    0           81 to 126
+clean                  6,080    0    0         0    0           84 to 120
+level                  6,048    0    0         0    0           82 to 126
 offset_045             1,200    0    0         0    0           85 to 120
-offset_050             1,200    0    0         0    0           88 to 120
-offset_055             1,200    0    0         0    0           89 to 120
-drift                  800      0    0         0    0           87 to 120
-follow                 1,600    0    0         0    0           87 to 119
-bench_noise            3,000    0    0         0    0           86 to 126
+offset_050             1,200    0    0         0    0           87 to 120
+offset_055             1,200    0    0         0    0           87 to 121
+drift                  800      0    0         0    0           87 to 119
+follow                 1,600    0    0         0    0           88 to 119
+bench_noise            3,000    0    0         0    0           84 to 124
+bench_noise_carrier    6,000    0    0         0    0           82 to 124
 level_first_f678e97c   2,880    0    0         0    0           78 to 128
 level_first_5db330b7   2,880    0    0         0    0           84 to 124
 level_first_c83dbb77   2,880    0    0         0    0           83 to 126
 level_first_c90af0c8   2,880    0    0         0    0           82 to 129
 level_first_d2283cdf   2,880    0    0         0    0           76 to 124
-level_first_pair       5,760    0    0         0    0           81 to 126
+level_first_pair       92,160   0    0         0    0           76 to 132
 level_first            5,760    0    0         0    0           79 to 125
-level_carrier_f678e97c 2,880    0    0         0    0           77 to 130
+level_carrier_f678e97c 2,880    0    0         0    0           77 to 128
 level_carrier_c83dbb77 11,520   0    0         0    0           81 to 126
+level_carrier_8e89bed6 17,280   0    0         0    0           82 to 126
+level_carrier_pair     46,080   0    0         0    0           76 to 129
 clean_first            5,760    0    0         0    0           85 to 120
-clean_carrier          5,760    0    0         0    0           84 to 121
-offset_045_first       3,200    1    0         0    0           84 to 120
-offset_050_first       3,200    0    0         0    0           87 to 120
+clean_carrier          5,760    0    0         0    0           85 to 121
+offset_045_first       3,200    0    0         0    0           83 to 120
+offset_050_first       3,200    0    0         0    0           87 to 119
 offset_055_first       3,200    0    0         0    0           86 to 120
-offset_045_carrier     3,200    0    0         0    0           86 to 120
-offset_050_carrier     3,200    0    0         0    0           86 to 119
+offset_045_carrier     3,200    0    0         0    0           85 to 120
+offset_050_carrier     3,200    0    0         0    0           85 to 119
 offset_055_carrier     3,200    0    0         0    0           87 to 122
+offset_ends_first      32,000   0    0         0    0           80 to 122
+offset_ends_carrier    32,000   0    0         0    0           82 to 121
 ====================== ======== ==== ========= ==== =========== ==========
 
-The lost packet is packet 301 of offset_045_first draw 6 (channel 39,
--150 kHz, address 0xCFC7ADFB). It gets no lock on the preamble, and steps
-on equal address bits then take the estimate far from the carrier (run
-record search 6). The chip bench at the pads lost two more packets, both
-to address 0x8E89BED6, which no run above uses, with the bare carrier under
-the ramp at the model document's level, and the model lost them too.
+The same model with seeds shifted by 100,000 was run on the runs of run
+record search 9, and lost no packet.
 
 ``make acquisition`` takes every draw of the runs with the alternation and
 the first three draws of each ramp run, and ``make acquisition-full`` every
@@ -895,16 +926,19 @@ draw of every run. ``--write DIR`` writes every draw as a bench case
 (``DIR/RUN_DRAW``), and ``--draws N`` and ``--draw LIST`` choose the draws.
 ``make acquisition-rtl`` writes the first draw of every run, draws 2 and 5
 of the level run, draw 5 of offset_050, the bench_noise draw, draws 2 of
-clean_first and offset_045_first and draw 1 of offset_055_first, and sends
-them through the chain mode of the unit testbench, which fails unless the
-RTL receives every packet of the draw, each decided in the model's bin set.
-On commit a57dc90 the RTL received every packet:
+clean_first and offset_045_first, draw 1 of offset_055_first, draw 6 of
+offset_045_first, draw 51 of offset_ends_carrier, draw 111 of
+level_first_pair and draw 12 of level_carrier_8e89bed6, and sends them
+through the chain mode of the unit testbench, which fails unless the RTL
+receives every packet of the draw, each decided in the model's bin set.
+The last four are draws in which the search of release 1.3 lost or
+misframed packets. On commit f16ae4a the RTL received every packet:
 
 ========================================= ======== ============= ========== =========
 cases                                     packets  received by   lost by    lost by
                                                    RTL and model both       one alone
 ========================================= ======== ============= ========== =========
-the 31 draws of ``make acquisition-rtl``  19,268   19,268        0          0
+the 39 draws of ``make acquisition-rtl``  23,748   23,748        0          0
 ========================================= ======== ============= ========== =========
 
 Not covered yet: signals near sensitivity, interference from other packets

@@ -1,6 +1,33 @@
 Release
 =======
 
+Release 1.4
+-----------
+
+Release 1.4 has release 1.3's function with the lane's search mended so
+that packets are no longer lost at their start. It changes the RTL of
+``demod_lane`` alone, and has not been laid out.
+
+=============================== ==============================================
+change                          effect at the pins
+=============================== ==============================================
+small change steps only with a  the address's runs of equal bits no longer
+timing move pending             step the estimate before the lock
+a quiet symbol keeps -1024      the pair of a ramp's partial symbol and the
+                                first bit neither steps nor counts
+a transition within LOCK_PAIR   two such transitions in a row lock, after four
+counts two                      decisions in a row on signal symbols, so an
+                                address with no three transitions in a row
+                                after the preamble is received at 150 kHz
+a match needs 32 signal         a history that holds decisions of a quiet
+decisions                       channel or a ramp opens nothing
+=============================== ==============================================
+
+On the bit-exact lane model every run of the acquisition runs receives
+every packet (311,928), and the RTL equals the model on 39 draws (run record
+search 9). The README gives the layout and sign-off that stand for this
+release.
+
 Release 1.3
 -----------
 
@@ -27,8 +54,9 @@ clock-pin slew in the ECO       a register or SRAM clock pin over 130 ps at
 
 On the bit-exact lane model the acquisition runs lose 1 of 92,168 packets,
 against 12 on release 1.2, and at the pads the chip bench lost 2 of 61,760,
-both with the bare carrier under the ramp (run record search 6). These
-losses are open. The README gives the layout and sign-off of this release.
+both with the bare carrier under the ramp (run record search 6). Routing
+run 16 laid out this release, and sign-off run 18 of its chip ended in
+SIGNOFF OPEN with every check passing and the latency spread open.
 
 Release 1.2
 -----------

@@ -663,3 +663,12 @@ wrote. A '-' marks a figure that the run did not reach or did not measure.
      - 0
      - 1,817,680
      - 71,645 (synthesis)
+   * - search_9
+     - the search mended in the model and the RTL (small changes step only with a timing move pending, a quiet symbol keeps -1024, a transition within LOCK_PAIR counts two after four signal decisions, a match only after 32): new runs at 150 kHz at index 0.45 or 0.55 and with the pair addresses lost 4 of 64,000 and 2 of 92,160 on release 1.3; mended, every packet of the 311,928 of every run received, the RTL equal to the model on 39 draws
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

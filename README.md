@@ -12,66 +12,65 @@ documents start at [doc/index.rst](doc/index.rst).
 
 ## Status
 
-Release 1.3 ([release notes](doc/release.rst)) is the design in this tree.
-Its lane locks on the preamble with the search's pending timing move, and
-steps the offset estimate on a small change right after a transition (lane
-document, sections Discriminator and offset and Symbol timing). It does not
-yet receive every packet on legal input. On the bit-exact lane model the
-acquisition runs lose 1 of 92,168 packets, and runs added since lose more
-with the bare carrier under the ramp at the advertising address. At the
-pads the chip bench lost 2 of 61,760 packets, both with the bare carrier.
-The table gives each figure with its source.
+Release 1.4 ([release notes](doc/release.rst)) is the design in this tree.
+Its lane's search steps the offset estimate before the lock only on pairs
+that measure the carrier, locks on two transitions in a row whose pairs
+are within LOCK_PAIR once four decisions in a row were made on a signal,
+and opens a packet only on a history decided wholly on a signal (lane
+document, sections Discriminator and offset and Symbol timing). On the
+bit-exact lane model every acquisition run receives every packet (311,928
+in 533 draws, with the first bit's frequency and the bare carrier under the
+ramp, at 150 kHz at index 0.45, 0.5 and 0.55, and with the addresses
+0xF678E97C and 0x5DB330B7), and the RTL equals the model on 39 draws (run
+record search 9). The table gives each figure with its source.
 
-Routing run 16 ([record](runs/route_16.rst)) lays out this RTL, and its ECO
-on the routed chip's extraction holds every register and SRAM clock pin to
-the clock-pin slew bar. Sign-off run 18 ([record](runs/signoff_18.rst)) of
-that chip, at commit 605d534, ends in SIGNOFF OPEN: every check passes,
-and only the latency spread of the goals, which `signoff/pending` lists,
-is open. The picture is that chip, and the layout rows of the table come
-from that run.
+Release 1.4 has not been laid out. Its RTL differs from release 1.3's in
+`rtl/demod_lane.sv` alone. The last finished layout is routing run 16
+([record](runs/route_16.rst)) of release 1.3, at commit 46158d8, and
+sign-off run 18 ([record](runs/signoff_18.rst)) of that chip, at commit
+605d534, ended in SIGNOFF OPEN: every check passed, and only the latency
+spread of the goals, which `signoff/pending` lists, was open. The picture
+is that chip, and the layout rows of the table are that run's figures, of
+release 1.3's RTL.
 
 What is closed: the RTL and the bit-exact model with their unit benches,
-the chip bench with its receiver runs, coverage and mutants, and the RTL
-against the model in the chain mode, and the layout with every check of
-sign-off run 18. The other figures of the table come from
-the bench of commit 1e481d8, the acquisition runs of commit a57dc90 and
-run records search 6 and 8, all with this tree's RTL and model.
+the chip bench, coverage and mutants, the lane's acquisition runs on the
+model, and the RTL against the model in the chain mode, all of this tree.
+The bench figures come from `make check-cases bench` on commit f16ae4a.
 
 What is open:
 
-- Packets lost at their start. Each acquisition run now fails on any lost
-  packet, and `make acquisition-full` fails on three of them:
-  offset_045_first loses packet 301 of draw 6 at 150 kHz (run record
-  search 7 traces it, and no model change tried there received it without
-  losing another), level_carrier_8e89bed6 loses 6 and misframes 1 of
-  17,280, and bench_noise_carrier loses 2 of 6,000 (run record search 8,
-  a lock on the preamble's third bit with the estimate about 60 kHz off).
-  On other seeds packet 52 of offset_045_carrier draw 1 shifted by 100,000
-  seeds is lost too. CI's set (`make acquisition`, the first three draws
-  of each ramp run) passes.
+- The layout and sign-off of release 1.4. The flow has not been run on
+  this RTL, so its timing at 144 MHz and every layout figure are those of
+  release 1.3.
+- The chip bench's receiver draws at the pads (`scripts/receiver_draws.py`,
+  run record search 6) have not been run on release 1.4's RTL. On release
+  1.3 they lost 2 of 61,760 packets, both with the bare carrier under the
+  ramp, which the acquisition run bench_noise_carrier now receives on the
+  model.
 - The sign-off cannot end in SIGNOFF PASS while the latency spread
   misses. The stamp lies anywhere in a window of 109 cycles, so its spread
   can reach 109 cycles against the specification's one (`signoff/pending`
   gives the bound and the measured figure). The 300-cycle latency passes on
-  the bench (297 at most) and at the pads (300 at most), but the same
-  window lets any packet pass it, so that goal is not bound either.
+  the bench (300 at most), but the same window lets any packet pass it, so
+  that goal is not bound either.
 - CI takes about an hour against the requirements' aim of 20 minutes.
 
 ## Targets and measured results
 
-| target | specification's limit | release 1.3 | source |
+| target | specification's limit | measured | source |
 |---|---|---|---|
-| workload packets received | at least 40 | 40 | bench of commit 1e481d8, `test=workload` |
-| workload cycles | at most 50,000 | 41,466 | bench of commit 1e481d8 |
-| latency, last ADC sample of the access address to stamp | at most 300 cycles | met on the bench and at the pads, not bound: 238 to 297 cycles over every bench run, 227 to 300 over 60 draws at the pads, within the window of 223 to 332 cycles that holds for every packet | bench of commit 1e481d8, run record search 6 |
-| latency spread over channels and lanes | at most 1 cycle | MISSED: up to the window's 109 cycles, 59 within the bench's noise run (signoff/pending) | bench of commit 1e481d8 |
-| bench runs | all pass | pass, 17 of 17 items | bench of commit 1e481d8 |
-| receiver runs at the pads | every packet whole | MISSED: 2 of 61,760 lost in 60 draws, both with the bare carrier under the ramp (48,000 at the model document's level, 8,640 clean, 5,120 at 150 kHz); none wrong or late | run record search 6 |
-| lane's acquisition runs, bit-exact model | every packet whole | MISSED: 92,167 of 92,168 in the runs of commit a57dc90 (packet 301 of offset_045_first lost); level_carrier_8e89bed6 6 lost and 1 misframed of 17,280, bench_noise_carrier 2 lost of 6,000 | `make acquisition-full` on commit a57dc90, run record search 8 |
-| lane RTL against the model | same packets | equal on 31 draws (19,268 packets, none lost) and on draw 0 of level_carrier_8e89bed6 (720) | `make acquisition-rtl`, commit a57dc90 and run record search 6 |
-| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | bench of commit 1e481d8 |
-| coverage | 90% of lines and branches | lines 99.34%, branches 99.09% | bench of commit 1e481d8 |
-| planned size | 32,000 cells (ceiling 64,000) | 71,645 synthesised | sign-off run 18 |
+| workload packets received | at least 40 | 40 | bench of commit f16ae4a, `test=workload` |
+| workload cycles | at most 50,000 | 41,466 | bench of commit f16ae4a |
+| latency, last ADC sample of the access address to stamp | at most 300 cycles | met on the bench, not bound: 263 to 300 cycles over every bench run, within the window of 223 to 332 cycles that holds for every packet | bench of commit f16ae4a |
+| latency spread over channels and lanes | at most 1 cycle | MISSED: up to the window's 109 cycles, 63 within a bench run (signoff/pending) | bench of commit f16ae4a |
+| bench runs | all pass | pass, 17 of 17 items | bench of commit f16ae4a |
+| receiver runs at the pads | every packet whole | not run on release 1.4; release 1.3 lost 2 of 61,760 | run record search 6 (release 1.3) |
+| lane's acquisition runs, bit-exact model | every packet whole | 311,928 of 311,928 received, none misframed or late | every run of `make acquisition-full` on commit f16ae4a, run record search 9 |
+| lane RTL against the model | same packets | equal on 39 draws (23,748 packets, none lost) | `make acquisition-rtl`, commit f16ae4a |
+| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | bench of commit f16ae4a |
+| coverage | 90% of lines and branches | lines 99.25%, branches 98.99% | bench of commit f16ae4a |
+| planned size | 32,000 cells (ceiling 64,000) | release 1.3: 71,645 synthesised | sign-off run 18 |
 | outline (goal) | die at most 7,479,000 um2 | 2700 x 2770 um | sign-off run 18 |
 | equivalence, gate-level bench, structure, crossings, constraints | pass | pass (gate-level bench 24 of 24) | sign-off run 18 |
 | clock tree, port skew, clock-pin slew at typical | a built tree, port registers near the mean, 150 ps | pass in every mode: slew 127.5 ps at most (`u_core/pair_data[4]`), port skew 1.025 ns at most against 1.2 ns (core_clk, shift and capture, slow) | sign-off run 18 |
@@ -87,7 +86,8 @@ Earlier releases are described in the release notes. Release 1.0 (commit
 error limit) is an ECO on release 1.0's chip, whose scripts and patches
 stay in `eco/aa_errors` outside the build and CI and run at commit 66d194d.
 Release 1.2 (commit fda2dfb) was laid out by routing run 14 and failed
-sign-off run 17 on clock-pin slew. The model patch of run record
+sign-off run 17 on clock-pin slew. Release 1.3 (commit b02e513) was laid
+out by routing run 16 and passed every check of sign-off run 18. The model patch of run record
 search 5 (`runs/search_5.patch`, outside the build) applies to commit
 a2c888c, and its change is now part of the model and the RTL.
 
@@ -106,7 +106,7 @@ IHP SG13G2 kit in `$PDK_ROOT`.
 | `make cases` | regenerates the bench cases in `tests/cases` from the reference model |
 | `make built-cases` | writes the bench's noise and clean cases (5 MB, not committed) from the reference model; `make bench` and `make check-cases` run it first |
 | `make acquisition` | the lane's search on the bit-exact lane model: every draw of the runs with the preamble's alternation under the rising ramp (6,080 clean packets at MAX_ERRORS 0, 6,048 at the model document's level, 1,200 at 150 kHz off at each modulation index of 0.45, 0.5 and 0.55, 800 drifting, 1,600 that follow a packet closely, and the 3,000 packets of draw 6 of the bench's noise case), and the first three draws of each ramp run, whose transmitter holds the first bit or sends the bare carrier under the ramp. A lost, misframed or late packet fails its run. |
-| `make acquisition-full` | every draw of every run, sized so that a loss of 0.1% shows in each (109,448 packets), and the bench's noise draws 0 and 1 with the bare carrier; outside CI, and it fails on this lane (section Status). |
+| `make acquisition-full` | every draw of every run, sized so that a loss of 0.1% shows in each, and one in 30,000 at 150 kHz at the modulation index's ends and one in 45,000 with the addresses 0xF678E97C and 0x5DB330B7 (311,928 packets with the bench's noise draws 0 and 1 with the bare carrier); outside CI. Run record search 9 ran it in six parts side by side, 2 jobs each, on cached bins |
 | `make acquisition-rtl` | the first draw of each run and seven harder draws (32 in all) through the RTL lane in the unit testbench's chain mode, which must receive every packet of each draw in the model's bin set. |
 | `make final` | clock tree, global route with timing repair in every mode, detailed route, the ECO on the routed chip's extraction, GDS with seal ring and fill |
 | `make eco` | the ECO on the routed database alone (the last stage of `make final`) |
