@@ -140,8 +140,8 @@ With seeds shifted by 100,000, the mended model received every packet of
 offset_045_carrier, offset_055_carrier, offset_045_first, offset_050_first,
 offset_055_first, offset_050_carrier, level_first_5db330b7,
 level_first_f678e97c, the first 24 draws of offset_ends_carrier,
-level_carrier_8e89bed6, level_carrier_c83dbb77, clean_first and
-clean_carrier (75,680 packets), packet 52 of offset_045_carrier draw 1,
+level_carrier_8e89bed6, level_carrier_c83dbb77, clean_first,
+clean_carrier, level and level_first (87,488 packets), packet 52 of offset_045_carrier draw 1,
 which the search of release 1.3 lost, among them.
 
 ``make acquisition-rtl`` sent 39 draws (23,748 packets) through the RTL
