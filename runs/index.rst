@@ -672,3 +672,12 @@ wrote. A '-' marks a figure that the run did not reach or did not measure.
      - -
      - -
      - -
+   * - route_17
+     - release 1.4 (the mended search) to the global route: no overflow, timing met on global-route parasitics; stopped in the detailed route
+     - +0.134 (global route)
+     - 0
+     - +0.098 (fast, global route)
+     - 0
+     - -
+     - -
+     - -

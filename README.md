@@ -24,7 +24,7 @@ ramp, at 150 kHz at index 0.45, 0.5 and 0.55, and with the addresses
 0xF678E97C and 0x5DB330B7), and the RTL equals the model on 39 draws (run
 record search 9). The table gives each figure with its source.
 
-Release 1.4 has not been laid out. Its RTL differs from release 1.3's in
+Release 1.4 has not been laid out to the end. Its RTL differs from release 1.3's in
 `rtl/demod_lane.sv` alone. The last finished layout is routing run 16
 ([record](runs/route_16.rst)) of release 1.3, at commit 46158d8, and
 sign-off run 18 ([record](runs/signoff_18.rst)) of that chip, at commit
@@ -40,9 +40,11 @@ The bench figures come from `make check-cases bench` on commit f16ae4a.
 
 What is open:
 
-- The layout and sign-off of release 1.4. The flow has not been run on
-  this RTL, so its timing at 144 MHz and every layout figure are those of
-  release 1.3.
+- The layout and sign-off of release 1.4. Routing run 17
+  ([record](runs/route_17.rst)) took it to the global route with no
+  overflow, setup +0.134 ns at slow and hold +0.098 ns at fast on
+  global-route parasitics, and stopped in the detailed route. Every layout
+  figure of the table is release 1.3's.
 - The chip bench's receiver draws at the pads (`scripts/receiver_draws.py`,
   run record search 6) have not been run on release 1.4's RTL. On release
   1.3 they lost 2 of 61,760 packets, both with the bare carrier under the
@@ -54,7 +56,8 @@ What is open:
   gives the bound and the measured figure). The 300-cycle latency passes on
   the bench (300 at most), but the same window lets any packet pass it, so
   that goal is not bound either.
-- CI takes about an hour against the requirements' aim of 20 minutes.
+- CI takes about 75 minutes (a clean clone of commit f16ae4a) against the
+  requirements' aim of 20 minutes.
 
 ## Targets and measured results
 
