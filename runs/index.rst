@@ -681,3 +681,12 @@ wrote. A '-' marks a figure that the run did not reach or did not measure.
      - -
      - -
      - -
+   * - search_10
+     - the chip bench's receiver draws at the pads on release 1.4, the 60 draws of run record search 6: all 61,760 packets received, with the two that release 1.3 lost (bare carrier, 0x8E89BED6); latency 227 to 300 cycles
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

@@ -1,0 +1,62 @@
+Search 10: the chip bench's receiver draws at the pads on release 1.4
+=====================================================================
+
+Run record search 6 ran the draws of the chip bench's receiver cases at the
+pads on release 1.3 and lost 2 of 61,760 packets, both to address
+0x8E89BED6 with the bare carrier under the ramp (noise draws 0 and 1).
+This run is the same 60 draws on the RTL and lane model of commit 27ceec4,
+whose search is that of commit f16ae4a (release 1.4, run record search 9).
+Every packet was received.
+
+Results
+-------
+
+``scripts/receiver_draws.py`` wrote each draw, ran the bit-exact lane
+model on the chip's bins and the chip bench on its ADC words. A draw passes
+when the bench receives every packet whole, with CRC good, its stamp within
+the window and its decision on its model's bin set:
+
+=================================== ====== ======== ==== ======================
+draws                               count  packets  lost latency, cycles
+=================================== ====== ======== ==== ======================
+noise, alternation                  8      24,000   0    236 to 300
+noise, first bit held               4      12,000   0    227 to 298
+noise, bare carrier                 4      12,000   0    235 to 299
+clean, alternation                  8      5,760    0    243 to 290
+clean, first bit held               4      2,880    0    242 to 290
+offset at 0.5                       8      1,280    0    241 to 292
+offset at 0.45                      8      1,280    0    243 to 292
+offset at 0.55                      8      1,280    0    244 to 291
+offset at 0.45, first bit held      4      640      0    240 to 289
+offset at 0.5, bare carrier         4      640      0    242 to 290
+=================================== ====== ======== ==== ======================
+
+All 60 bench runs printed PASS, with no packet wrong, unexpected, late or
+off its model's bin set, and the lane model lost none of the 61,760
+packets. Packet 2271 of noise draw 0 and packet 2871 of noise draw 1 with
+the bare carrier, the two that release 1.3 lost, were received. The
+latency over all draws was 227 to 300 cycles, a spread of 73.
+
+Commands
+--------
+
+Draws 0 to 7 of each eight-draw set and 0 to 3 of each four-draw set, three
+at a time::
+
+   scripts/receiver_draws.py build --rtl rtl --out DIR/bench --jobs 3
+   scripts/receiver_draws.py draw CASE K [--index 0.45] [--ramp first|carrier] \
+       --out DIR/out_K --bench r14:DIR/bench/bench:model/lane.py
+
+The bench built in about 6 minutes and the 60 draws ran in 15, beside a
+detailed route at eight threads. A noise draw took about 94 s in the lane
+model and 18 s in the bench, a clean draw 36 s and 9 s, an offset draw
+13 s and 2 s.
+
+What is not shown
+-----------------
+
+The draws reuse the seeds of run record search 6, so they show the two
+packets that release 1.3 lost received, but are no fresh sample of the loss
+rate; at about one loss in 30,000, 61,760 packets cannot show a rate below
+that. Only the RTL was run, not a netlist, with the project's pad and cell
+models, on a bench built by the script and not by sign-off.

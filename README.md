@@ -22,7 +22,10 @@ bit-exact lane model every acquisition run receives every packet (311,928
 in 533 draws, with the first bit's frequency and the bare carrier under the
 ramp, at 150 kHz at index 0.45, 0.5 and 0.55, and with the addresses
 0xF678E97C and 0x5DB330B7), and the RTL equals the model on 39 draws (run
-record search 9). The table gives each figure with its source.
+record search 9). At the pads, the chip bench's RTL received all 61,760
+packets of the 60 receiver draws of `scripts/receiver_draws.py`, the bare
+carrier and the first bit's frequency under the ramp among them (run record
+search 10). The table gives each figure with its source.
 
 Release 1.4 has not been laid out to the end. Its RTL differs from release 1.3's in
 `rtl/demod_lane.sv` alone. The last finished layout is routing run 16
@@ -45,11 +48,6 @@ What is open:
   overflow, setup +0.134 ns at slow and hold +0.098 ns at fast on
   global-route parasitics, and stopped in the detailed route. Every layout
   figure of the table is release 1.3's.
-- The chip bench's receiver draws at the pads (`scripts/receiver_draws.py`,
-  run record search 6) have not been run on release 1.4's RTL. On release
-  1.3 they lost 2 of 61,760 packets, both with the bare carrier under the
-  ramp, which the acquisition run bench_noise_carrier now receives on the
-  model.
 - The sign-off cannot end in SIGNOFF PASS while the latency spread
   misses. The stamp lies anywhere in a window of 109 cycles, so its spread
   can reach 109 cycles against the specification's one (`signoff/pending`
@@ -132,7 +130,7 @@ IHP SG13G2 kit in `$PDK_ROOT`.
 | `tests/unit/` | unit benches of the channelizer, lanes, packet buffer and infrastructure |
 | `constraints/` | SDC by clock and interface, for the modes `func`, `bist`, `shift` and `capture` |
 | `flow/` | ORFS configuration, synthesis script, floorplan generator, power grid and placement hooks |
-| `scripts/` | the project's own checks (floorplan, scan shift, reset, current density), the clock report and census, and the fill; outside the build and CI, `receiver_draws.py` (draws of the bench's receiver cases at the pads, run records search 2 and 3) and `level_trace.py` (the level draws and their traces, run record level 1) |
+| `scripts/` | the project's own checks (floorplan, scan shift, reset, current density), the clock report and census, and the fill; outside the build and CI, `receiver_draws.py` (draws of the bench's receiver cases at the pads, run records search 2, 3, 6 and 10) and `level_trace.py` (the level draws and their traces, run record level 1) |
 | `signoff/` | sign-off configuration, the specification's limits and the open items |
 | `doc/` | specification, interface, unit sections and design review |
 | `eco/aa_errors/` | release 1.1's ECO on release 1.0: RTL, model and bench patches, its cases and unit bench, the logic difference and the ECO script; outside the build and CI, and run by `make signoff` at commit 66d194d |
