@@ -673,12 +673,12 @@ wrote. A '-' marks a figure that the run did not reach or did not measure.
      - -
      - -
    * - route_17
-     - release 1.4 (the mended search) to the global route: no overflow, timing met on global-route parasitics; stopped in the detailed route
-     - +0.134 (global route)
+     - release 1.4 (the mended search): no overflow, detailed route to no violation and no antenna after two rounds; the ECO's clock-pin slew step found no pin over 130 ps at typical (107 ps at most) and mended none; the ECO's repair and route with two antenna rounds, no antenna
+     - +0.149 (slow, ECO chip's extraction); +0.134 (global route)
      - 0
-     - +0.098 (fast, global route)
+     - +0.092 (fast, ECO chip's extraction)
      - 0
-     - -
+     - 0
      - -
      - -
    * - search_10
