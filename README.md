@@ -66,7 +66,7 @@ What is open:
 | latency, last ADC sample of the access address to stamp | at most 300 cycles | met on the bench, not bound: 263 to 300 cycles over every bench run, within the window of 223 to 332 cycles that holds for every packet | bench of commit f16ae4a |
 | latency spread over channels and lanes | at most 1 cycle | MISSED: up to the window's 109 cycles, 63 within a bench run (signoff/pending) | bench of commit f16ae4a |
 | bench runs | all pass | pass, 17 of 17 items | bench of commit f16ae4a |
-| receiver runs at the pads | every packet whole | not run on release 1.4; release 1.3 lost 2 of 61,760 | run record search 6 (release 1.3) |
+| receiver runs at the pads | every packet whole | 61,760 of 61,760 received in 60 draws, none wrong or late, latency 227 to 300 cycles | `scripts/receiver_draws.py` on commit 27ceec4, run record search 10 |
 | lane's acquisition runs, bit-exact model | every packet whole | 311,928 of 311,928 received, none misframed or late | every run of `make acquisition-full` on commit f16ae4a, run record search 9 |
 | lane RTL against the model | same packets | equal on 39 draws (23,748 packets, none lost) | `make acquisition-rtl`, commit f16ae4a |
 | mutants caught | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | bench of commit f16ae4a |
