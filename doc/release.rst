@@ -6,7 +6,7 @@ Release 1.4
 
 Release 1.4 has release 1.3's function with the lane's search mended so
 that packets are no longer lost at their start. It changes the RTL of
-``demod_lane`` alone, and has not been laid out.
+``demod_lane`` alone, and is laid out anew from the RTL.
 
 =============================== ==============================================
 change                          effect at the pins
@@ -25,8 +25,12 @@ decisions                       channel or a ramp opens nothing
 
 On the bit-exact lane model every run of the acquisition runs receives
 every packet (311,928), and the RTL equals the model on 39 draws (run record
-search 9). The README gives the layout and sign-off that stand for this
-release.
+search 9). At the pads the chip bench received all 61,760 packets of the
+receiver draws (run record search 10). Routing run 17 laid out this
+release, and sign-off run 19 of its chip ended in SIGNOFF OPEN with every
+check of the sign-off run passing and the latency spread open; the
+project's current-density check at 1.25 times peak fails on one VSS
+Metal1 rail under a cluster of clock buffers (117.6% of its bar).
 
 Release 1.3
 -----------

@@ -690,3 +690,12 @@ wrote. A '-' marks a figure that the run did not reach or did not measure.
      - -
      - -
      - -
+   * - signoff_19
+     - sign-off of routing run 17's chip (release 1.4), SIGNOFF OPEN: every check of the sign-off run passes, clock-pin slew at typical 105 ps at most (pair_data[18]), DRC and LVS clean, the latency spread the open goal; the project's power check fails on current density, one VSS Metal1 rail under eight clock buffers at 117.6% of its bar
+     - +0.149 (func, slow)
+     - 0
+     - +0.092 (fast)
+     - -
+     - 0
+     - 1,821,900
+     - 71,830 (synthesis)

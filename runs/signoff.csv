@@ -1,22 +1,22 @@
 name,figure,value
 blerx_chip,bench_latency_cycles,280
-blerx_chip,bench_latency_spread,0
+blerx_chip,bench_latency_spread,36
 blerx_chip,bench_workload_cycles,41466
 blerx_chip,bench_workload_packets,40
-blerx_chip,cell_area_um2,1.81768e+06
+blerx_chip,cell_area_um2,1.82191e+06
 blerx_chip,core_area_um2,4.0116e+06
 blerx_chip,die_area_um2,7.479e+06
-blerx_chip,excepted_endpoints,6880
+blerx_chip,excepted_endpoints,6888
 blerx_chip,exceptions,29
-blerx_chip,hold_slack_ns,0.088933
+blerx_chip,hold_slack_ns,0.091524
 blerx_chip,max_delays_ns,6.944
 blerx_chip,multicycles,3
 blerx_chip,period_ns,6.944
-blerx_chip,power_mw,208.722
-blerx_chip,setup_slack_ns,0.146846
-blerx_chip,synth_cells,71645
-blerx_chip,timed_endpoints,170412
-blerx_chip,wire_length_um,5.72254e+06
+blerx_chip,power_mw,208.615
+blerx_chip,setup_slack_ns,0.148699
+blerx_chip,synth_cells,71830
+blerx_chip,timed_endpoints,170476
+blerx_chip,wire_length_um,5.68885e+06
 blerx_chip_aa_errors,bench_latency_cycles,116
 blerx_chip_aa_errors,bench_latency_spread,0
 blerx_chip_aa_errors,bench_workload_cycles,41886

@@ -8,7 +8,7 @@ time stamp, its CRC result and the IQ pairs of its constant tone extension.
 The core runs at 144 MHz with 12 kit SRAMs inside a 64-pad ring. The
 documents start at [doc/index.rst](doc/index.rst).
 
-![routed chip](runs/route_16.png)
+![routed chip](runs/route_17.png)
 
 ## Status
 
@@ -27,27 +27,33 @@ packets of the 60 receiver draws of `scripts/receiver_draws.py`, the bare
 carrier and the first bit's frequency under the ramp among them (run record
 search 10). The table gives each figure with its source.
 
-Release 1.4 has not been laid out to the end. Its RTL differs from release 1.3's in
-`rtl/demod_lane.sv` alone. The last finished layout is routing run 16
-([record](runs/route_16.rst)) of release 1.3, at commit 46158d8, and
-sign-off run 18 ([record](runs/signoff_18.rst)) of that chip, at commit
-605d534, ended in SIGNOFF OPEN: every check passed, and only the latency
-spread of the goals, which `signoff/pending` lists, was open. The picture
-is that chip, and the layout rows of the table are that run's figures, of
-release 1.3's RTL.
+Routing run 17 ([record](runs/route_17.rst)) laid out release 1.4 from
+the sources of commit f16ae4a, with the ECO on the routed chip's
+extraction. Sign-off run 19 ([record](runs/signoff_19.rst)) of that chip,
+at commit 1e62346, ended in SIGNOFF OPEN: every check of the sign-off run
+passed, and only the latency spread of the goals, which `signoff/pending`
+lists, was open. The project's power check after it failed on current
+density: one VSS Metal1 rail under a cluster of clock buffers carries
+117.6% of the project's bar at 1.25 times peak. The picture is that chip,
+and the layout rows of the table are sign-off run 19's figures.
 
 What is closed: the RTL and the bit-exact model with their unit benches,
 the chip bench, coverage and mutants, the lane's acquisition runs on the
-model, and the RTL against the model in the chain mode, all of this tree.
-The bench figures come from `make check-cases bench` on commit f16ae4a.
+model, and the RTL against the model in the chain mode, all of this tree;
+the layout of release 1.4 and every check of its sign-off run; the receiver
+draws at the pads. The bench figures come from `make check-cases bench` on
+commit f16ae4a.
 
 What is open:
 
-- The layout and sign-off of release 1.4. Routing run 17
-  ([record](runs/route_17.rst)) took it to the global route with no
-  overflow, setup +0.134 ns at slow and hold +0.098 ns at fast on
-  global-route parasitics, and stopped in the detailed route. Every layout
-  figure of the table is release 1.3's.
+- Current density at 1.25 times peak misses on one rail: the VSS Metal1
+  rail at y 922.32 um between x 708 and 802 um carries 0.823 mA/um
+  against the bar of 0.700 (70% of the LEF's DC limit), under eight
+  sg13g2_buf_16 of the register tree's eighth level that the tree builder
+  placed in the two rows beside it (run record signoff_19). It is 82% of
+  the LEF's own limit, and sign-off's IR check passes. The mend, an ECO
+  that spreads those buffers or feeds the rail between its feeds, and a
+  sign-off of it, have not been run.
 - The sign-off cannot end in SIGNOFF PASS while the latency spread
   misses. The stamp lies anywhere in a window of 109 cycles, so its spread
   can reach 109 cycles against the specification's one (`signoff/pending`
@@ -71,16 +77,16 @@ What is open:
 | lane RTL against the model | same packets | equal on 39 draws (23,748 packets, none lost) | `make acquisition-rtl`, commit f16ae4a |
 | mutants caught | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | bench of commit f16ae4a |
 | coverage | 90% of lines and branches | lines 99.25%, branches 98.99% | bench of commit f16ae4a |
-| planned size | 32,000 cells (ceiling 64,000) | release 1.3: 71,645 synthesised | sign-off run 18 |
-| outline (goal) | die at most 7,479,000 um2 | 2700 x 2770 um | sign-off run 18 |
-| equivalence, gate-level bench, structure, crossings, constraints | pass | pass (gate-level bench 24 of 24) | sign-off run 18 |
-| clock tree, port skew, clock-pin slew at typical | a built tree, port registers near the mean, 150 ps | pass in every mode: slew 127.5 ps at most (`u_core/pair_data[4]`), port skew 1.025 ns at most against 1.2 ns (core_clk, shift and capture, slow) | sign-off run 18 |
-| setup, recovery and hold in every mode and corner | slack at least 0 | setup +0.147 ns at slow, hold +0.089 ns at fast, 170,412 endpoints | sign-off run 18 |
-| slew, load, fanout | Liberty's, fanout 8 | pass | sign-off run 18 |
-| routing, antenna, grid, macros, DRC, LVS | clean | pass (DRC with the kit's 863 rules, no marker; LVS 24 of 24) | sign-off run 18 |
-| static IR drop at peak | 1.6% | VDD 0.644%, VSS 0.608% | sign-off run 18 |
-| drop and current density at 1.25 times peak | 24 mV a rail, 70% of the LEF limit | VDD 9.62 mV, VSS 8.80 mV; at most 67.0% of that bar | `make power` after sign-off run 18 |
-| scan shift, four-state reset, memory BIST on the routed netlist, pinout, views | pass | pass | `make signoff-checks` after sign-off run 18 |
+| planned size | 32,000 cells (ceiling 64,000) | 71,830 synthesised | sign-off run 19 |
+| outline (goal) | die at most 7,479,000 um2 | 2700 x 2770 um | sign-off run 19 |
+| equivalence, gate-level bench, structure, crossings, constraints | pass | pass (gate-level bench 24 of 24) | sign-off run 19 |
+| clock tree, port skew, clock-pin slew at typical | a built tree, port registers near the mean, 150 ps | pass in every mode: slew 104.9 ps at most (`u_core/pair_data[18]`), port skew 0.789 ns at most against 1.2 ns (core_clk, shift and capture, slow) | sign-off run 19 |
+| setup, recovery and hold in every mode and corner | slack at least 0 | setup +0.149 ns at slow, hold +0.092 ns at fast, 170,480 endpoints | sign-off run 19 |
+| slew, load, fanout | Liberty's, fanout 8 | pass | sign-off run 19 |
+| routing, antenna, grid, macros, DRC, LVS | clean | pass (DRC with the kit's 863 rules, no marker; LVS 24 of 24) | sign-off run 19 |
+| static IR drop at peak | 1.6% | VDD 0.662%, VSS 0.673% | sign-off run 19 |
+| drop and current density at 1.25 times peak | 24 mV a rail, 70% of the LEF limit | MISSED: drop VDD 9.92 mV, VSS 9.83 mV; current density 117.6% of that bar on one VSS Metal1 rail (77.4% on VDD) | `make power` after sign-off run 19 |
+| scan shift, four-state reset, memory BIST on the routed netlist, pinout, views | pass | pass | `make signoff-checks` after sign-off run 19 |
 
 Earlier releases are described in the release notes. Release 1.0 (commit
 3786c87) passed sign-off run 10. Release 1.1 (per-entry access-address
@@ -88,7 +94,8 @@ error limit) is an ECO on release 1.0's chip, whose scripts and patches
 stay in `eco/aa_errors` outside the build and CI and run at commit 66d194d.
 Release 1.2 (commit fda2dfb) was laid out by routing run 14 and failed
 sign-off run 17 on clock-pin slew. Release 1.3 (commit b02e513) was laid
-out by routing run 16 and passed every check of sign-off run 18. The model patch of run record
+out by routing run 16 and passed every check of sign-off run 18 and the
+project's checks after it. The model patch of run record
 search 5 (`runs/search_5.patch`, outside the build) applies to commit
 a2c888c, and its change is now part of the model and the RTL.
 
