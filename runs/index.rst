@@ -699,3 +699,12 @@ wrote. A '-' marks a figure that the run did not reach or did not measure.
      - 0
      - 1,821,900
      - 71,830 (synthesis)
+   * - power_probe_1
+     - a copy of routing run 17's chip with the four upper-row clock buffers on the failing VSS rail moved one row up, not legalised or routed: the project's power check passes, worst VSS rail 71.9% of the bar (was 117.6%), VDD 77.4%
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

@@ -51,9 +51,11 @@ What is open:
   against the bar of 0.700 (70% of the LEF's DC limit), under eight
   sg13g2_buf_16 of the register tree's eighth level that the tree builder
   placed in the two rows beside it (run record signoff_19). It is 82% of
-  the LEF's own limit, and sign-off's IR check passes. The mend, an ECO
-  that spreads those buffers or feeds the rail between its feeds, and a
-  sign-off of it, have not been run.
+  the LEF's own limit, and sign-off's IR check passes. On a copy with the
+  four buffers of the upper row moved one row up, not legalised or routed,
+  the check passes at 71.9% of the bar (run record power_probe_1). The
+  mend, an ECO stage that places and routes them so, and a sign-off of it,
+  have not been run.
 - The sign-off cannot end in SIGNOFF PASS while the latency spread
   misses. The stamp lies anywhere in a window of 109 cycles, so its spread
   can reach 109 cycles against the specification's one (`signoff/pending`
