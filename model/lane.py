@@ -75,6 +75,7 @@ class Slot:
         self.whitening = 0
         self.crc = 0
         self.symbol_sum = 0
+        self.settled = 0
         self.fields = {}
 
     def matched_entry(self, history):
@@ -163,6 +164,7 @@ class Slot:
             signal = (not quiet and ones_magnitude(total, 11) <= SIGNAL_LIMIT
                       and ones_magnitude(previous, 11) <= SIGNAL_LIMIT)
             transition = signal and abs(total - previous) >= TRANSITION_MIN
+            settled = 0
             if lock != 0:
                 count = 0
                 if lock < LOCK_SYMBOLS and signal and not noise:
@@ -189,9 +191,15 @@ class Slot:
                 small = abs(total - previous) < STEP_CHANGE
                 reach = abs(self.offset + 2 * pair) <= STEP_REACH
                 pending = later_lead or earlier_lead
+                # Once a transition's pair was within LOCK_PAIR, the
+                # estimate is settled, and a change under TRANSITION_MIN,
+                # which equal bits also give, no longer steps it
+                settled = 0 if fresh else self.settled
                 if noise or not signal:
                     step = -self.offset
-                elif reach and (not small or (pending and (small_before or count != 0))):
+                    settled = 0
+                elif reach and ((not small and (transition or not settled))
+                                or (small and pending and (small_before or count != 0))):
                     step = pair
                 # A transition whose pair is beyond SETTLE_PAIR starts the
                 # count again, so that a lock needs the estimate settled over
@@ -200,7 +208,8 @@ class Slot:
                 # that two such transitions in a row lock, as an address
                 # may hold no three in a row after the preamble.
                 if transition and abs(pair) <= LOCK_PAIR and heard >= LOCK_HEARD:
-                    count = 2 if count < 2 else 3
+                    count = 2 if count < 2 and not settled else 3
+                    settled = 1
                 elif transition:
                     count = min(count + 1, 3) if abs(pair) <= SETTLE_PAIR else 1
                 else:
@@ -225,11 +234,13 @@ class Slot:
                 if count >= LOCK_TRANSITIONS and centred and abs(pair) <= LOCK_PAIR:
                     lock = 1
                     count = 0
+                    settled = 0
                     lock_move = 1 if later_lead else 2 if earlier_lead else 0
                 elif signal and small:
                     count |= 4
             self.whitening = heard
             self.crc = (self.crc & 0x7FF) | (count << 11) | (lock << 14)
+            self.settled = settled
 
         # Votes for the next phase 0, cleared there. The later vote is cast at
         # phase 2 and the earlier one at phase 3, where the compared energies
@@ -294,6 +305,7 @@ class Slot:
         if entry is None or (self.crc >> 14) & 0x3F == 0 or self.whitening != MATCH_HEARD:
             return None
         self.state = PDU
+        self.settled = 0
         self.whitening = 0x40 | channel_index(self.channel)
         self.crc = self.entries[entry][1]
         self.history = 0

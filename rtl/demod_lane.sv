@@ -62,7 +62,11 @@ module demod_lane #(
   // LOCK_PAIR counts two once LOCK_HEARD decisions in a row were made on
   // symbols that were a signal for their amplitude, so that two such
   // transitions in a row can lock: an access address may hold no three
-  // transitions in a row after the preamble. A match opens only once
+  // transitions in a row after the preamble. Such a transition also marks
+  // the estimate as settled until the estimate returns to zero or the
+  // search locks, and a settled search counts the next such transition as
+  // the third, whatever came between, since the address may hold no two
+  // transitions in a row either. A match opens only once
   // MATCH_HEARD decisions in a row were such symbols, so that the whole
   // history was decided on a signal.
   localparam logic signed [11:0] TRANSITION_MIN = 12'sd160;
@@ -99,7 +103,7 @@ module demod_lane #(
 
   // Context, overlaid in the history field by state
   typedef struct packed {
-    logic            spare;
+    logic            settled;
     logic [10:0]     symbol_sum;
     logic [23:0]     crc;
     logic [6:0]      whitening;
@@ -614,7 +618,10 @@ module demod_lane #(
   // symbol with a weak bin or after one keeps -1024 instead, beyond
   // SIGNAL_LIMIT, so that the pair that it begins is no signal either.
   // A step needs the new estimate within STEP_REACH and the two totals
-  // apart by STEP_CHANGE or more. A smaller change measures the carrier only
+  // apart by STEP_CHANGE or more, and once the estimate is settled by
+  // TRANSITION_MIN or more: two equal bits of the address can differ by
+  // 80, and a pair of them steps a settled estimate away from the carrier
+  // by about 100 kHz. A smaller change measures the carrier only
   // on a preamble seen half a symbol off, and equal bits seen on time give
   // the same, so it steps only as the second decision in a row or right
   // after a transition, and only while the energies hold a timing move
@@ -629,6 +636,7 @@ module demod_lane #(
   // align as judged and bit 21 keeps the align's comparison from phase 1.
   // The lock's own strobe keeps the search's pending timing move in the
   // votes (later in bit 20, earlier in bit 21) for the next phase 0.
+  // The context's settled bit marks the settled estimate in search.
   logic               fresh;
   logic               alternating;
   logic               judged;
@@ -650,6 +658,8 @@ module demod_lane #(
   logic [5:0]         heard;
   logic [5:0]         next_heard;
   logic               pair_lock;
+  logic               settled_before;
+  logic               next_settled;
   logic               timing_pending;
   logic               signal;
   logic               transition;
@@ -673,6 +683,7 @@ module demod_lane #(
   assign quiet_before = !fresh && current.crc[23];
   assign transitions = fresh ? 2'd0 : current.crc[12:11];
   assign small_before = !fresh && current.crc[13];
+  assign settled_before = !fresh && current.settled;
   assign lock_count = fresh ? 6'd0 : current.crc[19:14];
   assign alternating = decided_bit != current.history[31] && current.history[31] != current.history[30];
   assign judged = lock_count != 6'd0 && transitions[0];
@@ -699,6 +710,7 @@ module demod_lane #(
     next_transitions = '0;
     next_small = 1'b0;
     next_lock_count = '0;
+    next_settled = 1'b0;
     if (lock_count != 6'd0) begin
       if (lock_count < LOCK_SYMBOLS && signal && !noise) begin
         next_lock_count = lock_count + 6'd1;
@@ -709,12 +721,17 @@ module demod_lane #(
     end else begin
       if (noise || !signal) begin
         offset_step = -12'(signed'(current.offset));
-      end else if (step_reach && (!small_change || (timing_pending && (small_before || transitions != 2'd0)))) begin
-        offset_step = pair_total;
+      end else begin
+        next_settled = settled_before;
+        if (step_reach && ((!small_change && (transition || !settled_before))
+                           || (small_change && timing_pending && (small_before || transitions != 2'd0)))) begin
+          offset_step = pair_total;
+        end
       end
       next_small = signal && small_change;
       if (transition && pair_lock && next_heard >= LOCK_HEARD) begin
-        next_transitions = transitions[1] ? 2'd3 : 2'd2;
+        next_transitions = transitions[1] || settled_before ? 2'd3 : 2'd2;
+        next_settled = 1'b1;
       end else if (transition && !pair_near) begin
         next_transitions = 2'd1;
       end else if (transition) begin
@@ -724,6 +741,7 @@ module demod_lane #(
         next_transitions = '0;
         next_small = 1'b0;
         next_lock_count = 6'd1;
+        next_settled = 1'b0;
       end
     end
     if (!(strobe && current.state == STATE_SEARCH)) begin
@@ -829,6 +847,7 @@ module demod_lane #(
           stage2_next.whitening = {1'b0, next_heard};
           stage2_next.crc = {next_quiet_before, next_quiet_bins, next_votes, next_lock_count, next_small,
                              next_transitions, stage1_total};
+          stage2_next.settled = next_settled;
         end
         STATE_PDU: begin
           stage2_next.whitening = next_whitening;
@@ -1069,7 +1088,8 @@ module demod_lane #(
       next_context.whitening = 7'h40;
     end
     next_context.history = fields;
-    next_context.spare = '0;
+    next_context.settled = next_context.state == STATE_SEARCH && stage2_context.state == STATE_SEARCH
+                         && stage2_context.settled;
   end
 
   assign writeback_valid = stage2_valid;

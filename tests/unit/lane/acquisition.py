@@ -110,6 +110,15 @@ RUNS = {
     "offset_ends_first": Run(67, 80, 400, 20, (3.0, 3.0), 0.0, (0, 4), 0, "edge", (0.45, 0.55), ramp="first"),
     "offset_ends_carrier": Run(68, 80, 400, 20, (3.0, 3.0), 0.0, (0, 4), 0, "edge", (0.45, 0.55),
                                ramp="carrier"),
+    "edge_045_first": Run(69, 600, 160, 20, (3.0, 3.0), 0.0, (0, 4), 2, "edge", 0.45, ramp="first", jitter_us=10),
+    "edge_050_first": Run(70, 600, 160, 20, (3.0, 3.0), 0.0, (0, 4), 2, "edge", 0.5, ramp="first", jitter_us=10),
+    "edge_055_first": Run(71, 600, 160, 20, (3.0, 3.0), 0.0, (0, 4), 2, "edge", 0.55, ramp="first", jitter_us=10),
+    "edge_045_first_pair": Run(72, 25, 160, 20, (3.0, 3.0), 0.0, (0, 4), 2, "edge", 0.45, ramp="first",
+                               jitter_us=10, addresses=(0x67363363, 0x398CC323)),
+    "edge_050_first_pair": Run(73, 25, 160, 20, (3.0, 3.0), 0.0, (0, 4), 2, "edge", 0.5, ramp="first",
+                               jitter_us=10, addresses=(0x67363363, 0x398CC323)),
+    "edge_055_first_pair": Run(74, 25, 160, 20, (3.0, 3.0), 0.0, (0, 4), 2, "edge", 0.55, ramp="first",
+                               jitter_us=10, addresses=(0x67363363, 0x398CC323)),
 }
 
 # Draws of the chip bench's receiver cases, made as scripts/receiver_draws.py
