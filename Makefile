@@ -39,13 +39,16 @@ units:
 # offset_045_first 2, offset_055_first 1), and the draws in which a search
 # that stepped on equal bits before the lock, or opened on a history of a
 # quiet channel, lost packets (offset_045_first 6, offset_ends_carrier 51,
-# level_first_pair 111, level_carrier_8e89bed6 12)
+# level_first_pair 111, level_carrier_8e89bed6 12), and two draws in which a
+# search that stepped a settled estimate on equal address bits lost packets
+# (edge_045_first_pair 1, edge_050_first_pair 4)
 ACQUISITION_JOBS ?= 4
 ACQUISITION_RUNS := clean level offset_045 offset_050 offset_055 drift follow
 ACQUISITION_RAMP_RUNS := level_first_f678e97c level_first_5db330b7 level_first_c83dbb77 level_first_c90af0c8 \
   level_first_d2283cdf level_first_pair level_first level_carrier_f678e97c level_carrier_c83dbb77 level_carrier_8e89bed6 \
   level_carrier_pair clean_first clean_carrier offset_045_first offset_050_first offset_055_first offset_045_carrier \
-  offset_050_carrier offset_055_carrier offset_ends_first offset_ends_carrier
+  offset_050_carrier offset_055_carrier offset_ends_first offset_ends_carrier edge_045_first edge_050_first \
+  edge_055_first edge_045_first_pair edge_050_first_pair edge_055_first_pair
 ACQUISITION_RAMP_DRAWS ?= 3
 ACQUISITION_WORK := $(BUILD)/lane/acquisition
 ACQUISITION := $(MODEL_ENV) $(PYTHON) tests/unit/lane/acquisition.py --jobs $(ACQUISITION_JOBS) --work $(ACQUISITION_WORK)
@@ -77,10 +80,13 @@ acquisition-rtl:
 	$(ACQUISITION) --draw 51 --write $(ACQUISITION_WORK)/cases offset_ends_carrier || status=1; \
 	$(ACQUISITION) --draw 111 --write $(ACQUISITION_WORK)/cases level_first_pair || status=1; \
 	$(ACQUISITION) --draw 12 --write $(ACQUISITION_WORK)/cases level_carrier_8e89bed6 || status=1; \
+	$(ACQUISITION) --draw 1 --write $(ACQUISITION_WORK)/cases edge_045_first_pair || status=1; \
+	$(ACQUISITION) --draw 4 --write $(ACQUISITION_WORK)/cases edge_050_first_pair || status=1; \
 	$(MODEL_ENV) $(PYTHON) tests/unit/lane/run.py --work $(ACQUISITION_WORK)/rtl --cases $(ACQUISITION_WORK)/cases \
 	  --case $(subst $(space),$(comma),$(ACQUISITION_RUNS:=_0) level_2 level_5 offset_050_5 bench_noise_6 \
 	  $(ACQUISITION_RAMP_RUNS:=_0) clean_first_2 offset_045_first_2 offset_055_first_1 offset_045_first_6 \
-	  offset_ends_carrier_51 level_first_pair_111 level_carrier_8e89bed6_12) || status=1; \
+	  offset_ends_carrier_51 level_first_pair_111 level_carrier_8e89bed6_12 edge_045_first_pair_1 \
+	  edge_050_first_pair_4) || status=1; \
 	exit $$status
 
 early: place

@@ -129,6 +129,17 @@ estimate is close, because a large offset error gives every phase the same
 energy. A lone small change ahead of any transition, as at a held first
 bit, leaves the estimate where it is.
 
+A transition whose pair is within 96 units, once the search has made four
+decisions in a row on symbols that hold no weak bin and follow none,
+settles the estimate, and it stays settled until the estimate returns to
+zero or the search locks. A settled estimate moves only on a change of 160
+units or more, a transition. Equal bits of the address differ by up to
+about 80 units, since the last bit of a run before a transition turns less
+than the one before it, and the pair of two such bits puts the carrier
+about 100 kHz from a settled estimate. Such steps walked the estimate away
+from a carrier 150 kHz off after a preamble that had not locked, and the
+search then never locked on the address.
+
 The total that the context keeps for the next pair is corrected by the
 estimate's move, as if the new estimate had made it, so that every pair
 measures the error of one estimate, and each step halves it. A symbol that
@@ -232,7 +243,11 @@ frequency under the ramp the estimate and the timing are not always found
 by then. A transition whose pair is within 96 units therefore counts as
 two, so that two such transitions in a row can lock, with the same tests
 of the totals and the energies, once the search has made four decisions
-in a row on symbols that hold no weak bin and follow none. Those four keep
+in a row on symbols that hold no weak bin and follow none. Once the
+estimate is settled by such a transition, the next one counts as the
+third, whatever came between, since an address may hold no two
+transitions in a row either, and the settled estimate has not moved
+since, but on transitions. Those four keep
 the first symbols after a ramp out, where a small pair of partial totals
 would lock on a wrong estimate. The search counts such decisions up to 32
 in the whitening field (section Context layout).
@@ -542,7 +557,9 @@ bits     field          use
                         judged and bit 113 keeps its comparison from
                         phase 1
 126:116  symbol sum     running phase change of the current symbol, signed
-127      spare          written as zero
+127      settled        search: the estimate is settled (section
+                        Discriminator and offset); zero in the other
+                        states and on the first visit after a packet
 ======== ============== ======================================================
 
 Packet fields in the history field (bit 53 is field bit 0):
@@ -845,7 +862,14 @@ and sends every packet to it, and the pair runs give their two entries
 The other ramp runs draw random valid tables. The offset_ends runs draw the
 modulation index of each packet from 0.45 and 0.55, the ends of the Core
 Specification's range, and are sized so that a loss of one in 30,000
-shows; the pair runs are sized so that one in 45,000 shows.
+shows; the pair runs are sized so that one in 45,000 shows. The edge runs
+send 160 packets a draw, in eight rounds of twenty channels that begin
+within 10 us of each other, at exactly 150 kHz above or below the
+channel's centre, drawn per packet, with tables at MAX_ERRORS 2. At each
+modulation index, the edge run of random tables and the edge pair run,
+whose two entries hold 0x67363363 and 0x398CC323, send 100,000 packets,
+so that a loss of one in 30,000 shows at each. Both addresses begin
+with 1 1 0 0 0 after the preamble.
 
 ====================== ======== ============= ======================================= ============================
 run                    ramp     draws x       signal                                  addresses
@@ -872,6 +896,13 @@ offset_050_carrier     carrier  8 x 400       as offset_050                     
 offset_055_carrier     carrier  8 x 400       as offset_055                           random
 offset_ends_first      first    80 x 400      as offset_045, index 0.45 or 0.55       random
 offset_ends_carrier    carrier  80 x 400      the same                                random
+edge_045_first         first    600 x 160     A 3.0, no noise, Length 0 to 4,         random, MAX_ERRORS 2
+                                              +150 or -150 kHz, index 0.45
+edge_050_first         first    600 x 160     the same at index 0.5                   random, MAX_ERRORS 2
+edge_055_first         first    600 x 160     the same at index 0.55                  random, MAX_ERRORS 2
+edge_045_first_pair    first    25 x 160      as edge_045_first                       0x67363363 and 0x398CC323
+edge_050_first_pair    first    25 x 160      as edge_050_first                       0x67363363 and 0x398CC323
+edge_055_first_pair    first    25 x 160      as edge_055_first                       0x67363363 and 0x398CC323
 ====================== ======== ============= ======================================= ============================
 
 The figures below are those of every draw of every run (311,928 packets in

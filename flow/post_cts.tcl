@@ -782,3 +782,26 @@ source $::env(PROJECT_ROOT)/flow/unit_timing.tcl
 
 source $::env(PROJECT_ROOT)/flow/row_orientation.tcl
 check_row_orientation [ord::get_db_block] "after the clock tree"
+
+# Current along the rails
+# Cells leave every rail stretch and feed over the target, and the stage
+# fails if one stays over the bar (flow/rail_current.tcl).
+source $::env(PROJECT_ROOT)/flow/rail_current.tcl
+rail_current::read_limits $::env(RAIL_CURRENT_LEF)
+rail_current::query [ord::get_db_block]
+set rail_left [rail_current::mend $::env(RAIL_CURRENT_TARGET) $::env(RAIL_CURRENT_ROUNDS)]
+set rail_report [open $::env(REPORTS_DIR)/4_cts_rail_current.rpt w]
+foreach line [rail_current::report] {
+  puts $rail_report $line
+  utl::info FLW 236 $line
+}
+puts $rail_report "moved $rail_current::moved cells; [llength $rail_left] stretches or feeds over the target"
+close $rail_report
+set rail_over_bar [rail_current::over 1.0]
+if { [llength $rail_over_bar] > 0 } {
+  utl::error FLW 237 "[llength $rail_over_bar] rail stretches or feeds over the current-density bar after the mend."
+}
+if { $rail_current::moved > 0 } {
+  check_row_orientation [ord::get_db_block] "after the rail current mend"
+  estimate_parasitics -placement
+}
