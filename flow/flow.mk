@@ -219,6 +219,18 @@ final: route
 	$(MAKE) --no-print-directory -f flow/flow.mk clock-report CLOCK_REPORT_ODB=$(FINAL_ODB) \
 	  CLOCK_REPORT_PARASITICS=extracted CLOCK_REPORT_STAGE=6_final CLOCK_REPORT_CORNERS="slow fast typ"
 	$(MAKE) --no-print-directory -f flow/flow.mk seal-fill
+	$(MAKE) --no-print-directory -f flow/flow.mk rail-report
+
+# Current along the rails of the final chip at 1.25 times the flow's power
+# estimate (flow/rail_report.tcl), a report only; make power judges the
+# chip on the sign-off run's power
+include flow/rail_current.mk
+.PHONY: rail-report
+rail-report:
+	set -o pipefail; PROJECT_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) RAIL_REPORT_ODB=$(FINAL_ODB) \
+	  RAIL_REPORT_OUT=$(FLOW_REPORTS)/6_final_rail_current.rpt \
+	  openroad -no_init -exit -threads 4 flow/rail_report.tcl > $(FLOW_BUILD)/6_final_rail_current.log 2>&1
+	cat $(FLOW_REPORTS)/6_final_rail_current.rpt
 
 # Seal ring from the kit's script, then Activ, GatPoly and core metal fill of
 # our own and the kit's metal fill. The kit's Activ fill is left out
