@@ -11,5 +11,5 @@ export RAIL_CURRENT_PEAK_MW = 208.6
 export RAIL_CURRENT_TARGET = 0.8
 export RAIL_CURRENT_ROUNDS = 4
 # Reach of a move along the row
-export RAIL_CURRENT_REACH_UM = 40
+export RAIL_CURRENT_REACH_UM = 80
 export RAIL_CURRENT_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef

@@ -19,9 +19,9 @@
 #
 # rail_current_mend moves cells out of each stretch over the target, one at
 # a time and the largest share first, to the nearest free sites of the row
-# one or two rows up or down whose rails take them with the least density,
-# then legalises and queries again. A row one up or down keeps one of the cell's
-# rails and changes the other; two rows change both.
+# one to four rows up or down whose rails take them with the least density,
+# then legalises and queries again. A row one or three up or down keeps one
+# of the cell's rails and changes the other; two or four rows change both.
 #
 # Procedures:
 #   rail_current_query block         rails, feeds and cell currents of the block
@@ -547,7 +547,7 @@ proc rail_current::take { y x0 x1 add } {
   dict set taken $y $list
 }
 
-# Moves one cell to free sites in a row among two up and two down, within
+# Moves one cell to free sites in a row among four up and four down, within
 # RAIL_CURRENT_REACH_UM of its x, whose rails take it with the lowest worst
 # fraction below the target. Returns 1 if it moved.
 proc rail_current::move_cell { name target } {
@@ -571,7 +571,7 @@ proc rail_current::move_cell { name target } {
   set reach [expr { round($::env(RAIL_CURRENT_REACH_UM) * $dbu) }]
   set best ""
   set best_worst $target
-  foreach rows {1 -1 2 -2} {
+  foreach rows {1 -1 2 -2 3 -3 4 -4} {
     set y0 [expr { [$box yMin] + $rows * $row_height }]
     set y1 [expr { $y0 + $row_height }]
     if { ![dict exists $row_orient $y0] } {
