@@ -730,14 +730,15 @@ module demod_lane #(
       end
       next_small = signal && small_change;
       if (transition && pair_lock && next_heard >= LOCK_HEARD) begin
-        next_transitions = transitions[1] || settled_before ? 2'd3 : 2'd2;
+        next_transitions = transitions[1] || (settled_before && !noise) ? 2'd3 : 2'd2;
         next_settled = 1'b1;
       end else if (transition && !pair_near) begin
         next_transitions = 2'd1;
       end else if (transition) begin
         next_transitions = transitions == 2'd3 ? 2'd3 : transitions + 2'd1;
       end
-      if (transition && transitions >= 2'(LOCK_TRANSITIONS - 3'd1) && settled) begin
+      if (transition && settled && (transitions >= 2'(LOCK_TRANSITIONS - 3'd1)
+                                    || (settled_before && !noise && next_heard >= LOCK_HEARD))) begin
         next_transitions = '0;
         next_small = 1'b0;
         next_lock_count = 6'd1;
