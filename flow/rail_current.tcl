@@ -88,6 +88,25 @@ proc rail_current::read_limits { lef } {
   set cut_limit [expr { $share * [dict get $found $cut] }]
 }
 
+# Intervals {low high value} that touch (within 2 database units) joined
+# into one, which keeps the first value (keep) or adds them up (sum)
+proc rail_current::join_touching { list how } {
+  set list [lsort -integer -index 0 $list]
+  set out [list [lindex $list 0]]
+  foreach item [lrange $list 1 end] {
+    lassign [lindex $out end] low high value
+    if { [lindex $item 0] <= $high + 2 } {
+      if { $how eq "sum" } {
+        set value [expr { $value + [lindex $item 2] }]
+      }
+      lset out end [list $low [expr { max($high, [lindex $item 1]) }] $value]
+    } else {
+      lappend out $item
+    }
+  }
+  return $out
+}
+
 # Rails, feeds, rows and the current of every standard cell
 proc rail_current::query { block_in } {
   variable block
@@ -148,17 +167,7 @@ proc rail_current::query { block_in } {
     # Pieces that touch are joined
     set joined [dict create]
     dict for {centre spans} $pieces {
-      set spans [lsort -integer -index 0 $spans]
-      set out [list [lindex $spans 0]]
-      foreach span [lrange $spans 1 end] {
-        lassign [lindex $out end] low high width
-        if { [lindex $span 0] <= $high + 2 } {
-          lset out end [list $low [expr { max($high, [lindex $span 1]) }] $width]
-        } else {
-          lappend out $span
-        }
-      }
-      dict set joined $centre $out
+      dict set joined $centre [join_touching $spans keep]
     }
     dict set rails $name $joined
     # Feeds on each rail, stacks that touch joined
@@ -174,17 +183,7 @@ proc rail_current::query { block_in } {
     }
     set stacks [dict create]
     dict for {centre list} $on_rail {
-      set list [lsort -integer -index 0 $list]
-      set out [list [lindex $list 0]]
-      foreach feed [lrange $list 1 end] {
-        lassign [lindex $out end] low high cuts
-        if { [lindex $feed 0] <= $high + 2 } {
-          lset out end [list $low [expr { max($high, [lindex $feed 1]) }] [expr { $cuts + [lindex $feed 2] }]]
-        } else {
-          lappend out $feed
-        }
-      }
-      dict set stacks $centre $out
+      dict set stacks $centre [join_touching $list sum]
     }
     dict set feeds $name $stacks
   }
