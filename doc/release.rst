@@ -1,6 +1,31 @@
 Release
 =======
 
+Release 1.5
+-----------
+
+Release 1.5 has release 1.4's function with the lane's search mended once
+more, so that packets 150 kHz off are no longer lost at their start, and a
+flow that keeps every Metal1 rail's current under its bar after the clock
+tree. It changes the RTL of ``demod_lane`` alone, and is laid out anew
+from the RTL.
+
+=============================== ==============================================
+change                          effect at the pins
+=============================== ==============================================
+a transition within LOCK_PAIR   equal address bits no longer step the
+settles the estimate            estimate away from the carrier after a
+                                preamble that did not lock
+a settled search locks on its   an address with no two transitions in a row
+next such transition            locks on its transitions after a preamble
+                                that did not lock
+rail current after the tree     cells leave every Metal1 rail stretch over
+                                80% of the current-density bar by the flow's
+                                estimate, and the stage fails over the bar
+=============================== ==============================================
+
+RESULTS_1_5
+
 Release 1.4
 -----------
 

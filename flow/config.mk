@@ -141,4 +141,8 @@ export GRT_REPAIR_MINUTES = 10
 # kept two violations, so three rounds are allowed. Each costs a router pass.
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 export PRE_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/pre_detail_route.tcl
+# The detailed route runs on 14 threads (the hook sets them), the other
+# stages on NUM_CORES. The router's result depends on its thread count, so
+# both are pinned.
+export DETAIL_ROUTE_THREADS = 14
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

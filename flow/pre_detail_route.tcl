@@ -1,3 +1,6 @@
+# Threads of the detailed route (DETAIL_ROUTE_THREADS, flow/config.mk)
+set_thread_count $::env(DETAIL_ROUTE_THREADS)
+
 # Decap cells in the rows before detailed routing
 #
 # The cells alone leave GatPoly at about 8% of the die against the 15% minimum
