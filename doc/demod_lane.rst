@@ -905,10 +905,10 @@ edge_050_first_pair    first    25 x 160      as edge_050_first                 
 edge_055_first_pair    first    25 x 160      as edge_055_first                       0x67363363 and 0x398CC323
 ====================== ======== ============= ======================================= ============================
 
-The figures below are those of every draw of every run (311,928 packets in
-533 draws) on the model of commit f16ae4a, run as ``make acquisition-full``
-runs them, with level_first_pair in three parts of 43, 43 and 42 draws side
-by side (run record search 9). Every run receives every packet, and the
+The figures below are those of every draw of every run (611,928 packets in
+2,408 draws) on the model of commit 1638b69, whose search is the one in
+this tree, run as ``make acquisition-full`` runs them, in five parts side
+by side (run record search 11). Every run receives every packet, and the
 bench_noise_carrier run is the chip bench's noise draws 0 and 1 with the
 bare carrier under the ramp.
 
@@ -946,10 +946,16 @@ offset_050_carrier     3,200    0    0         0    0           85 to 119
 offset_055_carrier     3,200    0    0         0    0           87 to 122
 offset_ends_first      32,000   0    0         0    0           80 to 122
 offset_ends_carrier    32,000   0    0         0    0           82 to 121
-====================== ======== ==== ========= ==== =========== ==========
+edge_045_first         96,000   0    0         0    0           79 to 125
+edge_050_first         96,000   0    0         0    0           81 to 125
+edge_055_first         96,000   0    0         0    0           80 to 122
+edge_045_first_pair    4,000    0    0         0    0           83 to 120
+edge_050_first_pair    4,000    0    0         0    0           85 to 122
+edge_055_first_pair    4,000    0    0         0    0           83 to 120
 
-The same model with seeds shifted by 100,000 was run on the runs of run
-record search 9, and lost no packet.
+Release 1.4's search, with seeds shifted by 100,000, lost no packet of the
+runs that were then in the tree (run record search 9); the search of this
+tree was not run at shifted seeds.
 
 ``make acquisition`` takes every draw of the runs with the alternation and
 the first three draws of each ramp run, and ``make acquisition-full`` every
@@ -959,17 +965,21 @@ draw of every run. ``--write DIR`` writes every draw as a bench case
 of the level run, draw 5 of offset_050, the bench_noise draw, draws 2 of
 clean_first and offset_045_first, draw 1 of offset_055_first, draw 6 of
 offset_045_first, draw 51 of offset_ends_carrier, draw 111 of
-level_first_pair and draw 12 of level_carrier_8e89bed6, and sends them
+level_first_pair, draw 12 of level_carrier_8e89bed6, draw 1 of
+edge_045_first_pair and draw 4 of edge_050_first_pair, and sends them
 through the chain mode of the unit testbench, which fails unless the RTL
 receives every packet of the draw, each decided in the model's bin set.
-The last four are draws in which the search of release 1.3 lost or
-misframed packets. On commit f16ae4a the RTL received every packet:
+Draws 6 of offset_045_first, 51 of offset_ends_carrier, 111 of
+level_first_pair and 12 of level_carrier_8e89bed6 are draws in which the search of release 1.3 lost
+or misframed packets, and the two edge pair draws are draws in which
+release 1.4's lost one each. On commit c5ec6e1 the RTL received every
+packet:
 
 ========================================= ======== ============= ========== =========
 cases                                     packets  received by   lost by    lost by
                                                    RTL and model both       one alone
 ========================================= ======== ============= ========== =========
-the 39 draws of ``make acquisition-rtl``  23,748   23,748        0          0
+the 47 draws of ``make acquisition-rtl``  25,028   25,028        0          0
 ========================================= ======== ============= ========== =========
 
 Not covered yet: signals near sensitivity, interference from other packets

@@ -708,3 +708,21 @@ wrote. A '-' marks a figure that the run did not reach or did not measure.
      - -
      - -
      - -
+   * - search_11
+     - the search mended for packets 150 kHz off lost at their start (a transition within LOCK_PAIR settles the estimate; a settled estimate steps only on transitions, and its search locks on the next such transition): new edge runs at exactly 150 kHz with the first bit held, 100,000 packets at each modulation index; release 1.4's model lost 10 of 12,000 in the pair runs with 0x67363363 and 0x398CC323; mended, all 611,928 packets of every run received, the RTL equal to the model on 47 draws
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - route_18
+     - release 1.5 with the rail current step after the tree (no stretch over 80% of the bar, no cell moved): no overflow, detailed route at 14 threads to no violation and no antenna after two rounds; the ECO was running when the record was written
+     - -0.055 (global route)
+     - -0.12
+     - +0.093 (fast, global route)
+     - 0
+     - -
+     - -
+     - -
