@@ -952,6 +952,7 @@ edge_055_first         96,000   0    0         0    0           80 to 122
 edge_045_first_pair    4,000    0    0         0    0           83 to 120
 edge_050_first_pair    4,000    0    0         0    0           85 to 122
 edge_055_first_pair    4,000    0    0         0    0           83 to 120
+====================== ======== ==== ========= ==== =========== ==========
 
 Release 1.4's search, with seeds shifted by 100,000, lost no packet of the
 runs that were then in the tree (run record search 9); the search of this

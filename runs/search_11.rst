@@ -120,8 +120,8 @@ Runs of the mended lane
 
 Every draw of every run, as ``make acquisition-full`` runs them, ran on the
 model of commit 1638b69, which the later commits leave unchanged, in five
-parts side by side, two to four jobs each. Every run received every packet, 611,928 in
-2,408 draws, with no OPEN that no packet explains:
+parts side by side, two to four jobs each. Every run received every
+packet, 611,928 in 2,408 draws, with no OPEN that no packet explains:
 
 ====================== ======== ==== ========= ==== =========== ==========
 run                    packets  lost misframed late unexplained deciding
@@ -163,6 +163,7 @@ edge_055_first         96,000   0    0         0    0           80 to 122
 edge_045_first_pair    4,000    0    0         0    0           83 to 120
 edge_050_first_pair    4,000    0    0         0    0           85 to 122
 edge_055_first_pair    4,000    0    0         0    0           83 to 120
+====================== ======== ==== ========= ==== =========== ==========
 
 The three edge runs of random tables (288,000 packets) and the three edge
 pair runs (12,000) are the new ones; at a loss of one in 30,000, 100,000
