@@ -28,7 +28,9 @@ On the bit-exact lane model every run of the acquisition runs receives
 every packet (611,928, with the new edge runs at exactly 150 kHz and the
 first bit held, 100,000 packets at each modulation index), where release
 1.4's model lost 10 of the 12,000 packets of the edge pair runs, and the
-RTL equals the model on 47 draws (run record search 11). Routing run 18
+RTL equals the model on 47 draws (run record search 11). At the pads the
+chip bench received all 61,760 packets of the receiver draws (run record
+search 12). Routing run 18
 lays out this release; its rail current step after the tree found no
 stretch over the target. Its ECO, final chip and sign-off had not finished
 when this was written, so release 1.5 is not signed off, and its chip's

@@ -726,3 +726,12 @@ wrote. A '-' marks a figure that the run did not reach or did not measure.
      - -
      - -
      - -
+   * - search_12
+     - the chip bench's receiver draws at the pads on release 1.5, the 60 draws of run record search 6: all 61,760 packets received; latency 227 to 300 cycles
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

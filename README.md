@@ -42,8 +42,10 @@ table are that chip's.
 
 What is closed: the RTL and the bit-exact model of release 1.5 with their
 unit benches, the chip bench, coverage and mutants, the lane's acquisition
-runs on the model, and the RTL against the model in the chain mode, all on
-commit c5ec6e1 or the model of commit 1638b69, which is unchanged since.
+runs on the model, the RTL against the model in the chain mode, all on
+commit c5ec6e1 or the model of commit 1638b69, which is unchanged since,
+and the receiver draws at the pads on commit fb75e7a (run record search
+12).
 
 What is open:
 
@@ -57,8 +59,6 @@ What is open:
   gives the bound and the measured figure). The 300-cycle latency passes on
   the bench (300 at most), but the same window lets any packet pass it, so
   that goal is not bound either.
-- The chip bench's receiver draws at the pads (run record search 10) were
-  run on release 1.4's RTL, not on release 1.5's.
 - CI took about 70 minutes on release 1.4 against the requirements' aim of
   20 minutes, and the new runs add about 3,000 packets to `make
   acquisition`.
@@ -72,7 +72,7 @@ What is open:
 | latency, last ADC sample of the access address to stamp | at most 300 cycles | met on the bench, not bound: 263 to 300 cycles over every bench run, within the window of 223 to 332 cycles that holds for every packet | bench of commit c5ec6e1 |
 | latency spread over channels and lanes | at most 1 cycle | MISSED: up to the window's 109 cycles, 63 within a bench run (signoff/pending) | bench of commit c5ec6e1 |
 | bench runs | all pass | pass, 17 of 17 items | bench of commit c5ec6e1 |
-| receiver runs at the pads | every packet whole | 61,760 of 61,760 received in 60 draws, none wrong or late, latency 227 to 300 cycles | `scripts/receiver_draws.py` on commit 27ceec4 (release 1.4's RTL), run record search 10; not run on release 1.5 |
+| receiver runs at the pads | every packet whole | 61,760 of 61,760 received in 60 draws, none wrong or late, latency 227 to 300 cycles | `scripts/receiver_draws.py` on commit fb75e7a, run record search 12 |
 | lane's acquisition runs, bit-exact model | every packet whole | 611,928 of 611,928 received, none misframed or late | every run of `make acquisition-full` on the model of commit 1638b69, run record search 11 |
 | lane RTL against the model | same packets | equal on 47 draws (25,028 packets, none lost) | `make acquisition-rtl`, commit c5ec6e1 |
 | mutants caught | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | bench of commit c5ec6e1 |
